@@ -117,15 +117,21 @@ of those positions takes THRESHOLD\ *p* and GAIN of block *N*. The decision
 for the last cycle of a block, which waits for the next block's first cycle,
 still uses its own block's settings.
 
-Zero history. After a core reset, all positions before 0 of every pass's
-input are 0, and *r* and *e* before position 0 are 0. With a threshold of
-0 or more, a zero composite is never above it, so the zero history is a
-consistent state of all three stream processors.
+Zero history. After a core reset every pass starts from a zero history.
+Pass *p* first reads position −4(p−1), and all of its input before that
+position is 0, as are *r* and *e* there. This is the state of an endless
+stream whose input is 0 before position 0: the positions −4 to −1 that pass 2
+reads are pass 1's response to the first samples, and need not be 0. With a
+threshold of 0 or more, a zero composite is never above it, so no peak lies
+in the zero history.
 
-Widths. Band samples are 16 bits, each band's lane value *y* fits in 19 bits
-and the composite is clamped to 20, the magnitude is 19 bits unsigned, the
-error 12 bits and the results 16 bits. The four bands at full scale and in
-phase reach about 185,000, so the 20-bit composite never wraps.
+Widths. Band samples are 16 bits. Each band's lane value *y* fits in 17
+bits, and the composite is clamped to 20. The magnitude is 19 bits unsigned,
+the error 12 bits, the decimator outputs eI and eQ fit in 16 bits, the
+corrected value before saturation in 17, and the results are 16 bits. Four
+bands at full scale and in phase reach about 185,000, and with the filter's
+overshoot on full-scale steps at most 215,360, so the 20-bit composite never
+wraps and its clamp never acts.
 
 Buffering and passes
 --------------------
@@ -145,3 +151,140 @@ Latency
 
 To be completed with the pipeline table, the slot tables and the fixed block
 latency.
+
+Reference model
+---------------
+
+The reference model in ``model/`` is the executable form of section "Signal
+processing". It is written in Python with integer arithmetic only (NumPy
+int64 arrays, whose ranges are checked), and it holds the processing twice:
+
+* The stream form runs the three passes one after another over the whole
+  input stream, exactly as the equations are written. The threshold and gain
+  of every composite cycle come from the block rule in "Settings".
+* The block form is the engine's view. Each pass of each block reads
+  addresses 0 to 1023 and writes addresses 0 to 1023, starting from the
+  history that the same pass saved at the end of the previous block. That
+  history is the last four input samples, the clip errors of the last four
+  cycles, and the magnitude, sign, carried run maximum, threshold and gain of
+  the block's last composite sample, whose peak decision waits for the next
+  block.
+
+The two forms must agree bit for bit, and the test vectors are written only
+when they do. ``python3 model/make_cases.py`` writes the coefficient tables
+(``rtl/cfr_coef_pkg.sv`` and the document "Filter coefficients") and the test
+vectors in ``tests/cases/``, and ``python3 model/test_model.py`` runs the
+self-tests, which also run under pytest.
+
+The prototype is a sinc cut off at 250 MHz with a 32-point Hamming window,
+scaled to a DC gain of 8. Its eight phases sum to between 0.995 and 1.006.
+Rounding to three signed digits moves no coefficient by more than 30 units of
+its last place. Note that the squared taps of one phase sum to about 0.79, so
+at a gain of 0x80 an isolated peak loses only about 70 percent of its excess
+in one pass. The realistic test cases therefore run at 0xA0.
+
+Self-tests
+~~~~~~~~~~
+
+Each of these tests has been seen to fail on a deliberately broken constant
+or input, for example a B table of the wrong sign or an 18-bit composite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - test
+     - what it shows
+   * - CSD quantizer
+     - The canonical digits of every integer from −5000 to 5000 rebuild it
+       and have no two neighbouring non-zero digits. Every quantized value
+       has at most three digits, and no such integer lies closer to the
+       target.
+   * - tables
+     - Every entry is the quantized folded prototype, and the RTL package
+       holds the same numbers.
+   * - forms agree
+     - Stream and block forms give the same output on four random streams of
+       five blocks, with random settings per block (thresholds of 0 and
+       0x7FFFF included) and full-scale bursts at the block edges.
+   * - zero history
+     - The state after a core reset gives the same output as the state after
+       a block of zeros.
+   * - tone identity
+     - A constant sample in one band (a tone at the band centre) gives a
+       composite that, with every other cycle negated, matches a
+       floating-point composite built with the true shift exp(i w_b m). The
+       difference stays within the bound that the coefficient rounding and
+       the floor of *y* allow for each lane. At an amplitude of 29,500 the
+       largest difference is 304, about 1 percent.
+   * - widths
+     - No intermediate value leaves its width (table below).
+   * - full scale
+     - The full-scale case reaches a composite of 205,631, is never clamped,
+       and keeps the sign of the floating-point composite wherever that is
+       above 150,000.
+   * - peak-to-average
+     - On eight blocks of noise-like bands, with thresholds 20000, 18500 and
+       17500 and a gain of 0xA0, the composite's peak-to-average ratio falls
+       from 13.3 dB to 8.9 dB.
+
+Largest values
+~~~~~~~~~~~~~~
+
+The largest values seen come from the self-tests, which include random
+full-scale corners on every band with a threshold of 0 and a gain of 0xFF.
+The largest possible values are derived from the tables: full-scale inputs on
+every tap with the worst signs for the interpolator, and a clip error of 2047
+on every other composite sample for the decimator, because two neighbouring
+samples are never both peaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - value
+     - specified width
+     - largest seen
+     - largest possible
+     - signed bits needed
+   * - interpolator sum before the shift by 12
+     -
+     - 220,528,180
+     - 220,528,640
+     - 29
+   * - band lane value *y*
+     - 19
+     - 53,840
+     - 53,840
+     - 17
+   * - composite before the clamp
+     - 20
+     - 205,631
+     - 215,360
+     - 19
+   * - clip error *e*
+     - 12
+     - 2,047
+     - 2,047
+     - 12
+   * - decimator sum before the shift by 10
+     -
+     - 12,836,194
+     - 27,943,597
+     - 26
+   * - band error *eI*, *eQ*
+     -
+     - 12,536
+     - 27,289
+     - 16
+   * - corrected sample before the clamp
+     -
+     - 41,019
+     - 60,057
+     - 17
+
+The composite can exceed the 185,000 of four phase-aligned constant bands,
+because the filter overshoots when the bands step between full-scale values.
+It still fits 20 bits with a wide margin, so the composite clamp never acts.
+The clamp of the corrected sample does act, in the full-scale case (40,478)
+and with a threshold of 0 on full-scale random data (41,019).
