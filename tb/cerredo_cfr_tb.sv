@@ -1,0 +1,1076 @@
+// Top-level testbench of cerredo_cfr, checked against the reference model's vectors
+`timescale 1ns / 1ps
+
+module cerredo_cfr_tb;
+
+  // Stream and link sizes
+  localparam int BLOCK_SETS = 1024;
+  localparam int BLOCK_WORDS = 512;
+  localparam int MAX_BLOCKS = 16;
+  localparam int MAX_SETS = MAX_BLOCKS * BLOCK_SETS;
+  localparam int MAX_WORDS = MAX_BLOCKS * BLOCK_WORDS;
+  localparam int BLOCK_CYCLES = 3072;
+  localparam int RECEIVER_PLACES = 16;
+  localparam int RESET_CYCLES = 8;
+
+  // Provisional upper bound until the fixed block latency is settled
+  localparam real BLOCK_LATENCY_MAX_NS = 2200.0;
+
+  // Clock periods
+  localparam real DAC_PERIOD_NS = 1.0;
+  localparam real REG_PERIOD_NS = 10.0;
+
+  // Register map
+  localparam logic [4:0] ADDR_ID = 5'h00;
+  localparam logic [4:0] ADDR_THRESHOLD1 = 5'h01;
+  localparam logic [4:0] ADDR_THRESHOLD2 = 5'h02;
+  localparam logic [4:0] ADDR_THRESHOLD3 = 5'h03;
+  localparam logic [4:0] ADDR_GAIN = 5'h04;
+  localparam logic [4:0] ADDR_COMMIT = 5'h05;
+  localparam logic [4:0] ADDR_STATUS = 5'h06;
+  localparam logic [4:0] ADDR_COMMITTED1 = 5'h09;
+  localparam logic [4:0] ADDR_COMMITTED2 = 5'h0A;
+  localparam logic [4:0] ADDR_COMMITTED_GAIN = 5'h0C;
+  localparam logic [31:0] ID_VALUE = 32'h4346_0008;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h0007_FFFF;
+  localparam logic [31:0] GAIN_RESET = 32'h0000_0080;
+  localparam logic [31:0] THRESHOLD_MASK = 32'h0007_FFFF;
+  localparam logic [31:0] GAIN_MASK = 32'h0000_00FF;
+  localparam int REG_TIMEOUT_CYCLES = 400;
+
+  // Run options
+  string test_name = "workload";
+  string cases_dir = "tests/cases";
+  int unsigned seed = 1;
+  real core_period_ns = 0.666;
+  real time_limit_ns = 60000.0;
+  real stall_limit_ns = 15000.0;
+  int error_count = 0;
+
+  // Clocks
+  logic clk_core = 1'b0;
+  logic clk_dac = 1'b0;
+  logic clk_reg = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.137;
+    forever #(DAC_PERIOD_NS / 2.0) clk_dac = ~clk_dac;
+  end
+
+  initial begin
+    #1.291;
+    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // Resets start released so that the first assertion is an edge
+  logic rst_core_n = 1'b1;
+  logic rst_dac_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+
+  // Device under test
+  logic [127:0] seq_data;
+  logic seq_valid;
+  logic seq_ready;
+  logic [255:0] dac_data;
+  logic dac_valid;
+  logic dac_block;
+  logic dac_credit = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [4:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [33:0] scan_out;
+
+  cerredo_cfr dut (
+    .clk_core   (clk_core),
+    .clk_dac    (clk_dac),
+    .clk_reg    (clk_reg),
+    .rst_core_n (rst_core_n),
+    .rst_dac_n  (rst_dac_n),
+    .rst_reg_n  (rst_reg_n),
+    .seq_data   (seq_data),
+    .seq_valid  (seq_valid),
+    .seq_ready  (seq_ready),
+    .dac_data   (dac_data),
+    .dac_valid  (dac_valid),
+    .dac_block  (dac_block),
+    .dac_credit (dac_credit),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (1'b0),
+    .scan_in    (34'b0),
+    .scan_out   (scan_out)
+  );
+
+  // Errors and end of run
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30) $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish;
+    // $finish acts at the end of the time step, so the caller is held here
+    forever #1000;
+  endtask
+
+  // Case vectors
+  logic [31:0] case_counts [4];
+  logic [127:0] input_sets [MAX_SETS];
+  logic [31:0] case_settings [4 * MAX_BLOCKS];
+  logic [256:0] expected_words [MAX_WORDS];
+  logic [31:0] spare_settings [4 * MAX_BLOCKS];
+  int case_blocks = 0;
+  int feed_blocks = 0;
+  string case_name = "";
+
+  // A missing or short file leaves the fill patterns in place, and the checks below catch them.
+  task automatic load_case(input string name, input int blocks);
+    string folder;
+    folder = {cases_dir, "/", name};
+    case_name = name;
+    case_counts = '{default: '0};
+    for (int i = 0; i < MAX_SETS; i++) input_sets[i] = '1;
+    for (int i = 0; i < 4 * MAX_BLOCKS; i++) case_settings[i] = '1;
+    for (int i = 0; i < MAX_WORDS; i++) expected_words[i] = '1;
+    $readmemh({folder, "/count.hex"}, case_counts);
+    case_blocks = int'(case_counts[1]);
+    if (case_blocks < 1 || case_blocks > MAX_BLOCKS
+        || case_counts[0] != 32'(case_blocks * BLOCK_SETS)
+        || case_counts[2] != 32'(case_blocks * BLOCK_WORDS)
+        || case_counts[3] != 32'(4 * case_blocks)) begin
+      fail($sformatf("case %s: unreadable or inconsistent count.hex (%0d %0d %0d %0d)", name,
+                     case_counts[0], case_counts[1], case_counts[2], case_counts[3]));
+      finish_run();
+    end
+    $readmemh({folder, "/input.hex"}, input_sets);
+    $readmemh({folder, "/settings.hex"}, case_settings);
+    $readmemh({folder, "/expected.hex"}, expected_words);
+
+    for (int i = (case_blocks - 1) * BLOCK_SETS; i < case_blocks * BLOCK_SETS; i++)
+      if (input_sets[i] !== '0) begin
+        fail($sformatf("case %s: input.hex is short, or its last block is not zeros", name));
+        finish_run();
+      end
+    for (int i = 0; i < case_blocks * BLOCK_WORDS; i++)
+      if (expected_words[i][256] !== (i % BLOCK_WORDS == 0)) begin
+        fail($sformatf("case %s: expected.hex is short, or word %0d has a wrong block marker", name, i));
+        finish_run();
+      end
+    for (int b = 0; b < case_blocks; b++)
+      for (int r = 0; r < 4; r++)
+        if ((case_settings[4 * b + r] & ~(r == 3 ? GAIN_MASK : THRESHOLD_MASK)) != 0) begin
+          fail($sformatf("case %s: settings.hex is short, or block %0d has a value out of range", name, b));
+          finish_run();
+        end
+    feed_blocks = (blocks == 0 || blocks > case_blocks) ? case_blocks : blocks;
+  endtask
+
+  function automatic logic [31:0] block_setting(int block, int register);
+    return case_settings[4 * block + register];
+  endfunction
+
+  function automatic bit settings_change(int block);
+    for (int r = 0; r < 4; r++)
+      if (block_setting(block, r) != block_setting(block - 1, r)) return 1;
+    return 0;
+  endfunction
+
+  task automatic require_constant_settings();
+    for (int b = 1; b < feed_blocks; b++)
+      if (settings_change(b)) begin
+        fail($sformatf("case %s must have the same settings in every block for run %s", case_name, test_name));
+        finish_run();
+      end
+  endtask
+
+  // Progress for the watchdog
+  real last_progress_ns = 0.0;
+
+  initial begin
+    #1;
+    forever begin
+      #500;
+      if ($realtime > time_limit_ns) begin
+        fail($sformatf("watchdog: run %s passed its limit of %0.0f ns", test_name, time_limit_ns));
+        finish_run();
+      end
+      if ($realtime - last_progress_ns > stall_limit_ns) begin
+        fail($sformatf("watchdog: no transfer on any port for %0.0f ns", stall_limit_ns));
+        finish_run();
+      end
+      if (error_count >= 30) finish_run();
+    end
+  end
+
+  // Sequencer
+  int seq_position = 0;
+  int seq_count = 0;
+  bit seq_enable = 1'b0;
+  bit seq_gap = 1'b0;
+  int seq_gap_percent = 0;
+  int seq_blocked_cycles = 0;
+  int seq_blocked_total = 0;
+  longint core_cycles = 0;
+  real block_accepted_ns [MAX_BLOCKS];
+
+  assign seq_valid = seq_enable && !seq_gap && seq_position < seq_count;
+  assign seq_data = seq_valid ? input_sets[seq_position] : ~input_sets[seq_position % MAX_SETS];
+
+  always @(posedge clk_core) begin
+    core_cycles <= core_cycles + 1;
+    if (seq_valid && seq_ready) begin
+      seq_position <= seq_position + 1;
+      if ((seq_position + 1) % BLOCK_SETS == 0) block_accepted_ns[seq_position / BLOCK_SETS] = $realtime;
+      last_progress_ns = $realtime;
+    end
+    if (!seq_valid || seq_ready) seq_gap <= $urandom_range(99) < seq_gap_percent;
+    seq_blocked_cycles <= (seq_valid && !seq_ready) ? seq_blocked_cycles + 1 : 0;
+    if (seq_valid && !seq_ready && rst_core_n) seq_blocked_total <= seq_blocked_total + 1;
+  end
+
+  // The sequencer's state changes only at a falling edge of clk_core.
+  function automatic void open_stream(input int gap_percent);
+    seq_gap_percent = gap_percent;
+    seq_position = 0;
+    seq_count = feed_blocks * BLOCK_SETS;
+    seq_enable = 1'b1;
+  endfunction
+
+  task automatic start_stream(input int gap_percent);
+    @(negedge clk_core);
+    open_stream(gap_percent);
+  endtask
+
+  // DAC receiver and scoreboard
+  int receiver_fill = 0;
+  bit receiver_on = 1'b0;
+  bit credit_hold = 1'b0;
+  int credit_percent = 100;
+  int expected_total = 0;
+  int expected_next = 0;
+  bit resync_pending = 1'b0;
+  real block_arrival_ns [MAX_BLOCKS];
+
+  task automatic start_scoreboard();
+    expected_total = feed_blocks * BLOCK_WORDS;
+    expected_next = 0;
+    resync_pending = 1'b0;
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      block_accepted_ns[b] = 0.0;
+      block_arrival_ns[b] = 0.0;
+    end
+  endtask
+
+  function automatic void check_word(logic [256:0] word);
+    int first;
+    int last;
+    int found;
+    logic [256:0] expected;
+    last_progress_ns = $realtime;
+
+    // After a DAC reset the next word must open the next block not yet begun
+    if (resync_pending) begin
+      resync_pending = 1'b0;
+      first = (expected_next + BLOCK_WORDS - 1) / BLOCK_WORDS;
+      last = expected_next / BLOCK_WORDS + 1;
+      found = -1;
+      for (int b = first; b <= last && b * BLOCK_WORDS < expected_total; b++)
+        if (found < 0 && word === expected_words[b * BLOCK_WORDS]) found = b;
+      if (found < 0) begin
+        fail($sformatf("first word after the DAC reset is not word 0 of block %0d%s", first,
+                       first == last ? "" : $sformatf(" or %0d", last)));
+        found = first;
+      end
+      expected_next = found * BLOCK_WORDS;
+    end
+
+    if (expected_next >= expected_total) begin
+      fail($sformatf("word received beyond the %0d expected words of case %s", expected_total, case_name));
+      return;
+    end
+    expected = expected_words[expected_next];
+    if (word !== expected) begin
+      for (int lane = 0; lane < 8; lane++)
+        if (word[32 * lane +: 32] !== expected[32 * lane +: 32]) begin
+          fail($sformatf("case %s block %0d word %0d: dac_block %b (expected %b), position %0d band %0d got %h expected %h",
+                         case_name, expected_next / BLOCK_WORDS, expected_next % BLOCK_WORDS, word[256], expected[256],
+                         lane / 4, lane % 4, word[32 * lane +: 32], expected[32 * lane +: 32]));
+          break;
+        end
+      if (word[255:0] === expected[255:0])
+        fail($sformatf("case %s block %0d word %0d: dac_block %b, expected %b", case_name,
+                       expected_next / BLOCK_WORDS, expected_next % BLOCK_WORDS, word[256], expected[256]));
+    end
+    if (word[256] === 1'b1) block_arrival_ns[expected_next / BLOCK_WORDS] = $realtime;
+    expected_next++;
+  endfunction
+
+  always @(posedge clk_dac) begin
+    int fill;
+    if (rst_dac_n !== 1'b1) begin
+      receiver_fill <= 0;
+      dac_credit <= 1'b0;
+    end else if (receiver_on) begin
+      fill = receiver_fill;
+      if (dac_valid === 1'b1) begin
+        if (fill >= RECEIVER_PLACES) fail("word sent with no credit: the receiver's 16 places are full");
+        else fill++;
+        check_word({dac_block, dac_data});
+      end
+      if (fill > 0 && !credit_hold && $urandom_range(99) < credit_percent) begin
+        dac_credit <= 1'b1;
+        fill--;
+      end else begin
+        dac_credit <= 1'b0;
+      end
+      receiver_fill <= fill;
+    end
+  end
+
+  task automatic wait_drained(input real timeout_ns);
+    real start_ns;
+    start_ns = $realtime;
+    while (expected_next < expected_total && $realtime - start_ns < timeout_ns) @(posedge clk_dac);
+    if (expected_next < expected_total)
+      fail($sformatf("case %s: %0d of %0d words arrived within %0.0f ns", case_name, expected_next, expected_total, timeout_ns));
+    // Extra words would show up here
+    repeat (200) @(posedge clk_dac);
+  endtask
+
+  // Withholding credits must stop the link with exactly 16 words held
+  task automatic audit_credits();
+    int quiet;
+    credit_hold = 1'b1;
+    quiet = 0;
+    while (quiet < 64) begin
+      @(posedge clk_dac);
+      quiet = dac_valid === 1'b1 ? 0 : quiet + 1;
+    end
+    if (receiver_fill != RECEIVER_PLACES)
+      fail($sformatf("with credits withheld the link stopped at %0d words held instead of %0d", receiver_fill, RECEIVER_PLACES));
+    credit_hold = 1'b0;
+  endtask
+
+  // Port checks
+  logic core_reset_seen = 1'b1;
+  logic dac_reset_seen = 1'b1;
+  logic core_reset_seen_dac = 1'b1;
+  logic reg_reset_seen = 1'b1;
+  logic reg_ack_seen = 1'b0;
+  logic seq_wait_seen = 1'b0;
+  logic [127:0] seq_data_seen = '0;
+  bit port_checks_on = 1'b0;
+
+  // Outputs leave registers, so the first edge of a reset may still show the old value.
+  always @(posedge clk_core) begin
+    if (!rst_core_n && !core_reset_seen && seq_ready !== 1'b0) fail("seq_ready is not low during the core reset");
+    if (seq_wait_seen && rst_core_n && core_reset_seen && (seq_valid !== 1'b1 || seq_data !== seq_data_seen))
+      fail("sequencer dropped or changed a sample set before it was accepted");
+    core_reset_seen <= rst_core_n;
+    seq_wait_seen <= seq_valid && seq_ready !== 1'b1;
+    seq_data_seen <= seq_data;
+  end
+
+  always @(posedge clk_dac) begin
+    if (((!rst_dac_n && !dac_reset_seen) || (!rst_core_n && !core_reset_seen_dac)) && dac_valid !== 1'b0)
+      fail("dac_valid is not low during a DAC or core reset");
+    dac_reset_seen <= rst_dac_n;
+    core_reset_seen_dac <= rst_core_n;
+  end
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n && !reg_reset_seen && reg_ack !== 1'b0) fail("reg_ack is not low during the register reset");
+    if (port_checks_on && rst_reg_n && reg_reset_seen) begin
+      if (reg_ack === 1'b1 && reg_ack_seen === 1'b1) fail("reg_ack is high for two cycles in a row");
+      if (reg_ack === 1'b1 && reg_req !== 1'b1) fail("reg_ack with no request");
+      if (!(reg_ack === 1'b1 && reg_write === 1'b0) && reg_rdata !== '0)
+        fail($sformatf("reg_rdata is %h outside the acknowledge of a read", reg_rdata));
+      if (reg_ack === 1'b1) last_progress_ns = $realtime;
+    end
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && port_checks_on) fail("reg_ack is unknown");
+    reg_reset_seen <= rst_reg_n;
+    reg_ack_seen <= reg_ack;
+  end
+
+  // Register host
+  // Requests change at the falling edge of clk_reg, half a cycle away from the edge that samples them.
+  bit host_pending = 1'b0;
+  bit host_busy = 1'b0;
+  bit host_done = 1'b0;
+  bit host_live = 1'b0;
+  logic host_write = 1'b0;
+  logic [4:0] host_address = '0;
+  logic [31:0] host_data = '0;
+  logic [31:0] host_read_data = '0;
+  int host_cycles = 0;
+  int reg_ack_cycles = 0;
+  bit reg_aborted = 1'b0;
+
+  always @(negedge clk_reg) begin
+    if (!host_busy && host_pending) begin
+      reg_req = 1'b1;
+      reg_write = host_write;
+      reg_addr = host_address;
+      reg_wdata = host_data;
+      host_pending = 1'b0;
+      host_busy = 1'b1;
+      host_live = rst_reg_n;
+      host_cycles = 0;
+    end else if (!host_busy) begin
+      reg_req = 1'b0;
+      reg_write = $urandom_range(1);
+      reg_addr = 5'($urandom);
+      reg_wdata = $urandom;
+    end
+  end
+
+  // A request launched before a register reset is dropped by it; one launched during the reset waits.
+  always @(posedge clk_reg) begin
+    if (host_busy) begin
+      host_cycles++;
+      if (rst_reg_n !== 1'b1 && host_live) begin
+        reg_aborted = 1'b1;
+        host_busy = 1'b0;
+        host_done = 1'b1;
+      end else if (rst_reg_n === 1'b1 && reg_ack === 1'b1) begin
+        host_read_data = reg_rdata;
+        reg_aborted = 1'b0;
+        host_busy = 1'b0;
+        host_done = 1'b1;
+      end else if (host_cycles >= REG_TIMEOUT_CYCLES) begin
+        fail($sformatf("no acknowledge within %0d cycles for a %s of address %h", host_cycles,
+                       host_write ? "write" : "read", host_address));
+        reg_aborted = 1'b1;
+        host_busy = 1'b0;
+        host_done = 1'b1;
+      end
+      if (host_done) reg_ack_cycles = host_cycles;
+    end
+  end
+
+  task automatic reg_access(input logic write, input logic [4:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_done = 1'b0;
+    host_pending = 1'b1;
+    wait (host_done);
+    read_data = host_read_data;
+  endtask
+
+  task automatic reg_put(input logic [4:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_get(input logic [4:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, data, data);
+  endtask
+
+  task automatic reg_expect(input logic [4:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_get(address, data);
+    if (!reg_aborted && data !== expected)
+      fail($sformatf("%s: address %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // STATUS fields
+  int status_blocks = 0;
+  bit status_engine_busy = 1'b0;
+  bit status_commit_busy = 1'b0;
+
+  task automatic read_status();
+    logic [31:0] data;
+    reg_get(ADDR_STATUS, data);
+    if ((data & 32'h0000_FFFC) != 0) fail($sformatf("STATUS has unused bits set: %h", data));
+    status_blocks = int'(data[31:16]);
+    status_engine_busy = data[1];
+    status_commit_busy = data[0];
+  endtask
+
+  task automatic wait_commit_done(input real timeout_ns);
+    real start_ns;
+    start_ns = $realtime;
+    read_status();
+    while (status_commit_busy && $realtime - start_ns < timeout_ns) read_status();
+    if (status_commit_busy) fail($sformatf("COMMIT_BUSY still set after %0.0f ns", timeout_ns));
+  endtask
+
+  task automatic wait_blocks_started(input int blocks);
+    read_status();
+    while (status_blocks < blocks) read_status();
+  endtask
+
+  function automatic logic [31:0] reset_value(logic [4:0] address);
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      5'h01, 5'h02, 5'h03, 5'h09, 5'h0A, 5'h0B: return THRESHOLD_RESET;
+      ADDR_GAIN, ADDR_COMMITTED_GAIN: return GAIN_RESET;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] field_mask(int register);
+    return register == 3 ? GAIN_MASK : THRESHOLD_MASK;
+  endfunction
+
+  // Values land in the pending copy with junk in the unused upper bits
+  task automatic write_pending(input logic [31:0] values [4]);
+    for (int r = 0; r < 4; r++) reg_put(5'(ADDR_THRESHOLD1 + r), values[r] | ($urandom & ~field_mask(r)));
+  endtask
+
+  task automatic expect_copies(input logic [31:0] values [4], input bit committed, input string what);
+    for (int r = 0; r < 4; r++)
+      reg_expect(5'((committed ? ADDR_COMMITTED1 : ADDR_THRESHOLD1) + r), values[r] & field_mask(r), what);
+  endtask
+
+  function automatic void block_values(int block, output logic [31:0] values [4]);
+    for (int r = 0; r < 4; r++) values[r] = block_setting(block, r);
+  endfunction
+
+  // Settings for block k go in while block k-1 runs, and no block may start before they arrive
+  task automatic commit_block_settings(input int block);
+    logic [31:0] values [4];
+    block_values(block, values);
+    write_pending(values);
+    reg_put(ADDR_COMMIT, $urandom);
+    wait_commit_done(2000.0);
+    if (status_blocks != block)
+      fail($sformatf("block %0d settings arrived with %0d blocks started", block, status_blocks));
+  endtask
+
+  task automatic follow_settings();
+    for (int b = 1; b < feed_blocks; b++)
+      if (settings_change(b)) begin
+        wait_blocks_started(b);
+        commit_block_settings(b);
+      end
+  endtask
+
+  // Power-up: all resets together, released at their own clock's falling edge
+  task automatic power_up();
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_dac_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (RESET_CYCLES + 2) @(posedge clk_reg);
+    @(negedge clk_core) rst_core_n = 1'b1;
+    @(negedge clk_dac) rst_dac_n = 1'b1;
+    @(negedge clk_reg) rst_reg_n = 1'b1;
+    receiver_on = 1'b1;
+    port_checks_on = 1'b1;
+    last_progress_ns = $realtime;
+  endtask
+
+  task automatic begin_case(input string name, input int blocks);
+    load_case(name, blocks);
+    start_scoreboard();
+    commit_block_settings(0);
+    if (status_engine_busy) fail("ENGINE_BUSY set before any input");
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    real interval;
+    real average;
+    time_limit_ns = 30000.0;
+    power_up();
+    begin_case("workload", 0);
+    start_stream(0);
+    fork
+      follow_settings();
+    join_none
+    wait_drained(25000.0);
+    if (feed_blocks < 5) begin
+      fail("workload case too short for a throughput figure");
+      return;
+    end
+    for (int b = 2; b < feed_blocks; b++) begin
+      interval = (block_arrival_ns[b] - block_arrival_ns[b - 1]) / core_period_ns;
+      if (interval < BLOCK_CYCLES - 4 || interval > BLOCK_CYCLES + 4)
+        fail($sformatf("blocks %0d and %0d arrived %0.1f cycles apart", b - 1, b, interval));
+    end
+    average = (block_arrival_ns[feed_blocks - 1] - block_arrival_ns[1]) / (feed_blocks - 2) / core_period_ns;
+    $display("FIGURE composite_msps %0d", int'(8192.0 * 1000.0 / (average * core_period_ns)));
+    if (average > BLOCK_CYCLES + 1.0 || average < BLOCK_CYCLES - 1.0) fail($sformatf("steady state is %0.2f cycles per block", average));
+  endtask
+
+  bit stalls_done = 1'b0;
+
+  task automatic run_stalls();
+    time_limit_ns = 30000.0;
+    power_up();
+    begin_case("stalls", 0);
+    start_stream(20);
+    stalls_done = 1'b0;
+    fork
+      follow_settings();
+      while (!stalls_done) begin
+        case ($urandom_range(5))
+          0: seq_gap_percent = 90;
+          1: seq_gap_percent = 50;
+          2: seq_gap_percent = 20;
+          default: seq_gap_percent = 0;
+        endcase
+        case ($urandom_range(4))
+          0: credit_percent = 10;
+          1: credit_percent = 30;
+          2: credit_percent = 60;
+          default: credit_percent = 100;
+        endcase
+        credit_hold = $urandom_range(5) == 0;
+        #($urandom_range(1500, 200));
+      end
+    join_none
+    wait_drained(25000.0);
+    stalls_done = 1'b1;
+    if (seq_blocked_total == 0) fail("the sequencer was never held off, so the stall pattern proved nothing");
+  endtask
+
+  task automatic check_register_map(input string what);
+    for (int a = 0; a < 32; a++)
+      if (5'(a) != ADDR_STATUS) reg_expect(5'(a), reset_value(5'(a)), what);
+    read_status();
+    if (status_blocks != 0 || status_engine_busy || status_commit_busy)
+      fail($sformatf("%s: STATUS is not idle", what));
+  endtask
+
+  task automatic run_commit();
+    logic [31:0] values [4];
+    logic [31:0] transient [4];
+    time_limit_ns = 30000.0;
+    power_up();
+    load_case("commit", 0);
+    start_scoreboard();
+
+    // Reset values, then writes that must change nothing
+    wait_commit_done(2000.0);
+    check_register_map("reset value");
+    for (int a = 0; a < 32; a++)
+      if (!(a >= 1 && a <= 5)) reg_put(5'(a), $urandom);
+    check_register_map("after writes to read-only and unused addresses");
+
+    commit_block_settings(0);
+    block_values(0, values);
+    expect_copies(values, 1'b1, "committed copy of block 0");
+    credit_percent = 100;
+    start_stream(0);
+
+    for (int b = 1; b < feed_blocks; b++) begin
+      wait_blocks_started(b);
+      if (status_blocks != b) fail($sformatf("missed the start of block %0d", b - 1));
+      #($urandom_range(600));
+      block_values(b, values);
+      if (b == 2) begin
+        // Three commits in a row: the last one lands while a delivery is still busy
+        for (int r = 0; r < 4; r++) transient[r] = r == 3 ? (values[3] ^ 32'h55) : THRESHOLD_RESET;
+        write_pending(transient);
+        reg_put(ADDR_COMMIT, $urandom);
+        write_pending(values);
+        reg_put(ADDR_COMMIT, $urandom);
+        reg_put(ADDR_COMMIT, $urandom);
+        if (reg_ack_cycles < 3)
+          fail($sformatf("COMMIT during a busy delivery acknowledged after %0d cycles", reg_ack_cycles));
+      end else begin
+        write_pending(values);
+        expect_copies(values, 1'b0, $sformatf("pending copy of block %0d", b));
+        reg_put(ADDR_COMMIT, $urandom);
+      end
+      expect_copies(values, 1'b1, $sformatf("committed copy of block %0d", b));
+      wait_commit_done(2000.0);
+      if (status_blocks != b || !status_engine_busy)
+        fail($sformatf("block %0d settings arrived with %0d blocks started (ENGINE_BUSY %b)", b, status_blocks, status_engine_busy));
+    end
+
+    wait_drained(25000.0);
+    read_status();
+    if (status_blocks != feed_blocks || status_engine_busy || status_commit_busy)
+      fail($sformatf("STATUS after the case: %0d blocks, engine %b, commit %b", status_blocks, status_engine_busy, status_commit_busy));
+    reg_expect(ADDR_COMMIT, '0, "COMMIT read");
+    for (int a = 7; a < 32; a++)
+      if (a < 9 || a > 12) reg_expect(5'(a), '0, "unused address");
+  endtask
+
+  // Static, because background processes wait on them
+  bit polling = 1'b0;
+  bit poll_done = 1'b0;
+  bit busy_seen = 1'b0;
+  real reset_ns = 0.0;
+
+  task automatic run_reset_core();
+    logic [31:0] values [4];
+    logic [31:0] stale_threshold;
+    real release_ns;
+    time_limit_ns = 30000.0;
+    power_up();
+    $readmemh({cases_dir, "/reset_after/settings.hex"}, spare_settings);
+    begin_case("workload", 0);
+    require_constant_settings();
+    start_stream(0);
+
+    // Settings of the stream that follows the reset, committed while block 2 runs. Credits are
+    // withheld from here, so block 1 stays part-drained and credits come back during the reset.
+    wait_blocks_started(3);
+    credit_hold = 1'b1;
+    for (int r = 0; r < 4; r++) values[r] = spare_settings[r];
+    write_pending(values);
+    reg_put(ADDR_COMMIT, $urandom);
+    wait_commit_done(2000.0);
+    if (status_blocks != 3) fail("block 3 started before the reset");
+    stale_threshold = (values[0] ^ 32'h0001_2345) & THRESHOLD_MASK;
+    reg_put(ADDR_THRESHOLD1, stale_threshold);
+
+    // STATUS is read back to back across the reset
+    polling = 1'b1;
+    poll_done = 1'b0;
+    busy_seen = 1'b0;
+    reset_ns = 1.0e9;
+    fork
+      begin
+        while (polling) begin
+          read_status();
+          if (status_commit_busy && $realtime > reset_ns + REG_PERIOD_NS) busy_seen = 1'b1;
+        end
+        poll_done = 1'b1;
+      end
+    join_none
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    reset_ns = $realtime;
+    seq_enable = 1'b0;
+    credit_percent = 100;
+    credit_hold = 1'b0;
+    if (expected_next <= BLOCK_WORDS || receiver_fill == 0) fail("the core reset came before block 1 was draining");
+    repeat (RESET_CYCLES) @(posedge clk_core);
+
+    // The reset_after stream starts with seq_valid high in the first cycle after the release
+    @(negedge clk_core);
+    load_case("reset_after", 0);
+    start_scoreboard();
+    open_stream(0);
+    rst_core_n = 1'b1;
+    release_ns = $realtime;
+
+    while (seq_ready !== 1'b1 && $realtime - release_ns < 2000.0) @(posedge clk_core);
+    if (seq_ready !== 1'b1) fail("seq_ready did not rise after the core reset");
+    while ((status_commit_busy || !busy_seen) && $realtime - release_ns < 2000.0) @(posedge clk_reg);
+    polling = 1'b0;
+    wait (poll_done);
+    if (!busy_seen) fail("COMMIT_BUSY never read 1 while the settings were delivered again");
+    read_status();
+    if (status_blocks != 0) fail($sformatf("BLOCKS reads %0d after the core reset", status_blocks));
+    reg_expect(ADDR_THRESHOLD1, stale_threshold, "pending THRESHOLD1 kept through the core reset");
+    expect_copies(values, 1'b1, "committed copy kept through the core reset");
+    require_constant_settings();
+
+    // Credits returned during the reset must have been counted
+    wait (expected_next >= 100);
+    audit_credits();
+    wait_drained(15000.0);
+  endtask
+
+  task automatic run_reset_dac();
+    time_limit_ns = 20000.0;
+    power_up();
+    begin_case("workload", 4);
+    start_stream(0);
+    fork
+      follow_settings();
+    join_none
+    wait (expected_next >= BLOCK_WORDS + 200);
+    @(negedge clk_dac);
+    rst_dac_n = 1'b0;
+    resync_pending = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk_dac);
+    @(negedge clk_dac);
+    rst_dac_n = 1'b1;
+    wait (expected_next >= 2 * BLOCK_WORDS + 50);
+    audit_credits();
+    wait_drained(15000.0);
+  endtask
+
+  // Called at a falling edge of clk_reg. The probe request goes out during the reset, so it is on the
+  // port in the first cycle after the release.
+  task automatic pulse_register_reset(input logic [4:0] address, input logic [31:0] expected, input string what);
+    rst_reg_n = 1'b0;
+    fork
+      begin
+        repeat (RESET_CYCLES) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES - 2) @(posedge clk_reg);
+        reg_expect(address, expected, what);
+      end
+    join
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] values [4];
+    time_limit_ns = 20000.0;
+    power_up();
+    begin_case("gap", 0);
+    require_constant_settings();
+    start_stream(10);
+    credit_percent = 80;
+    wait_blocks_started(1);
+
+    // Reset while a write waits for its acknowledge
+    fork
+      reg_put(ADDR_THRESHOLD2, 32'h0001_2345);
+      begin
+        wait (host_busy);
+        @(posedge clk_reg);
+        @(negedge clk_reg);
+        pulse_register_reset(ADDR_THRESHOLD2, THRESHOLD_RESET, "first request after the register reset");
+      end
+    join
+    wait_commit_done(2000.0);
+    for (int a = 0; a < 32; a++)
+      if (5'(a) != ADDR_STATUS) reg_expect(5'(a), reset_value(5'(a)), "after the register reset");
+
+    // Reset while a delivery of the running settings is in progress
+    block_values(0, values);
+    write_pending(values);
+    reg_put(ADDR_COMMIT, $urandom);
+    @(negedge clk_reg);
+    pulse_register_reset(ADDR_COMMITTED1, THRESHOLD_RESET, "first request after a register reset in a delivery");
+    wait_commit_done(2000.0);
+    expect_copies('{THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, GAIN_RESET}, 1'b1, "committed copy after the register reset");
+    reg_put(ADDR_THRESHOLD3, 32'h0004_0001);
+    reg_expect(ADDR_THRESHOLD3, 32'h0004_0001, "pending write after the register reset");
+    read_status();
+    if (status_blocks < 1) fail("BLOCKS was cleared by the register reset");
+    wait_drained(15000.0);
+  endtask
+
+  task automatic run_reset_all();
+    logic [31:0] values [4];
+    time_limit_ns = 15000.0;
+    load_case("gap", 0);
+    start_scoreboard();
+
+    // Free running from the simulator's initial state, then every reset at once
+    repeat (3) @(posedge clk_reg);
+    @(negedge clk_dac);
+    rst_core_n = 1'b0;
+    rst_dac_n = 1'b0;
+    rst_reg_n = 1'b0;
+    // Each release at the first falling edge of its clock after 8 periods
+    fork
+      begin
+        #(RESET_CYCLES * core_period_ns);
+        @(negedge clk_core);
+        open_stream(0);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(RESET_CYCLES * DAC_PERIOD_NS);
+        @(negedge clk_dac);
+        rst_dac_n = 1'b1;
+        receiver_on = 1'b1;
+      end
+      begin
+        #(RESET_CYCLES * REG_PERIOD_NS);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        port_checks_on = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES - 2) @(posedge clk_reg);
+        reg_expect(ADDR_ID, ID_VALUE, "first request after all resets");
+      end
+    join
+    last_progress_ns = $realtime;
+    for (int r = 0; r < 4; r++) begin
+      reg_expect(5'(ADDR_THRESHOLD1 + r), reset_value(5'(ADDR_THRESHOLD1 + r)), "after all resets");
+      reg_expect(5'(ADDR_COMMITTED1 + r), reset_value(5'(ADDR_COMMITTED1 + r)), "after all resets");
+    end
+    commit_block_settings(0);
+    block_values(0, values);
+    expect_copies(values, 1'b1, "committed copy");
+    fork
+      follow_settings();
+    join_none
+    wait_drained(10000.0);
+  endtask
+
+  task automatic run_plain(input string name);
+    time_limit_ns = 20000.0;
+    power_up();
+    begin_case(name, 0);
+    credit_percent = 80;
+    start_stream(10);
+    fork
+      follow_settings();
+    join_none
+    wait_drained(15000.0);
+  endtask
+
+  task automatic run_gap();
+    real latency;
+    real second_latency;
+    real minimum;
+    time_limit_ns = 20000.0;
+    power_up();
+    begin_case("gap", 0);
+    if (feed_blocks < 2) fail("gap case needs a second block");
+    start_stream(0);
+    seq_count = BLOCK_SETS;
+
+    // The block must drain in full with no input after it
+    wait (block_accepted_ns[0] > 0.0);
+    while (expected_next < BLOCK_WORDS && $realtime - block_accepted_ns[0] < 2.0 * BLOCK_LATENCY_MAX_NS) @(posedge clk_dac);
+    if (expected_next < BLOCK_WORDS) begin
+      fail($sformatf("only %0d words of the block drained with no later input", expected_next));
+      return;
+    end
+    latency = block_arrival_ns[0] - block_accepted_ns[0];
+    $display("FIGURE block_latency_ns %0.1f", latency);
+    minimum = 3.0 * BLOCK_SETS * core_period_ns;
+    if (latency > BLOCK_LATENCY_MAX_NS || latency < minimum)
+      fail($sformatf("block latency %0.1f ns outside %0.1f to %0.1f ns", latency, minimum, BLOCK_LATENCY_MAX_NS));
+    #500;
+    read_status();
+    if (status_blocks != 1 || status_engine_busy) fail("engine not idle after the only block");
+
+    // Same latency for the next block after the idle time
+    if (settings_change(1)) commit_block_settings(1);
+    @(negedge clk_core);
+    seq_count = 2 * BLOCK_SETS;
+    wait_drained(5000.0);
+    second_latency = block_arrival_ns[1] - block_accepted_ns[1];
+    if (second_latency - latency > DAC_PERIOD_NS + 0.01 || latency - second_latency > DAC_PERIOD_NS + 0.01)
+      fail($sformatf("block latency moved from %0.1f to %0.1f ns", latency, second_latency));
+  endtask
+
+  task automatic run_deadlock();
+    real start_ns;
+    time_limit_ns = 40000.0;
+    stall_limit_ns = 20000.0;
+    power_up();
+    begin_case("stalls", 0);
+    if (feed_blocks < 5) fail("deadlock run needs five blocks");
+    credit_hold = 1'b1;
+    start_stream(0);
+
+    // Hold credits until every buffer set is taken and the engine stands
+    start_ns = $realtime;
+    read_status();
+    while (!(seq_blocked_cycles > 200 && !status_engine_busy && status_blocks >= 2) && $realtime - start_ns < 15000.0)
+      read_status();
+    if ($realtime - start_ns >= 15000.0) fail("the sequencer and the engine never stopped while credits were withheld");
+    #300;
+    if (receiver_fill != RECEIVER_PLACES)
+      fail($sformatf("%0d words arrived while credits were withheld, expected %0d", receiver_fill, RECEIVER_PLACES));
+    credit_hold = 1'b0;
+    follow_settings();
+    wait_drained(20000.0);
+  endtask
+
+  // Core reset swept over each clk_core cycle of a delivery, then the register reset over each clk_reg cycle
+  task automatic run_reset_sweep();
+    longint seen_cycle;
+    longint done_cycle;
+    int window;
+    real start_ns;
+    time_limit_ns = 40000.0;
+    power_up();
+    wait_commit_done(2000.0);
+
+    // The delivery runs from the edge that sees COMMIT to the last STATUS capture that shows it busy
+    reg_put(ADDR_COMMIT, $urandom);
+    seen_cycle = core_cycles - longint'(REG_PERIOD_NS / core_period_ns);
+    done_cycle = core_cycles;
+    read_status();
+    while (status_commit_busy) begin
+      done_cycle = core_cycles;
+      read_status();
+    end
+    window = int'(done_cycle - seen_cycle) + 2;
+    if (window > 120) window = 120;
+    $display("sweeping the core reset over %0d cycles of a delivery", window);
+
+    for (int offset = 0; offset < window; offset++) begin
+      reg_put(ADDR_THRESHOLD1, 32'h0001_0000 + offset);
+      fork
+        reg_put(ADDR_COMMIT, $urandom);
+        begin
+          @(posedge clk_reg);
+          repeat (offset) @(posedge clk_core);
+          @(negedge clk_core);
+          rst_core_n = 1'b0;
+          repeat (RESET_CYCLES) @(posedge clk_core);
+          @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      join
+      start_ns = $realtime;
+      while (seq_ready !== 1'b1 && $realtime - start_ns < 2000.0) @(posedge clk_core);
+      if (seq_ready !== 1'b1) fail($sformatf("seq_ready stayed low after a core reset at offset %0d", offset));
+      wait_commit_done(2000.0);
+      if (status_blocks != 0) fail("BLOCKS not cleared by the core reset");
+      reg_expect(ADDR_COMMITTED1, 32'h0001_0000 + offset, $sformatf("committed copy, core reset at offset %0d", offset));
+    end
+
+    window = int'(window * core_period_ns / REG_PERIOD_NS) + 3;
+    for (int offset = 1; offset < window; offset++) begin
+      reg_put(ADDR_THRESHOLD2, 32'h0002_0000 + offset);
+      fork
+        reg_put(ADDR_COMMIT, $urandom);
+        begin
+          repeat (offset + 1) @(negedge clk_reg);
+          pulse_register_reset(ADDR_THRESHOLD2, THRESHOLD_RESET, $sformatf("first request after a register reset at offset %0d", offset));
+        end
+      join
+      wait_commit_done(2000.0);
+      reg_expect(ADDR_COMMITTED2, THRESHOLD_RESET, $sformatf("committed copy, register reset at offset %0d", offset));
+    end
+
+    // The data path must still run exactly
+    begin_case("gap", 1);
+    start_stream(0);
+    wait_drained(6000.0);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "commit": run_commit();
+      "reset_core": run_reset_core();
+      "reset_dac": run_reset_dac();
+      "reset_reg": run_reset_reg();
+      "reset_all": run_reset_all();
+      "fullscale": run_plain("fullscale");
+      "seampeak": run_plain("seampeak");
+      "gap": run_gap();
+      "deadlock": run_deadlock();
+      "reset_sweep": run_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
