@@ -1,0 +1,142 @@
+# cerredo-cfr build
+#
+# Every stage keeps a stamp that holds the hashes of its inputs. A stamp is
+# rewritten only when those hashes change, so a stage runs again when the
+# content of its inputs changes, not their dates.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := cerredo_cfr
+BUILD := build
+SYN_DIR := $(BUILD)/syn
+FLOW_DIR := $(BUILD)/flow
+STAMP_DIR := $(BUILD)/stamps
+SYNTH_THREADS ?= 8
+FLOW_THREADS ?= 8
+
+include tools/flow.mk
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "synth floorplan place picture   flow stages, each into $(BUILD)/"
+	@echo "floorplan-check                 placed design against the floorplan and scan targets"
+	@echo "ci                              the checks of continuous integration"
+	@echo "cts route                       not yet"
+
+FORCE:
+
+# Rewrites the stamp $@ only if the hashes of its other prerequisites changed
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SDC_FILES := $(FUNC_SDC) constraints/$(DESIGN)_common.sdc
+NETLIST := $(SYN_DIR)/$(DESIGN).v
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(STAMP_DIR)/synth.sha: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(update_stamp)
+
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYN_DIR)
+	$(SYNTH) $(SYN_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYN_DIR)/synth.log
+
+# ---------------------------------------------------------------------------
+# Floorplan: macros, pins, scan swap, taps and power grid
+
+RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
+REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN)/base
+FLOORPLAN_HOOKS := flow/config.mk flow/dont_use.tcl flow/macro_place.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
+
+.PHONY: floorplan
+floorplan: $(FLOORPLAN_DEF) $(FLOW_DIR)/power_sources.toml
+
+$(STAMP_DIR)/floorplan.sha: $(NETLIST) $(SDC_FILES) $(FLOORPLAN_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+# The constraints source their shared file by their own path, so the flow gets
+# a one-line file that sources them where they stand.
+$(FLOORPLAN_DEF): $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(FUNC_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR) flow/write_def.tcl
+
+# Static IR drop with the macro powers and a trial placement of the logic
+$(FLOW_DIR)/power_sources.toml: $(FLOORPLAN_DEF) flow/ir_estimate.tcl
+	ODB=$(RESULTS)/2_floorplan.odb SDC=$(FUNC_SDC) OUT_DIR=$(FLOW_DIR) \
+	  $(PNR) flow/ir_estimate.tcl 2>&1 | tee $(FLOW_DIR)/ir_floorplan.log
+
+# ---------------------------------------------------------------------------
+# Placement: global placement, scan stitch, repair, detailed placement
+
+PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl
+PLACE_DEF := $(RESULTS)/3_place.def
+
+.PHONY: place
+place: $(PLACE_DEF)
+
+$(STAMP_DIR)/place.sha: $(FLOORPLAN_DEF) $(PLACE_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+$(PLACE_DEF): $(STAMP_DIR)/place.sha
+	$(ORFS) do-place
+	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# Later stages
+
+.PHONY: cts route
+cts route:
+	@echo "$@: not yet"; exit 1
+
+# ---------------------------------------------------------------------------
+# Pictures
+
+PICTURE := $(FLOW_DIR)/$(DESIGN)_place.png
+
+.PHONY: picture
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACE_DEF) flow/picture.tcl
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# ---------------------------------------------------------------------------
+# Checks
+
+.PHONY: floorplan-check
+floorplan-check: $(PLACE_DEF)
+	CHECK_DEF=$(PLACE_DEF) CHECK_CONFIG=flow/config.mk \
+	  openroad -no_splash -exit -threads 4 checks/floorplan_check.tcl
+
+# Continuous integration runs every target listed here
+CI_TARGETS += floorplan-check
+
+.PHONY: ci
+ci: $(CI_TARGETS)
+
+# ---------------------------------------------------------------------------
+# Clean
+
+.PHONY: clean-flow clean
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports \
+	  $(STAMP_DIR)/floorplan.sha $(STAMP_DIR)/place.sha
+clean:
+	rm -rf $(SYN_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMP_DIR)

@@ -1,0 +1,61 @@
+# cerredo_cfr on ASAP7, settings of OpenROAD-flow-scripts
+
+CFR_HOOKS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+CFR_ROOT := $(patsubst %/,%,$(dir $(CFR_HOOKS)))
+
+export DESIGN_NAME = cerredo_cfr
+export DESIGN_NICKNAME = cerredo_cfr
+export PLATFORM = asap7
+
+# Libraries
+# LVT is the base flavour and gives flops, clock buffers, taps and fill. SLVT
+# is offered to repair for late paths only. The memories have one typical view,
+# which both corners read.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACROS = fakeram_256x64 fakeregfile_64x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform sets this list after the design's settings, so it is overridden
+# here. DFFHQx4 has no scan twin, and scan flops and clock gates only come from
+# the netlist and the scan swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+  DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_* \
+  DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+
+export SDC_FILE = $(CFR_ROOT)/constraints/cerredo_cfr_func.sdc
+
+# Floorplan
+# The core takes the synthesised cells and the macros at 62 % utilisation,
+# 1.6:1 with the long side east-west, 2.16 um inside the die. Strips and
+# channels are shared out by the macro placement.
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2.16
+
+# Rows stop this far from every macro edge. A fakeram_256x64 brings its 139
+# signal pins out on M4 at 0.288 um pitch along one 42 um edge, and 2 um
+# leaves 55 M3 tracks beside that edge for the vias that take them off,
+# clear of the cell rails.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PLACEMENT_TCL = $(CFR_HOOKS)/macro_place.tcl
+export IO_CONSTRAINTS = $(CFR_HOOKS)/pins.tcl
+export PRE_FLOORPLAN_TCL = $(CFR_HOOKS)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(CFR_HOOKS)/scan_swap.tcl
+export PDN_TCL = $(CFR_HOOKS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(CFR_HOOKS)/scan_stitch.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,13 @@
+# Picture of a placed DEF
+set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
+set platform $flow_home/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(DEF)
+
+# Cells and macros without the grid; display controls other than this one
+# option need the GUI
+save_image -resolution 0.25 -display_option {Nets/* false} $::env(PNG)
