@@ -24,6 +24,8 @@ all: place
 help:
 	@echo "synth floorplan place picture   flow stages, each into $(BUILD)/"
 	@echo "floorplan-check                 placed design against the floorplan and scan targets"
+	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
+	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
 	@echo "ci                              the checks of continuous integration"
 	@echo "cts route                       not yet"
 
@@ -125,11 +127,61 @@ floorplan-check: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) CHECK_CONFIG=flow/config.mk \
 	  openroad -no_splash -exit -threads 4 checks/floorplan_check.tcl
 
-# Continuous integration runs every target listed here
-CI_TARGETS += floorplan-check
+# Reference model, vectors and RTL tests
+
+PYTHON ?= python3
+SIM_FILES := $(BUILD)/sim/rtl.f
+SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv rtl/fakeregfile_64x64.sv
+
+.PHONY: model-test cases cases-check unit-engine unit-top xcheck test
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# The committed vectors and tables must be what the model writes now
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases rtl/cfr_coef_pkg.sv doc/coefficients.rst
+
+unit-engine:
+	tests/unit/engine/run.sh
+
+unit-top:
+	$(PYTHON) tests/unit/top/run.py sim
+
+$(SIM_FILES): design.json FORCE
+	@mkdir -p $(@D)
+	@for f in $(SIM_MODELS) $(RTL_FILES); do echo "$(CURDIR)/$$f"; done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# No control output is unknown once the resets are out, in four-state simulation
+xcheck: $(SIM_FILES)
+	@echo "$(CURDIR)/tb/xcheck_tb.sv" | cat $(SIM_FILES) - > $(BUILD)/sim/xcheck.f
+	tools/simulate.sh $(BUILD)/sim/xcheck.f cerredo_cfr_xcheck_tb 1
+
+test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
+
+# ---------------------------------------------------------------------------
+# Sign-off
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# RTL checks: the lock, design.json, every bench run and the mutants
+.PHONY: signoff-rtl signoff-early signoff
+signoff-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-rtl
+
+# Constraints and taps on the placed design
+signoff-early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
 
 .PHONY: ci
-ci: $(CI_TARGETS)
+ci:
+	checks/ci.sh
 
 # ---------------------------------------------------------------------------
 # Clean

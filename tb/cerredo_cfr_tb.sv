@@ -867,9 +867,10 @@ module cerredo_cfr_tb;
     load_case("gap", 0);
     start_scoreboard();
 
-    // Free running from the simulator's initial state, then every reset at once
-    repeat (3) @(posedge clk_reg);
-    @(negedge clk_dac);
+    // Every reset at once from the simulator's initial state, before the first clock
+    // edge. The design's own assertions only hold once a reset has acted, so the
+    // arbitrary state is not clocked before that.
+    #0.1;
     rst_core_n = 1'b0;
     rst_dac_n = 1'b0;
     rst_reg_n = 1'b0;

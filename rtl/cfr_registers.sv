@@ -1,0 +1,171 @@
+// Register block on clk_reg. Writes collect in the pending copy; COMMIT copies it
+// into the committed copy and delivers that to the core by a four-phase
+// request and acknowledge with the data held in a register of its own. The core
+// asks for the committed copy again after its own reset by holding a level.
+// A COMMIT that arrives during a delivery is acknowledged once the delivery ends.
+module cfr_registers
+  import cfr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Register port
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [4:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // Delivery to the core
+  output logic        delivery_request,
+  output settings_t   delivery_data,
+  input  logic        delivery_acknowledge,
+  input  logic        core_needs_settings,
+
+  // Status from the core
+  input  logic        core_engine_busy,
+  input  logic [15:0] core_blocks_gray
+);
+
+  typedef enum logic [1:0] {
+    DELIVERY_IDLE    = 2'd0,
+    DELIVERY_REQUEST = 2'd1,
+    DELIVERY_RELEASE = 2'd2
+  } delivery_state_t;
+
+  // Crossings from clk_core
+  logic        acknowledge;
+  logic        needs_settings;
+  logic        engine_busy;
+  logic [15:0] blocks_gray;
+  logic [15:0] blocks;
+
+  cfr_sync u_acknowledge_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (delivery_acknowledge),
+    .sync_out (acknowledge)
+  );
+
+  cfr_sync u_needs_settings_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (core_needs_settings),
+    .sync_out (needs_settings)
+  );
+
+  cfr_sync u_engine_busy_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (core_engine_busy),
+    .sync_out (engine_busy)
+  );
+
+  for (genvar i = 0; i < 16; i++) begin : blocks_sync
+    cfr_sync u_sync (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .async_in (core_blocks_gray[i]),
+      .sync_out (blocks_gray[i])
+    );
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : blocks_binary
+    assign blocks[i] = ^blocks_gray[15:i];
+  end
+
+  // Access decode
+  settings_t       pending;
+  settings_t       committed;
+  delivery_state_t delivery_state;
+  logic            delivery_free;
+  logic            access;
+  logic            commit_access;
+  logic            serve;
+  logic            commit;
+  logic            commit_busy;
+  logic [31:0]     read_value;
+
+  assign delivery_free = delivery_state == DELIVERY_IDLE && !acknowledge;
+  assign access        = reg_req && !reg_ack;
+  assign commit_access = access && reg_write && reg_addr == ADDR_COMMIT;
+  assign serve         = access && (!commit_access || delivery_free);
+  assign commit        = serve && commit_access;
+  assign commit_busy   = delivery_state != DELIVERY_IDLE || needs_settings;
+
+  always_comb begin
+    case (reg_addr)
+      ADDR_ID:             read_value = ID_VALUE;
+      ADDR_THRESHOLD1:     read_value = 32'(pending.threshold1);
+      ADDR_THRESHOLD2:     read_value = 32'(pending.threshold2);
+      ADDR_THRESHOLD3:     read_value = 32'(pending.threshold3);
+      ADDR_GAIN:           read_value = 32'(pending.gain);
+      ADDR_STATUS:         read_value = {blocks, 14'd0, engine_busy, commit_busy};
+      ADDR_COMMITTED1:     read_value = 32'(committed.threshold1);
+      ADDR_COMMITTED2:     read_value = 32'(committed.threshold2);
+      ADDR_COMMITTED3:     read_value = 32'(committed.threshold3);
+      ADDR_COMMITTED_GAIN: read_value = 32'(committed.gain);
+      default:             read_value = '0;
+    endcase
+  end
+
+  // Port registers and settings copies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+      pending   <= SETTINGS_RESET;
+      committed <= SETTINGS_RESET;
+    end else begin
+      reg_ack   <= serve;
+      reg_rdata <= (serve && !reg_write) ? read_value : '0;
+      if (serve && reg_write) begin
+        case (reg_addr)
+          ADDR_THRESHOLD1: pending.threshold1 <= reg_wdata[THRESHOLD_W-1:0];
+          ADDR_THRESHOLD2: pending.threshold2 <= reg_wdata[THRESHOLD_W-1:0];
+          ADDR_THRESHOLD3: pending.threshold3 <= reg_wdata[THRESHOLD_W-1:0];
+          ADDR_GAIN:       pending.gain       <= reg_wdata[GAIN_W-1:0];
+          ADDR_COMMIT:     committed          <= pending;
+          default:         ;
+        endcase
+      end
+    end
+  end
+
+  // Delivery. The held copy has no reset, so that a register reset during a
+  // delivery never changes the data that the core may be capturing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivery_state   <= DELIVERY_IDLE;
+      delivery_request <= 1'b0;
+    end else begin
+      case (delivery_state)
+        DELIVERY_IDLE: begin
+          if (!acknowledge && (commit || needs_settings)) begin
+            delivery_state   <= DELIVERY_REQUEST;
+            delivery_request <= 1'b1;
+          end
+        end
+        DELIVERY_REQUEST: begin
+          if (acknowledge) begin
+            delivery_state   <= DELIVERY_RELEASE;
+            delivery_request <= 1'b0;
+          end
+        end
+        default: begin
+          if (!acknowledge) begin
+            delivery_state <= DELIVERY_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && delivery_free && (commit || needs_settings)) begin
+      delivery_data <= commit ? pending : committed;
+    end
+  end
+
+endmodule
