@@ -10,4 +10,5 @@ read_def $::env(DEF)
 
 # Cells and macros without the grid; display controls other than this one
 # option need the GUI
-save_image -resolution 0.25 -display_option {Nets/* false} $::env(PNG)
+set resolution [expr { [info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25 }]
+save_image -resolution $resolution -display_option {Nets/* false} $::env(PNG)
