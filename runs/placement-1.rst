@@ -35,7 +35,7 @@ budget allows (the pass took 22 cycles here).
 
 The floorplan IR estimate, with 4 mW per buffer macro, 3 mW per history macro
 and 181 mW of logic spread by area, read 0.78% on VDD and 0.84% on VSS with
-bumps every 40 um per net. The placed design passed the floorplan and scan
-target check and the sign-off early run (constraints and taps).
+bumps every 40 um per net. The floorplan and scan target check and the
+sign-off early run were not made on this placement; see the next run.
 
 Not run: clock tree, routing, any sign-off check that needs a routed design.
