@@ -22,8 +22,8 @@ module cfr_composite
   output logic [LANES-1:0][ERROR_W-1:0]                 error
 );
 
-  // Stage 6 holds the magnitudes of a sample, stage 8 its peak decisions
-  localparam int STAGES = 8;
+  // Stage 7 holds the magnitudes of a sample, stage 9 its peak decisions
+  localparam int STAGES = 9;
 
   logic gated_clk;
 
@@ -106,7 +106,7 @@ module cfr_composite
   logic [THRESHOLD_W+GAIN_W-1:0] threshold_gain_q;
 
   always_ff @(posedge gated_clk) begin
-    case (stage_pass[5])
+    case (stage_pass[6])
       2'd1: begin
         threshold_q      <= threshold[1];
         gain_q           <= gain[1];
@@ -139,7 +139,8 @@ module cfr_composite
   );
 
   // Clip error of every lane, kept where a peak is found
-  logic [LANES-1:0][ERROR_W-1:0] clip_error;
+  logic [LANES-1:0][ERROR_W-2:0] clip_size;
+  logic [LANES-1:0]              clip_negative;
 
   cfr_clip_error u_clip_error (
     .clk            (gated_clk),
@@ -147,7 +148,8 @@ module cfr_composite
     .negative       (negative),
     .gain           (gain_q),
     .threshold_gain (threshold_gain_q),
-    .error          (clip_error)
+    .size           (clip_size),
+    .size_negative  (clip_negative)
   );
 
   // Peak detector and the history of each pass
@@ -164,12 +166,13 @@ module cfr_composite
     .clk                (gated_clk),
     .magnitude          (magnitude),
     .threshold          (threshold_q),
-    .entry_first        (stage_valid[7] && stage_first[7]),
-    .entry_history      (stage_history[7]),
-    .check_valid        (stage_valid[8]),
-    .check_first        (stage_first[8]),
-    .check_history      (stage_history[8]),
-    .clip_error         (clip_error),
+    .entry_first        (stage_valid[8] && stage_first[8]),
+    .entry_history      (stage_history[8]),
+    .check_valid        (stage_valid[9]),
+    .check_first        (stage_first[9]),
+    .check_history      (stage_history[9]),
+    .clip_size          (clip_size),
+    .clip_negative      (clip_negative),
     .restored_error     (restored_error),
     .restored_pending   (restored_pending),
     .restored_magnitude (restored_magnitude),
@@ -183,17 +186,17 @@ module cfr_composite
 
   cfr_composite_history u_history (
     .clk             (gated_clk),
-    .save            (stage_valid[8] && stage_last[8]),
-    .save_pass       (stage_pass[8]),
+    .save            (stage_valid[9] && stage_last[9]),
+    .save_pass       (stage_pass[9]),
     .save_error      (save_error),
     .save_pending    (save_pending),
     .save_magnitude  (save_magnitude),
     .save_run        (save_run),
-    .entry_pass      (stage_pass[7]),
+    .entry_pass      (stage_pass[8]),
     .entry_error     (restored_error),
     .entry_pending   (restored_pending),
     .entry_magnitude (restored_magnitude),
-    .run_pass        (stage_pass[8]),
+    .run_pass        (stage_pass[9]),
     .run             (restored_run)
   );
 

@@ -3,14 +3,17 @@
 // of its operand, inverted for a minus digit, and the offsets of all copies
 // collect in one constant word. Rows of 3:2 compressors reduce the copies,
 // taken in order of their shift, to two words whose total modulo 2^SUM_W is
-// the exact sum of products, so SUM_W must hold that sum. The caller registers
-// both words and adds them in the next stage.
+// the exact sum of products, so SUM_W must hold that sum. The rows left before
+// the last LATE_LEVELS levels are registered, so the two words come one cycle
+// after the operands, and the caller registers them for the stage after that.
 module cfr_constant_sum #(
   parameter int                     TERMS       = 8,
   parameter int                     OPERAND_W   = 16,
   parameter int                     SUM_W       = 32,
+  parameter int                     LATE_LEVELS = 2,
   parameter logic [TERMS-1:0][31:0] COEFFICIENT = '0
 ) (
+  input  logic                            clk,
   input  logic [TERMS-1:0][OPERAND_W-1:0] operand,
   output logic [SUM_W-1:0]                sum,
   output logic [SUM_W-1:0]                carry
@@ -100,7 +103,9 @@ module cfr_constant_sum #(
     return levels;
   endfunction
 
-  localparam int LEVELS = level_count();
+  localparam int LEVELS   = level_count();
+  localparam int CUT      = (LEVELS > LATE_LEVELS) ? LEVELS - LATE_LEVELS : 0;
+  localparam int CUT_ROWS = rows_after(CUT);
 
   // Copies, the sign bit flipped to make each unsigned
   logic [SUM_W-1:0] copy_rows [ROWS];
@@ -120,7 +125,10 @@ module cfr_constant_sum #(
 
   assign copy_rows[COPIES] = offset();
 
-  // Compressor levels
+  // Compressor levels; level CUT starts from the register
+  logic [SUM_W-1:0] cut_rows [CUT_ROWS];
+  logic [SUM_W-1:0] cut_rows_q [CUT_ROWS];
+
   for (genvar l = 0; l < LEVELS; l++) begin : level
     localparam int IN_ROWS  = rows_after(l);
     localparam int GROUPS   = IN_ROWS / 3;
@@ -129,7 +137,9 @@ module cfr_constant_sum #(
     logic [SUM_W-1:0] in_rows [IN_ROWS];
     logic [SUM_W-1:0] out_rows [OUT_ROWS];
 
-    if (l == 0) begin : from_copies
+    if (l == CUT) begin : from_register
+      assign in_rows = cut_rows_q;
+    end else if (l == 0) begin : from_copies
       assign in_rows = copy_rows;
     end else begin : from_level
       assign in_rows = level[l - 1].out_rows;
@@ -152,12 +162,24 @@ module cfr_constant_sum #(
     end
   end
 
-  if (LEVELS > 0) begin : reduced
+  if (CUT == 0) begin : cut_copies
+    assign cut_rows = copy_rows;
+  end else begin : cut_level
+    assign cut_rows = level[CUT - 1].out_rows;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < CUT_ROWS; r++) begin
+      cut_rows_q[r] <= cut_rows[r];
+    end
+  end
+
+  if (CUT < LEVELS) begin : reduced
     assign sum   = level[LEVELS - 1].out_rows[0];
     assign carry = level[LEVELS - 1].out_rows[1];
   end else begin : direct
-    assign sum   = copy_rows[0];
-    assign carry = (ROWS > 1) ? copy_rows[ROWS - 1] : '0;
+    assign sum   = cut_rows_q[0];
+    assign carry = (CUT_ROWS > 1) ? cut_rows_q[CUT_ROWS - 1] : '0;
   end
 
 endmodule

@@ -35,7 +35,10 @@ module cfr_engine_channel
   output logic [COMPLEX_W-1:0]               result
 );
 
-  localparam int STAGES = 12;
+  localparam int STAGES = 14;
+
+  // Stage in which the decimator takes an error entry; the correction follows it
+  localparam int ENTRY = STAGES - 2;
 
   // The next pass's seed is fetched halfway through this pass, at even
   // positions, in whose cycles no ring read is due.
@@ -176,15 +179,15 @@ module cfr_engine_channel
   logic       ring_read;
   logic [3:0] ring_slot;
 
-  assign ring_read = stage_valid[8] && !stage_address[8][0];
-  assign ring_slot = stage_address[8][4:1] - 4'd2;
+  assign ring_read = stage_valid[ENTRY - 2] && !stage_address[ENTRY - 2][0];
+  assign ring_slot = stage_address[ENTRY - 2][4:1] - 4'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= '0;
     end else begin
       read_enable[0] <= ring_read || fetch_low || fetch_high;
-      read_enable[1] <= stage_valid[7] && stage_history[7] && stage_address[7] < 10'd3;
+      read_enable[1] <= stage_valid[ENTRY - 3] && stage_history[ENTRY - 3] && stage_address[ENTRY - 3] < 10'd3;
     end
   end
 
@@ -192,34 +195,42 @@ module cfr_engine_channel
     if (fetch_low || fetch_high) begin
       read_address[0] <= {next_pass, 3'b111, fetch_high};
     end else begin
-      read_address[0] <= {stage_pass[8], ring_slot};
+      read_address[0] <= {stage_pass[ENTRY - 2], ring_slot};
     end
-    read_address[1] <= {stage_pass[7], stage_address[7][3:0]};
+    read_address[1] <= {stage_pass[ENTRY - 3], stage_address[ENTRY - 3][3:0]};
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(ring_read && (fetch_low || fetch_high)));
 
-  // Original sample for the correction, and the previous block's share for the first projections
-  logic [63:0]                pair;
+  // Original sample for the correction, and the previous block's share for the first projections.
+  // The original is selected and registered one stage ahead of the correction,
+  // which keeps the select on the macro's data out of the correction's adder.
+  logic                       from_history;
+  logic [COMPLEX_W-1:0]       odd_sample;
+  logic [COMPLEX_W-1:0]       original;
   logic [1:0][PARTIAL_W-1:0]  history_share;
+  logic [1:0][PARTIAL_W-1:0]  history_term;
+
+  assign from_history = stage_address[ENTRY] < 10'd4 && !stage_history[ENTRY];
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid[10] && !stage_address[10][0]) begin
-      pair <= read_data[0];
+    if (stage_valid[ENTRY] && !stage_address[ENTRY][0]) begin
+      odd_sample <= read_data[0][63:32];
     end
-    if (stage_valid[9] && stage_address[9] < 10'd3) begin
+    if (from_history) begin
+      original <= '0;
+    end else if (stage_address[ENTRY][0]) begin
+      original <= odd_sample;
+    end else begin
+      original <= read_data[0][31:0];
+    end
+    if (stage_valid[ENTRY - 1] && stage_address[ENTRY - 1] < 10'd3) begin
       history_share[0] <= read_data[1][PARTIAL_W-1:0];
       history_share[1] <= read_data[1][2*PARTIAL_W-1:PARTIAL_W];
     end
   end
 
-  logic                      from_history;
-  logic [COMPLEX_W-1:0]      original;
-  logic [1:0][PARTIAL_W-1:0] history_term;
-
-  assign from_history = stage_address[11] < 10'd4 && !stage_history[11];
-  assign original     = from_history ? '0 : (stage_address[11][0] ? pair[63:32] : pair[31:0]);
-  assign history_term = (stage_history[10] && stage_address[10] < 10'd3) ? history_share : '0;
+  assign history_term = (stage_history[ENTRY] && stage_address[ENTRY] < 10'd3) ? history_share : '0;
 
   // Decimator and correction
   logic [1:0][PARTIAL_W-1:0]      projection;
@@ -231,8 +242,8 @@ module cfr_engine_channel
   ) u_decimator (
     .clk         (gated_clk),
     .error       (error),
-    .entry_valid (stage_valid[10]),
-    .entry_first (stage_first[10]),
+    .entry_valid (stage_valid[ENTRY]),
+    .early_first (stage_first[ENTRY - 1]),
     .history     (history_term),
     .projection  (projection),
     .state       (state)
@@ -257,9 +268,9 @@ module cfr_engine_channel
       saving      <= '0;
       saving_pass <= '0;
     end else begin
-      saving <= {saving[1:0], stage_valid[10] && stage_last[10]};
-      if (stage_valid[10] && stage_last[10]) begin
-        saving_pass <= stage_pass[10];
+      saving <= {saving[1:0], stage_valid[ENTRY] && stage_last[ENTRY]};
+      if (stage_valid[ENTRY] && stage_last[ENTRY]) begin
+        saving_pass <= stage_pass[ENTRY];
       end
     end
   end

@@ -1,6 +1,7 @@
 // Polyphase interpolator of one band: eight composite lanes from four band samples.
-// Each lane's 24 coefficient digits are reduced to a sum and a carry word in
-// one stage and added in the next, which then drops the 12 fraction bits. At a
+// Each lane's 24 coefficient digits are reduced to four rows in the first
+// stage and to a sum and a carry word in the second, which keeps only the
+// carry out of the 12 fraction bits. The third stage adds the two words. At a
 // pass seam the three older samples come from the pass's saved history (seed).
 module cfr_interpolator
   import cfr_pkg::*;
@@ -45,52 +46,64 @@ module cfr_interpolator
 
   localparam int SUM_W = $clog2(bound() + 1) + 1;
 
-  // Delay line: newest sample and the three before it
-  logic [TAPS-1:0][COMPLEX_W-1:0] delay;
+  // Delay line: newest sample and the three before it. Lanes 0 to 3 and 4 to 7
+  // read their own copy, which halves the load on every delay bit.
+  localparam int COPIES = 2;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      delay[0] <= sample;
-      delay[1] <= first ? seed[0] : delay[0];
-      delay[2] <= first ? seed[1] : delay[1];
-      delay[3] <= first ? seed[2] : delay[2];
+  logic [COPIES-1:0][TAPS-1:0][COMPLEX_W-1:0]   delay;
+  logic [COPIES-1:0][2*TAPS-1:0][SAMPLE_W-1:0] operand;
+
+  for (genvar c = 0; c < COPIES; c++) begin : line
+    always_ff @(posedge clk) begin
+      if (load) begin
+        delay[c][0] <= sample;
+        delay[c][1] <= first ? seed[0] : delay[c][0];
+        delay[c][2] <= first ? seed[1] : delay[c][1];
+        delay[c][3] <= first ? seed[2] : delay[c][2];
+      end
+    end
+
+    for (genvar tap = 0; tap < TAPS; tap++) begin : tap_operand
+      assign operand[c][2 * tap]     = delay[c][tap][SAMPLE_W-1:0];
+      assign operand[c][2 * tap + 1] = delay[c][tap][COMPLEX_W-1:SAMPLE_W];
     end
   end
 
-  logic [2*TAPS-1:0][SAMPLE_W-1:0] operand;
-
-  for (genvar tap = 0; tap < TAPS; tap++) begin : tap_operand
-    assign operand[2 * tap]     = delay[tap][SAMPLE_W-1:0];
-    assign operand[2 * tap + 1] = delay[tap][COMPLEX_W-1:SAMPLE_W];
-  end
-
   for (genvar k = 0; k < LANES; k++) begin : lane
-    logic [SUM_W-1:0] partial_sum;
-    logic [SUM_W-1:0] partial_carry;
-    logic [SUM_W-1:0] sum_q;
-    logic [SUM_W-1:0] carry_q;
-    logic [SUM_W-1:0] total;
+    logic [SUM_W-1:0]          partial_sum;
+    logic [SUM_W-1:0]          partial_carry;
+    logic [FRACTION:0]         fraction;
+    logic [SUM_W-FRACTION-1:0] sum_q;
+    logic [SUM_W-FRACTION-1:0] carry_q;
+    logic                      fraction_carry_q;
+    logic [SUM_W-FRACTION-1:0] total;
 
     cfr_constant_sum #(
       .TERMS       (2 * TAPS),
       .OPERAND_W   (SAMPLE_W),
       .SUM_W       (SUM_W),
+      .LATE_LEVELS (2),
       .COEFFICIENT (lane_coefficients(k))
     ) u_sum (
-      .operand (operand),
+      .clk     (clk),
+      .operand (operand[k * COPIES / LANES]),
       .sum     (partial_sum),
       .carry   (partial_carry)
     );
 
+    // The fraction bits are dropped, so only their carry is kept
+    assign fraction = {1'b0, partial_sum[FRACTION-1:0]} + {1'b0, partial_carry[FRACTION-1:0]};
+
     always_ff @(posedge clk) begin
-      sum_q   <= partial_sum;
-      carry_q <= partial_carry;
+      sum_q            <= partial_sum[SUM_W-1:FRACTION];
+      carry_q          <= partial_carry[SUM_W-1:FRACTION];
+      fraction_carry_q <= fraction[FRACTION];
     end
 
-    assign total = sum_q + carry_q;
+    assign total = sum_q + carry_q + (SUM_W - FRACTION)'(fraction_carry_q);
 
     always_ff @(posedge clk) begin
-      lane_value[k] <= LANE_VALUE_W'($signed(total[SUM_W-1:FRACTION]));
+      lane_value[k] <= LANE_VALUE_W'($signed(total));
     end
   end
 

@@ -22,7 +22,8 @@ module cfr_peak_detector
   input  logic                               check_valid,
   input  logic                               check_first,
   input  logic                               check_history,
-  input  logic [LANES-1:0][ERROR_W-1:0]      clip_error,
+  input  logic [LANES-1:0][ERROR_W-2:0]      clip_size,
+  input  logic [LANES-1:0]                   clip_negative,
 
   // History of the pass in each stage
   input  logic [LANES-2:0][ERROR_W-1:0]      restored_error,
@@ -157,6 +158,15 @@ module cfr_peak_detector
   always_ff @(posedge clk) begin
     if (check_valid) begin
       run_q <= next_run;
+    end
+  end
+
+  // Signed clip errors
+  logic [LANES-1:0][ERROR_W-1:0] clip_error;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      clip_error[k] = clip_negative[k] ? -ERROR_W'(clip_size[k]) : ERROR_W'(clip_size[k]);
     end
   end
 

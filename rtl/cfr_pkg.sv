@@ -21,7 +21,7 @@ package cfr_pkg;
   localparam int HISTORY_WORDS  = 64;
 
   // Cycles from a sample at the engine's input to its corrected sample at the output
-  localparam int ENGINE_LATENCY = 12;
+  localparam int ENGINE_LATENCY = 14;
 
   // DAC link
   localparam int DAC_CREDITS    = 16;

@@ -141,7 +141,7 @@ module engine_tb;
   int magnitude_errors = 0;
 
   always @(posedge clk) begin
-    if (rst_n && magnitude.size() > 0 && u_engine.u_composite.stage_valid[6]) begin
+    if (rst_n && magnitude.size() > 0 && u_engine.u_composite.stage_valid[7]) begin
       if (u_engine.u_composite.magnitude !== magnitude[magnitude_index]) begin
         if (magnitude_errors < 10) begin
           $display("magnitude mismatch at index %0d: got %h expected %h",

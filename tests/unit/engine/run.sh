@@ -1,13 +1,11 @@
 #!/bin/bash
 # Engine unit bench: every case, with and without idle cycles between passes.
-# Usage: run.sh [synth]. Builds into build/engine; exits non-zero on any failure.
+# Usage: run.sh. Builds into build/engine; exits non-zero on any failure.
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=$ROOT/build/engine
 VERILATOR=${VERILATOR:-verilator}
-SIM_EXE=${SIM_EXE:-poppy}
-SYNTH_EXE=${SYNTH_EXE:-gatesyn}
 PYTHON=${PYTHON:-python3}
 cd "$ROOT"
 
@@ -20,61 +18,6 @@ RTL=(
 MODELS=(tb/models/ICGx2_ASAP7_75t_L.sv rtl/fakeregfile_64x64.sv)
 mkdir -p "$BUILD/log"
 
-# Quick synthesis at the slow corner: cells, Vt mix and the worst paths
-if [ "${1:-}" = synth ]; then
-  cat > "$BUILD/engine.sdc" <<'SDC'
-create_clock -name clk -period 666 [get_ports clk]
-set_clock_uncertainty -setup 20 [get_clocks clk]
-set_timing_derate -early -cell_delay -net_delay 0.95
-set_timing_derate -late -cell_delay -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
-set_input_delay 100 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
-set_output_delay 100 -clock clk [all_outputs]
-SDC
-
-  cat > "$BUILD/engine_synth.tcl" <<TCL
-set platform \$::env(FLOW_HOME)/platforms/asap7
-set libs {}
-foreach vt {LVT SLVT} {
-  foreach part {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz
-                OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
-                SIMPLE_%_SS_nldm_211120.lib.gz} {
-    lappend libs \$platform/lib/NLDM/asap7sc7p5t_[string map [list % \$vt] \$part]
-  }
-}
-lappend libs \$platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty {*}\$libs
-set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* *DFF*_ASAP7_75t_SL
-  SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-}
-read_lef \$platform/lef/asap7_tech_1x_201209.lef
-read_lef \$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef \$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef \$platform/lef/fakeregfile_64x64.lef
-set_thread_count 4
-read_rtl -top cfr_engine -ignore_assertions -blackbox fakeregfile_64x64 ${RTL[*]} rtl/fakeregfile_64x64.sv
-set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
-set_keep_hierarchy -all -across
-read_sdc $BUILD/engine.sdc
-set_layout_estimate -figures {leak_price 0.3}
-synthesize
-report_results
-report_cell_usage > $BUILD/engine.stat
-report_estimate -path_count 4 > $BUILD/engine_estimate.txt
-report_checks -path_count 3000 -format end > $BUILD/engine_endpoints.txt
-report_checks -path_count 3 > $BUILD/engine_paths.txt
-write_netlist $BUILD/engine.v
-TCL
-  "$SYNTH_EXE" "$BUILD/engine_synth.tcl" 2>&1 | tee "$BUILD/log/synth.log"
-  exit "${PIPESTATUS[0]}"
-fi
 
 # Vectors from the reference model for the cases that have none, and the
 # composite magnitudes of every case
@@ -147,8 +90,9 @@ run engine-corrupt-line fail "$bench" +input=tests/cases/engine/engine_in.hex +e
 
 # Four-state runs: unset registers and macro words must not reach a valid output
 for name in engine seampeak; do
-  run "$name-four-state" pass "$SIM_EXE" sim --top engine_tb "${MODELS[@]}" "${RTL[@]}" \
-    tests/unit/engine/engine_tb.sv $(vectors "$name") +gap_mode=random +gap=5 +reset_at=2500
+  printf '%s\n' "${MODELS[@]}" "${RTL[@]}" tests/unit/engine/engine_tb.sv > "$BUILD/four_state.f"
+  run "$name-four-state" pass tools/simulate.sh "$BUILD/four_state.f" engine_tb 1 \
+    $(vectors "$name") +gap_mode=random +gap=5 +reset_at=2500
 done
 
 echo "$passed passed, $failed failed"
