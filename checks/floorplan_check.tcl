@@ -14,7 +14,7 @@ set top_routing_layer M7
 set buffer_count 32
 set history_count 8
 set chain_clocks {}
-for { set chain 0 } { $chain < 32 } { incr chain } {
+for { set chain 0 } { $chain < 48 } { incr chain } {
   lappend chain_clocks clk_core
 }
 lappend chain_clocks clk_dac clk_reg

@@ -50,10 +50,10 @@ set_input_delay {*}$dac_reference -min 0 [get_ports rst_dac_n]
 set_input_delay {*}$reg_reference -max $south_budget [get_ports rst_reg_n]
 set_input_delay {*}$reg_reference -min 0 [get_ports rst_reg_n]
 
-# Scan, chains 0 to 31 on clk_core, 32 on clk_dac and 33 on clk_reg
+# Scan, chains 0 to 47 on clk_core, 48 on clk_dac and 49 on clk_reg
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -61,14 +61,14 @@ set_input_delay {*}$core_reference -max $south_budget [get_ports [list scan_en {
 set_input_delay {*}$core_reference -min 0 [get_ports [list scan_en {*}$core_scan_in]]
 set_output_delay {*}$core_reference -max $south_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_reference -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$dac_reference -max $south_budget [get_ports {scan_in[32]}]
-set_input_delay {*}$dac_reference -min 0 [get_ports {scan_in[32]}]
-set_output_delay {*}$dac_reference -max $south_budget [get_ports {scan_out[32]}]
-set_output_delay {*}$dac_reference -min 0 [get_ports {scan_out[32]}]
-set_input_delay {*}$reg_reference -max $south_budget [get_ports {scan_in[33]}]
-set_input_delay {*}$reg_reference -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$reg_reference -max $south_budget [get_ports {scan_out[33]}]
-set_output_delay {*}$reg_reference -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$dac_reference -max $south_budget [get_ports {scan_in[48]}]
+set_input_delay {*}$dac_reference -min 0 [get_ports {scan_in[48]}]
+set_output_delay {*}$dac_reference -max $south_budget [get_ports {scan_out[48]}]
+set_output_delay {*}$dac_reference -min 0 [get_ports {scan_out[48]}]
+set_input_delay {*}$reg_reference -max $south_budget [get_ports {scan_in[49]}]
+set_input_delay {*}$reg_reference -min 0 [get_ports {scan_in[49]}]
+set_output_delay {*}$reg_reference -max $south_budget [get_ports {scan_out[49]}]
+set_output_delay {*}$reg_reference -min 0 [get_ports {scan_out[49]}]
 
 # Output FIFO between clk_core and clk_dac. The Gray pointers and the storage words are
 # bounded to one clk_core period, the shorter of the two, so that pointer bits land

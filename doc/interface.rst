@@ -7,8 +7,8 @@ lowers the peaks of their real composite in three passes, and sends the
 corrected sub-band samples to the DAC side on ``clk_dac``. Settings are
 written through a request/acknowledge register port on ``clk_reg``. This
 document gives everything that can be seen at the ports and registers. The
-signal processing is defined bit for bit in the specification
-(``specification.rst``, section "Signal processing"), and the reference model
+signal processing is defined bit for bit in the Specification of cerredo-cfr,
+section "Signal processing", and the reference model
 implements exactly that definition.
 
 Ports
@@ -128,12 +128,12 @@ ends in ``_n``.
      - scan shift enable; 0 in functional mode
    * - ``scan_in``
      - in
-     - 34
+     - 50
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 34
+     - 50
      -
      - scan chain outputs; 0 in the RTL, stitched after placement
 

@@ -65,23 +65,23 @@ set register_start [expr { $centre - 6.0 - 0.5 * ([llength $register] - 1) }]
 place_row $register M5 $register_start $die_south 0.5
 
 # South edge, scan
-# Chains 0 to 15 lie west of the register port, 16 to 31 east of the centre,
+# Chains 0 to 23 lie west of the register port, 24 to 47 east of the centre,
 # the clk_dac chain at the east end and the clk_reg chain beside its port.
 proc place_scan_pair { chain x y } {
   place_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] M5 $x $y 1.0
 }
 set west_end [expr { $register_start - 4.0 }]
-set step [expr { ($west_end - 2.0 - $core_west) / 16.0 }]
-for { set chain 0 } { $chain < 16 } { incr chain } {
+set step [expr { ($west_end - 2.0 - $core_west) / 24.0 }]
+for { set chain 0 } { $chain < 24 } { incr chain } {
   place_scan_pair $chain [expr { $core_west + 2.0 + ($chain + 0.25) * $step }] $die_south
 }
 set east_start [expr { $centre + 6.0 }]
-set step [expr { ($core_east - 18.0 - $east_start) / 16.0 }]
-for { set chain 16 } { $chain < 32 } { incr chain } {
-  place_scan_pair $chain [expr { $east_start + ($chain - 16 + 0.25) * $step }] $die_south
+set step [expr { ($core_east - 18.0 - $east_start) / 24.0 }]
+for { set chain 24 } { $chain < 48 } { incr chain } {
+  place_scan_pair $chain [expr { $east_start + ($chain - 24 + 0.25) * $step }] $die_south
 }
-place_scan_pair 32 [expr { $core_east - 8.0 }] $die_south
-place_scan_pair 33 [expr { $register_start - 2.5 }] $die_south
+place_scan_pair 48 [expr { $core_east - 8.0 }] $die_south
+place_scan_pair 49 [expr { $register_start - 2.5 }] $die_south
 
 # Every signal port must have been placed here
 foreach bterm [$block getBTerms] {

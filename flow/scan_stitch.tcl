@@ -1,15 +1,15 @@
 # Scan stitch by location, after global placement
 #
-# Each clock has its own chains: clk_core chains 0 to 31, clk_dac chain 32 and
-# clk_reg chain 33. The clk_core flops are cut into eight slices west to east
-# and each slice into four groups south to north, all of equal count, so that
+# Each clock has its own chains: clk_core chains 0 to 47, clk_dac chain 48 and
+# clk_reg chain 49. The clk_core flops are cut into eight slices west to east
+# and each slice into six groups south to north, all of equal count, so that
 # chain numbers rise from west to east like the scan pins. Within a group the
 # chain runs north through its west half and back south through its east half,
 # row by row, so that both of its ends lie near the south edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chains_by_clock {clk_core {0 8 4} clk_dac {32 1 1} clk_reg {33 1 1}}
+set chains_by_clock {clk_core {0 8 6} clk_dac {48 1 1} clk_reg {49 1 1}}
 set first_stage_pattern {first_stage}
 set row_height [expr { round(5.4 * $dbu) }]
 

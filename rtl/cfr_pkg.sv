@@ -28,7 +28,7 @@ package cfr_pkg;
   localparam int FIFO_DEPTH     = 8;
 
   // Test
-  localparam int SCAN_CHAINS    = 34;
+  localparam int SCAN_CHAINS    = 50;
 
   // Register map (word addresses)
   localparam logic [4:0] ADDR_ID             = 5'h00;

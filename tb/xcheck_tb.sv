@@ -45,7 +45,7 @@ module cerredo_cfr_xcheck_tb;
   logic [31:0] reg_wdata = '0;
   logic reg_ack;
   logic [31:0] reg_rdata;
-  logic [33:0] scan_out;
+  logic [49:0] scan_out;
 
   cerredo_cfr dut (
     .clk_core   (clk_core),
@@ -68,7 +68,7 @@ module cerredo_cfr_xcheck_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .scan_en    (1'b0),
-    .scan_in    (34'b0),
+    .scan_in    (50'b0),
     .scan_out   (scan_out)
   );
 
