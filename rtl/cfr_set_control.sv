@@ -151,7 +151,6 @@ module cfr_set_control
   assign drain_start_set   = result_set;
   assign drain_start_delay = publish_delay[result_set];
   assign drain_release     = drain_done || !drain_allowed;
-  assign fill_open         = fill_mode == FILL_OPEN;
 
   // Set states. At most one event falls on a set in a cycle.
   set_state_t [SETS-1:0] state_next;
@@ -212,7 +211,8 @@ module cfr_set_control
     end
   end
 
-  // Fill
+  // Fill. fill_open is the OPEN state decoded ahead into a register of its own,
+  // because it reaches the skid buffer at the west edge from the centre.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_mode     <= FILL_IDLE;
@@ -220,8 +220,10 @@ module cfr_set_control
       fill_delay    <= '0;
       done_arrived  <= '0;
       done_seen     <= '0;
+      fill_open     <= 1'b0;
     end else begin
       done_arrived <= fill_done;
+      fill_open    <= (fill_mode == FILL_IDLE && fill_claim) || (fill_mode == FILL_OPEN && !last_pop);
       case (fill_mode)
         FILL_IDLE: begin
           if (fill_claim) begin
@@ -302,6 +304,9 @@ module cfr_set_control
   end
 
   // Checks
+  fill_open_is_state: assert property (@(posedge clk) disable iff (!rst_n)
+    fill_open == (fill_mode == FILL_OPEN));
+
   start_and_claim_differ: assert property (@(posedge clk) disable iff (!rst_n)
     block_start && fill_claim |-> start_b != highest_empty);
 
