@@ -88,7 +88,7 @@ $(FLOW_DIR)/power_sources.toml: $(FLOORPLAN_DEF) flow/ir_estimate.tcl
 # ---------------------------------------------------------------------------
 # Placement: global placement, scan stitch, repair, detailed placement
 
-PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl
+PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_DEF := $(RESULTS)/3_place.def
 
 .PHONY: place

@@ -54,6 +54,7 @@ export PDN_TCL = $(CFR_HOOKS)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(CFR_HOOKS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(CFR_HOOKS)/place_repair.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
