@@ -5,10 +5,9 @@ This part of the specification covers everything around the engine: the
 buffer sets and their roles, the memory schedule, the fill from the sequencer
 link, the drain through the output FIFO to the DAC link, the register block
 and the delivery of settings to the core, and the resets. Figures that depend
-on the engine are given for ``ENGINE_LATENCY`` = 12, the value in
-``rtl/cfr_pkg.sv``. The schedule is derived from that constant in
-``rtl/cfr_buffer_pkg.sv``, so a change of the engine moves the slots and the
-latencies with it.
+on the engine are given for ``ENGINE_LATENCY`` = 14, the value in the package
+``cfr_pkg``. The package ``cfr_buffer_pkg`` derives the schedule from that
+constant, so a change of the engine moves the slots and the latencies with it.
 
 Buffer sets
 -----------
@@ -124,7 +123,7 @@ role has a slot of its own. The frame counter starts at 0 with the core reset.
 Half 1 of every set runs two cycles after half 0, so that the later two
 samples of a word wait less on both the read and the write side.
 
-.. list-table:: Slots (frame phase of the macro access, ``ENGINE_LATENCY`` = 12)
+.. list-table:: Slots (frame phase of the macro access, ``ENGINE_LATENCY`` = 14)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -135,19 +134,21 @@ samples of a word wait less on both the read and the write side.
      - 0
      - 2
    * - engine write
+     - 3
+     - 1
+   * - fill write
      - 1
      - 3
-   * - fill write
+   * - drain read
      - 2
      - 0
-   * - drain read
-     - 3
-     - 1
 
 The engine read slot is fixed at phase 0. The engine write slot follows from
 the pipeline, at (5 + ``ENGINE_LATENCY``) mod 4, and the fill and drain take
 the other two phases, the fill the earlier one. Should the write slot fall on
-the read slot, the engine results pass one more register first.
+the read slot, the engine results pass one more register first and the write
+slot becomes phase 1. With 14 cycles the write slot is phase 3, so the fill
+writes at phase 1 and the drain reads at phase 2.
 
 A set can change role at any cycle. At a seam the same macro may be read for
 one pass and written for the previous one in alternate cycles, but never twice
@@ -175,8 +176,8 @@ brackets are passes.
      - 1
      -
      -
-     - write 251 (1)
      -
+     - write 250 (1)
    * - 1022
      - 2
      -
@@ -187,8 +188,8 @@ brackets are passes.
      - 3
      -
      -
-     -
      - write 251 (1)
+     -
    * - 1024
      - 0
      -
@@ -199,8 +200,8 @@ brackets are passes.
      - 1
      -
      -
-     - write 252 (1)
      -
+     - write 251 (1)
    * - 1026
      - 2
      -
@@ -211,8 +212,8 @@ brackets are passes.
      - 3
      -
      -
-     -
      - write 252 (1)
+     -
    * - ...
      -
      -
@@ -229,8 +230,8 @@ brackets are passes.
      - 1
      -
      -
-     - write 255 (1)
      -
+     - write 254 (1)
    * - 1038
      - 2
      -
@@ -241,8 +242,8 @@ brackets are passes.
      - 3
      -
      -
-     -
      - write 255 (1)
+     -
    * - 1040
      - 0
      -
@@ -251,10 +252,10 @@ brackets are passes.
      -
    * - 1041
      - 1
-     - write 0 (2)
      -
      -
      -
+     - write 255 (1)
    * - 1042
      - 2
      -
@@ -263,6 +264,18 @@ brackets are passes.
      - read 4 (2)
    * - 1043
      - 3
+     - write 0 (2)
+     -
+     -
+     -
+   * - 1044
+     - 0
+     -
+     -
+     - read 5 (2)
+     -
+   * - 1045
+     - 1
      -
      - write 0 (2)
      -
@@ -297,8 +310,8 @@ The old B still takes the last writes of pass 3 and is then drained.
      - 1
      -
      -
-     - write 251 (3)
      -
+     - write 250 (3)
      -
      -
    * - 3070
@@ -313,8 +326,8 @@ The old B still takes the last writes of pass 3 and is then drained.
      - 3
      -
      -
-     -
      - write 251 (3)
+     -
      -
      -
    * - 3072
@@ -329,8 +342,8 @@ The old B still takes the last writes of pass 3 and is then drained.
      - 1
      -
      -
-     - write 252 (3)
      -
+     - write 251 (3)
      -
      -
    * - 3074
@@ -349,28 +362,12 @@ The old B still takes the last writes of pass 3 and is then drained.
      -
      -
      -
-   * - 3085
-     - 1
-     -
-     -
-     - write 255 (3)
-     -
-     -
-     -
-   * - 3086
-     - 2
-     -
-     -
-     -
-     -
-     -
-     - read 3 (1)
    * - 3087
      - 3
      -
      -
-     -
      - write 255 (3)
+     -
      -
      -
    * - 3088
@@ -383,10 +380,10 @@ The old B still takes the last writes of pass 3 and is then drained.
      -
    * - 3089
      - 1
-     - write 0 (1)
      -
      -
      -
+     - write 255 (3)
      -
      -
    * - 3090
@@ -399,9 +396,9 @@ The old B still takes the last writes of pass 3 and is then drained.
      - read 4 (1)
    * - 3091
      - 3
-     -
      - write 0 (1)
-     - drain 0
+     -
+     -
      -
      -
      -
@@ -415,16 +412,41 @@ The old B still takes the last writes of pass 3 and is then drained.
      -
    * - 3093
      - 1
-     - write 1 (1)
+     -
+     - write 0 (1)
+     -
+     -
+     -
+     -
+   * - 3094
+     - 2
      -
      -
      - drain 0
      -
      -
+     - read 5 (1)
+   * - 3095
+     - 3
+     - write 1 (1)
+     -
+     -
+     -
+     -
+     -
+   * - 3096
+     - 0
+     -
+     -
+     -
+     - drain 0
+     - read 6 (1)
+     -
 
-B lands in cycle 3087 and is a result from cycle 3088. The drain starts in the
-same cycle and reads word 0 of B in its slots 3091 (half 0) and 3093 (half 1). The fill writes whichever set it holds
-in its own slots, which no other role uses.
+B lands in cycle 3089 and is a result from cycle 3090. The drain starts in the
+same cycle and reads word 0 of B in its next slots, 3094 (half 0) and 3096
+(half 1). The fill writes whichever set it holds in its own slots, which no
+other role uses.
 
 Read-to-write latency
 ---------------------
@@ -453,8 +475,8 @@ cycles after half 0.
      - 1
      - 1
    * - engine (``ENGINE_LATENCY``)
-     - 12
-     - 12
+     - 14
+     - 14
    * - wait for the other sample of the pair
      - 1
      - 0
@@ -462,21 +484,23 @@ cycles after half 0.
      - 1
      - 1
    * - read to write of the same address
-     - 17
-     - 17
+     - 19
+     - 19
    * - lag of the pass (4 positions, one word)
      - 4
      - 4
    * - read to write of the position
-     - 21
-     - 21
+     - 23
+     - 23
 
 In general the figure is ``ENGINE_LATENCY`` + 9, plus one when the engine
-results need the extra register, so the engine may take up to 19 cycles. The
-assertion ``position_latency`` in ``cfr_engine_control`` checks every position
-of words 1 to 255 against this figure in every run. The first word of each
-pass carries positions of the previous block, which come from the engine's
-history.
+results need the extra register (``POSITION_LATENCY`` in ``cfr_buffer_pkg``).
+The extra register is needed whenever (5 + ``ENGINE_LATENCY``) mod 4 is 0. At
+19 cycles it would make 29, so the engine may take up to 18 cycles, which give
+27. The assertion ``position_latency`` in ``cfr_engine_control`` checks every
+position of words 1 to 255 against this figure in every run, and that the
+figure is at most 28. The first word of each pass carries positions of the
+previous block, which come from the engine's history.
 
 Fill
 ----
@@ -528,7 +552,7 @@ The latency is fixed from the acceptance of a block's last sample set to its
 first word on the DAC link, when the engine is idle, the previous block has
 been sent, the FIFO is empty and the receiver returns credits. The block
 starts at a frame boundary, and the last fill write of the far bands waits for
-its slot, so the block starts 7 to 10 cycles after the acceptance, depending
+its slot, so the block starts 8 to 11 cycles after the acceptance, depending
 on where in the frame the last sample set came. The FIFO makes up the
 difference. The set control works out the missing cycles from the frame phase
 of the last pop and the FIFO shows its write pointer to ``clk_dac`` that many
@@ -544,21 +568,27 @@ held.
    * - last sample set leaves the skid buffer
      - E + 1
    * - block start (d = 0 to 3 cycles of frame alignment)
-     - E + 7 + d
+     - E + 8 + d
    * - first read slot
-     - E + 9 + d
+     - E + 10 + d
    * - slot of the last write of pass 3
-     - E + 3096 + d
+     - E + 3099 + d
    * - drain start
-     - E + 3097 + d
-   * - first FIFO write
+     - E + 3100 + d
+   * - first drain read slot
      - E + 3104 + d
+   * - first FIFO write
+     - E + 3108 + d
    * - write pointer shown to ``clk_dac`` (held 3 - d cycles)
-     - E + 3109
+     - E + 3113
 
-The write pointer changes at the ``clk_core`` edge 3108 cycles after E, which
-is 2069.9 ns. With the present slots this is 3096 + ``ENGINE_LATENCY`` cycles. It passes a two-flop synchroniser, after which the word is taken
-into the output register, so ``dac_valid`` and ``dac_block`` rise two to three
+The write pointer changes at the ``clk_core`` edge 3112 cycles after E, which
+is 2072.6 ns with the 666 ps clock of the benches. With the present slots this
+is 3098 + ``ENGINE_LATENCY`` cycles. The slots move with the engine latency,
+and with them the frame alignment of the block start and the drain's wait for
+its first slot, so another engine latency needs this table worked out again.
+The pointer passes a two-flop synchroniser, after which the word is taken into
+the output register, so ``dac_valid`` and ``dac_block`` rise two to three
 ``clk_dac`` cycles later.
 
 .. list-table:: Fixed block latency
@@ -568,15 +598,17 @@ into the output register, so ``dac_valid`` and ``dac_block`` rise two to three
    * - from the acceptance edge to
      - time
    * - the write pointer update
-     - 3108 clk_core cycles, 2069.9 ns
+     - 3112 clk_core cycles, 2072.6 ns
    * - ``dac_block`` high on the port
-     - 2071.9 ns to 2072.9 ns
+     - 2074.6 ns to 2075.6 ns
    * - the ``clk_dac`` edge that takes word 0
-     - 2072.9 ns to 2073.9 ns
+     - 2075.6 ns to 2076.6 ns
 
-The spread of one ``clk_dac`` cycle is the crossing jitter. The unit runs
-measured 2073.0 ns to 2073.7 ns over blocks accepted in every phase of the
-frame. Blocks that arrive back to back are drained every 3072 cycles.
+The spread of one ``clk_dac`` cycle is the crossing jitter. The unit run
+``gap`` measured 2075.8 ns to 2076.4 ns for the edge that takes word 0,
+depending on the seed, over six blocks accepted at random points of the frame.
+Blocks that arrive back to back are drained every 3072 cycles. The figures of
+the top-level bench are in "Specification of cerredo-cfr", section "Latency".
 
 Settings path
 -------------
@@ -784,7 +816,9 @@ Clock gates
 -----------
 
 All clock gates are ``cfr_clock_gate`` instances directly on the root clock,
-one level deep, with ``test_enable`` on ``scan_en``. There are 89.
+one level deep, with ``test_enable`` on ``scan_en``. There are 94, the five of
+the engine included: 93 on ``clk_core``, one on ``clk_dac``
+(``u_dac_link.u_data_gate``) and none on ``clk_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -824,6 +858,10 @@ one level deep, with ``test_enable`` on ``scan_en``. There are 89.
    * - ``u_dac_link.u_data_gate``
      - 1
      - a word sent, or the reset
+   * - ``u_engine.band[b].u_channel.u_clock_gate``,
+       ``u_engine.u_composite.u_clock_gate``
+     - 5
+     - a sample on the engine's inputs or in its stages
 
 Checks in the RTL
 -----------------
@@ -843,7 +881,7 @@ The RTL carries assertions that every simulation checks.
      - a macro is written only in a filling or working set and read only in a
        working or draining set
    * - ``position_latency``
-     - every position is written exactly ``ENGINE_LATENCY`` + 9 cycles (21)
+     - every position is written exactly ``POSITION_LATENCY`` cycles (23)
        after its read, and that is at most 28
    * - ``fill_pair_not_lost``, ``skid_never_overflows``
      - no fill data is overwritten before it is written

@@ -8,7 +8,7 @@ returns each band's share of the clip error, which the band subtracts from
 its own input four positions back. The arithmetic is the one of the
 specification (Specification of cerredo-cfr, section "Signal processing"),
 bit for bit. Input index *i* of a pass leaves as output index *i* exactly
-ENGINE_LATENCY = 12 cycles later, whatever the gaps between passes.
+ENGINE_LATENCY = 14 cycles later, whatever the gaps between passes.
 
 The engine has four band channels and a composite section. A band channel
 sits in the band's own logic channel beside its buffer macros and holds the
@@ -69,7 +69,7 @@ Ports
    * - ``out_valid``, ``out_first``, ``out_pass``
      - out
      - 1, 1, 2
-     - ``in_valid``, ``in_first`` and ``in_pass`` of the same index, 12 cycles later
+     - ``in_valid``, ``in_first`` and ``in_pass`` of the same index, 14 cycles later
    * - ``out_sample``
      - out
      - 4 x 32
@@ -77,14 +77,14 @@ Ports
    * - ``busy``
      - out
      - 1
-     - a sample is in one of the twelve stages
+     - a sample is in one of the fourteen stages
 
 Pipeline
 --------
 
 Cycle 0 is the cycle in which a sample set is on the inputs. The table gives
 the work of each cycle for that set; its result is registered at the end of
-the cycle, and the corrected set is on the outputs in cycle 12.
+the cycle, and the corrected set is on the outputs in cycle 14.
 
 .. list-table::
    :header-rows: 1
@@ -100,34 +100,44 @@ the cycle, and the corrected set is on the outputs in cycle 12.
      - delay line, seeded at a pass's first set; ring write at odd positions
      - T x g, two partial products
    * - 2
-     - tap sums of all eight lanes, as sum and carry words
+     - tap sums of all eight lanes, all but the last two rows of compressors
      - T x g
    * - 3
-     - lane values: add the two words, drop 12 fraction bits
+     - tap sums, last two rows, as sum and carry words above the fraction and
+       the carry out of the 12 fraction bits
      -
    * - 4
+     - lane values: add the two words and the fraction carry
      -
-     - bands 0 + 1 and bands 2 + 3, one pair on each side of the centre
    * - 5
      -
-     - composite, magnitude and sign; settings of this set's pass
+     - bands 0 + 1 and bands 2 + 3, one pair on each side of the centre
    * - 6
      -
-     - lanes against the threshold and each other; clip error size
+     - composite, magnitude and sign; settings of this set's pass
    * - 7
      -
-     - runs, peak candidates and the run maximum at lane 7; signed clip error;
-       error entry of output *i* for the channels
+     - lanes against the threshold and each other; a x g - T x g as sum and
+       carry words
    * - 8
-     - error return register
-     - carried-maximum loop and the peaks of this set (they go to entry *i* + 1)
-   * - 9
-     - decimator tap sums, as sum and carry words
      -
+     - runs, peak candidates and the run maximum at lane 7; clip error size,
+       saturated; error entry of output *i* for the channels
+   * - 9
+     - error return register, one copy for I and one for Q
+     - carried-maximum loop, signed clip errors and the peaks of this set
+       (they go to entry *i* + 1)
    * - 10
-     - carried sums and projection
+     - decimator tap sums, all but the last two rows of compressors
      -
    * - 11
+     - decimator tap sums, last two rows, as sum and carry words; original
+       sample read
+     -
+   * - 12
+     - carried sums and projection; original sample selected
+     -
+   * - 13
      - corrected sample, saturated
      -
 
@@ -139,25 +149,38 @@ band 3 channel to the centre, is about 110 um of the 300 um core, which a
 buffered wire covers in well under a cycle; the first placement will show
 whether the pair sums can move into the centre.
 
-One pass from buffer read to write-back then takes 2 cycles of read, up to 2
-of unpacking, 12 in the engine, 2 to pack and write, and the stream lag G = 4,
-which is 22 cycles against the 28 of the specification.
+One pass from buffer read to write-back then takes ``ENGINE_LATENCY`` + 9 =
+23 cycles against the limit of 28, the stream lag G = 4 included. The other 5
+cycles are the read, the unpacking, the wait for the other sample of a pair
+and the write slot ("Buffers, links and settings", section "Read-to-write
+latency").
 
 Arithmetic
 ----------
 
-Each interpolator lane sums 24 signed digits of its eight coefficients times
-16-bit samples. We reduce the shifted copies with rows of 3:2 compressors to a
-sum and a carry word, register both, and add them in the next cycle, so that
-no stage holds more than one carry-propagate adder. The copies get their sign
-bit inverted, which makes each one unsigned, and the offsets that this and the
-minus digits leave go into one constant word. The same tree makes the four
-tap sums of the decimator. In a first synthesis with one carry-propagate adder
-per stage the engine took 80,400 cells; the carry-save words brought it to
-71,500 under the same settings. A bit-level Dadda form of the tree saved
-another 18% of an interpolator lane's logic in a trial, but it made the
-simulator's build and run hundreds of times slower, so we kept the word-level
-rows.
+Each interpolator lane sums up to 24 signed digits of its eight coefficients
+times 16-bit samples. We reduce the shifted copies with rows of 3:2
+compressors to a sum and a carry word, register both, and add them in the next
+cycle, so that no stage holds more than one carry-propagate adder. The copies
+get their sign bit inverted, which makes each one unsigned, and the offsets
+that this and the minus digits leave go into one constant word. The same tree
+makes the four tap sums of the decimator.
+
+The largest interpolator lanes have 24 copies, which with the constant word
+take seven rows of compressors (the decimator's tap sums take six or seven),
+and seven rows of the kit's full adders do not fit in one cycle once placement
+adds its wires. Every tree is therefore registered before its last two rows,
+where four words remain, and finishes in the next cycle. The interpolator then
+needs only the carry out of the 12 fraction bits, so it keeps the upper 17
+bits of the sum and carry words and that one carry, and its lane adder is 17
+bits wide. Each interpolator keeps two copies of its delay line and each
+decimator two copies of its error return register, one for each half of the
+trees, because a single register bit drove about 24 copies. In a first
+synthesis with one carry-propagate adder per stage the engine took 80,400
+cells; the carry-save words brought it to 71,500 under the same settings. A
+bit-level Dadda form of the tree saved another 18% of an interpolator lane's
+logic in a trial, but it made the simulator's build and run hundreds of times
+slower, so we kept the word-level rows.
 
 The decimator is transposed. An error cycle enters as its four tap sums *t0*
 to *t3*, and three carried sums hold what the earlier cycles owe to the next
@@ -169,7 +192,16 @@ three outputs:
    projection = t0 + u1 + history share
 
 The correction then forms s - floor(projection / 1024) as one sum,
-floor((1024 s + 1023 - projection) / 1024), and saturates it to 16 bits.
+floor((1024 s + 1023 - projection) / 1024), and saturates it to 16 bits. The
+original sample *s* is selected from the ring word and registered one cycle
+earlier, beside the projection, so that the select on the macro's data stays
+out of the correction's adder.
+
+The clip error is the sign of the composite times min(floor((a - T) g / 2048),
+2047). We form a g - T g with T g from the settings, reduce the eight partial
+products of a g and the word -T g to a sum and a carry word in one stage, and
+add and saturate them in the next. The peak detector applies the sign in its
+last stage, next to the peak decision.
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +329,13 @@ magnitude, and the run maximum after the last cycle (134 bits per pass).
      - sampled at the end of cycle 2, seed loaded at the end of cycle 3
    * - ring read, even outputs
      - 0
-     - sampled at the end of cycle 9, used in cycle 11
+     - sampled at the end of cycle 11, selected in cycle 12
    * - carried sums read, outputs 0 to 2
      - 1
-     - sampled at the end of cycle 8, used in cycle 10
+     - sampled at the end of cycle 10, used in cycle 12
    * - carried sums write, after output 1023
      - 1
-     - sampled at the ends of cycles 11, 12 and 13 of position 1023
+     - sampled at the ends of cycles 13, 14 and 15 of position 1023
 
 Reads and writes of one macro may fall in one cycle, but never at one
 address: in a pass the ring writes odd pairs while it reads even ones, and
@@ -326,8 +358,9 @@ registers (valid, first, last, pass, history and fetch flags, the position
 count, the macro read enables) run on the free clock and reset
 synchronously; the datapath registers run on the gated clocks and have no
 reset. The history macros are on the free clock, since their own enables keep
-them idle. The carried sums of the last pass are written two cycles after
-``busy`` falls, from registers that hold their value while the gate is shut.
+them idle. The last of the three carried-sum writes of a pass falls in the
+cycle after ``busy`` falls, from registers that hold their value while the
+gate is shut.
 
 ``rst_n`` loses every set in flight, and ``out_valid`` stays low until sets
 enter again; each pass then starts from the zero history. No datapath
@@ -340,7 +373,7 @@ Verification
 
 The unit bench drives the engine from the reference model's engine vectors
 and compares every output set bit for bit, with its first and pass markers,
-at exactly 12 cycles after its input. It also compares the eight composite
+at exactly 14 cycles after its input. It also compares the eight composite
 magnitudes of every cycle inside the engine, which catches interpolator
 faults that happen not to create a peak. ``tests/unit/engine/run.sh`` builds
 it and runs:
@@ -372,10 +405,9 @@ pipelines agree with the output markers, and the macro rule above.
 Size and timing
 ---------------
 
-A synthesis of the engine alone at the slow corner (SS, 0.63 V, 100 C, LVT and
-SLVT, 666 ps with 20 ps of uncertainty and 5% derate, 10% on the macros) gives
-these figures. They are estimates of the synthesis tool, with the macros'
-typical-only timing.
+The synthesis of the whole block at the slow corner (SS, 0.63 V, 100 C, LVT and
+SLVT, 666 ps with 20 ps of uncertainty) gives these figures for the engine.
+They are estimates of the synthesis tool, with the macros' typical-only timing.
 
 .. list-table::
    :header-rows: 1
@@ -386,29 +418,29 @@ typical-only timing.
      - registers
      - SLVT
    * - interpolators
-     - 26,300
-     - 3,000
-     - 19%
+     - 27,500
+     - 6,500
+     - 2%
    * - decimators and corrections
-     - 25,300
-     - 3,000
-     - 15%
+     - 27,600
+     - 6,800
+     - 2%
    * - channel control, seed and history registers, top
-     - 7,300
-     - 2,400
+     - 7,500
+     - 2,500
      - 0%
    * - band sum, peak detector, clip error, banks
-     - 13,500
-     - 1,900
-     - 22%
+     - 11,700
+     - 2,200
+     - 3%
    * - engine
-     - 72,400
-     - 10,200
-     - 16%
+     - 74,400
+     - 18,100
+     - 2%
 
-The clock is met by the estimate. The latest paths are the interpolators'
-compressor trees (24 copies in seven rows of compressors) from the delay line
-to the sum and carry words, then the decimators' tap trees. Without wire
-repair, timing by fan-out alone leaves these paths up to 151 ps short, which
-the layout's buffering has to make up. The clip error's multipliers take most
-of the SLVT cells of the composite section.
+The registered tree rows account for most of the registers. With ideal clocks
+after placement, the latest engine paths are the first stages of the
+decimators' tap trees, about 15 ps short of the 666 ps clock, and the
+synthesis tool's estimate puts the decimators' carried sums and the
+interpolators' first tree stage about 10 ps short. The repair after the clock
+tree has to make up the rest.

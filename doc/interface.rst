@@ -189,8 +189,8 @@ A block is drained whether or not the next block has arrived. Its first word
 leaves a fixed time after the block starts, within one ``clk_dac`` cycle of
 crossing jitter, provided the previous block has been sent and the receiver
 returns credits. The block starts when its last sample set has been accepted
-and the engine is free. The fixed latency is given in the specification
-(section "Latency").
+and the engine is free. The fixed latency is given in the Specification of
+cerredo-cfr, section "Latency".
 
 Register port
 -------------

@@ -9,7 +9,7 @@ peaks above a programmed threshold, and subtracts from each band its share of
 a shaped cancellation pulse. It does this three times per block of samples,
 each time with its own threshold, and hands the corrected band samples on.
 
-The ports, registers and resets are in ``interface.rst``. This document
+The ports, registers and resets are in the Interface of cerredo-cfr. This document
 defines the processing bit for bit, then the structure that implements it.
 
 Signal processing
@@ -38,9 +38,9 @@ samples) the shift turns by pi(2b+1), a half turn, for every band.
 Prototype filter. One 32-tap linear-phase low-pass prototype *h[i]*,
 *i* = 0..31, serves all interpolators and decimators. It is cut off at
 250 MHz of the 4 GS/s composite, and each of its eight phases
-*h[8j+k]*, *j* = 0..3, sums to about 1. The tables below are derived from it
+*h[8j+k]*, *j* = 0..3, sums to about 1. The tables are derived from it
 and are the definition; the generator in ``model/`` writes them into
-``rtl/cfr_coef_pkg.sv`` and ``doc/coefficients.rst``. Every table entry has
+the RTL package ``cfr_coef_pkg`` and the document "Filter coefficients". Every table entry has
 at most three non-zero digits in canonical signed-digit form.
 
 Interpolation. For band *b*, lane *k* and tap *j* the folded coefficient is
@@ -149,8 +149,84 @@ its last four positions wait for the next block.
 Latency
 -------
 
-To be completed with the pipeline table, the slot tables and the fixed block
-latency.
+A pass must bring every position from its read in the working set to its
+write-back in the other set within 28 cycles of ``clk_core``. The position
+read at input address *q* is written at output address *q* + 4, so the
+figure includes the lag of the pass (G = 4 positions, one set word). The
+block latency runs from the edge that accepts a block's last sample set to
+the edge at which the output FIFO shows the block's first word to the
+``clk_dac`` side. It is fixed when the engine is idle, the previous block has
+been sent, the FIFO is empty and the receiver returns credits.
+
+The table gives both for the present engine, ``ENGINE_LATENCY`` = 14 in the
+package ``cfr_pkg``. Each row counts the cycles between the clock edges at
+which two events take effect. The engine's share is one row. The frame slots
+also follow that constant (the engine write slot is at (5 +
+``ENGINE_LATENCY``) mod 4), so a change of the engine also moves the
+alignment and drain rows of the block latency.
+
+.. list-table:: Latency in ``clk_core`` cycles, ``ENGINE_LATENCY`` = 14
+   :header-rows: 1
+   :widths: 58 14 14
+
+   * - step
+     - pass
+     - block
+   * - last sample set accepted to block start, with *d* = 0 to 3 cycles of
+       frame alignment
+     -
+     - 8 + *d*
+   * - block start to the first read slot
+     -
+     - 2
+   * - first read slot to the last read slot of pass 3
+     -
+     - 3070
+   * - read slot to the engine input (register beside the macro, unpack)
+     - 3
+     - 3
+   * - engine (``ENGINE_LATENCY``)
+     - 14
+     - 14
+   * - wait for the other sample of the pair, and the write slot
+     - 2
+     - 2
+   * - lag of the pass
+     - 4
+     -
+   * - last write slot to the first drain read slot
+     -
+     - 5
+   * - drain read to the output FIFO write
+     -
+     - 4
+   * - FIFO write to the write pointer change, held 3 − *d* cycles
+     -
+     - 4 − *d*
+   * - total
+     - 23
+     - 3112
+
+A pass therefore takes 23 cycles against the limit of 28, and the RTL
+assertion ``position_latency`` checks that figure on every position in every
+simulation. The FIFO holds its write pointer back by 3 − *d* cycles, which
+makes up for the *d* cycles of frame alignment, so the block latency does not
+depend on where in the frame the last sample set came. The pointer changes
+3112 cycles (2072.6 ns) after the acceptance edge. It then passes a two-flop
+synchroniser on ``clk_dac`` and the output register, so ``dac_block`` rises on
+the port 2074.6 to 2075.6 ns after the acceptance edge, and the ``clk_dac``
+edge that takes word 0 comes at 2075.6 to 2076.6 ns. The spread of one
+``clk_dac`` cycle is the crossing jitter. Blocks that arrive back to back
+drain every 3072 cycles, which is 4004 MS/s of composite samples.
+
+These figures are derived from the schedule in the RTL, with the 666 ps clock
+of the benches. The top-level bench measures them with the real engine: its
+run ``gap`` gives 2075.6 ns from the acceptance edge to the ``clk_dac`` edge
+that takes word 0, and its run ``workload`` gives 4004 MS/s. The slot tables,
+the pass and block seams and the events behind each row are in "Buffers,
+links and settings" (sections "Memory schedule", "Read-to-write latency" and
+"Block latency"), and the engine's stages are in "Engine of cerredo-cfr"
+(section "Pipeline").
 
 Reference model
 ---------------

@@ -1,0 +1,318 @@
+Clocking of cerredo-cfr
+=======================
+
+The block runs on three clocks that have no relation to each other.
+``clk_core`` runs the engine, the buffer sets, the fill and the drain, and
+writes the output FIFO. ``clk_dac`` reads the FIFO and runs the DAC link.
+``clk_reg`` runs the register block. Data cross between them only at the
+output FIFO, the settings handshake and the two status values, and each reset
+reaches its domains through synchronisers of their own.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 30 12 12
+
+   * - clock
+     - period
+     - source
+     - logic
+     - flops
+     - clock gates
+   * - ``clk_core``
+     - 666 ps (1.5 GHz)
+     - transmit clock generator
+     - engine, buffers and their macros, sequencer link, fill, drain, FIFO
+       write side, settings receiver
+     - 25,214
+     - 93
+   * - ``clk_dac``
+     - 1,000 ps
+     - DAC PHY divider
+     - FIFO read side, DAC link
+     - 285
+     - 1
+   * - ``clk_reg``
+     - 10 ns
+     - control subsystem
+     - register block
+     - 271
+     - 0
+
+The flop counts are those of the second placement (run record "Placement 2:
+split adder trees, setup repaired before the tree"). All 40 macros are on
+``clk_core``, on the free clock, since their own enables keep them idle. That
+is 48 macro clock pins, one on each buffer macro and a read and a write clock
+on each history macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 16 34
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - port budgets
+   * - functional
+     - as above
+     - 0
+     - as in "Integration notes for cerredo-cfr"
+   * - scan shift
+     - all three at 10 ns (100 MHz)
+     - 1
+     - 5 ns at every port
+
+Both modes take 20 ps of setup and 8 ps of hold uncertainty, and 5% derates on
+cells and nets, early and late. The memories have a typical view only, so they
+get 10% instead. Every timing figure that rests on a macro's view is therefore
+an estimate.
+
+Crossings
+---------
+
+The clocks are asynchronous, and no clock group hides the paths between them.
+Every such path keeps a bound instead, as a maximum delay without clock
+latency, and hold is not checked between unrelated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - paths
+     - bound
+     - reason
+   * - ``clk_core`` to ``clk_dac`` and back
+     - 666 ps
+     - The Gray pointer bits must land within one cycle of each other, and a
+       FIFO word must settle before its pointer is seen. One period of the
+       faster clock covers both.
+   * - ``clk_reg`` to ``clk_core`` and back
+     - 666 ps
+     - The held settings must settle within one ``clk_core`` period, well
+       inside the two synchroniser stages that the request takes.
+   * - from ``rst_core_n``, ``rst_dac_n`` and ``rst_reg_n``
+     - 5,666 ps
+     - The resets assert asynchronously. The 5 ns outside the block counts
+       in these paths, so the bound is that budget plus one ``clk_core``
+       period inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - signal
+     - from, to
+     - scheme
+     - receiver
+   * - FIFO write pointer, 4-bit Gray
+     - ``clk_core``, ``clk_dac``
+     - synchroniser
+     - ``u_output_fifo.write_pointer_sync``
+   * - FIFO read pointer, 4-bit Gray
+     - ``clk_dac``, ``clk_core``
+     - synchroniser
+     - ``u_output_fifo.read_pointer_sync``
+   * - FIFO words, 8 x 257 bits
+     - ``clk_core``, ``clk_dac``
+     - qualified
+     - read through the mux on the read pointer, only once the synchronised
+       write pointer shows the word
+   * - settings delivery request
+     - ``clk_reg``, ``clk_core``
+     - synchroniser
+     - ``u_settings.u_request_sync``
+   * - delivered settings
+     - ``clk_reg``, ``clk_core``
+     - qualified
+     - held while the request is up, captured when the synchronised request
+       shows it
+   * - delivery acknowledge, needs settings
+     - ``clk_core``, ``clk_reg``
+     - synchroniser
+     - ``u_registers.u_acknowledge_sync``, ``u_needs_settings_sync``
+   * - ENGINE_BUSY, BLOCKS (16-bit Gray)
+     - ``clk_core``, ``clk_reg``
+     - synchroniser
+     - ``u_registers.u_engine_busy_sync``, ``blocks_sync``
+
+Every synchroniser is a ``cfr_sync`` of two flops. Each Gray code leaves a
+register and moves by one step at a time. The handshake, its timing and the
+delivery after a reset are described in "Buffers, links and settings"
+(sections "Settings path" and "Clock crossings").
+
+Reset synchronisers
+-------------------
+
+Each reset asserts asynchronously and is released two edges after the port
+rises, through a ``cfr_reset_sync`` of two flops. These ten flops are the only
+ones with an asynchronous reset. The rest of the logic resets synchronously,
+and the datapath registers have no reset. Both sides of the output FIFO take
+the AND of ``rst_core_n`` and ``rst_dac_n``, so that a reset of either clock
+clears both pointers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - synchroniser
+     - clock
+     - input
+   * - ``u_core_reset``
+     - ``clk_core``
+     - ``rst_core_n``
+   * - ``u_fifo_write_reset``
+     - ``clk_core``
+     - ``rst_core_n`` and ``rst_dac_n``
+   * - ``u_dac_reset``
+     - ``clk_dac``
+     - ``rst_dac_n``
+   * - ``u_fifo_read_reset``
+     - ``clk_dac``
+     - ``rst_core_n`` and ``rst_dac_n``
+   * - ``u_reg_reset``
+     - ``clk_reg``
+     - ``rst_reg_n``
+
+In shift mode these flops sit on the scan chains behind a scan mux, and a
+chain never ends on a first stage.
+
+Clock gates
+-----------
+
+There are 94 clock gates, each an ``ICGx2_ASAP7_75t_L`` behind the wrapper
+``cfr_clock_gate``. Every gate sits directly on the root clock, one level
+deep, and has its test enable on ``scan_en``, so shift mode opens them all.
+The RTL already gives each band channel, the centre and the two strips gates
+of their own, so each gate drives registers of its own region only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - gates
+     - count
+     - enable
+   * - registers beside the buffer macros
+     - 32
+     - the macro was read in the previous cycle
+   * - request registers of the buffer ports (address, data)
+     - 16
+     - any request for the half (address), a write request (data)
+   * - fill path (band input, first of a pair, hold per half, centre
+       register, skid entries)
+     - 19
+     - a fill sample, a complete pair, a sample set pushed or popped
+   * - engine side of the band channels (result, engine input)
+     - 8
+     - the first result of a pair, a sample for the engine
+   * - drain (band registers, output word)
+     - 5
+     - a drain word on its way
+   * - engine datapath (four band channels, composite section)
+     - 5
+     - a sample is entering the engine or still inside it
+   * - output FIFO entries
+     - 8
+     - a write into the entry
+   * - DAC link output registers (``clk_dac``)
+     - 1
+     - a word sent, or the link in reset
+
+Note that in shift mode ``scan_en`` is held at 1 by case analysis, and the
+flow's timer then passes no clock edge through a gate whose test enable is
+held high, so the gated registers go untimed in the flow's shift reports.
+Sign-off times them.
+
+Clock tree plan
+---------------
+
+The clock tree is not built yet. This section gives the plan that the next
+stage will follow and the targets it must meet. The tree starts from a
+placement that meets setup with ideal clocks. At placement 2 a setup repair
+just before detailed placement brought the worst slack to 0 ps, which leaves
+no margin for the tree's skew or the routed wires, so setup is repaired again
+after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - value
+   * - insertion delay on ``clk_core`` and ``clk_dac``, before scheduled
+       offsets
+     - at most 380 ps
+   * - skew among flops outside the skew schedule
+     - at most 60 ps
+   * - scheduled offset at a macro clock pin or loop flop
+     - within 120 ps of the mean latency
+   * - achieved offset after routing
+     - within 15 ps of the intended one
+   * - registers on port paths
+     - at the mean latency (sign-off allows 30 ps)
+   * - hold buffers
+     - under 7% of the standard-cell area
+
+``clk_core`` enters at the south centre and serves about 25,200 flops, the
+93 gates and the 48 macro clock pins. A tree builder balances gated branches
+poorly under a hand-built trunk, so we keep the gates at their one depth and
+hand every gated net to the tree builder. The macro clock pins are taken off
+the net before the tree is built and hung back on it afterwards at their
+scheduled depth. Skew is measured after the tree and before the offsets go in.
+``clk_dac`` enters near the south-east corner and serves only the output
+strip, and ``clk_reg`` serves only the register block.
+
+The skew schedule starts with three groups. It is delivered with the design,
+listing for each group its intended and achieved offsets and the reason for
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - group
+     - offset
+     - reason
+   * - macro clock pins (48)
+     - early
+     - The read path carries the macro's clock-to-output of 218 ps (240 ps
+       derated, an estimate from the typical view) into the register beside
+       the macro, while the path into the macro carries only its 50 ps
+       setup. An early macro clock launches the read earlier and captures
+       the request earlier, so it moves time from the request side to the
+       read side. It also adds hold margin at the macro inputs, which need
+       50 ps, and takes hold margin from the read register, where the
+       clock-to-output covers it many times over.
+   * - carried-peak loop flops
+     - only where the neighbours give time
+     - The run maximum register (``run_q`` in the peak detector) feeds
+       itself through one compare and one select each cycle. An offset on
+       it cancels on that path, because launch and capture move together.
+       It only shifts time between the stage that feeds the loop and the
+       peak decisions that leave it.
+   * - registers on port paths
+     - none
+     - The port budgets count from the mean clock arrival, and the far end
+       of a port path has no skew of its own to share, so any offset of the
+       register comes straight out of the budget.
+
+The arithmetic behind the first two rows is that of "Arithmetic of Clock
+Skew", in its discussion of equation 12.4. A later capture clock adds setup
+margin at its own stage and takes the same amount from the stage that it
+launches, and an intentional skew gains little in a circuit whose later stages
+feed back to its beginning. The cost in hold follows "Static Timing Analysis –
+A new approach", section "Hold Timing Analysis", where the skew between launch
+and capture enters the hold condition directly. The third row follows its
+sections "Input-To-Reg Path" and "Reg-to-Output Path", where the outside end
+of a port path is taken as an ideal clock and the register's skew counts in
+full.
+
+As an example, take a buffer macro scheduled 60 ps early. Its read data reach
+the register beside it 60 ps sooner against an unchanged capture edge, so the
+read path gains 60 ps of setup. The request register launches at the mean and
+the macro captures 60 ps sooner, so that path loses 60 ps of setup and gains
+60 ps of hold. The register beside the macro loses 60 ps of hold, against a
+clock-to-output of 218 ps. The size of each offset will be chosen from the
+slack on both sides once the tree is built.
