@@ -6,7 +6,7 @@ clocks, 5% derates and 20 ps setup uncertainty, parasitics estimated from
 placement.
 
 Synthesis gave 90,143 cells, of which 18,055 flops, and 37,618 um2 including
-the 24,344 um2 of the 40 macros. The core came out 317.8 x 198.5 um at 62%
+the 40 macros at their Liberty area of 23,850 um2. The core came out 313.6 x 195.8 um (61,383 um2) at 62%
 starting utilisation, and 66% after placement and repair. The eight macro
 columns stand flush with the north edge, with each band's channel between
 its two columns, and the cells fill the channels and the south strip
@@ -31,7 +31,7 @@ magnitude excess and the gain sits in one stage as well.
 
 The fix is in the RTL: the reductions, the clip-error product and the
 correction are split over more pipeline stages, which the 28-cycle pass
-budget allows (the pass took 22 cycles here).
+budget allows (the pass took 21 cycles here).
 
 The floorplan IR estimate, with 4 mW per buffer macro, 3 mW per history macro
 and 181 mW of logic spread by area, read 0.78% on VDD and 0.84% on VSS with

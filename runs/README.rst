@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 20 ps uncertainty, ideal clocks and
+parasitics estimated from placement. Hold, overflow and DRC are figures of
+later stages and are empty until those stages run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS, ps
+     - TNS, ns
+     - hold
+     - overflow
+     - DRC
+     - cell area, um2
+     - record
+   * - placement 1
+     - 64fee3a
+     - placed
+     - −89
+     - −26.0
+     -
+     -
+     -
+     - 40,341 (66%)
+     - placement-1.rst
+   * - placement 2
+     - c7ae99c
+     - placed, setup repaired
+     - 0
+     - 0
+     -
+     -
+     -
+     - 42,573 (66%)
+     - placement-2.rst
+
+Cell counts of each synthesis are in synthesis.rst. Cell area includes the
+macros, and the percentage is the utilisation of the core.
