@@ -137,8 +137,17 @@ def case_seampeak(rng):
         first = block * BLOCK - model.LAG
         composite_pulse(data, first - 1, 7, 30000, taps)
         composite_pulse(data, first, 0, 45000, taps)
-    rows = [[50000, 20000, 20000, 0x80]] * 4
-    return with_zero_block(data), settings_rows(rows, 4)
+
+    # A constant in every band for three blocks, which gives each lane a fixed
+    # magnitude, the largest in lane 0 (18411). The first block, under a high
+    # threshold, takes the step response. The next two share one run over their
+    # seam, so lane 0 of that seam equals the restored run maximum exactly and
+    # must not be taken for a new peak.
+    tone = np.zeros((3 * BLOCK, BANDS, 2), np.int64)
+    tone[:] = [[5267, -5884], [11771, -1319], [-525, 109], [1981, 1283]]
+    rows = ([[50000, 20000, 20000, 0x80]] * 3 + [[50000, 50000, 50000, 0x80]]
+            + [[2000, 2000, 2000, 0x80]] * 3)
+    return with_zero_block(np.concatenate([data, tone])), settings_rows(rows, 7)
 
 
 def case_reset_after(rng):
@@ -147,8 +156,8 @@ def case_reset_after(rng):
 
 
 def case_gap(rng):
-    data = band_noise(rng, BLOCK, 5200)
-    return with_zero_block(data), settings_rows([20000, 18500, 17500, 0xa0], 2)
+    data = np.concatenate([band_noise(rng, BLOCK, 5200), band_noise(rng, BLOCK, 5200)])
+    return with_zero_block(data), settings_rows([20000, 18500, 17500, 0xa0], 3)
 
 
 CASE_LIST = [

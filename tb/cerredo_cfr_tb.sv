@@ -227,14 +227,33 @@ module cerredo_cfr_tb;
   longint core_cycles = 0;
   real block_accepted_ns [MAX_BLOCKS];
 
-  assign seq_valid = seq_enable && !seq_gap && seq_position < seq_count;
+  // Cycles that the last sample set of each block is held back, to move it in the frame
+  int last_set_hold [MAX_BLOCKS];
+  int last_set_held = 0;
+  int last_set_phase = -1;
+  bit last_set_waits;
+  bit last_set_shown = 1'b0;
+  longint block_accepted_cycle [MAX_BLOCKS];
+
+  // Or, with last_set_phase set, until an acceptance would fall on that clk_core cycle modulo 4.
+  // Once shown, the set stays until it is accepted.
+  assign last_set_waits = seq_position % BLOCK_SETS == BLOCK_SETS - 1 && !last_set_shown
+                          && (last_set_phase < 0 ? last_set_held < last_set_hold[(seq_position / BLOCK_SETS) % MAX_BLOCKS]
+                                                 : core_cycles % 4 != longint'(last_set_phase));
+  assign seq_valid = seq_enable && !seq_gap && !last_set_waits && seq_position < seq_count;
   assign seq_data = seq_valid ? input_sets[seq_position] : ~input_sets[seq_position % MAX_SETS];
 
   always @(posedge clk_core) begin
     core_cycles <= core_cycles + 1;
+    if (seq_enable && !seq_gap && last_set_waits) last_set_held <= last_set_held + 1;
+    last_set_shown <= seq_valid && !seq_ready;
     if (seq_valid && seq_ready) begin
+      last_set_held <= 0;
       seq_position <= seq_position + 1;
-      if ((seq_position + 1) % BLOCK_SETS == 0) block_accepted_ns[seq_position / BLOCK_SETS] = $realtime;
+      if ((seq_position + 1) % BLOCK_SETS == 0) begin
+        block_accepted_ns[seq_position / BLOCK_SETS] = $realtime;
+        block_accepted_cycle[seq_position / BLOCK_SETS] = core_cycles;
+      end
       last_progress_ns = $realtime;
     end
     if (!seq_valid || seq_ready) seq_gap <= $urandom_range(99) < seq_gap_percent;
@@ -245,6 +264,7 @@ module cerredo_cfr_tb;
   // The sequencer's state changes only at a falling edge of clk_core.
   function automatic void open_stream(input int gap_percent);
     seq_gap_percent = gap_percent;
+    last_set_held = 0;
     seq_position = 0;
     seq_count = feed_blocks * BLOCK_SETS;
     seq_enable = 1'b1;
@@ -591,6 +611,7 @@ module cerredo_cfr_tb;
     time_limit_ns = 30000.0;
     power_up();
     begin_case("workload", 0);
+    for (int b = 0; b < feed_blocks; b++) last_set_hold[b] = b % 3;
     start_stream(0);
     fork
       follow_settings();
@@ -600,10 +621,12 @@ module cerredo_cfr_tb;
       fail("workload case too short for a throughput figure");
       return;
     end
+    // A block that waited for the engine gets no hold, wherever its last sample set came
     for (int b = 2; b < feed_blocks; b++) begin
-      interval = (block_arrival_ns[b] - block_arrival_ns[b - 1]) / core_period_ns;
-      if (interval < BLOCK_CYCLES - 4 || interval > BLOCK_CYCLES + 4)
-        fail($sformatf("blocks %0d and %0d arrived %0.1f cycles apart", b - 1, b, interval));
+      interval = block_arrival_ns[b] - block_arrival_ns[b - 1];
+      if (interval > BLOCK_CYCLES * core_period_ns + DAC_PERIOD_NS + 0.01
+          || interval < BLOCK_CYCLES * core_period_ns - DAC_PERIOD_NS - 0.01)
+        fail($sformatf("blocks %0d and %0d arrived %0.1f cycles apart", b - 1, b, interval / core_period_ns));
     end
     average = (block_arrival_ns[feed_blocks - 1] - block_arrival_ns[1]) / (feed_blocks - 2) / core_period_ns;
     $display("FIGURE composite_msps %0d", int'(8192.0 * 1000.0 / (average * core_period_ns)));
@@ -914,7 +937,7 @@ module cerredo_cfr_tb;
   endtask
 
   task automatic run_plain(input string name);
-    time_limit_ns = 20000.0;
+    time_limit_ns = 30000.0;
     power_up();
     begin_case(name, 0);
     credit_percent = 80;
@@ -922,17 +945,19 @@ module cerredo_cfr_tb;
     fork
       follow_settings();
     join_none
-    wait_drained(15000.0);
+    wait_drained(25000.0);
   endtask
 
   task automatic run_gap();
     real latency;
     real second_latency;
+    real third_latency;
     real minimum;
+    real start_ns;
     time_limit_ns = 20000.0;
     power_up();
     begin_case("gap", 0);
-    if (feed_blocks < 2) fail("gap case needs a second block");
+    if (feed_blocks < 3) fail("gap case needs three blocks");
     start_stream(0);
     seq_count = BLOCK_SETS;
 
@@ -952,14 +977,33 @@ module cerredo_cfr_tb;
     read_status();
     if (status_blocks != 1 || status_engine_busy) fail("engine not idle after the only block");
 
-    // Same latency for the next block after the idle time
+    // Same latency for the next block after the idle time, with its last sample set two cycles
+    // later in the frame
     if (settings_change(1)) commit_block_settings(1);
     @(negedge clk_core);
+    last_set_phase = int'((block_accepted_cycle[0] + 2) % 4);
     seq_count = 2 * BLOCK_SETS;
-    wait_drained(5000.0);
+    start_ns = $realtime;
+    while (block_arrival_ns[1] == 0.0 && $realtime - start_ns < 2.0 * BLOCK_LATENCY_MAX_NS) @(posedge clk_dac);
     second_latency = block_arrival_ns[1] - block_accepted_ns[1];
     if (second_latency - latency > DAC_PERIOD_NS + 0.01 || latency - second_latency > DAC_PERIOD_NS + 0.01)
       fail($sformatf("block latency moved from %0.1f to %0.1f ns", latency, second_latency));
+
+    // The third block starts at once while the second still drains, so it takes another set for
+    // its result. Its last sample set comes at the first block's point of the frame, two cycles
+    // from the second block's, so that the two holds differ.
+    credit_hold = 1'b1;
+    if (settings_change(2)) commit_block_settings(2);
+    @(negedge clk_core);
+    last_set_phase = int'(block_accepted_cycle[0] % 4);
+    seq_count = 3 * BLOCK_SETS;
+    wait (block_accepted_ns[2] > 0.0);
+    credit_hold = 1'b0;
+    wait_drained(6000.0);
+    third_latency = block_arrival_ns[2] - block_accepted_ns[2];
+    if (third_latency - latency > DAC_PERIOD_NS + 0.01 || latency - third_latency > DAC_PERIOD_NS + 0.01)
+      fail($sformatf("latency of a block that started while another drained is %0.1f ns, not %0.1f ns",
+                     third_latency, latency));
   endtask
 
   task automatic run_deadlock();
