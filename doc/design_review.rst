@@ -6,7 +6,8 @@ requirements and the plan in hand, looking for faults they could show with a
 concrete case. Rows R1 to R9 come from the first reading and were fixed in
 the plan before any design work. Rows S1 to S6 come from a second reading of
 the plan, and were settled in the specification and checked against the
-design as it was built.
+design as it was built. The test or run named in each row passes on the
+design unless the row says it is not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,9 @@ design as it was built.
      - serious
      - Every role has its own slot of a four-cycle frame on each macro. A
        fill set is full only when its last word is written in every band.
-     - RTL assertion on every macro, every run: at most one request per
-       cycle. Bench run ``workload`` crosses eight block seams with the FIFO
-       empty at the seam.
+     - RTL assertion on every macro, in every bench run: at most one
+       request per cycle. Bench run ``workload`` crosses eight block seams.
+       Unit run ``stall`` fills every set while the drain is held.
    * - R2
      - A finished block was drained only when the next block arrived, so
        the last block of a burst never drained, and an unwritten set could
@@ -70,8 +71,9 @@ design as it was built.
      - Feed derived from the column density: M9 feeds at 40 um or less,
        wider M8 and M9 straps over the columns, drop checked at the
        floorplan.
-     - Own IR estimate at the floorplan; sign-off ``ir`` at every full run
-       with the same feed points.
+     - Own IR estimate at the floorplan (0.92% VDD, 0.79% VSS, an
+       estimate; run record "Placement 2"). Sign-off ``ir`` with the same
+       feed points is not run yet.
    * - R7
      - A hand-built trunk with many gated branches leaves them unbalanced
        beyond the 60 ps skew target, and port registers outside the
@@ -80,8 +82,8 @@ design as it was built.
      - Gates at one depth, cloned per channel, every gated net given to the
        tree builder, macros hung after the tree, skew measured before
        offsets.
-     - Own skew script after the tree and after routing; sign-off
-       ``clocks``.
+     - Own skew script after the tree and after routing, and sign-off
+       ``clocks``: not run yet, the tree is not built.
    * - R8
      - At a pass seam the carried-peak loop compared the new pass's first
        lane with the old pass's carried peak, or needed a second mux inside
@@ -89,7 +91,9 @@ design as it was built.
      - minor
      - The restored value is selected on the candidate side, outside the
        loop (refined by S2).
-     - Bench run ``seampeak``; timing report of the loop path.
+     - Bench run ``seampeak``. The loop path (compare and select, 19 bits)
+       has 108 ps of setup slack after placement, ideal clocks (run record
+       "Placement 2").
    * - R9
      - The pipeline had no stage to carry the clip error back to the band
        channels, so the 28-cycle margin was not real.

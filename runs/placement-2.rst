@@ -77,5 +77,8 @@ placement 1, with the cells now filling the band channels to the south strip.
 The floorplan and scan target check passes all 24 items on this placement,
 and the sign-off early run (constraints, exceptions and taps) passes.
 
+The carried-peak loop, one compare and one select on 19 bits, arrives at
+514 ps against 622 ps required (``placement-2/loop_path.txt``).
+
 Not run: clock tree, routing, hold at the fast corner, and every sign-off
 check that needs a routed design.
