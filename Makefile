@@ -22,12 +22,13 @@ include tools/flow.mk
 all: place
 
 help:
-	@echo "synth floorplan place picture   flow stages, each into $(BUILD)/"
+	@echo "synth floorplan place cts grt   flow stages, each into $(BUILD)/"
+	@echo "picture                         the placed design as a picture"
 	@echo "floorplan-check                 placed design against the floorplan and scan targets"
 	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
 	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
 	@echo "ci                              the checks of continuous integration"
-	@echo "cts route                       not yet"
+	@echo "route                           not yet"
 
 FORCE:
 
@@ -102,10 +103,42 @@ $(PLACE_DEF): $(STAMP_DIR)/place.sha
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR) flow/write_def.tcl
 
 # ---------------------------------------------------------------------------
+# Clock tree: the tree, port budgets read again from it, setup and hold repair
+
+CTS_HOOKS := flow/config.mk flow/cts_post.tcl
+CTS_DEF := $(RESULTS)/4_cts.def
+
+.PHONY: cts
+cts: $(CTS_DEF)
+
+$(STAMP_DIR)/cts.sha: $(PLACE_DEF) $(SDC_FILES) $(CTS_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+$(CTS_DEF): $(STAMP_DIR)/cts.sha
+	$(ORFS) do-cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(PNR) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# Global routing, with repair on its parasitics
+
+GRT_HOOKS := flow/config.mk
+GRT_DEF := $(RESULTS)/5_1_grt.def
+
+.PHONY: grt
+grt: $(GRT_DEF)
+
+$(STAMP_DIR)/grt.sha: $(CTS_DEF) $(GRT_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+$(GRT_DEF): $(STAMP_DIR)/grt.sha
+	$(ORFS) do-grt
+	ODB=$(RESULTS)/5_1_grt.odb DEF=$@ $(PNR) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
 # Later stages
 
-.PHONY: cts route
-cts route:
+.PHONY: route
+route:
 	@echo "$@: not yet"; exit 1
 
 # ---------------------------------------------------------------------------
@@ -167,10 +200,10 @@ test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# RTL checks: the lock, design.json, every bench run and the mutants
+# RTL checks: the lock, design.json, every bench run, coverage and the mutants
 .PHONY: signoff-rtl signoff-early signoff
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-rtl
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACE_DEF)
@@ -189,6 +222,6 @@ ci:
 .PHONY: clean-flow clean
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports \
-	  $(STAMP_DIR)/floorplan.sha $(STAMP_DIR)/place.sha
+	  $(STAMP_DIR)/floorplan.sha $(STAMP_DIR)/place.sha $(STAMP_DIR)/cts.sha $(STAMP_DIR)/grt.sha
 clean:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMP_DIR)

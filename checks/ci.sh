@@ -13,6 +13,7 @@ steps=(
   "place        make place"
   "floorplan    make floorplan-check"
   "early        make signoff-early"
+  "grt          make grt"
 )
 
 passed=0

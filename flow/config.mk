@@ -56,6 +56,17 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(CFR_HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(CFR_HOOKS)/place_repair.tcl
 
+# Clock tree
+# The stage's own repair is skipped and done in the hook once the constraints
+# have been read again with the tree built. The flow unsets SDC_FILE before
+# the hook runs, so the hook finds the constraints under CFR_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CFR_HOOKS)/cts_post.tcl
+export CFR_SDC := $(SDC_FILE)
+
+# Hold is repaired at both corners, after the tree and at global routing
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -3,8 +3,10 @@ Runs
 
 One row per run that decided something. Setup figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 20 ps uncertainty, ideal clocks and
-parasitics estimated from placement. Hold, overflow and DRC are figures of
-later stages and are empty until those stages run.
+parasitics estimated from placement. From the clock tree on, clocks are
+propagated and parasitics come from global routing, and hold is the worst
+slack in ps at the fast corner (FF, 0.77 V, 0 C). Hold, overflow and DRC are
+figures of later stages and are empty until those stages run.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +41,16 @@ later stages and are empty until those stages run.
      -
      - 42,573 (66%)
      - placement-2.rst
+   * - clock tree and global routing 1
+     - 89226f2
+     - global route, memory hold margin
+     - −2.9
+     - −0.01
+     - −5.5
+     - 14
+     -
+     - 43,991 (68%)
+     - cts-grt-1.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core.

@@ -1,0 +1,21 @@
+# Port budgets from the built tree, then setup and hold repair
+
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again now that the tree is built. Repair against the ideal-clock
+# budgets puts hold chains on inputs that the tree has already covered.
+set ::clock_tree_built 1
+read_sdc $::env(CFR_SDC)
+
+# Hold margin at the memories
+# Global routing leaves the memory inputs' long nets some 10 ps faster than
+# the repair saw them, so hold is repaired to 20 ps more at those pins. An
+# uncertainty on a pin replaces the clock's own, so both sides are given.
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+set_clock_uncertainty -setup 20 $memory_clock_pins
+set_clock_uncertainty -hold 28 $memory_clock_pins
+
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
