@@ -42,7 +42,7 @@ figures of later stages and are empty until those stages run.
      - 42,573 (66%)
      - placement-2.rst
    * - clock tree and global routing 1
-     - 89226f2
+     - c7291ce
      - global route, memory hold margin
      - −2.9
      - −0.01

@@ -10,9 +10,9 @@ macros, three clocks and two modes (functional and scan shift).
 
 ![placed layout](runs/placement-2/layout.png)
 
-The block is **not signed off**. It is synthesised and placed at full size
-and meets setup at placement; the clock tree, routing and the whole sign-off
-run are not done yet.
+The block is **not signed off**. It is synthesised, placed, clocked and
+globally routed at full size; detailed routing and the whole sign-off run
+are not done yet.
 
 ## Targets and results
 
@@ -26,17 +26,18 @@ logic's power. Placement figures use ideal clocks.
 | pass latency, read to write-back | at most 28 cycles | 23 cycles | cf3d45e, RTL assertion in every bench run |
 | fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | cf3d45e, bench `gap` |
 | clk_core setup at SS with OCV | 666 ps met | 0 ps WNS after placement | c7ae99c, runs/placement-2.rst |
-| setup and hold at SS and FF, both modes | met | not timed yet (no clock tree) | |
+| setup and hold at SS and FF, func mode | met | −2.9 ps setup (SS), −5.5 ps hold (FF) at global route; shift mode not timed | c7291ce, runs/cts-grt-1.rst |
 | uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; early sign-off `sdc` passes | c7ae99c, runs/placement-2.rst |
-| insertion delay, clk_core and clk_dac | at most 380 ps | not built yet | |
-| skew outside the schedule | at most 60 ps | not built yet | |
-| skew schedule | within 120 ps of mean, met within 15 ps | not built yet | |
-| hold buffers | under 7% of cell area | not built yet | |
+| insertion delay, clk_core and clk_dac | at most 380 ps | flops 327–375 ps (clk_core), 308–325 ps (clk_dac), SS, global route | c7291ce, runs/cts-grt-1.rst |
+| skew outside the schedule | at most 60 ps | 48 ps spread of clk_core flop latencies, SS; the timer's skew report reads 118 ps with the gate pins | c7291ce, runs/cts-grt-1.rst |
+| skew schedule | within 120 ps of mean, met within 15 ps | not built; the macros come out 28 ps early unaided | 89226f2, runs/trial-cts-grt.rst |
+| hold buffers | under 7% of cell area | 5.8% at global route | c7291ce, runs/cts-grt-1.rst |
 | SLVT share | at most 35% of cells | 9.7% of placed cells | c7ae99c, runs/placement-2.rst |
 | outline | rectangle, 1.6:1, 62% starting utilisation | core 320.9 x 200.3 um (1.60:1), 62.1% | c7ae99c, runs/placement-2.rst |
 | layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | c7ae99c, runs/placement-2.rst |
 | static IR drop | at most 3% per rail | 0.92% VDD, 0.79% VSS (estimate, floorplan) | c7ae99c, runs/placement-2.rst |
 | size | about 80,000 placed cells, 40 macros | 91,011 synthesised, 98,703 placed; 40 macros | c7ae99c, runs/synthesis.rst |
+| coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 2aa19fe, sign-off coverage |
 | scan | full scan, chains of about 500 | 48 clk_core chains of 525-526, one each for clk_dac and clk_reg | c7ae99c, runs/placement-2.rst |
 
 ## Building
@@ -50,6 +51,7 @@ in `tools/README.rst`.
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan and placement into `build/` |
+| `make grt` | clock tree and global routing after placement |
 | `make picture` | a picture of the placed layout |
 | `make test` | model self-tests, vectors up to date, unit benches, four-state run, RTL sign-off checks |
 | `make ci` | the checks of continuous integration (the test command) |
@@ -67,9 +69,12 @@ resets), `specification.rst` (the processing, bit for bit), `engine.rst`,
 
 ## Open
 
-- Clock tree, skew schedule, routing, ECO and the whole sign-off run in both
-  modes; the sign-off configuration has no bump feed points yet.
-- Coverage and gate-level simulation are not run yet; mutants run in CI.
+- Skew schedule, detailed routing, ECO and the whole sign-off run in both
+  modes; at global route setup misses by 2.9 ps and fast-corner hold by
+  5.5 ps on scan inputs.
+- Gate-level simulation, equivalence and the scan shift simulation are not
+  run yet. CI builds through global routing but does not yet judge its slack.
+- Mutant survivors listed as misses in the bench notes (tb/README.rst).
 - The design is 14% over the planned cell count and 41% over the planned
   cell area (runs/synthesis.rst); only eight lanes are built.
 - Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet.
