@@ -28,7 +28,7 @@ help:
 	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
 	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
 	@echo "ci                              the checks of continuous integration"
-	@echo "route                           not yet"
+	@echo "route final                     detailed routing and fill, final database and GDS"
 
 FORCE:
 
@@ -135,11 +135,42 @@ $(GRT_DEF): $(STAMP_DIR)/grt.sha
 	ODB=$(RESULTS)/5_1_grt.odb DEF=$@ $(PNR) flow/write_def.tcl
 
 # ---------------------------------------------------------------------------
-# Later stages
+# Detailed routing, antenna repair and filler cells
+
+ROUTE_HOOKS := flow/config.mk
+ROUTE_DEF := $(RESULTS)/5_route.def
 
 .PHONY: route
-route:
-	@echo "$@: not yet"; exit 1
+route: $(ROUTE_DEF)
+
+$(STAMP_DIR)/route.sha: $(GRT_DEF) $(ROUTE_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+# The flow's do-route would run global routing again, so its steps are named
+$(ROUTE_DEF): $(STAMP_DIR)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# Final database, its DEF, extraction and report, and the merged GDS
+
+FINAL_HOOKS := flow/config.mk flow/route_layer_rc.tcl
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
+
+.PHONY: final
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(STAMP_DIR)/final.sha: $(ROUTE_DEF) $(FINAL_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+# Sign-off reads the layout from these copies
+$(FINAL_GDS): $(STAMP_DIR)/final.sha
+	$(ORFS) do-final do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $@
+
+$(FINAL_DEF): $(FINAL_GDS)
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -222,6 +253,7 @@ ci:
 .PHONY: clean-flow clean
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports \
-	  $(STAMP_DIR)/floorplan.sha $(STAMP_DIR)/place.sha $(STAMP_DIR)/cts.sha $(STAMP_DIR)/grt.sha
+	  $(STAMP_DIR)/floorplan.sha $(STAMP_DIR)/place.sha $(STAMP_DIR)/cts.sha $(STAMP_DIR)/grt.sha \
+	  $(STAMP_DIR)/route.sha $(STAMP_DIR)/final.sha
 clean:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMP_DIR)

@@ -68,6 +68,11 @@ export CFR_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# M8 and M9 carry only power, and the platform gives them no resistance, which
+# stops the final drop analysis; the hook sets it. The memories have no
+# layout in the kit and stay empty cells in the GDS.
+export PRE_FINAL_REPORT_TCL = $(CFR_HOOKS)/route_layer_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

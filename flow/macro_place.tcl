@@ -101,6 +101,11 @@ proc on_track { y } {
 }
 set history_gap 0.54
 
+# Stacked memories stand two M4 tracks apart. Abutted, the lowest read-data
+# pin of the upper one lies 48 nm from the lower one's M4 obstruction, where
+# the router's spacing rule asks for 72 nm.
+set stack_gap 0.096
+
 # Columns
 set x [expr { $core_west + $input_strip }]
 for { set band 0 } { $band < 4 } { incr band } {
@@ -111,7 +116,7 @@ for { set band 0 } { $band < 4 } { incr band } {
   set west_column $x
   set east_column [expr { $x + $ram_width + $band_channel }]
   for { set row 0 } { $row < 4 } { incr row } {
-    set y [on_track [expr { $core_north - ($row + 1) * $ram_height }]]
+    set y [on_track [expr { $core_north - ($row + 1) * $ram_height - $row * $stack_gap }]]
     place_macro -macro_name [dict get $buffers [list $band $row 0]] \
       -location [list $west_column $y] -orientation MY
     place_macro -macro_name [dict get $buffers [list $band $row 1]] \

@@ -1,0 +1,7 @@
+# Top mesh resistance for the final drop analysis
+
+# The platform gives M8 and M9 no resistance, which stops the analysis
+# (PSM-0021). They take M7's 0.401 ohm a square at their 0.04 um width, as
+# in the floorplan's drop estimate.
+set_layer_rc -layer M8 -resistance 1.0025e-02 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 1.0025e-02 -capacitance 1.47e-01
