@@ -51,6 +51,26 @@ figures of later stages and are empty until those stages run.
      -
      - 43,991 (68%)
      - cts-grt-1.rst
+   * - detailed routing 1
+     - 4bfd02a, with the route stage of 8456f20
+     - routed, extracted, flow's report
+     - −1.9
+     - −0.002
+     - −1.3
+     -
+     - 24
+     - 43,991 (68%)
+     - route-1.rst
+   * - detailed routing 2
+     - 8456f20
+     - routed, extracted, flow's report
+     - −2.1
+     - −0.014
+     - +4.1
+     -
+     - 0
+     - 44,135 (69%)
+     - route-1.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core.
