@@ -11,8 +11,9 @@ macros, three clocks and two modes (functional and scan shift).
 ![placed layout](runs/placement-2/layout.png)
 
 The block is **not signed off**. It is synthesised, placed, clocked and
-globally routed at full size; detailed routing and the whole sign-off run
-are not done yet.
+routed at full size, with no router violation, and misses setup by 2 ps at
+the slow corner by the flow's own report; the whole sign-off run is the next
+work.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ logic's power. Placement figures use ideal clocks.
 | pass latency, read to write-back | at most 28 cycles | 23 cycles | cf3d45e, RTL assertion in every bench run |
 | fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | cf3d45e, bench `gap` |
 | clk_core setup at SS with OCV | 666 ps met | 0 ps WNS after placement | c7ae99c, runs/placement-2.rst |
-| setup and hold at SS and FF, func mode | met | −2.9 ps setup (SS), −5.5 ps hold (FF) at global route; shift mode not timed | c7291ce, runs/cts-grt-1.rst |
+| setup and hold at SS and FF, func mode | met | −2.1 ps setup (SS), +4.1 ps hold (FF), routed and extracted, flow's report; shift mode not timed | 8456f20, runs/route-1.rst |
 | uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; early sign-off `sdc` passes | c7ae99c, runs/placement-2.rst |
 | insertion delay, clk_core and clk_dac | at most 380 ps | flops 327–375 ps (clk_core), 308–325 ps (clk_dac), SS, global route | c7291ce, runs/cts-grt-1.rst |
 | skew outside the schedule | at most 60 ps | 48 ps spread of clk_core flop latencies, SS; the timer's skew report reads 118 ps with the gate pins | c7291ce, runs/cts-grt-1.rst |
@@ -52,6 +53,7 @@ in `tools/README.rst`.
 |---|---|
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make grt` | clock tree and global routing after placement |
+| `make final` | detailed routing, fill, final database, DEF and GDS |
 | `make picture` | a picture of the placed layout |
 | `make test` | model self-tests, vectors up to date, unit benches, four-state run, RTL sign-off checks |
 | `make ci` | the checks of continuous integration (the test command) |
@@ -69,11 +71,11 @@ resets), `specification.rst` (the processing, bit for bit), `engine.rst`,
 
 ## Open
 
-- Skew schedule, detailed routing, ECO and the whole sign-off run in both
-  modes; at global route setup misses by 2.9 ps and fast-corner hold by
-  5.5 ps on scan inputs.
+- Skew schedule, ECO and the whole sign-off run in both modes; after
+  routing setup misses by 2.1 ps at the slow corner (flow's report).
 - Gate-level simulation, equivalence and the scan shift simulation are not
-  run yet. CI builds through global routing but does not yet judge its slack.
+  run yet. CI builds through global routing but does not yet judge its slack, and
+  does not yet route in detail.
 - Mutant survivors listed as misses in the bench notes (tb/README.rst).
 - The design is 14% over the planned cell count and 41% over the planned
   cell area (runs/synthesis.rst); only eight lanes are built.
