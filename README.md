@@ -10,10 +10,12 @@ macros, three clocks and two modes (functional and scan shift).
 
 ![placed layout](runs/placement-2/layout.png)
 
-The block is **not signed off**. It is synthesised, placed, clocked and
-routed at full size, with no router violation, and misses setup by 2 ps at
-the slow corner by the flow's own report; the whole sign-off run is the next
-work.
+The block is **not signed off**. It is routed at full size, and its first
+whole sign-off run (runs/signoff-1.rst) ends SIGNOFF FAIL with 25 checks
+passed, among them drc, lvs, equiv, crossings, clocks, gatesim, mutants and
+ir; it misses setup by 3 ps and shift-mode hold by 5 ps, 16 pins break the
+slew limit by up to 16 ps, and the run record is not written yet. These
+stand in signoff/pending.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ logic's power. Placement figures use ideal clocks.
 | pass latency, read to write-back | at most 28 cycles | 23 cycles | cf3d45e, RTL assertion in every bench run |
 | fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | cf3d45e, bench `gap` |
 | clk_core setup at SS with OCV | 666 ps met | 0 ps WNS after placement | c7ae99c, runs/placement-2.rst |
-| setup and hold at SS and FF, func mode | met | −2.1 ps setup (SS), +4.1 ps hold (FF), routed and extracted, flow's report; shift mode not timed | 8456f20, runs/route-1.rst |
+| setup and hold at SS and FF, both modes | met | −3.0 ps setup (func, SS, 35 endpoints), −5.4 ps hold (shift, 1 endpoint) | 8456f20, runs/signoff-1.rst |
 | uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; early sign-off `sdc` passes | c7ae99c, runs/placement-2.rst |
 | insertion delay, clk_core and clk_dac | at most 380 ps | flops 327–375 ps (clk_core), 308–325 ps (clk_dac), SS, global route | c7291ce, runs/cts-grt-1.rst |
 | skew outside the schedule | at most 60 ps | 48 ps spread of clk_core flop latencies, SS; the timer's skew report reads 118 ps with the gate pins | c7291ce, runs/cts-grt-1.rst |
@@ -36,7 +38,7 @@ logic's power. Placement figures use ideal clocks.
 | SLVT share | at most 35% of cells | 9.7% of placed cells | c7ae99c, runs/placement-2.rst |
 | outline | rectangle, 1.6:1, 62% starting utilisation | core 320.9 x 200.3 um (1.60:1), 62.1% | c7ae99c, runs/placement-2.rst |
 | layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | c7ae99c, runs/placement-2.rst |
-| static IR drop | at most 3% per rail | 0.92% VDD, 0.79% VSS (estimate, floorplan) | c7ae99c, runs/placement-2.rst |
+| static IR drop | at most 3% per rail | 2.78% VDD, 2.59% VSS at the workload's 443 mW (estimate: typical-only macro views) | 8456f20, runs/signoff-1.rst |
 | size | about 80,000 placed cells, 40 macros | 91,011 synthesised, 98,703 placed; 40 macros | c7ae99c, runs/synthesis.rst |
 | coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 2aa19fe, sign-off coverage |
 | scan | full scan, chains of about 500 | 48 clk_core chains of 525-526, one each for clk_dac and clk_reg | c7ae99c, runs/placement-2.rst |
@@ -71,10 +73,9 @@ resets), `specification.rst` (the processing, bit for bit), `engine.rst`,
 
 ## Open
 
-- Skew schedule, ECO and the whole sign-off run in both modes; after
-  routing setup misses by 2.1 ps at the slow corner (flow's report).
-- Gate-level simulation, equivalence and the scan shift simulation are not
-  run yet. CI builds through global routing but does not yet judge its slack, and
+- Skew schedule, the pending sign-off misses (signoff/pending), ECO stage,
+  and a recorded whole run.
+- The scan shift simulation through every chain is not written yet. CI builds through global routing but does not yet judge its slack, and
   does not yet route in detail.
 - Mutant survivors listed as misses in the bench notes (tb/README.rst).
 - The design is 14% over the planned cell count and 41% over the planned
