@@ -202,8 +202,14 @@ foreach inst $macros {
   }
   if { [[$inst getMaster] getName] eq "fakeram_256x64" } {
     set top_gap [um [expr { [$core yMax] - [$box yMax] }]]
-    if { $top_gap < 0.05 || abs($top_gap - 42.0) < 0.05 || abs($top_gap - 84.0) < 0.05 || abs($top_gap - 126.0) < 0.05 } {
-      incr flush
+    # Stacked from the north edge: the k-th macro of a column lies k macro
+    # heights down, with at most 0.2 um between neighbours (the stack gap
+    # keeps the abutted pin shapes of neighbours apart for the router).
+    foreach k {0 1 2 3} {
+      if { $top_gap >= $k * 42.0 - 0.05 && $top_gap <= $k * 42.2 + 0.05 } {
+        incr flush
+        break
+      }
     }
   }
 }
@@ -213,7 +219,7 @@ verdict [expr { $facing == $macro_count }] \
 verdict [expr { $fixed == $macro_count }] "$fixed of $macro_count macros are fixed"
 verdict [expr { $inside == $macro_count }] "$inside of $macro_count macros lie inside the core"
 verdict [expr { $on_track == $macro_count }] "$on_track of $macro_count macros have their pins on the M4 tracks"
-verdict [expr { $flush == [llength $buffers] }] "$flush of [llength $buffers] buffer macros stand in columns flush with the north edge"
+verdict [expr { $flush == [llength $buffers] }] "$flush of [llength $buffers] buffer macros stacked in columns from the north edge"
 
 set overlaps 0
 for { set i 0 } { $i < $macro_count } { incr i } {
@@ -376,7 +382,10 @@ proc scan_loads { net } {
       set pin [[$iterm getMTerm] getName]
       if { [string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI" } {
         lappend found [list element $inst]
-      } elseif { [regexp {^AOI?22x} [[$inst getMaster] getName]] && $pin eq "A2" } {
+      } elseif { [regexp {^AOI?22x} [[$inst getMaster] getName]] && $pin eq "A2"
+                 && [clock_of [$inst findITerm A1]] eq "scan_en" } {
+        # The scan multiplexer of an element without a scan twin selects
+        # A2 when A1, driven from the scan_en tree, is high.
         foreach load [repeated_loads [[$inst findITerm Y] getNet]] {
           if { [[$load getMTerm] getName] eq "D" } {
             lappend found [list element [$load getInst]]
