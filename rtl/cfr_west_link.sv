@@ -34,13 +34,17 @@ module cfr_west_link (
   assign other_kept    = seq_ready && entry_kept[!write_select];
 
   // Entries
+  // The entry at write_select loads on every cycle with seq_ready high and
+  // keeps its word once seq_valid moves the pointer on. Its clock gate then
+  // sees only registers, since seq_valid arrives too late for a gate whose
+  // clock runs ahead of the mean latency that the port budget counts from.
   for (genvar i = 0; i < 2; i++) begin : entry
     logic         gated_clk;
     logic [127:0] data;
 
     cfr_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && write_select == 1'(i)),
+      .enable      (seq_ready && write_select == 1'(i)),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -70,6 +74,9 @@ module cfr_west_link (
 
   skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
     push |-> !entry_valid[write_select]);
+
+  ready_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
+    seq_ready |-> !entry_valid[write_select]);
 
   skid_pops_only_data: assert property (@(posedge clk) disable iff (!rst_n)
     pop |-> head_valid);
