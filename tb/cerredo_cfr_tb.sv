@@ -936,10 +936,44 @@ module cerredo_cfr_tb;
     wait_drained(10000.0);
   endtask
 
-  task automatic run_plain(input string name);
+  // Step block, appended to a case
+  // Band 1 carries one large sample and then two small ones. With the large one at tap 2, lane 1
+  // of the composite is -23763, the largest magnitude in the block, and the interpolator's sum for
+  // it lies only 2 above its rounding step, so a sum that comes out 4 short reads -23764. The
+  // thresholds leave the true peak an excess of 8, which gives a clip error of 0 at gain 0xFF, so
+  // the block must come out unchanged. An excess of 9 gives an error of 1 and changes 22 samples.
+  localparam int STEP_POSITION = 500;
+  localparam logic [31:0] STEP_THRESHOLD = 32'd23755;
+  localparam logic [31:0] STEP_GAIN = 32'h0000_00FF;
+  localparam logic [2:0][31:0] STEP_SAMPLES = {32'h0002_0005, 32'hFFFD_0002, 32'h5F60_DDA0};
+
+  task automatic append_step_block();
+    int block;
+    int first;
+    block = case_blocks;
+    if (block >= MAX_BLOCKS) begin
+      fail($sformatf("case %s has no room for the step block", case_name));
+      finish_run();
+    end
+    for (int i = 0; i < BLOCK_SETS; i++) input_sets[block * BLOCK_SETS + i] = '0;
+    for (int i = 0; i < 3; i++) input_sets[block * BLOCK_SETS + STEP_POSITION + i][63:32] = STEP_SAMPLES[i];
+    for (int r = 0; r < 3; r++) case_settings[4 * block + r] = STEP_THRESHOLD;
+    case_settings[4 * block + 3] = STEP_GAIN;
+
+    // The output is the input 12 positions late, and its first 12 come from the case's closing zero block
+    first = block * BLOCK_SETS - 12;
+    for (int k = 0; k < BLOCK_WORDS; k++)
+      expected_words[block * BLOCK_WORDS + k] = {k == 0, input_sets[first + 2 * k + 1], input_sets[first + 2 * k]};
+    case_blocks++;
+    feed_blocks = case_blocks;
+    expected_total = feed_blocks * BLOCK_WORDS;
+  endtask
+
+  task automatic run_plain(input string name, input bit step_block);
     time_limit_ns = 30000.0;
     power_up();
     begin_case(name, 0);
+    if (step_block) append_step_block();
     credit_percent = 80;
     start_stream(10);
     fork
@@ -1108,8 +1142,8 @@ module cerredo_cfr_tb;
       "reset_dac": run_reset_dac();
       "reset_reg": run_reset_reg();
       "reset_all": run_reset_all();
-      "fullscale": run_plain("fullscale");
-      "seampeak": run_plain("seampeak");
+      "fullscale": run_plain("fullscale", 1'b0);
+      "seampeak": run_plain("seampeak", 1'b1);
       "gap": run_gap();
       "deadlock": run_deadlock();
       "reset_sweep": run_reset_sweep();
