@@ -29,6 +29,8 @@ help:
 	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
 	@echo "ci                              the checks of continuous integration"
 	@echo "route final                     detailed routing and fill, final database and GDS"
+	@echo "route-check equiv scan-flush    the routed layout's DRC and slack, equivalence, scan shift"
+	@echo "clock-targets area-targets      insertion delay, skew and schedule; hold buffers, SLVT, outline"
 
 FORCE:
 
@@ -45,6 +47,8 @@ endef
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/$(DESIGN)_common.sdc
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+SKEW_SCHEDULE := constraints/skew_schedule.tsv
 NETLIST := $(SYN_DIR)/$(DESIGN).v
 
 .PHONY: synth
@@ -69,7 +73,7 @@ FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 .PHONY: floorplan
 floorplan: $(FLOORPLAN_DEF) $(FLOW_DIR)/power_sources.toml
 
-$(STAMP_DIR)/floorplan.sha: $(NETLIST) $(SDC_FILES) $(FLOORPLAN_HOOKS) tools/flow.mk FORCE
+$(STAMP_DIR)/floorplan.sha: $(NETLIST) $(SDC_FILES) $(FLOW_SDC) $(FLOORPLAN_HOOKS) tools/flow.mk FORCE
 	$(update_stamp)
 
 # The constraints source their shared file by their own path, so the flow gets
@@ -77,7 +81,7 @@ $(STAMP_DIR)/floorplan.sha: $(NETLIST) $(SDC_FILES) $(FLOORPLAN_HOOKS) tools/flo
 $(FLOORPLAN_DEF): $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/$(FUNC_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR) flow/write_def.tcl
 
@@ -105,13 +109,13 @@ $(PLACE_DEF): $(STAMP_DIR)/place.sha
 # ---------------------------------------------------------------------------
 # Clock tree: the tree, port budgets read again from it, setup and hold repair
 
-CTS_HOOKS := flow/config.mk flow/cts_post.tcl
+CTS_HOOKS := flow/config.mk flow/cts_post.tcl flow/clock_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
 CTS_DEF := $(RESULTS)/4_cts.def
 
 .PHONY: cts
 cts: $(CTS_DEF)
 
-$(STAMP_DIR)/cts.sha: $(PLACE_DEF) $(SDC_FILES) $(CTS_HOOKS) tools/flow.mk FORCE
+$(STAMP_DIR)/cts.sha: $(PLACE_DEF) $(SDC_FILES) $(FLOW_SDC) $(CTS_HOOKS) tools/flow.mk FORCE
 	$(update_stamp)
 
 $(CTS_DEF): $(STAMP_DIR)/cts.sha
@@ -121,7 +125,7 @@ $(CTS_DEF): $(STAMP_DIR)/cts.sha
 # ---------------------------------------------------------------------------
 # Global routing, with repair on its parasitics
 
-GRT_HOOKS := flow/config.mk
+GRT_HOOKS := flow/config.mk flow/grt_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
 GRT_DEF := $(RESULTS)/5_1_grt.def
 
 .PHONY: grt
@@ -190,6 +194,47 @@ $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 floorplan-check: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) CHECK_CONFIG=flow/config.mk \
 	  openroad -no_splash -exit -threads 4 checks/floorplan_check.tcl
+
+# Targets that sign-off does not measure, on the routed layout
+.PHONY: clock-targets area-targets
+clock-targets: $(FINAL_DEF) $(SKEW_SCHEDULE) checks/clock_targets.tcl
+	@mkdir -p $(BUILD)/targets
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(RESULTS)/6_final.spef \
+	  CHECK_SCHEDULE_TABLE=$(BUILD)/targets/skew_schedule.rst \
+	  openroad -no_splash -exit -threads 4 checks/clock_targets.tcl 2>&1 | tee $(BUILD)/targets/clock_targets.log
+
+area-targets: $(FINAL_DEF) checks/area_targets.tcl
+	@mkdir -p $(BUILD)/targets
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  openroad -no_splash -exit -threads 4 checks/area_targets.tcl 2>&1 | tee $(BUILD)/targets/area_targets.log
+
+# Router DRC, antennas, the flow's slack and design rules, against the pending list
+.PHONY: route-check
+route-check: $(FINAL_GDS)
+	$(PYTHON) checks/judge_route.py
+
+# Equivalence of the routed netlist with the RTL, scan held off, and the same
+# on a copy with one gate changed, which must be found
+.PHONY: equiv equiv-broken
+equiv: $(FINAL_GDS)
+	tools/equiv.sh $(RESULTS)/6_final.v $(SYN_DIR)/stages
+
+equiv-broken: $(FINAL_GDS)
+	status=0; tools/equiv.sh --swap-gate $(RESULTS)/6_final.v $(SYN_DIR)/stages || status=$$?; \
+	  test $$status -eq 1
+
+# Scan shift through every chain of the routed netlist, and the same on a
+# copy with one element of chain 17 skipped, which must fail
+.PHONY: scan-flush scan-flush-broken
+scan-flush: $(FINAL_GDS)
+	$(PYTHON) checks/scan_flush.py $(RESULTS)/6_final.v --report $(REPORTS)/scan_chains.txt
+
+scan-flush-broken: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/scan
+	$(PYTHON) checks/scan_flush.py $(RESULTS)/6_final.v --report $(REPORTS)/scan_chains.txt --break 17 \
+	  > $(BUILD)/scan/broken.log 2>&1 || true
+	grep -E "^chain +17 FAIL" $(BUILD)/scan/broken.log
+	grep "SCAN FLUSH FAIL: 49 of 50 chains pass" $(BUILD)/scan/broken.log
 
 # Reference model, vectors and RTL tests
 

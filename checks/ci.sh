@@ -13,7 +13,12 @@ steps=(
   "place        make place"
   "floorplan    make floorplan-check"
   "early        make signoff-early"
-  "grt          make grt"
+  "route        make final"
+  "route-check  make route-check"
+  "equiv        make equiv"
+  "equiv-broken make equiv-broken"
+  "scan         make scan-flush"
+  "scan-broken  make scan-flush-broken"
 )
 
 passed=0

@@ -28,13 +28,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
   DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_* \
   DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 
-export SDC_FILE = $(CFR_ROOT)/constraints/cerredo_cfr_func.sdc
+export SDC_FILE = $(CFR_ROOT)/constraints/cerredo_cfr_flow.sdc
 
 # Floorplan
-# The core takes the synthesised cells and the macros at 62 % utilisation,
-# 1.6:1 with the long side east-west, 2.16 um inside the die. Strips and
-# channels are shared out by the macro placement.
-export CORE_UTILIZATION = 62
+# The core starts at 62 % utilisation, 1.6:1 with the long side east-west,
+# 2.16 um inside the die. The flow sizes it from the synthesised netlist,
+# before the scan swap adds 2,020 um2 (5 %) of scan flops, so it is given 59 %
+# of that netlist, which is 62 % of the scan netlist. Strips and channels are
+# shared out by the macro placement.
+export CORE_UTILIZATION = 59
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2.16
 
@@ -53,6 +55,13 @@ export PDN_TCL = $(CFR_HOOKS)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Electrical repair
+# Repair aims 15% inside the slew and capacitance limits. Routed wires came
+# out up to 5% slower than the placement estimate on the scan enable tree,
+# which the repair had left at the 320 ps limit.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(CFR_HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(CFR_HOOKS)/place_repair.tcl
 
@@ -63,9 +72,14 @@ export PRE_DETAIL_PLACE_TCL = $(CFR_HOOKS)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFR_HOOKS)/cts_post.tcl
 export CFR_SDC := $(SDC_FILE)
+export CFR_SKEW_SCHEDULE := $(CFR_ROOT)/constraints/skew_schedule.tsv
 
 # Hold is repaired at both corners, after the tree and at global routing
 export HOLD_SLACK_MARGIN = 10
+
+# Global routing
+# The macro clocks' leaf buffers are sized again on the global routes.
+export POST_GLOBAL_ROUTE_TCL = $(CFR_HOOKS)/grt_schedule.tcl
 
 # Routing
 # M8 and M9 carry only power, and the platform gives them no resistance, which

@@ -15,6 +15,9 @@ set_clock_uncertainty -setup 20 $memory_clock_pins
 set_clock_uncertainty -hold 28 $memory_clock_pins
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_schedule.tcl]
+
+estimate_parasitics -placement
 repair_timing_helper
 
 detailed_placement
