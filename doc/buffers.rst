@@ -851,7 +851,9 @@ the engine included: 93 on ``clk_core``, one on ``clk_dac``
      - a drain word on its way
    * - ``u_west_link.entry[i].u_entry_gate``, ``u_fill.u_far_gate``
      - 3
-     - a sample set into the skid entry, a sample set popped
+     - ``seq_ready`` with the entry at the write pointer (the entry loads
+       on every such cycle and keeps its word once ``seq_valid`` moves the
+       pointer on), a sample set popped
    * - ``u_output_fifo.entry[i].u_entry_gate``
      - 8
      - a write into the entry
@@ -885,6 +887,9 @@ The RTL carries assertions that every simulation checks.
        after its read, and that is at most 28
    * - ``fill_pair_not_lost``, ``skid_never_overflows``
      - no fill data is overwritten before it is written
+   * - ``ready_entry_free``
+     - the skid entry at the write pointer is empty whenever ``seq_ready`` is
+       high, so loading it on every such cycle loses nothing
    * - ``fifo_never_overfilled``, ``write_only_with_room``,
        ``read_only_when_filled``, ``credits_in_range``
      - the FIFO and the credit count stay within their bounds

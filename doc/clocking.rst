@@ -203,7 +203,8 @@ of their own, so each gate drives registers of its own region only.
    * - fill path (band input, first of a pair, hold per half, centre
        register, skid entries)
      - 19
-     - a fill sample, a complete pair, a sample set pushed or popped
+     - a fill sample, a complete pair, ``seq_ready`` at a free skid entry,
+       a sample set popped
    * - engine side of the band channels (result, engine input)
      - 8
      - the first result of a pair, a sample for the engine
@@ -222,18 +223,27 @@ of their own, so each gate drives registers of its own region only.
 
 Note that in shift mode ``scan_en`` is held at 1 by case analysis, and the
 flow's timer then passes no clock edge through a gate whose test enable is
-held high, so the gated registers go untimed in the flow's shift reports.
-Sign-off times them.
+held high, so the gated registers would go untimed there. The layout flow
+therefore times one set of constraints, the functional ones with ``scan_en``
+left free (``constraints/cerredo_cfr_flow.sdc``). The scan multiplexers' data
+inputs and the chains' first elements are then timed for hold and repaired
+with the rest, and setup from ``scan_en`` is left to shift mode. Sign-off
+times both modes on their own constraints.
 
-Clock tree plan
----------------
+The skid entries of the sequencer link have a gate whose enable comes from
+registers alone (``seq_ready`` and the write pointer). The gate's clock runs
+about 140 ps ahead of the mean latency from which the 435 ps budget of
+``seq_valid`` counts, and the gate takes 48 ps of setup, so ``seq_valid``
+cannot reach it in time. An entry therefore loads on every cycle with
+``seq_ready`` high and keeps its word once ``seq_valid`` moves the pointer on.
 
-The clock tree is not built yet. This section gives the plan that the next
-stage will follow and the targets it must meet. The tree starts from a
-placement that meets setup with ideal clocks. At placement 2 a setup repair
-just before detailed placement brought the worst slack to 0 ps, which leaves
-no margin for the tree's skew or the routed wires, so setup is repaired again
-after the tree.
+Clock tree
+----------
+
+The tree starts from a placement that meets setup with ideal clocks, since the
+setup repair just before detailed placement leaves no margin for the tree's
+skew or the routed wires. Setup and hold are repaired again after the tree
+and at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -256,27 +266,69 @@ after the tree.
      - under 7% of the standard-cell area
 
 ``clk_core`` enters at the south centre and serves about 25,200 flops, the
-93 gates and the 48 macro clock pins. A tree builder balances gated branches
-poorly under a hand-built trunk, so we keep the gates at their one depth and
-hand every gated net to the tree builder. The macro clock pins are taken off
-the net before the tree is built and hung back on it afterwards at their
-scheduled depth. Skew is measured after the tree and before the offsets go in.
-``clk_dac`` enters near the south-east corner and serves only the output
-strip, and ``clk_reg`` serves only the register block.
+93 gates and the 48 macro clock pins. Every gate sits one level below the
+root, and the tree builder gets every gated net, so that gated and free
+branches are balanced together. The builder gives each macro clock pin a leaf
+buffer of its own and balances it roughly with the flops, from the mean to
+35 ps before it. ``clk_dac`` enters near the south-east corner and serves only
+the output strip, and ``clk_reg`` serves only the register block.
 
-The skew schedule starts with three groups. It is delivered with the design,
-listing for each group its intended and achieved offsets and the reason for
-it.
+After the tree, the constraints are read again with the tree built, so that
+the port budgets count from its mean latency, and the skew schedule is put in
+(``flow/clock_schedule.tcl``). Each macro clock's leaf buffer is sized for
+the target, or, where even its fastest size is late, moved up beside the
+driver of a tree net one or two levels higher and fed from there. The buffer
+then drives the long wire to the macro, and the higher net gets only a short
+stub. Hanging the macro pin straight onto a higher net was tried first. Its
+long wire slowed that net and every pin below it, and pins came out up to
+83 ps after their target. The placement estimate prices the long wire of
+a moved leaf some 30 ps slower than the router makes it, so global routing
+sizes every leaf again on its own parasitics (``flow/grt_schedule.tcl``).
+
+The routed tree, measured by ``checks/clock_targets.tcl`` at the slow corner
+without derates (run record "Layout 2: scan enable, port clock gate, core size
+and skew schedule"):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 40 20 20 20
+
+   * - clock
+     - flops
+     - insertion delay, ps
+     - skew, ps
+   * - ``clk_core``
+     - 25,195
+     - 286 to 322 (mean 305)
+     - 35
+   * - ``clk_dac``
+     - 285
+     - 262 to 270 (mean 266)
+     - 9
+   * - ``clk_reg``
+     - 271
+     - 79 to 81 (mean 80)
+     - 2
+
+Skew schedule
+-------------
+
+The schedule has two groups (``constraints/skew_schedule.tsv``). Offsets count
+from the mean latency of the unscheduled flops at the slow corner. The
+achieved figures are those of the routed layout, and the table is written by
+``checks/clock_targets.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 50
 
    * - group
-     - offset
+     - intended, ps
+     - achieved, ps (mean, range)
      - reason
    * - macro clock pins (48)
-     - early
+     - −25
+     - −28.4, −47.2 to −3.7
      - The read path carries the macro's clock-to-output of 218 ps (240 ps
        derated, an estimate from the typical view) into the register beside
        the macro, while the path into the macro carries only its 50 ps
@@ -285,34 +337,52 @@ it.
        read side. It also adds hold margin at the macro inputs, which need
        50 ps, and takes hold margin from the read register, where the
        clock-to-output covers it many times over.
-   * - carried-peak loop flops
-     - only where the neighbours give time
+   * - carried-peak loop flops (19)
+     - 0
+     - 0.0, −0.9 to +0.6
      - The run maximum register (``run_q`` in the peak detector) feeds
        itself through one compare and one select each cycle. An offset on
        it cancels on that path, because launch and capture move together.
        It only shifts time between the stage that feeds the loop and the
-       peak decisions that leave it.
-   * - registers on port paths
-     - none
-     - The port budgets count from the mean clock arrival, and the far end
-       of a port path has no skew of its own to share, so any offset of the
-       register comes straight out of the budget.
+       peak decisions that leave it, and neither has time to give (65 ps
+       of setup at the first run, against 0 to 30 ps on the engine's
+       adder trees).
 
-The arithmetic behind the first two rows is that of "Arithmetic of Clock
-Skew", in its discussion of equation 12.4. A later capture clock adds setup
-margin at its own stage and takes the same amount from the stage that it
-launches, and an intentional skew gains little in a circuit whose later stages
-feed back to its beginning. The cost in hold follows "Static Timing Analysis –
-A new approach", section "Hold Timing Analysis", where the skew between launch
-and capture enters the hold condition directly. The third row follows its
+Registers on port paths get no offset. The port budgets count from the mean
+clock arrival, and the far end of a port path has no skew of its own to
+share, so any offset of the register comes straight out of the budget.
+
+The size of the macro offset was chosen from the slack on both sides once the
+tree was built. After the first routing, the read paths into the registers
+beside the macros had 317 ps of setup to spare and the request paths into the
+macros 84 ps, while hold at the macro inputs needed 50 ps and the 28 ps of
+extra margin that the tree stage gives them. An offset of 25 ps leaves the
+request paths about 60 ps and was reached by sizing alone at most pins, where
+40 ps needed moves at most of them.
+
+Seven of the 48 macro clock pins miss their offset by more than 15 ps after
+routing, which the target does not allow. Four are 17 to 22 ps too early.
+Their leaf buffers were moved up the tree, and even the slowest size at global
+routing leaves them early. Three, on set 0 of bands 1, 2 and 3, are 17 to
+21 ps too late. The tree builder hangs their leaves on nets that arrive near
+the mean, and no size or move tried reaches 25 ps before it. A branch of their
+own, built after the tree from higher up with its own buffers near the trunk,
+would reach both kinds. This stands as an open item in signoff/pending.
+
+The arithmetic behind the schedule is that of "Arithmetic of Clock Skew", in
+its discussion of equation 12.4. A later capture clock adds setup margin at
+its own stage and takes the same amount from the stage that it launches, and
+an intentional skew gains little in a circuit whose later stages feed back to
+its beginning. The cost in hold follows "Static Timing Analysis – A new
+approach", section "Hold Timing Analysis", where the skew between launch and
+capture enters the hold condition directly. The port registers follow its
 sections "Input-To-Reg Path" and "Reg-to-Output Path", where the outside end
 of a port path is taken as an ideal clock and the register's skew counts in
 full.
 
-As an example, take a buffer macro scheduled 60 ps early. Its read data reach
-the register beside it 60 ps sooner against an unchanged capture edge, so the
-read path gains 60 ps of setup. The request register launches at the mean and
-the macro captures 60 ps sooner, so that path loses 60 ps of setup and gains
-60 ps of hold. The register beside the macro loses 60 ps of hold, against a
-clock-to-output of 218 ps. The size of each offset will be chosen from the
-slack on both sides once the tree is built.
+As an example, take a buffer macro scheduled 25 ps early. Its read data reach
+the register beside it 25 ps sooner against an unchanged capture edge, so the
+read path gains 25 ps of setup. The request register launches at the mean and
+the macro captures 25 ps sooner, so that path loses 25 ps of setup and gains
+25 ps of hold. The register beside the macro loses 25 ps of hold, against a
+clock-to-output of 218 ps.

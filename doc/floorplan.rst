@@ -19,8 +19,9 @@ estimates.
 Core size
 ---------
 
-We start from the synthesis at the slow corner (run record "Synthesis: cell
-counts", commit cf3d45e) and work out the core step by step.
+We start from the synthesis at the slow corner and work out the core step by
+step. The figures are those of the current netlist (``make synth``, 90,651
+cells), and the flow derives them again on every run.
 
 .. list-table::
    :header-rows: 1
@@ -29,28 +30,36 @@ counts", commit cf3d45e) and work out the core step by step.
    * - step
      - figure
    * - synthesised cells, of which flops
-     - 91,011 and 25,770
+     - 90,651 and 25,770
    * - standard-cell area
-     - 15,565 um2
+     - 15,548 um2
    * - macro outlines (32 of 16.72 x 42.0 um, 8 of 8.36 x 28.0 um)
      - 24,344 um2
-   * - cells and macros together
-     - 39,909 um2
-   * - core area at 62% utilisation
-     - 64,369 um2
+   * - cells and macros together, as the flow counts them
+     - 39,892 um2
+   * - scan swap, 25,760 flops to ``SDFHx1``, and tie cells
+     - +2,017 um2
+   * - cells and macros in the scan netlist
+     - 41,909 um2
+   * - core area for 62% of the scan netlist (59% of the synthesised one)
+     - 67,595 um2
    * - core at 1.6:1, snapped to rows (0.27 um) and sites (0.054 um)
-     - 320.92 x 200.34 um (64,294 um2), 62.1%
+     - 328.86 x 205.47 um (67,571 um2), 62.0% with scan
    * - die, with at least 2.16 um between core and die edge
-     - 325.2 x 204.9 um
-   * - cells after placement and repair, without taps, fill and macros
-     - 98,703
+     - 333.2 x 209.9 um
    * - utilisation after placement and repair, with the tap cells
-     - 66%
+     - 63%
+
+The flow sizes the core from the netlist that it reads, before the scan swap
+in the floorplan step adds the scan flops. It is therefore given 59% of the
+synthesised netlist, which is 62% once the flops are swapped. The first
+placements used 62% of the synthesised netlist, which came to 65.2% with
+scan, in a core of 320.92 x 200.34 um.
 
 Note that the synthesis report counts the macros at their Liberty area (23,850
-um2), which is smaller than their outlines, so the standard-cell area is its
-total of 39,414 um2 less that. The floorplan counts the outlines, since the
-outlines are what takes core area. The macros alone then fill 38% of the core.
+um2), which is smaller than their outlines. The floorplan counts the outlines,
+since the outlines are what takes core area. The macros alone then fill 36% of
+the core.
 
 Macro columns
 -------------
@@ -62,8 +71,8 @@ the west column, mirrored (MY) so that its pins face east, and half 1 stands
 in the east column, unturned, with its pins facing west. Both face the band's
 channel, where the request registers and the registers beside the macros are
 placed. Set *s* stands in row *s*, counted from the north edge, so that the
-two halves of a set sit at the same height. The columns are 168 um tall, flush
-with the north edge of the core, which leaves one unbroken strip of 32.3 um
+two halves of a set sit at the same height. The columns are 168.3 um tall, flush
+with the north edge of the core, which leaves one unbroken strip of 37.2 um
 below them across the whole width.
 
 The back walls of neighbouring bands carry no pins, so the east column of band
@@ -82,7 +91,7 @@ upper one is unturned and the lower one mirrored. Every macro's y is rounded
 down to a multiple of the 0.048 um M4 track pitch so that its pins lie on the
 M4 tracks.
 
-From west to east the core of placement 2 is laid out as follows. The widths
+From west to east the core is laid out as follows. The widths
 are read from the placed macros.
 
 .. list-table::
@@ -96,27 +105,27 @@ are read from the placed macros.
      - 8.00
      - the sequencer link's skid buffer
    * - band 0: column, channel, column
-     - 16.72, 36.45, 16.72
+     - 16.72, 38.03, 16.72
      - band 0 engine channel, buffer ports and read registers, two history
        macros
    * - band 1: column, channel, column
-     - 16.72, 36.38, 16.72
+     - 16.72, 37.95, 16.72
      - as band 0
    * - centre channel
-     - 21.89
+     - 22.96
      - the engine's composite section (band sum, peak detector, clip
        error), engine control, set and drain control, settings receiver
    * - band 2: column, channel, column
-     - 16.72, 36.38, 16.72
+     - 16.72, 37.97, 16.72
      - as band 0
    * - band 3: column, channel, column
-     - 16.72, 36.43, 16.72
+     - 16.72, 38.02, 16.72
      - as band 0
    * - output strip
-     - 11.63
+     - 12.17
      - output FIFO, DAC link, drain output register
    * - total
-     - 320.92
+     - 328.86
      -
 
 The register block and whatever does not fit its channel go to the south
@@ -147,16 +156,16 @@ strip holds only the skid buffer and keeps 6 um of rows.
    * - rows of the input strip
      - 6.00
    * - left for the rows of the channels and the output strip
-     - 139.56
+     - 147.50
 
-At placement 2 the regions' cell areas at the floorplan, after the scan swap,
-were 3,464.3 um2 (band 0), 3,456.4 (band 1), 3,456.3 (band 2), 3,462.8 (band
-3), 2,210.3 (centre) and 1,189.3 (output), 17,239.4 um2 in all. For example,
-band 0 gets 139.56 x 3,464.3 / 17,239.4 = 28.05 um of rows, two keep-outs of
-2 um and 4.4 um for its history macros, which makes 36.45 um. The centre gets
-17.89 um of rows and two keep-outs, 21.89 um, and the output strip 9.63 um of
-rows and one keep-out, 11.63 um. The placed macros give the same widths to
-within 0.01 um.
+The regions' cell areas at the floorplan, after the scan swap, are 3,460.1
+um2 (band 0), 3,450.7 (band 1), 3,452.2 (band 2), 3,458.1 (band 3), 2,213.7
+(centre) and 1,187.0 (output), 17,221.8 um2 in all. For example, band 0 gets
+147.50 x 3,460.1 / 17,221.8 = 29.63 um of rows, two keep-outs of 2 um and
+4.4 um for its history macros, which makes 38.03 um. The centre gets 18.96 um
+of rows and two keep-outs, 22.96 um, and the output strip 10.17 um of rows and
+one keep-out, 12.17 um. The macro placement prints these widths in the
+floorplan log.
 
 Keep-outs
 ---------

@@ -11,9 +11,9 @@ of cerredo-cfr".
 Outline and pins
 ----------------
 
-The outline is a rectangle, 1.6:1 with the long side east-west. At the second
-placement (run record "Placement 2: split adder trees, setup repaired before
-the tree") the die was 325.2 x 204.9 um. It follows the synthesis and will
+The outline is a rectangle, 1.6:1 with the long side east-west. In the routed
+layout of run record "Layout 2: scan enable, port clock gate, core size and
+skew schedule" the die is 333.2 x 209.9 um. It follows the synthesis and will
 change with the netlist, so the abstract of each release gives the size that
 counts. Signals use M1 to M7 inside the block, and M8 and M9 carry its power
 mesh over its whole area. Every pin lies on the die edge.
