@@ -31,6 +31,8 @@ help:
 	@echo "route final                     detailed routing and fill, final database and GDS"
 	@echo "route-check equiv scan-flush    the routed layout's DRC and slack, equivalence, scan shift"
 	@echo "clock-targets area-targets      insertion delay, skew and schedule; hold buffers, SLVT, outline"
+	@echo "views                           hand-off views: LEF, Liberty per corner, SDC per mode, netlist, SPEF, GDS"
+	@echo "signoff                         the whole sign-off of the routed layout and the project's own checks"
 
 FORCE:
 
@@ -187,6 +189,13 @@ picture: $(PICTURE)
 $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+ROUTED_PICTURE := $(FLOW_DIR)/$(DESIGN)_routed.png
+.PHONY: picture-routed
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_GDS) flow/picture.tcl
+	DEF=$(FINAL_DEF) PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
 # ---------------------------------------------------------------------------
 # Checks
 
@@ -207,6 +216,32 @@ area-targets: $(FINAL_DEF) checks/area_targets.tcl
 	@mkdir -p $(BUILD)/targets
 	CHECK_DEF=$(RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  openroad -no_splash -exit -threads 4 checks/area_targets.tcl 2>&1 | tee $(BUILD)/targets/area_targets.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views: abstract, timing models, constraints, netlist, parasitics, GDS
+
+VIEWS_DIR := $(BUILD)/views
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib _func.sdc _shift.sdc .v .spef .gds)
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(BUILD)/views-scratch \
+  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef
+corner_libs = $$($(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+.PHONY: views
+views: $(VIEWS)
+
+# One session a corner and mode, so that no corner's figures leak into another's model
+$(VIEWS) &: $(FINAL_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=func VIEWS="liberty lef sdc" VIEWS_SDC=$(FUNC_SDC) \
+	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_MODE=func VIEWS=liberty VIEWS_SDC=$(FUNC_SDC) \
+	  VIEWS_LIBS="$(call corner_libs,FAST)" $(PNR) flow/write_views.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS=sdc VIEWS_SDC=$(SHIFT_SDC) \
+	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
 # Router DRC, antennas, the flow's slack and design rules, against the pending list
 .PHONY: route-check
@@ -284,6 +319,17 @@ signoff-rtl:
 # Constraints and taps on the placed design
 signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
+
+# The whole sign-off of the routed layout, then the project's own checks of the
+# targets that it does not measure. Every part runs, and any failure fails.
+signoff: $(FINAL_GDS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff || status=1; \
+	$(MAKE) clock-targets || status=1; \
+	$(MAKE) area-targets || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	$(MAKE) equiv || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration

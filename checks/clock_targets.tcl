@@ -310,8 +310,8 @@ foreach group $groups {
     "%s: achieved offset mean %.1f ps, %.1f to %.1f ps, every pin within %s ps of the intended %s ps (worst %.1f ps off)" \
     $title $achieved $lowest $highest $offset_tolerance $intended $error]
   if { [llength $misses] } {
-    puts "      [llength $misses] pins off by more than $offset_tolerance ps, the worst five:"
-    foreach miss [lrange [lsort -real -decreasing -index 2 $misses] 0 4] {
+    puts "      [llength $misses] pins off by more than $offset_tolerance ps:"
+    foreach miss [lsort -real -decreasing -index 2 $misses] {
       puts [format "      %7.1f  %s" [lindex $miss 1] [lindex $miss 0]]
     }
   }

@@ -356,9 +356,10 @@ The size of the macro offset was chosen from the slack on both sides once the
 tree was built. After the first routing, the read paths into the registers
 beside the macros had 317 ps of setup to spare and the request paths into the
 macros 84 ps, while hold at the macro inputs needed 50 ps and the 28 ps of
-extra margin that the tree stage gives them. An offset of 25 ps leaves the
-request paths about 60 ps and was reached by sizing alone at most pins, where
-40 ps needed moves at most of them.
+extra margin that the tree stage gives them. An offset of 25 ps was reached by
+sizing alone at most pins, where 40 ps needed moves at most of them. In the
+routed layout of sign-off run 2 the request paths into the macros keep 92 ps
+of setup at the slow corner, and no macro input misses hold.
 
 Seven of the 48 macro clock pins miss their offset by more than 15 ps after
 routing, which the target does not allow. Four are 17 to 22 ps too early.

@@ -1,4 +1,4 @@
-# Picture of a placed DEF
+# Picture of a placed or routed DEF
 set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
 set platform $flow_home/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -71,6 +71,16 @@ figures of later stages and are empty until those stages run.
      - 0
      - 44,135 (69%)
      - route-1.rst
+   * - layout 2, flow run 21
+     - 18b3213
+     - routed, extracted, flow's report
+     - +6.6
+     - 0
+     - +7.5
+     - 8 (first route), all with free tracks
+     - 0
+     - 44,207 (65%)
+     - layout-2.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core.
