@@ -261,36 +261,72 @@ a synchroniser.
 Hand-off views
 --------------
 
-The block is handed over as its routed database, the constraints of both modes
-and the skew schedule, together with these views, which the Makefile is to
-build. None of them is built yet.
+The block is handed over as its routed database, the constraints of both
+modes and the skew schedule (``constraints/skew_schedule.tsv``, with the
+achieved offsets in ``runs/layout-2/skew_schedule.rst``), together with these
+views, which ``make views`` writes into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
    * - view
      - content
-   * - GDS
-     - the merged layout
-   * - LEF
-     - the abstract: outline, pins, blockages of M1 to M9
-   * - Liberty
-     - timing at the slow and fast corners
-   * - netlist
+   * - ``cerredo_cfr.gds``
+     - the merged layout; the memories are empty cells, since the kit has no
+       layout for them
+   * - ``cerredo_cfr.lef``
+     - the abstract: outline 333.228 x 209.888 um, 570 pins, blockages of
+       M1 to M9
+   * - ``cerredo_cfr_slow.lib``, ``cerredo_cfr_fast.lib``
+     - timing models at the slow and fast corners, each written in a session
+       with only its own corner loaded and from constraints without the
+       driving cell, so that no arc counts the block's own input driver
+   * - ``cerredo_cfr.v``
      - the routed netlist, with scan stitched
-   * - SPEF
-     - the extracted parasitics
-   * - SDC
-     - the constraints of the functional and the scan shift mode
+   * - ``cerredo_cfr.spef``
+     - the extracted parasitics of the routed layout
+   * - ``cerredo_cfr_func.sdc``, ``cerredo_cfr_shift.sdc``
+     - the constraints of each mode as the timer holds them with the tree
+       built, so that the port budgets are resolved against the block's own
+       clock latency
+
+Figures of the models, at the smallest table index:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - arc
+     - slow, ps
+     - fast, ps
+   * - ``seq_data[0]`` setup, hold to ``clk_core``
+     - −140.2, 211.8
+     - −86.1, 128.5
+   * - ``dac_data[0]`` clock to output, late and early
+     - 466.5, 451.1
+     - 275.1, 266.3
+   * - ``seq_ready`` clock to output, late
+     - 399.7
+     - 241.2
+   * - ``clk_core`` mean insertion delay
+     - 288.7
+     - 177.1
+
+Note that the models leave out the exceptions that have ``-through`` or
+``-to`` (the setup false path to ``scan_out`` and the bounds between the
+clocks), so the crossings must be judged from the block's own constraints.
+The resolved constraints take each port's reference register at the slow
+corner, and at the fast corner that register lies within 1.5 ps of the mean
+on ``clk_core``. The memories have a typical view only, so every figure on a
+path through them is an estimate.
 
 Open items
 ----------
 
-* The clock tree, routing, hold at the fast corner and the whole sign-off
-  run are not done, and the block is not signed off.
-* Placement 2 meets setup with ideal clocks at a worst slack of 0 ps, which
-  leaves no margin for the tree's skew and the routed wires.
-* The bump feed points are written by the floorplan IR estimate but are not
-  yet part of the sign-off configuration.
-* The hand-off views are not built.
+* The block is not signed off. Sign-off run 2 passed every check that applies
+  but its run record (runs/signoff-2.rst).
+* Seven of the 48 macro clock pins miss the skew schedule by more than 15 ps.
+* Setup at the sequencer link's skid entries (+1.7 ps at SS) and the static
+  IR drop (2.92% against 3%) are thin.
+* The views were not tried in a top-level integration run.
