@@ -428,9 +428,10 @@ for { set chain 0 } { $chain < [llength $chain_clocks] } { incr chain } {
   while { $length <= $elements } {
     set loads [scan_loads $net]
     set next [lsearch -inline -index 0 $loads element]
-    set port [lsearch -inline -index 0 $loads port]
     if { $next eq "" } {
-      set ended [expr { $port ne "" && [lindex $port 1] eq "scan_out\[$chain\]" }]
+      # A last element that also drives a functional output reaches that
+      # port as well, so the scan output is looked for among all of them.
+      set ended [expr { [list port "scan_out\[$chain\]"] in $loads }]
       break
     }
     set inst [lindex $next 1]
