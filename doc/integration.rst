@@ -324,8 +324,9 @@ path through them is an estimate.
 Open items
 ----------
 
-* The block is not signed off. Sign-off run 2 passed every check that applies
-  but its run record (runs/signoff-2.rst).
+* The sign-off command ends SIGNOFF PASS on the routed block
+  (runs/signoff-3.rst), but the block is not signed off while the skew
+  schedule misses.
 * Seven of the 48 macro clock pins miss the skew schedule by more than 15 ps.
 * Setup at the sequencer link's skid entries (+1.7 ps at SS) and the static
   IR drop (2.92% against 3%) are thin.

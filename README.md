@@ -10,12 +10,12 @@ macros, three clocks and two modes (functional and scan shift).
 
 ![routed layout](runs/layout-2/layout.png)
 
-The block is **not signed off** yet. It is routed at full size, and its
-second whole sign-off run (runs/signoff-2.rst, commit 18b3213) passed every
-check that applies but the run record, which failed only because its pending
-row had nothing left to cover; the row is removed and the record committed.
-The one open target is the skew schedule: 7 of the 48 macro clock pins miss
-their offset by more than 15 ps (signoff/pending).
+The block is routed at full size, and the sign-off command ends **SIGNOFF
+PASS** on it (runs/signoff-3.rst, commit 11dcbac, layout of flow run 21 at
+18b3213), with the run record compared. It is **not yet signed off** in the
+project's sense, because one of the project's own checks misses: 7 of the 48
+macro clock pins lie 17 to 22 ps from their scheduled offset, against 15 ps
+allowed (signoff/pending).
 
 **RTL freeze**: the RTL is frozen at commit b2399e9. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -26,14 +26,14 @@ commit message.
 Each figure names the commit and the run that produced it. Figures marked
 "estimate" rest on the macros' typical-only views or on a model of the
 logic's power. Flow run 21 is the layout of sign-off run 2; its records are
-runs/layout-2.rst and runs/signoff-2.rst.
+runs/layout-2.rst, runs/signoff-2.rst and runs/signoff-3.rst.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | 18b3213, sign-off run 2, bench `workload` |
 | pass latency, read to write-back | at most 28 cycles | 23 cycles | 18b3213, RTL assertion in every bench run |
 | fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | 18b3213, sign-off run 2, bench `gap` |
-| setup and hold at SS and FF, both modes | met | setup +1.7 ps (func, SS), hold +7.2 ps (FF); estimate where paths touch the macros | 18b3213, sign-off run 2 |
+| setup and hold at SS and FF, both modes | met | setup +1.7 ps (func, SS), hold +7.2 ps (FF); estimate where paths touch the macros | 18b3213, sign-off runs 2 and 3 (SIGNOFF PASS) |
 | uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | 18b3213, sign-off run 2 |
 | insertion delay, clk_core and clk_dac | at most 380 ps | 286–322 ps (clk_core), 262–270 ps (clk_dac), SS, routed | 18b3213, flow run 21, `make clock-targets` |
 | skew outside the schedule | at most 60 ps | 35 ps (clk_core), 9 ps (clk_dac), 2 ps (clk_reg) | 18b3213, flow run 21, `make clock-targets` |
@@ -92,7 +92,6 @@ resets), `specification.rst` (the processing, bit for bit), `engine.rst`,
 - Skew schedule: 7 of 48 macro clock pins lie 17 to 22 ps from their
   offset after routing (doc/clocking.rst, section "Skew schedule"). A branch
   of their own, built after the tree, was not tried.
-- A whole sign-off run that ends SIGNOFF PASS with the record compared.
 - Setup (+1.7 ps at the west link's skid entries) and the IR drop (2.92% of
   3%) are thin.
 - Mutant 9 stays a listed miss in the bench notes (tb/README.rst).
