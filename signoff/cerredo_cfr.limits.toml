@@ -86,3 +86,9 @@ min = 24344
 [[goal]]
 figure = "bench_composite_msps"
 min = 4000
+
+# Outline at RTL freeze: 62% starting utilisation of the scan netlist and the
+# macros, 1.6:1, with the core margin (die 333.2 x 209.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 70300
