@@ -28,7 +28,7 @@ help:
 	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
 	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
 	@echo "ci                              the checks of continuous integration"
-	@echo "route final                     detailed routing and fill, final database and GDS"
+	@echo "route clock-eco final           detailed routing and fill, the clock ECO, final database and GDS"
 	@echo "route-check equiv scan-flush    the routed layout's DRC and slack, equivalence, scan shift"
 	@echo "clock-targets area-targets      insertion delay, skew and schedule; hold buffers, SLVT, outline"
 	@echo "views                           hand-off views: LEF, Liberty per corner, SDC per mode, netlist, SPEF, GDS"
@@ -158,6 +158,22 @@ $(ROUTE_DEF): $(STAMP_DIR)/route.sha
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR) flow/write_def.tcl
 
 # ---------------------------------------------------------------------------
+# Clock ECO: the skew schedule trimmed on the extracted routed layout
+
+ECO_HOOKS := flow/config.mk flow/clock_eco.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
+ECO_DEF := $(RESULTS)/6_1_fill.def
+
+.PHONY: clock-eco
+clock-eco: $(ECO_DEF)
+
+$(STAMP_DIR)/clock_eco.sha: $(ROUTE_DEF) $(ECO_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+$(ECO_DEF): $(STAMP_DIR)/clock_eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco
+	ODB=$(RESULTS)/6_1_fill.odb DEF=$@ $(PNR) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
 # Final database, its DEF, extraction and report, and the merged GDS
 
 FINAL_HOOKS := flow/config.mk flow/route_layer_rc.tcl
@@ -167,12 +183,13 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 .PHONY: final
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(STAMP_DIR)/final.sha: $(ROUTE_DEF) $(FINAL_HOOKS) tools/flow.mk FORCE
+$(STAMP_DIR)/final.sha: $(ECO_DEF) $(FINAL_HOOKS) tools/flow.mk FORCE
 	$(update_stamp)
 
-# Sign-off reads the layout from these copies
+# The clock ECO writes the database that the final report starts from.
+# Sign-off reads the layout from these copies.
 $(FINAL_GDS): $(STAMP_DIR)/final.sha
-	$(ORFS) do-final do-gds
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $@
 
@@ -345,6 +362,6 @@ ci:
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports \
 	  $(STAMP_DIR)/floorplan.sha $(STAMP_DIR)/place.sha $(STAMP_DIR)/cts.sha $(STAMP_DIR)/grt.sha \
-	  $(STAMP_DIR)/route.sha $(STAMP_DIR)/final.sha
+	  $(STAMP_DIR)/route.sha $(STAMP_DIR)/clock_eco.sha $(STAMP_DIR)/final.sha
 clean:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMP_DIR)
