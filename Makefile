@@ -327,6 +327,8 @@ test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
 # Sign-off
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# --record renews runs/signoff.csv from the whole run
+SIGNOFF_ARGS ?=
 
 # RTL checks: the lock, design.json, every bench run, coverage and the mutants
 .PHONY: signoff-rtl signoff-early signoff
@@ -337,15 +339,19 @@ signoff-rtl:
 signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
 
-# The whole sign-off of the routed layout, then the project's own checks of the
-# targets that it does not measure. Every part runs, and any failure fails.
+# The whole sign-off of the routed layout, then the project's own checks: the
+# targets that it does not measure, router DRC and the flow's slack, scan
+# shift, equivalence and the four-state run. Every part runs, and any failure
+# fails.
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) clock-targets || status=1; \
 	$(MAKE) area-targets || status=1; \
+	$(MAKE) route-check || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) equiv || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
