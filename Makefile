@@ -24,6 +24,7 @@ all: place
 help:
 	@echo "synth floorplan place cts grt   flow stages, each into $(BUILD)/"
 	@echo "picture                         the placed design as a picture"
+	@echo "picture-routed picture-clock    the routed layout, and one band channel's clock nets"
 	@echo "floorplan-check                 placed design against the floorplan and scan targets"
 	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
 	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
@@ -206,12 +207,23 @@ picture: $(PICTURE)
 $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# The routed layout, and one band's channel with its clock nets picked out.
+# ROUTED_DEF can name the DEF of an earlier run instead.
+ROUTED_DEF := $(FINAL_DEF)
 ROUTED_PICTURE := $(FLOW_DIR)/$(DESIGN)_routed.png
-.PHONY: picture-routed
-picture-routed: $(ROUTED_PICTURE)
+CLOCK_PICTURE := $(FLOW_DIR)/$(DESIGN)_clock.png
+CLOCK_BAND := 2
 
-$(ROUTED_PICTURE): $(FINAL_GDS) flow/picture.tcl
-	DEF=$(FINAL_DEF) PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+.PHONY: picture-routed picture-clock
+picture-routed: $(ROUTED_PICTURE)
+picture-clock: $(CLOCK_PICTURE)
+
+$(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --width 1200 --colors 40
+
+$(CLOCK_PICTURE): $(ROUTED_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --clock-band $(CLOCK_BAND) --width 480 --colors 32
+
 
 # ---------------------------------------------------------------------------
 # Checks
