@@ -181,16 +181,18 @@ the others.
 A word moves on every rising edge of ``clk_dac`` at which ``dac_valid`` is
 high; there is no ready. The receiver has 16 word places. After
 ``rst_dac_n`` is released the block holds 16 credits. Each word sent takes a
-credit, and each cycle with ``dac_credit`` high returns one. The block never
-sends with no credit. The receiver must be reset together with
-``rst_dac_n``, so that it holds no word when the count restarts at 16.
+credit, and ``dac_credit`` high at a rising edge of ``clk_dac`` returns one.
+A credit and a word in the same cycle both count. The block never sends with
+no credit, and the receiver never returns more credits than the words it has
+taken. The receiver must be reset together with ``rst_dac_n``, so that it
+holds no word when the count restarts at 16.
 
 A block is drained whether or not the next block has arrived. Its first word
 leaves a fixed time after the block starts, within one ``clk_dac`` cycle of
 crossing jitter, provided the previous block has been sent and the receiver
 returns credits. The block starts when its last sample set has been accepted
-and the engine is free. The fixed latency is given in the Specification of
-cerredo-cfr, section "Latency".
+and the engine is free (see Status timing). The fixed latency is given in the
+Specification of cerredo-cfr, section "Latency".
 
 Register port
 -------------
@@ -198,17 +200,20 @@ Register port
 A request is made by raising ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` set. The host holds all four until a rising edge of
 ``clk_reg`` at which ``reg_ack`` is high; the request completes at that edge.
-``reg_ack`` is high for one cycle per request. The host may start the next
-request in the cycle after the acknowledge, or keep ``reg_req`` high for it.
-A read returns its data on ``reg_rdata`` in the cycle in which ``reg_ack`` is
-high; at other times ``reg_rdata`` is 0. A write to a read-only or unused
-address is acknowledged and changes nothing. A read of an unused address
-returns 0.
+The block takes a request at a rising edge at which ``reg_req`` is high and
+``reg_ack`` is low, and ``reg_ack`` is high for the one cycle after it. The
+host may start the next request in the cycle after the acknowledge, or keep
+``reg_req`` high for it. A write takes effect at the edge that takes it, so
+every later request sees it. A read returns its data on ``reg_rdata`` in the
+cycle in which ``reg_ack`` is high; at other times ``reg_rdata`` is 0. A
+write to a read-only or unused address is acknowledged and changes nothing. A
+read of an unused address returns 0.
 
-An acknowledge normally comes in the cycle after the request is seen. A write
-to COMMIT while an earlier commit is still being delivered is acknowledged
-only when that delivery has ended, so commits are delivered in order and none
-is lost.
+A request is normally taken at the first edge at which the block sees it, so
+it completes at the second rising edge of ``clk_reg`` after it was raised.
+Outside a register reset, the only exception is a COMMIT that meets a
+delivery still in progress. It is taken only when that delivery has ended, so
+commits are delivered in order and none is lost.
 
 .. list-table::
    :header-rows: 1
@@ -286,19 +291,67 @@ Settings
 
 Settings follow the data in three copies. Writes to THRESHOLD1 to 3 and
 GAIN change only the pending copy. A write to COMMIT copies the whole pending
-copy into the committed copy and delivers the committed copy to the core.
-The core holds the delivered copy until the next block starts, and then uses
-it for all three passes of that block and of every later block until another
-copy is delivered. A block therefore always runs with one complete committed
-set, and samples of the previous block still in the pipeline keep the
-previous block's settings.
+copy into the committed copy and delivers the committed copy to the core. The
+committed registers show the new copy from the edge that takes the COMMIT
+on, while the delivery may still be under way. The core holds the delivered
+copy until the next block starts, and then uses it for all three passes of
+that block and of every later block until another copy is delivered. A block
+therefore always runs with one complete committed set, and samples of the
+previous block still in the pipeline keep the previous block's settings.
 
-COMMIT_BUSY falls when the delivery has reached the core. The first block to
-use the new settings is the first block that starts after that. When
-ENGINE_BUSY reads 0 after COMMIT_BUSY has fallen, that block is the one with
-index BLOCKS. Software that needs a given block to take the settings either
-commits while the engine is idle and before that block's last sample set, or
-commits in the middle of the preceding block.
+COMMIT_BUSY is high from the edge that takes the COMMIT until the delivery has
+reached the core and the handshake has ended, about six ``clk_reg`` cycles. A
+block uses the copy that the core has received by its start edge. Every block
+that starts after COMMIT_BUSY has been read low uses the new settings, and a
+block that starts while COMMIT_BUSY is still high may use either copy. When
+ENGINE_BUSY reads 0 in a STATUS read after COMMIT_BUSY has been read low, the
+next block to start has index BLOCKS and uses the new settings. Software that
+needs a given block to take the settings either commits while the engine is
+idle and before that block's last sample set, or commits in the middle of the
+preceding block.
+
+Status timing
+-------------
+
+ENGINE_BUSY and BLOCKS are levels of the ``clk_core`` domain, which the
+register side samples on ``clk_reg`` through two-flop synchronisers. A STATUS
+read taken at the rising edge R of ``clk_reg`` returns them as they were at
+edge R−2, 20 ns earlier. BLOCKS crosses in Gray code, so a read returns either
+the old or the new count and never a mix of the two. On silicon a level that
+changes within the setup time of edge R−2 may show one edge later. The
+testbench's clocks keep clear of that.
+
+We count ``clk_core`` edges from the release of the core reset: edge 0 is the
+first rising edge of ``clk_core`` at which ``rst_core_n`` is high. Blocks
+start only at edges 4, 8, 12 and so on. A block whose last sample set is
+accepted at edge E starts at the first of these edges that lies at or after
+E+8, if the engine is free and a buffer set is free for its result by then.
+Otherwise it starts at the first of these edges at which both hold. The engine
+is free again 3072 edges after a start, so blocks that arrive back to back
+start 3072 edges apart. With the block starting at edge S, the levels change
+at these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - change
+   * - S+1
+     - ENGINE_BUSY rises, unless it is still high from the block before
+   * - S+2
+     - BLOCKS counts the block
+   * - S+3092
+     - ENGINE_BUSY falls, unless the next block started before this edge.
+       From this edge on the block's result may drain.
+
+For example, with the release at edge 1 and the last sample set accepted at
+edge 1483, the block starts at edge 1493 (the first start edge from 1491 on).
+ENGINE_BUSY is high after edge 1494 and low again after edge 4585 if no block
+follows. A STATUS read taken at edge R reads ENGINE_BUSY 1 if edge R−2 of
+``clk_reg`` lies after ``clk_core`` edge 1494 and not after edge 4585. A read
+whose edge R−2 lies between edges 1494 and 1495 shows ENGINE_BUSY 1 with the
+old BLOCKS.
 
 Resets
 ------
@@ -309,43 +362,164 @@ least 8 cycles of its own clock (``rst_core_n`` 8 cycles of ``clk_core``,
 ``rst_dac_n`` 8 of ``clk_dac``, ``rst_reg_n`` 8 of ``clk_reg``). The clocks
 run during reset. Resets may be asserted in any combination and at any
 time, including in the middle of a transfer on any link or of a delivery
-between clocks. After the release of all three, from any state, the block
-behaves as after power-up.
+between clocks, and released in any order. After the release of all three,
+from any state, the block behaves as after power-up.
 
-``rst_core_n`` alone
-   Everything on ``clk_core`` returns to idle: the buffer sets are empty, the
-   engine is idle, the filter history is empty and reads as zero, and stream
-   positions count again from 0. Blocks in flight are lost. The output FIFO is
-   cleared on both sides, so words of the block being drained that have not
-   yet been sent are lost; a word is never sent twice or in part. The DAC
-   credit count is kept, and credits returned during the reset are counted.
-   After the release the register side delivers the committed copy again
-   (COMMIT_BUSY reads 1 meanwhile), and ``seq_ready`` stays low until the
-   delivery has arrived. The first block after the reset uses the committed
-   copy, never a partly written pending one. The pending and committed copies
-   are kept.
+The table gives what each reset alone does. The text after it adds the
+edges at which the ports change.
 
-``rst_dac_n`` alone
-   ``dac_valid`` is low during the reset. The credit count restarts at 16. The
-   output FIFO is cleared on both sides, and the rest of the block that was
-   being drained is dropped. The first word sent after the reset is word 0 of
-   the next block to drain, with ``dac_block`` high. The engine, the fill and
-   the settings are not affected, and no block other than the dropped one is
-   lost.
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
 
-``rst_reg_n`` alone
-   ``reg_ack`` is low during the reset. The pending and committed copies
-   return to their reset values. A delivery in progress when the reset is
-   asserted either completes or is abandoned; the core keeps the settings it
-   has. The core's settings are not changed by this reset.
+   * - part
+     - ``rst_core_n``
+     - ``rst_dac_n``
+     - ``rst_reg_n``
+   * - sequencer link
+     - ``seq_ready`` low; after the release it stays low until the
+       committed copy has been delivered again
+     - not affected
+     - not affected
+   * - buffer sets, engine, filter history
+     - cleared: sets empty, engine idle, history zero, stream positions
+       from 0 again; blocks in flight are lost
+     - not affected; a block that finishes waits as a result
+     - not affected
+   * - output FIFO and drain
+     - cleared on both sides; unsent words of the block being drained are
+       lost
+     - cleared on both sides; the words in the FIFO and the rest of the
+       block whose drain has begun are lost
+     - not affected
+   * - DAC link
+     - ``dac_valid`` low; credit count kept, credits returned during the
+       reset counted
+     - ``dac_valid`` low; credit count back to 16, credits returned during
+       the reset ignored
+     - not affected
+   * - register port
+     - not affected
+     - not affected
+     - ``reg_ack`` low; no request is taken
+   * - pending and committed copies
+     - kept
+     - kept
+     - back to their reset values
+   * - core's settings
+     - loaded again from the committed copy after the release
+     - kept
+     - kept; a delivery in progress completes or is abandoned
+   * - STATUS
+     - BLOCKS and ENGINE_BUSY read 0, COMMIT_BUSY 1 until the delivery after
+       the release has ended
+     - not affected
+     - see below for the first reads after the release
 
-No port accepts a transfer while the logic behind it is in reset: ``seq_ready``
-is low while ``rst_core_n`` is low, ``dac_valid`` is low while ``rst_dac_n``
-or ``rst_core_n`` is low, and ``reg_ack`` is low while ``rst_reg_n`` is low.
-A request made in the first cycle after a release is served normally once the
-port is live: a ``seq_valid`` is held until ``seq_ready`` rises, a register
-request waits for its acknowledge, and a ``dac_credit`` in the first cycle
-after the release of ``rst_dac_n`` counts.
+A word is never sent twice or in part. The first word sent after a DAC reset
+is word 0 of the next result to drain, with ``dac_block`` high. That is the
+block after the interrupted one, or the one after that if its drain had
+already begun. This can only happen when the interrupted block had at most
+nine words left to send (eight in the output FIFO and one in the output
+register), and both blocks are then lost. No other block is lost. The
+receiver cannot tell the two cases apart, because blocks carry no number on
+the link.
+
+Every output leaves a register, so each output falls at the first rising edge
+of its clock after the assertion and may still show its old value at that
+edge. A sample set that moves at that first ``clk_core`` edge belongs to the
+stream that the core reset ends, and is dropped with it. A word that moves at
+the first ``clk_dac`` edge of a DAC or core reset is a whole word from the
+output register. An acknowledge at the first ``clk_reg`` edge of a register
+reset completes a request taken before it. From the second edge on,
+``seq_ready`` is low while ``rst_core_n`` is low, ``dac_valid`` is low while
+``rst_dac_n`` or ``rst_core_n`` is low, and ``reg_ack`` is low while
+``rst_reg_n`` is low, so no port accepts a transfer while the logic behind it
+is in reset.
+
+After a release the ports come back in this order. Register requests are
+taken from the third rising edge of ``clk_reg`` at which ``rst_reg_n`` is
+high, so a request waiting at the release completes at the fourth. A STATUS
+read taken at the third or fourth edge returns 0 in ENGINE_BUSY, BLOCKS and
+COMMIT_BUSY, whatever the core is doing, because the synchronisers restart
+with the register side. Later reads show the core's state. Credits are
+counted from the first rising edge of ``clk_dac`` at which ``rst_dac_n`` is
+high. ``seq_ready`` rises only when ``rst_core_n`` and ``rst_reg_n`` have both
+been released and the committed copy has reached the core, and words drain
+only when ``rst_core_n`` and ``rst_dac_n`` have both been released. A request
+made in the first cycle after a release is therefore served normally once the
+port is live: a ``seq_valid`` is held until ``seq_ready`` rises, and a
+register request waits for its acknowledge.
+
+After a core reset the register side sees the core's request for settings
+within three ``clk_reg`` cycles, so a STATUS read in that time may still show
+COMMIT_BUSY low. The first block after a core reset uses the committed copy,
+never a partly written pending one.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+copy, link or buffer, including the order in which they take effect. The
+bench runs that check each are listed in the testbench's notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - meeting
+     - outcome
+   * - a write to THRESHOLD1 to 3 or GAIN while a delivery is under way
+     - taken at once; it changes only the pending copy, and the delivery
+       carries the copy taken at the COMMIT
+   * - a read of a register in the request after a write to it
+     - returns the written value, masked to its field
+   * - a read of STATUS or of the committed registers right after a COMMIT
+     - COMMIT_BUSY reads 1 and the committed registers show the new copy
+   * - a COMMIT while a delivery is under way, including two COMMITs back to
+       back
+     - taken when that delivery has ended; each COMMIT copies the pending
+       copy at the edge that takes it, and the copies reach the core in order
+   * - a COMMIT while the core is in reset or has asked for the settings
+       after its reset
+     - if the register side has not yet started the delivery that the core
+       asked for, the COMMIT is taken at once and its copy is the one
+       delivered. Otherwise it is taken once the core has left reset and
+       received that delivery, and its own copy follows in a second one.
+       The first block after the reset uses the copy that has arrived by its
+       start, which for a block of 1024 sample sets is the second.
+   * - a delivery and a block start
+     - the block uses the copy received by its start edge; one that starts
+       while COMMIT_BUSY is high may have either copy, always a whole one
+   * - a STATUS read while ENGINE_BUSY or BLOCKS changes
+     - the value at edge R−2, old or new (see Status timing); ENGINE_BUSY
+       rises one ``clk_core`` cycle before BLOCKS counts, so a read may show
+       ENGINE_BUSY 1 with the old count, and never the new count with the
+       level still low after a start
+   * - a register request during a register reset
+     - not carried out during the reset. If ``reg_req`` is still high after
+       the release, it is taken from the third edge at which ``rst_reg_n``
+       is high.
+   * - a STATUS read right after a register reset
+     - returns 0 in all three fields if taken at the third or fourth edge
+       after the release; later reads show the core
+   * - ``seq_valid`` during a core reset
+     - not accepted; a set still offered after the release is taken as
+       position 0 once ``seq_ready`` rises
+   * - ``dac_credit`` during a DAC reset
+     - ignored; the count restarts at 16
+   * - ``dac_credit`` during a core reset
+     - counted
+   * - ``dac_credit`` and a word in one ``clk_dac`` cycle
+     - both counted
+   * - a DAC reset while the output FIFO holds the end of one block and the
+       start of the next
+     - both are dropped, and the next word is word 0 of the block after them
+   * - a sample set at the block seam while the last fill word is written
+     - ``seq_ready`` is low for a few cycles and the set waits
+   * - the three resets, released in any order
+     - each port comes back as given under Resets; the block is live when the
+       last is released
 
 Throughput and latency
 ----------------------

@@ -211,7 +211,10 @@ A pass therefore takes 23 cycles against the limit of 28, and the RTL
 assertion ``position_latency`` checks that figure on every position in every
 simulation. The FIFO holds its write pointer back by 3 − *d* cycles, which
 makes up for the *d* cycles of frame alignment, so the block latency does not
-depend on where in the frame the last sample set came. The pointer changes
+depend on where in the frame the last sample set came. The frame, and with it
+*d*, is counted from the release of the core reset, as the Interface of
+cerredo-cfr gives in section "Status timing" together with the edges at which
+ENGINE_BUSY rises and falls. The pointer changes
 3112 cycles (2072.6 ns) after the acceptance edge. It then passes a two-flop
 synchroniser on ``clk_dac`` and the output register, so ``dac_block`` rises on
 the port 2074.6 to 2075.6 ns after the acceptance edge, and the ``clk_dac``

@@ -160,6 +160,17 @@ def case_gap(rng):
     return with_zero_block(data), settings_rows([20000, 18500, 17500, 0xa0], 3)
 
 
+def case_reset_order(rng):
+    # The first block runs with the reset values of the settings, which the register side
+    # delivers when it leaves reset after the core. With the thresholds at the top of the
+    # magnitude range nothing is clipped, so that block comes out as its input, 12 positions late.
+    data = band_noise(rng, 2 * BLOCK, 5200)
+    rows = [[0x7FFFF, 0x7FFFF, 0x7FFFF, 0x80],
+            [20000, 18500, 17500, 0xa0],
+            [20000, 18500, 17500, 0xa0]]
+    return with_zero_block(data), settings_rows(rows, 3)
+
+
 CASE_LIST = [
     ("workload", case_workload, True),
     ("engine", case_engine, True),
@@ -169,6 +180,7 @@ CASE_LIST = [
     ("seampeak", case_seampeak, False),
     ("reset_after", case_reset_after, False),
     ("gap", case_gap, False),
+    ("reset_order", case_reset_order, False),
 ]
 
 

@@ -114,6 +114,17 @@ def test_zero_history():
     assert not np.any(after_zeros[:BLOCK])
 
 
+def test_reset_settings_pass_through():
+    # The reset values leave no sample above the threshold, so the output is the input
+    # 12 positions late. The case reset_order relies on it for its first block.
+    stream, _ = case_fullscale(np.random.default_rng(17))
+    stream = np.concatenate([realistic_stream(43, 2), stream])
+    settings = np.array([[0x7FFFF, 0x7FFFF, 0x7FFFF, 0x80]] * (stream.shape[0] // BLOCK), np.int64)
+    output = model.run_stream(stream, settings)
+    assert np.array_equal(output[12:], stream[:-12])
+    assert not np.any(output[:12])
+
+
 def test_tone_identity():
     taps = coefficients.prototype()
     ideal = coefficients.ideal_tables()

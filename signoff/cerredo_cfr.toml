@@ -37,6 +37,31 @@ what = "unread_input"
 names = ["reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest register field is 19 bits, and the interface ignores the write data above it"
 
+# Bench with the set-role assertions bound into the set control. It repeats
+# every run of the design's bench and adds the runs for which the design's
+# twelve have no room.
+[[extra_bench]]
+top = "cerredo_cfr_tb"
+files = ["tb/cerredo_cfr_tb.sv", "tb/cerredo_cfr_checks.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=stalls +seed=1",
+  "+test=commit",
+  "+test=reset_core",
+  "+test=reset_dac",
+  "+test=reset_reg",
+  "+test=reset_all +verilator+rand+reset+2",
+  "+test=fullscale",
+  "+test=seampeak",
+  "+test=gap",
+  "+test=deadlock",
+  "+test=reset_sweep",
+  "+test=status_edges",
+  "+test=settings_meet",
+  "+test=dac_reset_edges",
+  "+test=reset_order",
+]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

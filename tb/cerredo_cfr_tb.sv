@@ -13,6 +13,15 @@ module cerredo_cfr_tb;
   localparam int RECEIVER_PLACES = 16;
   localparam int RESET_CYCLES = 8;
 
+  // Block start and ENGINE_BUSY in clk_core edges, from the interface document
+  localparam int START_FRAME = 4;
+  localparam int START_DELAY = 8;
+  localparam int BUSY_CYCLES = 3092;
+
+  // Words of a block still to come when the next block's drain can begin: eight FIFO places and
+  // the output register
+  localparam int DAC_WORDS_IN_FLIGHT = 9;
+
   // Provisional upper bound until the fixed block latency is settled
   localparam real BLOCK_LATENCY_MAX_NS = 2200.0;
 
@@ -227,8 +236,10 @@ module cerredo_cfr_tb;
   longint core_cycles = 0;
   real block_accepted_ns [MAX_BLOCKS];
 
-  // Cycles that the last sample set of each block is held back, to move it in the frame
+  // Cycles that the last sample set of each block is held back, to move it in the frame, or the
+  // clk_core edge at which it is to be accepted
   int last_set_hold [MAX_BLOCKS];
+  longint last_set_cycle [MAX_BLOCKS];
   int last_set_held = 0;
   int last_set_phase = -1;
   bit last_set_waits;
@@ -238,8 +249,10 @@ module cerredo_cfr_tb;
   // Or, with last_set_phase set, until an acceptance would fall on that clk_core cycle modulo 4.
   // Once shown, the set stays until it is accepted.
   assign last_set_waits = seq_position % BLOCK_SETS == BLOCK_SETS - 1 && !last_set_shown
-                          && (last_set_phase < 0 ? last_set_held < last_set_hold[(seq_position / BLOCK_SETS) % MAX_BLOCKS]
-                                                 : core_cycles % 4 != longint'(last_set_phase));
+                          && (last_set_cycle[(seq_position / BLOCK_SETS) % MAX_BLOCKS] > 0
+                              ? core_cycles < last_set_cycle[(seq_position / BLOCK_SETS) % MAX_BLOCKS]
+                              : last_set_phase < 0 ? last_set_held < last_set_hold[(seq_position / BLOCK_SETS) % MAX_BLOCKS]
+                                                   : core_cycles % 4 != longint'(last_set_phase));
   assign seq_valid = seq_enable && !seq_gap && !last_set_waits && seq_position < seq_count;
   assign seq_data = seq_valid ? input_sets[seq_position] : ~input_sets[seq_position % MAX_SETS];
 
@@ -280,9 +293,13 @@ module cerredo_cfr_tb;
   bit receiver_on = 1'b0;
   bit credit_hold = 1'b0;
   int credit_percent = 100;
+  int credit_every = 1;
+  bit credit_flood = 1'b0;
+  longint dac_cycles = 0;
   int expected_total = 0;
   int expected_next = 0;
   bit resync_pending = 1'b0;
+  int resync_block = -1;
   real block_arrival_ns [MAX_BLOCKS];
 
   task automatic start_scoreboard();
@@ -302,11 +319,16 @@ module cerredo_cfr_tb;
     logic [256:0] expected;
     last_progress_ns = $realtime;
 
-    // After a DAC reset the next word must open the next block not yet begun
+    // After a DAC reset the next word must open the next block not yet begun, or the one after it if
+    // the interrupted block had so few words left that the next one's drain may have begun
     if (resync_pending) begin
       resync_pending = 1'b0;
       first = (expected_next + BLOCK_WORDS - 1) / BLOCK_WORDS;
-      last = expected_next / BLOCK_WORDS + 1;
+      last = (expected_next + DAC_WORDS_IN_FLIGHT) / BLOCK_WORDS + 1;
+      if (resync_block >= 0) begin
+        first = resync_block;
+        last = resync_block;
+      end
       found = -1;
       for (int b = first; b <= last && b * BLOCK_WORDS < expected_total; b++)
         if (found < 0 && word === expected_words[b * BLOCK_WORDS]) found = b;
@@ -339,11 +361,13 @@ module cerredo_cfr_tb;
     expected_next++;
   endfunction
 
+  // With credit_flood set, dac_credit is held high while the receiver is in reset
   always @(posedge clk_dac) begin
     int fill;
+    dac_cycles <= dac_cycles + 1;
     if (rst_dac_n !== 1'b1) begin
       receiver_fill <= 0;
-      dac_credit <= 1'b0;
+      dac_credit <= credit_flood;
     end else if (receiver_on) begin
       fill = receiver_fill;
       if (dac_valid === 1'b1) begin
@@ -351,7 +375,7 @@ module cerredo_cfr_tb;
         else fill++;
         check_word({dac_block, dac_data});
       end
-      if (fill > 0 && !credit_hold && $urandom_range(99) < credit_percent) begin
+      if (fill > 0 && !credit_hold && dac_cycles % credit_every == 0 && $urandom_range(99) < credit_percent) begin
         dac_credit <= 1'b1;
         fill--;
       end else begin
@@ -394,6 +418,24 @@ module cerredo_cfr_tb;
   logic seq_wait_seen = 1'b0;
   logic [127:0] seq_data_seen = '0;
   bit port_checks_on = 1'b0;
+
+  // Edges and their times. Edge 0 of the frame is the first clk_core edge at which rst_core_n is seen high.
+  longint core_release_cycle = 0;
+  real core_release_ns = 0.0;
+  longint core_edge_cycle = 0;
+  real core_edge_ns = 0.0;
+  real reg_edge_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b1 && !core_reset_seen) begin
+      core_release_cycle = core_cycles;
+      core_release_ns = $realtime;
+    end
+    core_edge_cycle = core_cycles;
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge clk_reg) reg_edge_ns = $realtime;
 
   // Outputs leave registers, so the first edge of a reset may still show the old value.
   always @(posedge clk_core) begin
@@ -1129,6 +1171,322 @@ module cerredo_cfr_tb;
     wait_drained(6000.0);
   endtask
 
+  // Placed STATUS reads
+  // The bench's clocks are fixed, so a block start can be chosen such that a clk_reg edge falls in a
+  // given clk_core cycle after it. That edge is where the ENGINE_BUSY and BLOCKS synchronisers sample
+  // the core for a read taken two clk_reg edges later.
+  localparam real EDGE_CLEARANCE_NS = 0.1;
+
+  function automatic real core_edge_time(input longint cycle);
+    real period;
+    period = (core_edge_ns - core_release_ns) / real'(core_edge_cycle - core_release_cycle);
+    return core_edge_ns + real'(cycle - core_edge_cycle) * period;
+  endfunction
+
+  // The first block start edge from min_start on for which a clk_reg edge falls in the clk_core
+  // cycle that ends offset edges after the start, clear of both clk_core edges
+  function automatic longint placed_start(input longint min_start, input longint offset, output real sample_ns);
+    longint start;
+    real cycle_end;
+    real cycle_begin;
+    real reg_edge;
+    start = core_release_cycle + START_FRAME * ((min_start - core_release_cycle + START_FRAME - 1) / START_FRAME);
+    for (int tries = 0; tries < 1000; tries++) begin
+      cycle_end = core_edge_time(start + offset);
+      cycle_begin = core_edge_time(start + offset - 1);
+      reg_edge = reg_edge_ns + REG_PERIOD_NS * $ceil((cycle_begin + EDGE_CLEARANCE_NS - reg_edge_ns) / REG_PERIOD_NS);
+      if (reg_edge <= cycle_end - EDGE_CLEARANCE_NS) begin
+        sample_ns = reg_edge;
+        return start;
+      end
+      start += START_FRAME;
+    end
+    fail("no block start places a clk_reg edge in the cycle asked for");
+    sample_ns = 0.0;
+    return start;
+  endfunction
+
+  // The block's last sample set is accepted START_DELAY edges before the start, at its earliest
+  task automatic place_block(input int block, input longint start);
+    last_set_cycle[block] = start - START_DELAY;
+  endtask
+
+  task automatic check_placed(input int block, input longint start);
+    if (block_accepted_cycle[block] != start - START_DELAY)
+      fail($sformatf("block %0d: last sample set accepted at edge %0d instead of %0d", block,
+                     block_accepted_cycle[block], start - START_DELAY));
+  endtask
+
+  // The request goes out at the falling edge 15 ns after the sampling edge and is taken at the next
+  // rising edge, two edges after the sampling one.
+  task automatic expect_status_at(input real sample_ns, input bit busy, input int blocks, input string what);
+    if ($realtime > sample_ns + 0.5 * REG_PERIOD_NS) begin
+      fail($sformatf("%s: the bench came too late for the placed STATUS read", what));
+      return;
+    end
+    #(sample_ns + 0.6 * REG_PERIOD_NS - $realtime);
+    if (host_busy) fail($sformatf("%s: the register host is busy", what));
+    read_status();
+    if (reg_ack_cycles != 2) fail($sformatf("%s: STATUS read acknowledged after %0d cycles, not 2", what, reg_ack_cycles));
+    if (status_engine_busy != busy || status_blocks != blocks)
+      fail($sformatf("%s: STATUS shows ENGINE_BUSY %b and BLOCKS %0d, expected %b and %0d", what,
+                     status_engine_busy, status_blocks, busy, blocks));
+  endtask
+
+  // ENGINE_BUSY and BLOCKS around the edges at which they change
+  localparam int EDGE_ROUNDS = 4;
+  localparam int ROUND_OFFSET [EDGE_ROUNDS] = '{1, 2, 3, BUSY_CYCLES + 1};
+  localparam bit ROUND_BUSY [EDGE_ROUNDS] = '{1'b0, 1'b1, 1'b1, 1'b0};
+  localparam int ROUND_BLOCKS [EDGE_ROUNDS] = '{3, 4, 6, 7};
+
+  task automatic run_status_edges();
+    longint start;
+    longint min_start;
+    longint free_from;
+    real sample_ns;
+    time_limit_ns = 35000.0;
+    power_up();
+    begin_case("workload", 7);
+    require_constant_settings();
+
+    // Blocks 0 to 2 back to back, then the engine stops. Here the third block's result goes to set 2,
+    // so ENGINE_BUSY in its last cycle rests on that set's working state. A block's start leaves
+    // time to stream its other sample sets.
+    start = placed_start(core_cycles + BLOCK_SETS + 64, 2 * BLOCK_CYCLES + BUSY_CYCLES, sample_ns);
+    place_block(0, start);
+    start_stream(0);
+    seq_count = 3 * BLOCK_SETS;
+    expect_status_at(sample_ns, 1'b1, 3, "last clk_core cycle of ENGINE_BUSY");
+    check_placed(0, start);
+    free_from = start + 2 * BLOCK_CYCLES + BUSY_CYCLES + START_FRAME;
+
+    // One block at a time, each started once the one before has left the engine
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      min_start = core_cycles + BLOCK_SETS + 64;
+      if (min_start < free_from) min_start = free_from;
+      start = placed_start(min_start, ROUND_OFFSET[round], sample_ns);
+      place_block(3 + round, start);
+      @(negedge clk_core);
+      seq_count = (4 + round) * BLOCK_SETS;
+      expect_status_at(sample_ns, ROUND_BUSY[round], ROUND_BLOCKS[round],
+                       $sformatf("clk_core cycle %0d after a block start", ROUND_OFFSET[round]));
+      check_placed(3 + round, start);
+      free_from = start + BUSY_CYCLES + START_FRAME;
+    end
+
+    // A STATUS read waiting when the register side leaves reset reads 0; the next one reads the core
+    @(negedge clk_reg);
+    pulse_register_reset(ADDR_STATUS, '0, "STATUS read in the first cycle after the register reset");
+    read_status();
+    if (status_blocks != 7) fail($sformatf("second STATUS read after the register reset shows BLOCKS %0d", status_blocks));
+    wait_drained(8000.0);
+  endtask
+
+  // Register requests against a delivery and against a core reset
+  task automatic run_settings_meet();
+    logic [31:0] values [4];
+    logic [31:0] written;
+    time_limit_ns = 20000.0;
+    power_up();
+    load_case("gap", 1);
+    start_scoreboard();
+    wait_commit_done(2000.0);
+
+    // Each register read in the cycle after its write, with reg_req held high between them
+    for (int r = 0; r < 4; r++) begin
+      written = $urandom;
+      reg_put(5'(ADDR_THRESHOLD1 + r), written);
+      reg_expect(5'(ADDR_THRESHOLD1 + r), written & field_mask(r), "read in the cycle after its write");
+      if (reg_ack_cycles != 2) fail($sformatf("read after a write acknowledged after %0d cycles", reg_ack_cycles));
+    end
+
+    // STATUS and the committed copy read right after a COMMIT
+    write_pending('{32'h0001_2345, 32'h0002_3456, 32'h0003_4567, 32'h0000_0042});
+    reg_put(ADDR_COMMIT, $urandom);
+    read_status();
+    if (!status_commit_busy) fail("STATUS read right after a COMMIT shows COMMIT_BUSY low");
+    expect_copies('{32'h0001_2345, 32'h0002_3456, 32'h0003_4567, 32'h0000_0042}, 1'b1, "committed copy read during its delivery");
+    wait_commit_done(2000.0);
+
+    // Pending writes while a delivery runs. The delivery carries the copy taken at the COMMIT, and
+    // STATUS still shows it busy after the writes.
+    block_values(0, values);
+    write_pending(values);
+    reg_put(ADDR_COMMIT, $urandom);
+    reg_put(ADDR_THRESHOLD1, THRESHOLD_RESET);
+    reg_put(ADDR_GAIN, 32'h0000_0001);
+    read_status();
+    if (!status_commit_busy) fail("the delivery ended before the pending writes, so they did not meet it");
+    wait_commit_done(2000.0);
+    expect_copies(values, 1'b1, "committed copy after pending writes during its delivery");
+    reg_expect(ADDR_THRESHOLD1, THRESHOLD_RESET, "pending THRESHOLD1 written during a delivery");
+    reg_expect(ADDR_GAIN, 32'h0000_0001, "pending GAIN written during a delivery");
+
+    // The block runs with the committed copy
+    start_stream(0);
+    wait_drained(6000.0);
+
+    // A COMMIT while the core is in reset waits for the delivery that the core asks for, then
+    // delivers its own copy, which the first block after the reset uses.
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    seq_enable = 1'b0;
+    load_case("engine", 1);
+    start_scoreboard();
+    block_values(0, values);
+    repeat (4) @(posedge clk_reg);
+    write_pending(values);
+    read_status();
+    if (!status_commit_busy || status_engine_busy || status_blocks != 0)
+      fail("STATUS during the core reset does not show COMMIT_BUSY alone");
+    fork
+      reg_put(ADDR_COMMIT, $urandom);
+      begin
+        repeat (3) @(posedge clk_reg);
+        if (!host_busy) fail("COMMIT during the core reset was acknowledged before the core left reset");
+        @(negedge clk_core);
+        open_stream(0);
+        rst_core_n = 1'b1;
+      end
+    join
+    wait_commit_done(2000.0);
+    if (status_blocks != 0) fail("a block started before the COMMIT made during the core reset arrived");
+    expect_copies(values, 1'b1, "committed copy of a COMMIT during the core reset");
+    wait_drained(6000.0);
+  endtask
+
+  // Credits during a DAC reset, and a DAC reset with the end of one block and the start of the next
+  // in the output FIFO
+  task automatic run_dac_reset_edges();
+    time_limit_ns = 25000.0;
+    power_up();
+    begin_case("workload", 5);
+    require_constant_settings();
+
+    // Results pile up behind withheld credits. Credits then come back once every four clk_dac
+    // cycles, so the FIFO stays full and block 1's drain begins while block 0's last words wait.
+    credit_hold = 1'b1;
+    start_stream(0);
+    wait_blocks_started(3);
+    #200;
+    credit_every = 4;
+    credit_hold = 1'b0;
+    wait (expected_next >= BLOCK_WORDS - 4);
+
+    // dac_credit stays high on every edge of the reset but the last
+    @(negedge clk_dac);
+    rst_dac_n = 1'b0;
+    credit_flood = 1'b1;
+    resync_pending = 1'b1;
+    resync_block = 2;
+    repeat (RESET_CYCLES - 1) @(posedge clk_dac);
+    @(negedge clk_dac);
+    credit_flood = 1'b0;
+    @(posedge clk_dac);
+    @(negedge clk_dac);
+    rst_dac_n = 1'b1;
+    credit_every = 1;
+
+    // The count restarted at 16 and took none of the credits returned during the reset
+    wait (expected_next >= 2 * BLOCK_WORDS + 100);
+    audit_credits();
+    wait_drained(15000.0);
+  endtask
+
+  // Resets released in either order, with the sequencer offering data throughout
+  task automatic run_reset_order();
+    real release_ns;
+    time_limit_ns = 25000.0;
+    load_case("reset_order", 0);
+    start_scoreboard();
+    for (int r = 0; r < 4; r++)
+      if (block_setting(0, r) != reset_value(5'(ADDR_THRESHOLD1 + r))) begin
+        fail("case reset_order must start with the reset values of the settings");
+        finish_run();
+      end
+
+    // All three from the start, the core released first and the register side last. seq_ready must
+    // wait for the register side.
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_dac_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      begin
+        #(RESET_CYCLES * core_period_ns);
+        @(negedge clk_core);
+        open_stream(50);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(30 * DAC_PERIOD_NS);
+        @(negedge clk_dac);
+        rst_dac_n = 1'b1;
+        receiver_on = 1'b1;
+      end
+      begin
+        #(8 * REG_PERIOD_NS + 100.0);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        port_checks_on = 1'b1;
+      end
+      begin
+        wait (rst_core_n === 1'b1);
+        while (rst_reg_n !== 1'b1) begin
+          @(posedge clk_core);
+          if (seq_ready !== 1'b0) fail("seq_ready rose before rst_reg_n was released");
+        end
+      end
+      begin
+        repeat (RESET_CYCLES - 2) @(posedge clk_reg);
+        reg_expect(ADDR_ID, ID_VALUE, "first request after the register reset, released last");
+      end
+    join
+    last_progress_ns = $realtime;
+    follow_settings();
+    wait (expected_next >= 32);
+
+    // All three again in mid-traffic, the register side released first and the core last. The
+    // sequencer keeps offering its sample sets through the core reset.
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_dac_n = 1'b0;
+    rst_reg_n = 1'b0;
+    seq_gap_percent = 0;
+    fork
+      begin
+        #(8 * REG_PERIOD_NS);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        #(8 * REG_PERIOD_NS + 20 * DAC_PERIOD_NS);
+        @(negedge clk_dac);
+        rst_dac_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES - 2) @(posedge clk_reg);
+        reg_expect(ADDR_COMMITTED1, THRESHOLD_RESET, "first request after the register reset, released first");
+        repeat (4) @(posedge clk_reg);
+        read_status();
+        if (!status_commit_busy || status_engine_busy || status_blocks != 0)
+          fail($sformatf("STATUS during the core reset: COMMIT_BUSY %b, ENGINE_BUSY %b, BLOCKS %0d",
+                         status_commit_busy, status_engine_busy, status_blocks));
+        @(negedge clk_core);
+        if (seq_valid !== 1'b1) fail("the sequencer had no sample set to offer during the core reset");
+        load_case("reset_order", 0);
+        start_scoreboard();
+        open_stream(50);
+        rst_core_n = 1'b1;
+        release_ns = $realtime;
+      end
+    join
+    while (seq_ready !== 1'b1 && $realtime - release_ns < 2000.0) @(posedge clk_core);
+    if (seq_ready !== 1'b1) fail("seq_ready did not rise after the core reset, released last");
+    follow_settings();
+    wait_drained(15000.0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
@@ -1147,6 +1505,10 @@ module cerredo_cfr_tb;
       "gap": run_gap();
       "deadlock": run_deadlock();
       "reset_sweep": run_reset_sweep();
+      "status_edges": run_status_edges();
+      "settings_meet": run_settings_meet();
+      "dac_reset_edges": run_dac_reset_edges();
+      "reset_order": run_reset_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
