@@ -671,7 +671,11 @@ BLOCKS counts block starts on ``clk_core`` since the core reset and crosses to
 ``clk_reg`` as a 16-bit Gray code, one cycle after the start. ENGINE_BUSY is
 high from a block start until the last write of its pass 3 has landed, or while
 the engine reports itself busy. Both cross as levels through two-flop
-synchronisers.
+synchronisers, and the edges at which they change are given under "Status
+timing" in the interface specification. The synchronisers restart with the
+register side, so a STATUS read in the first cycles after ``rst_reg_n`` is
+released reads 0 in ENGINE_BUSY, BLOCKS and COMMIT_BUSY, whatever the core is
+doing.
 
 Resets
 ------
@@ -699,9 +703,13 @@ the first edge of its clock after the reset is asserted.
    The credit count restarts at 16 and the FIFO is cleared on both sides. On
    ``clk_core`` the drain sees the FIFO's write side in reset one cycle after
    the FIFO does, releases the set it is draining and starts no other drain
-   until the reset has ended, so only the rest of the block being drained is
-   lost. A drain that starts in the very first ``clk_core`` cycle of the reset
-   counts as the block being drained. The engine, the fill and
+   until the reset has ended, so the rest of the block being drained is
+   lost. The output FIFO and the output register hold up to nine words, and
+   when the drained block has no more than that left, the next block has
+   already started into the FIFO and is lost with it, so the first word after
+   the reset opens the block after that one (see "Requests that meet" in the
+   interface specification). A drain that starts in the very first
+   ``clk_core`` cycle of the reset counts as the block being drained. The engine, the fill and
    the settings go on, and a block that finishes meanwhile waits as a result.
    The first word after the reset is word 0 of that next result. A credit is
    counted when the edge that samples it also sees ``rst_dac_n`` high, so a
