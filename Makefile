@@ -32,7 +32,8 @@ help:
 	@echo "route clock-eco final           detailed routing and fill, the clock ECO, final database and GDS"
 	@echo "route-check equiv scan-flush    the routed layout's DRC and slack, equivalence, scan shift"
 	@echo "clock-targets area-targets      insertion delay, skew and schedule; hold buffers, SLVT, outline"
-	@echo "views                           hand-off views: LEF, Liberty per corner, SDC per mode, netlist, SPEF, GDS"
+	@echo "views                           hand-off views: LEF, Liberty per corner, SDC per mode, netlist, SPEF, GDS, DEF, database, skew schedule"
+	@echo "views-check views-check-broken  the views against the pin plan and the routed block's timing, and a damaged copy"
 	@echo "signoff                         the whole sign-off of the routed layout and the project's own checks"
 
 FORCE:
@@ -247,21 +248,28 @@ area-targets: $(FINAL_DEF) checks/area_targets.tcl
 	  openroad -no_splash -exit -threads 4 checks/area_targets.tcl 2>&1 | tee $(BUILD)/targets/area_targets.log
 
 # ---------------------------------------------------------------------------
-# Hand-off views: abstract, timing models, constraints, netlist, parasitics, GDS
+# Hand-off views: abstract, timing models, constraints, netlist, parasitics,
+# layout, database and skew schedule
 
 VIEWS_DIR := $(BUILD)/views
+VIEWS_SCRATCH = $(VIEWS_DIR)-scratch
+VIEWS_CHECK_DIR = $(VIEWS_DIR)-check
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib _func.sdc _shift.sdc .v .spef .gds)
-VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(BUILD)/views-scratch \
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib _func.sdc _shift.sdc .v .spef .gds .def .odb) \
+  $(VIEWS_DIR)/skew_schedule.rst
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_SCRATCH) \
   VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef
 corner_libs = $$($(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
-.PHONY: views
+.PHONY: views views-check views-check-broken
 views: $(VIEWS)
 
-# One session a corner and mode, so that no corner's figures leak into another's model
-$(VIEWS) &: $(FINAL_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC)
-	@mkdir -p $(VIEWS_DIR)
+# One session a corner and mode, so that no corner's figures leak into another's
+# model. The skew schedule table is written whether or not the clock targets are
+# met, because a miss is for clock-targets to report. A run that stopped early
+# leaves no verdict line and fails here.
+$(VIEWS) &: $(FINAL_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC) $(SKEW_SCHEDULE) checks/clock_targets.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_SCRATCH)
 	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=func VIEWS="liberty lef sdc" VIEWS_SDC=$(FUNC_SDC) \
 	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_MODE=func VIEWS=liberty VIEWS_SDC=$(FUNC_SDC) \
@@ -270,7 +278,37 @@ $(VIEWS) &: $(FINAL_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC)
 	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN).def
+	cp $(RESULTS)/6_final.odb $(VIEWS_DIR)/$(DESIGN).odb
+	rm -f $(VIEWS_DIR)/skew_schedule.rst
+	status=0; CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(RESULTS)/6_final.spef \
+	  CHECK_SCHEDULE_TABLE=$(VIEWS_DIR)/skew_schedule.rst \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) checks/clock_targets.tcl \
+	  > $(VIEWS_SCRATCH)/clock_targets.log 2>&1 || status=$$?; \
+	  tail -n 1 $(VIEWS_SCRATCH)/clock_targets.log; \
+	  test $$status -le 1 && test -s $(VIEWS_DIR)/skew_schedule.rst && \
+	  tail -n 1 $(VIEWS_SCRATCH)/clock_targets.log | grep -Eq '^clock targets: (all passed|[0-9]+ failed)$$'
+
+# The views as they stand in $(VIEWS_DIR), against the pin plan, the
+# constraints and the routed block's own timing at both corners
+VIEWS_CHECK = $(PYTHON) checks/views_check.py --slow-libs "$(call corner_libs,SLOW)" \
+  --fast-libs "$(call corner_libs,FAST)" --router "$(PNR)" --threads $(FLOW_THREADS) --work $(VIEWS_CHECK_DIR)
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) $(VIEWS_DIR) 2>&1 | tee $(VIEWS_CHECK_DIR)/views_check.log
+
+# The same on a copy with one sequencer pin moved to the east edge and one
+# setup value 20 ps larger, which must fail on both
+views-check-broken:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	rm -rf $(VIEWS_CHECK_DIR)/broken
+	$(PYTHON) checks/views_check.py $(VIEWS_DIR) --damage $(VIEWS_CHECK_DIR)/broken
+	$(VIEWS_CHECK) $(VIEWS_CHECK_DIR)/broken > $(VIEWS_CHECK_DIR)/broken.log 2>&1 || true
+	grep -E "^FAIL  lef: seq_\S+ lies on east" $(VIEWS_CHECK_DIR)/broken.log
+	grep -E "^FAIL  slow, clock slew 0 ps, seq setup: seq_\S+ model" $(VIEWS_CHECK_DIR)/broken.log
+	grep -E "^views check: [0-9]+ failed$$" $(VIEWS_CHECK_DIR)/broken.log
 
 # Router DRC, antennas, the flow's slack and design rules, against the pending list
 .PHONY: route-check

@@ -2,44 +2,67 @@ Integration notes for cerredo-cfr
 =================================
 
 cerredo-cfr is delivered as one hard block per transmit channel, so the
-generator carries two. Each takes the four sub-band streams of its channel
-from the waveform sequencer on the west edge and sends the corrected bands to
-the DAC side on the east edge. Settings, clocks, resets and scan come in on
-the south edge. The ports and registers themselves are specified in "Interface
-of cerredo-cfr".
+generator places it twice. Each copy takes the four sub-band streams of its
+channel from the waveform sequencer on the west edge and sends the corrected
+bands to the DAC side on the east edge. Settings, clocks, resets and scan come
+in on the south edge. The ports and registers themselves are specified in
+"Interface of cerredo-cfr", and this note covers what the chip around the
+block must provide.
+
+The figures below were measured on the routed layout of flow run 21 (run
+record "Layout 2: scan enable, port clock gate, core size and skew schedule").
+They will move with the next layout. ``make views`` writes the views into
+``build/views/``, and ``make views-check`` prints the timing and latency
+tables of this note again at its end, so each release's figures can be taken
+from that run.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle, 1.6:1 with the long side east-west. In the routed
-layout of run record "Layout 2: scan enable, port clock gate, core size and
-skew schedule" the die is 333.2 x 209.9 um. It follows the synthesis and will
-change with the netlist, so the abstract of each release gives the size that
-counts. Signals use M1 to M7 inside the block, and M8 and M9 carry its power
-mesh over its whole area. Every pin lies on the die edge.
+The outline is a rectangle of 333.228 x 209.888 um (1.59:1, the long side
+east-west). Signals use M1 to M7 inside the block. M8 and M9 carry its power
+mesh over the whole area, and the abstract blocks every layer from M1 to M9
+over the whole outline, so the chip routes no wire across the block. Every
+signal pin lies on the die edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 82
+   :widths: 10 8 8 74
 
    * - edge
      - layer
      - pins
+     - order
    * - west
      - M4
-     - ``seq_data[127:0]``, ``seq_valid``, ``seq_ready``, band 0 at the
-       north end
+     - 130
+     - ``seq_data[0]`` to ``[63]``, ``seq_valid``, ``seq_ready``,
+       ``seq_data[64]`` to ``[127]``, from 2 um below the north edge of the
+       core southward at 1.2 um, band 0 at the north end
    * - east
      - M4
-     - ``dac_data[255:0]``, ``dac_valid``, ``dac_block``, ``dac_credit``
+     - 259
+     - ``dac_data[0]`` to ``[127]``, ``dac_valid``, ``dac_block``,
+       ``dac_credit``, ``dac_data[128]`` to ``[255]``, from 2 um below the
+       north edge southward at 0.64 um
    * - south
      - M5
-     - ``clk_core`` at the centre, ``clk_dac`` near the east end,
-       ``clk_reg`` and the register port west of the centre, the three
-       resets, ``scan_en``, ``scan_in[49:0]``, ``scan_out[49:0]``
+     - 179
+     - ``clk_core`` at the centre, ``rst_core_n`` 2 um west and ``scan_en``
+       2 um east of it, the register port with ``clk_reg`` and
+       ``rst_reg_n`` ending 6 um west of the centre, ``rst_dac_n`` and
+       ``clk_dac`` near the east end, and a ``scan_in`` and ``scan_out``
+       pair for each chain
+   * - top
+     - M9
+     - 2
+     - ``VDD`` and ``VSS``, the M9 straps of the power mesh (41 each in
+       flow run 21)
 
-The pin order and positions are derived in "Floorplan of cerredo-cfr" (section
-"Pins").
+The derivation of the pin order is in "Floorplan of cerredo-cfr" (section
+"Pins"). The abstract gives the block no symmetry, so both copies are placed
+unturned (R0), each with its sequencer link on the west and its DAC link on
+the east.
 
 Clocks
 ------
@@ -71,14 +94,78 @@ the same clock at the boundary. In scan shift all three clocks run at 10 ns.
 The clocking, the crossings and the clock-tree plan are in "Clocking of
 cerredo-cfr".
 
+The insertion delay inside the block, from an ideal rising edge at the clock
+pin, is given below. It is the routed tree with extracted parasitics and
+without derates, as the timing models' clock tree paths give it. The macro
+clock pins of ``clk_core`` run early by the skew schedule (the table
+``skew_schedule.rst`` among the views). A slower edge at the pin adds to every
+figure, for example 16 ps on ``clk_core`` at the slow corner for an 80 ps
+edge. The figures in "Clocking of cerredo-cfr" are some 9 ps later, because
+they include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
+
+.. list-table:: Insertion delay from the clock pin, flow run 21 (ps)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - clock
+     - corner
+     - registers, earliest
+     - registers, latest
+     - registers, mean
+     - macro clock pins
+   * - ``clk_core``
+     - slow
+     - 267.0
+     - 313.0
+     - 288.3
+     - 241.7 to 292.5
+   * - ``clk_core``
+     - fast
+     - 160.5
+     - 189.8
+     - 176.9
+     - 149.1 to 180.5
+   * - ``clk_dac``
+     - slow
+     - 227.0
+     - 245.8
+     - 236.8
+     -
+   * - ``clk_dac``
+     - fast
+     - 144.8
+     - 159.9
+     - 152.6
+     -
+   * - ``clk_reg``
+     - slow
+     - 58.3
+     - 64.6
+     - 61.8
+     -
+   * - ``clk_reg``
+     - fast
+     - 37.2
+     - 41.5
+     - 39.5
+     -
+
+Both copies have the same tree. The port budgets below count from the
+block's mean latency, so the chip's registers at the far end of a port path
+are balanced to the arrival at the block's clock pin plus that mean (288 ps
+at the slow corner and 177 ps at the fast one for ``clk_core``).
+
 Port timing
 -----------
 
 The budgets below are the delays outside the block. They count from the mean
-arrival of the port's clock at the block's registers. The minimum delays are
-0, so an input may change from the mean clock edge on, and an output is only
-held until that edge. The constraints drive each input from a
-``BUFx4_ASAP7_75t_L`` and load each output with 10 fF.
+arrival of the port's clock at the block's registers, midway between early and
+late arrival, at each corner. The written constraints express this with a
+``-reference_pin`` on every port delay, the clock pin of the register nearest
+that mean. The minimum delays are 0, so an input may change from the mean
+clock edge on, and an output is only held until that edge. The constraints
+drive each input from a ``BUFx4_ASAP7_75t_L`` and load each output with
+10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -133,41 +220,206 @@ leaves a register, and ``seq_valid`` passes a single gate inside the block. In
 functional mode ``scan_en`` is held at 0, and the scan ports are checked for
 hold only.
 
+Timing models
+-------------
+
+The Liberty models describe the block as seen from its pins, one file for
+each corner. Every arc counts from an ideal edge at the clock pin. The tables
+are indexed by the transition at the pins (the clock's and the data's) and, on
+outputs, by the total load, which is the pin's own capacitance (the block's
+wire to the pin) plus the chip's load. The models were written from
+constraints without the driving cell, so no arc holds the block's own input
+driver, and the chip's timer adds its own driver.
+
+The setup and hold figures hold the block's derates (5% on cells and wires,
+10% on the macros) but no clock uncertainty. The clock-to-output arcs and the
+clock tree paths are written without derates, so the chip's derate on cell
+delays applies to them as to any cell. The models leave out the exceptions
+that have ``-through`` or ``-to`` (the setup false path to ``scan_out`` and
+the bounds between the clocks), so the crossings are judged from the block's
+own constraints.
+
+``make views-check`` times the routed block itself in OpenSTA, one corner a
+session, from the same constraints, with an ideal edge at each clock pin and
+10 fF on each output. It compares every port's setup, hold and clock to output
+with the model at the same pin transitions (0 and 80 ps). The figures of flow
+run 21 at 0 ps, worst port of each group, are these.
+
+.. list-table:: Models against the routed block, flow run 21 (ps)
+   :header-rows: 1
+   :widths: 26 8 11 11 11 11 22
+
+   * - ports
+     - check
+     - slow, model
+     - slow, routed
+     - fast, model
+     - fast, routed
+     - largest difference, slow and fast
+   * - ``seq_data``, ``seq_valid``
+     - setup
+     - −110.6
+     - −110.6
+     - −78.3
+     - −78.3
+     - +0.9, +0.8
+   * - ``seq_data``, ``seq_valid``
+     - hold
+     - 236.0
+     - 236.1
+     - 149.7
+     - 149.7
+     - −0.1, +0.0
+   * - ``seq_ready``
+     - late
+     - 413.0
+     - 412.6
+     - 253.0
+     - 253.1
+     - +0.4, −0.1
+   * - ``seq_ready``
+     - early
+     - 388.6
+     - 388.8
+     - 239.3
+     - 239.5
+     - −0.2, −0.2
+   * - ``dac_credit``
+     - setup
+     - −87.9
+     - −87.8
+     - −69.7
+     - −69.6
+     - −0.1, −0.0
+   * - ``dac_credit``
+     - hold
+     - 157.4
+     - 157.5
+     - 112.8
+     - 112.8
+     - −0.0, +0.0
+   * - ``dac_data``, ``dac_valid``, ``dac_block``
+     - late
+     - 566.7
+     - 566.4
+     - 347.0
+     - 346.8
+     - +0.9, +0.5
+   * - ``dac_data``, ``dac_valid``, ``dac_block``
+     - early
+     - 350.3
+     - 350.4
+     - 212.2
+     - 212.4
+     - −1.1, −0.9
+   * - register port inputs
+     - setup
+     - 652.5
+     - 645.6
+     - 346.3
+     - 339.3
+     - +12.2, +7.2
+   * - register port inputs
+     - hold
+     - 10.9
+     - 10.9
+     - 16.7
+     - 16.7
+     - +14.4, +8.6
+   * - ``reg_ack``, ``reg_rdata``
+     - late
+     - 230.2
+     - 229.8
+     - 124.9
+     - 124.8
+     - +0.4, +0.1
+   * - ``reg_ack``, ``reg_rdata``
+     - early
+     - 178.6
+     - 178.6
+     - 101.0
+     - 101.0
+     - +0.0, −0.0
+
+The check lets the two figures differ by 2 ps plus the error of interpolating
+the model's table. The two timers read the same parasitics and the same cell
+tables, and the Liberty values are rounded to 0.01 ps, so at an index point of
+the table they differ only in their own arithmetic. That stayed within 1.1 ps
+on every port of flow run 21 without the gates described below, and 2 ps
+leaves room for it. The transitions of 0 and 80 ps lie on every transition
+index of both models, so only the output load (the pin's capacitance plus
+10 fF) falls between two index points. There linear interpolation misses the
+curve by at most f''/2 (x − x0)(x1 − x), and the check takes f'' from the
+table's second differences beside the segment. On ``dac_data`` that adds up
+to 5.8 ps at the slow corner and 3.2 ps at the fast one.
+
+One effect is larger, and the check allows it one way only. The models come
+from the router's timer, which takes two inputs of one gate that carry the
+same signal as switching together, while OpenSTA times each input alone. The
+register port's address decode has such gates (an AO332 and an OA332 whose
+inputs share a net), and there the models read setup up to 12.2 ps and hold up
+to 14.4 ps larger than OpenSTA does. Both are pessimistic, and the register
+port has 5 ns of budget. For a port whose cone holds such gates, the check
+lets the model read more pessimistic by up to the largest sum of those gates'
+delays along one path (at the slow corner 86 ps on the register port and
+33 ps on ``seq_valid``), and never more optimistic than the 2 ps.
+
+The models' minimum period and pulse width rest on internal paths, many of
+them through the memories, whose views are typical only. Those figures are
+estimates. The port arcs above pass no memory.
+
 Resets
 ------
 
 Each domain has its own active-low reset. Assertion is asynchronous and the
 release is synchronised inside the block, so the chip need not synchronise
-them. The rules for the chip are these.
+them. The clocks must run during reset.
 
-* Each reset is held low for at least 8 cycles of its own clock:
-  ``rst_core_n`` 8 cycles of ``clk_core`` (5.3 ns), ``rst_dac_n`` 8 of
-  ``clk_dac`` (8 ns) and ``rst_reg_n`` 8 of ``clk_reg`` (80 ns).
-* The clocks run during reset.
-* Resets may come in any combination and at any time, also in the middle of
-  a transfer. After the release of all three the block behaves as after
-  power-up.
-* The DAC-side receiver is reset together with ``rst_dac_n`` (see below).
-* During scan shift all three resets are held high, because the reset
-  synchronisers' flops are on the chains and clear asynchronously.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
 
-No port accepts a transfer while the logic behind it is in reset. After a core
-reset ``seq_ready`` stays low until the register side has delivered the
-committed settings again. What each reset alone does is specified in
-"Interface of cerredo-cfr" (section "Resets").
+   * - reset
+     - held low at least
+     - clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles (5.3 ns)
+     - everything on ``clk_core``: the buffer sets, the engine, the filter
+       history and the stream position count. Blocks in flight are lost. The
+       output FIFO is cleared on both sides. The DAC credit count and both
+       settings copies are kept, and ``seq_ready`` stays low after the
+       release until the register side has delivered the committed settings
+       again.
+   * - ``rst_dac_n``
+     - 8 ``clk_dac`` cycles (8 ns)
+     - the DAC link and the output FIFO on both sides. The credit count
+       restarts at 16, and the rest of the block being drained is dropped.
+       The engine, the fill and the settings are not affected.
+   * - ``rst_reg_n``
+     - 8 ``clk_reg`` cycles (80 ns)
+     - the register block. The pending and committed settings return to
+       their reset values, and a delivery in progress completes or is
+       abandoned. The core keeps the settings it has.
+
+Resets may come in any combination and at any time, also in the middle of a
+transfer. After the release of all three the block behaves as after power-up.
+No port accepts a transfer while the logic behind it is in reset. During scan
+shift all three resets are held high, because the reset synchronisers' flops
+are on the chains and clear asynchronously. Each reset's effect is specified
+in "Interface of cerredo-cfr" (section "Resets").
 
 DAC-side receiver
 -----------------
 
-The DAC link has no ready. The receiver has 16 word places, and the block
-starts with 16 credits after ``rst_dac_n``. Each word sent takes a credit, and
-each ``clk_dac`` cycle with ``dac_credit`` high returns one. The receiver must
-be reset together with ``rst_dac_n``, so that it holds no word when the count
-restarts at 16. A core reset alone keeps the count, and credits returned
-during it are counted. At the sustained rate the link carries 512 words every
-3072 ``clk_core`` cycles, about one word every 4 ns, so the receiver must free
-places at that rate on average. In a burst the link can send a word in every
-``clk_dac`` cycle while it holds words and credits.
+The DAC link has no ready. The receiver must have 16 word places, and the
+block starts with 16 credits after ``rst_dac_n``. Each word sent takes a
+credit, and each ``clk_dac`` cycle with ``dac_credit`` high returns one. The
+receiver must be reset together with ``rst_dac_n``, so that it holds no word
+when the count restarts at 16. A core reset alone keeps the count, and
+credits returned during it are counted. At the sustained rate the link
+carries 512 words every 3072 ``clk_core`` cycles, about one word every 4 ns,
+so the receiver must free places at that rate on average. In a burst the link
+can send a word in every ``clk_dac`` cycle while it holds words and credits.
 
 End of a waveform
 -----------------
@@ -185,149 +437,154 @@ jitter, provided the previous block has been sent and the receiver returns
 credits. The figure is given in "Specification of cerredo-cfr" (section
 "Latency").
 
-Power and IR drop
------------------
-
-The block's static IR drop limit of 3% on VDD and on VSS is the block's own
-share. It is measured from the block's M9 feed points, taken as ideal sources.
-The drops of the chip's grid, the bumps and the package come on top of it,
-since the drops of the levels add. The chip's budget for its own grid, bumps
-and package is therefore the chip-wide limit less the block's 3%.
-
-The block is fed from bumps on a 20 um checkerboard of VDD and VSS over its
-whole area, which gives each net a bump every 40 um along x and y, each pad
-feeding the M9 straps of its net below it. The block's IR figures hold only
-for that feed, so the chip's bump map over the block must provide it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
-
-   * - power for the IR analysis
-     - each
-     - in all
-   * - ``fakeram_256x64`` buffer macros, at 1.5 GHz
-     - 4 mW
-     - 32, 128 mW
-   * - ``fakeregfile_64x64`` history macros, at 1.5 GHz
-     - 3 mW
-     - 8, 24 mW
-   * - logic (estimate)
-     -
-     - 100 mW
-   * - block (estimate)
-     -
-     - 252 mW
-
-The macro figures are those of the specification. The logic figure comes from
-the timer's default activity at the typical corner, not from a workload. With
-these figures the floorplan estimate of placement 2 gave 0.92% on VDD and
-0.79% on VSS. Its method is given in "Floorplan of cerredo-cfr" (section "IR
-drop estimate").
-
 Scan
 ----
 
-Every flop is on full scan, and no chain mixes clocks. There are 50 chains,
-the width of ``scan_in`` and ``scan_out``. Chains 0 to 47 are on ``clk_core``,
-chain 48 on ``clk_dac`` and chain 49 on ``clk_reg``. Shift runs at 100 MHz on
-all three clocks with ``scan_en`` at 1, which also opens every clock gate.
+Every flop is on full scan, and no chain mixes clocks. Chain *n* runs from
+``scan_in[n]`` to ``scan_out[n]``. Shift runs at 100 MHz on all three clocks
+with ``scan_en`` at 1, which also opens every clock gate, and with the three
+resets held high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 16 18 50
 
-   * - chain
+   * - chains
      - clock
-     - length at placement 2
-   * - 0 to 47
+     - flops each
+     - pins on the south edge
+   * - 0 to 23
      - ``clk_core``
-     - 525 to 526 flops
+     - 525 to 526
+     - between the west end and the register port
+   * - 24 to 47
+     - ``clk_core``
+     - 525 to 526
+     - between 6 um east of the centre and 18 um from the east end
    * - 48
      - ``clk_dac``
-     - 285 flops
+     - 285
+     - 8 um from the east end
    * - 49
      - ``clk_reg``
-     - 271 flops
+     - 271
+     - just west of the register port
 
-The chains are stitched after placement, so their lengths and order come with
-each release's netlist. The ASAP7 scan flops have only an inverted output
-(QN), and so do the reset synchronisers' flops, so each element of a chain
-inverts the data it passes on. A pattern generator must take the stitched
-netlist, which shows this, and not assume a plain shift register. Each
-``scan_out`` leaves through a buffer, and no chain ends on the first stage of
-a synchroniser.
+The chains are stitched after placement, so their order comes with each
+release's netlist. The ASAP7 scan flops have only an inverted output (QN), and
+so do the reset synchronisers' flops, so each element of a chain inverts the
+data it passes on. A pattern generator must take the stitched netlist, which
+shows this, and not assume a plain shift register. Each ``scan_out`` leaves
+through a buffer, and no chain ends on the first stage of a synchroniser.
+
+Power and IR drop
+-----------------
+
+The block is fed from bumps on a 20 um checkerboard of VDD and VSS over its
+whole area, which gives each net a bump every 40 um along x and y. Each
+16 um pad feeds the M9 straps of its net that lie under it. In flow run 21
+that made 160 feed points on VDD and 120 on VSS, each a 1.6 um square on an
+M9 strap. The floorplan's IR estimate writes the points of each die for
+sign-off, so the points of a release come with its sign-off configuration.
+The chip's bump map over each copy of the block must give the same feed.
+
+Sign-off runs 2 and 3 measured the static drop from those points, taken as
+ideal 0.70 V sources, with the workload's activity. The block then draws
+443 mW: 263 mW in the 32 buffer macros, 90 mW in the 8 history macros and
+90 mW in the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 22 40
+
+   * - rail
+     - worst drop
+     - share of the 3% limit
+     - left for the chip's grid, the bumps and the package
+   * - VDD
+     - 20.5 mV (2.92%)
+     - 97%
+     - 0.08% (0.6 mV)
+   * - VSS
+     - 20.1 mV (2.88%)
+     - 96%
+     - 0.12% (0.8 mV)
+
+Any drop ahead of the feed points adds to the block's own, since the drops of
+the levels add. The block uses nearly all of the 3%, so the chip must either
+hold its bumps over the block within a millivolt of the supply or set the
+limit for the sum of both levels higher. The figures are estimates, because
+the memories' power rests on their typical-only views. Sign-off takes what
+those views give at the workload's activity and adds the specification's
+4 mW (``fakeram_256x64``) and 3 mW (``fakeregfile_64x64``), which makes
+8.2 mW for each buffer macro and 11.2 to 11.4 mW for each history macro.
 
 Hand-off views
 --------------
 
-The block is handed over as its routed database, the constraints of both
-modes and the skew schedule (``constraints/skew_schedule.tsv``, with the
-achieved offsets in ``runs/layout-2/skew_schedule.rst``), together with these
-views, which ``make views`` writes into ``build/views/``.
+``make views`` writes the hand-off set into ``build/views/``, all of it from
+the routed database of the build, and ``make views-check`` checks it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 74
 
    * - view
      - content
+   * - ``cerredo_cfr.odb``
+     - the routed database
+   * - ``cerredo_cfr.def``
+     - the routed layout as DEF, written from the same database
    * - ``cerredo_cfr.gds``
-     - the merged layout; the memories are empty cells, since the kit has no
-       layout for them
+     - the merged layout. The memories are empty cells, since the kit has
+       no layout for them.
    * - ``cerredo_cfr.lef``
-     - the abstract: outline 333.228 x 209.888 um, 570 pins, blockages of
-       M1 to M9
+     - the abstract: outline, 568 signal pins, the two supply pins,
+       blockages of M1 to M9
    * - ``cerredo_cfr_slow.lib``, ``cerredo_cfr_fast.lib``
      - timing models at the slow and fast corners, each written in a session
-       with only its own corner loaded and from constraints without the
-       driving cell, so that no arc counts the block's own input driver
+       with only its own corner loaded, since with both loaded the fast model
+       took the slow corner's figures
    * - ``cerredo_cfr.v``
      - the routed netlist, with scan stitched
    * - ``cerredo_cfr.spef``
      - the extracted parasitics of the routed layout
    * - ``cerredo_cfr_func.sdc``, ``cerredo_cfr_shift.sdc``
      - the constraints of each mode as the timer holds them with the tree
-       built, so that the port budgets are resolved against the block's own
-       clock latency
+       built, each port delay referenced to the register clock pin nearest
+       the mean at the slow corner
+   * - ``skew_schedule.rst``
+     - the skew schedule: for each group its pins, intended and achieved
+       offsets at the slow corner after routing, and the reason. It is
+       written from the routed layout by the clock targets check, whether
+       or not the targets are met.
 
-Figures of the models, at the smallest table index:
+``make views-check`` fails on a missing or empty view, on any line of the
+LEF, the Liberty, the constraints or the schedule that it cannot parse, and
+on a port group that has no figure. It checks that the abstract's pins lie on
+the edges and layers of the pin plan above and match the netlist's ports,
+that the abstract and the database have the outline of the routed DEF, that
+each model is at its corner's voltage and temperature and agrees with the
+routed timing as described under "Timing models", that each mode's
+constraints give every port its budget, and that the schedule holds the
+committed groups and offsets. ``make views-check-broken`` runs it on a copy
+with one sequencer pin moved to the east edge and one setup value 20 ps
+larger, and passes only when both are found.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - arc
-     - slow, ps
-     - fast, ps
-   * - ``seq_data[0]`` setup, hold to ``clk_core``
-     - −140.2, 211.8
-     - −86.1, 128.5
-   * - ``dac_data[0]`` clock to output, late and early
-     - 466.5, 451.1
-     - 275.1, 266.3
-   * - ``seq_ready`` clock to output, late
-     - 399.7
-     - 241.2
-   * - ``clk_core`` mean insertion delay
-     - 288.7
-     - 177.1
-
-Note that the models leave out the exceptions that have ``-through`` or
-``-to`` (the setup false path to ``scan_out`` and the bounds between the
-clocks), so the crossings must be judged from the block's own constraints.
-The resolved constraints take each port's reference register at the slow
-corner, and at the fast corner that register lies within 1.5 ps of the mean
-on ``clk_core``. The memories have a typical view only, so every figure on a
-path through them is an estimate.
+Not checked by it: the models' arcs at the resets and the scan ports (the
+resets carry only exceptions, and the scan ports matter in shift mode, which
+has no model), the models' minimum period and pulse width, the GDS beyond its
+top cell and outline (DRC and LVS of the same layout belong to sign-off), the
+netlist beyond its ports (the routed timing reads the DEF, and the flow's copy
+of the netlist is proved equal to the RTL by ``make equiv``), and the
+parasitics other than through the routed timing that reads them.
 
 Open items
 ----------
 
 * The sign-off command ends SIGNOFF PASS on the routed block
-  (runs/signoff-3.rst), but the block is not signed off while the skew
-  schedule misses.
-* Seven of the 48 macro clock pins miss the skew schedule by more than 15 ps.
+  (runs/signoff-3.rst), but the block is not signed off while seven of the
+  48 macro clock pins miss the skew schedule by more than 15 ps.
 * Setup at the sequencer link's skid entries (+1.7 ps at SS) and the static
   IR drop (2.92% against 3%) are thin.
-* The views were not tried in a top-level integration run.
+* The views were not tried in a chip-level integration run.
