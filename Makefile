@@ -89,10 +89,17 @@ $(FLOORPLAN_DEF): $(STAMP_DIR)/floorplan.sha
 	$(ORFS) do-1_synth do-floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR) flow/write_def.tcl
 
-# Static IR drop with the macro powers and a trial placement of the logic
+# Static IR drop with the macro powers and a trial placement of the logic, as
+# sign-off counts it, and the feed points at this die's bumps. It runs in
+# OpenROAD, whose solver sign-off uses.
 $(FLOW_DIR)/power_sources.toml: $(FLOORPLAN_DEF) flow/ir_estimate.tcl
-	ODB=$(RESULTS)/2_floorplan.odb SDC=$(FUNC_SDC) OUT_DIR=$(FLOW_DIR) \
-	  $(PNR) flow/ir_estimate.tcl 2>&1 | tee $(FLOW_DIR)/ir_floorplan.log
+	DEF=$(FLOORPLAN_DEF) SDC=$(FUNC_SDC) OUT_DIR=$(FLOW_DIR) \
+	  openroad -no_splash -threads $(FLOW_THREADS) -exit flow/ir_estimate.tcl 2>&1 | tee $(FLOW_DIR)/ir_floorplan.log
+
+# Sign-off must read the feed points of this die
+.PHONY: power-sources-check
+power-sources-check: $(FLOW_DIR)/power_sources.toml
+	cmp $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
 
 # ---------------------------------------------------------------------------
 # Placement: global placement, scan stitch, repair, detailed placement
@@ -390,8 +397,8 @@ signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
 
 # The whole sign-off of the routed layout, then the project's own checks: the
-# targets that it does not measure, router DRC and the flow's slack, scan
-# shift, equivalence and the four-state run. Every part runs, and any failure
+# targets that it does not measure, router DRC and the flow's slack, the feed
+# points, scan shift, equivalence and the four-state run. Every part runs, and any failure
 # fails.
 signoff: $(FINAL_GDS)
 	status=0; \
@@ -399,6 +406,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) clock-targets || status=1; \
 	$(MAKE) area-targets || status=1; \
 	$(MAKE) route-check || status=1; \
+	$(MAKE) power-sources-check || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -268,54 +268,225 @@ closer than the spacing rules allow, so their cut pitch is set to 0.078 um and
 
 The grid is fed from bumps on a 20 um checkerboard of VDD and VSS over the
 whole die, which gives each net a bump every 40 um along x and along y. Each
-16 um pad feeds the M9 straps of its net that lie under it. The die holds 16 x
-10 bump sites, 80 for each net. The feed follows from the macro columns rather
-than from the block's average, because a column draws 16 mW over 16.72 x 168
-um, about 5.7 W/mm2, before any logic.
+16 um pad feeds the M9 straps of its net that lie wholly under it. The die
+holds 16 x 10 bump sites, 80 for each net. The feed follows from the macro
+columns rather than from the block's average, because a column of four buffer
+macros draws 33 mW over 16.72 x 168 um, about 11.7 W/mm2, before any logic,
+and a history macro 11.4 mW over 8.36 x 28 um, about 49 W/mm2 (the figures
+as sign-off counts them, see below).
 
-IR drop estimate
-----------------
+Static IR drop
+--------------
 
-The static drop is estimated at the floorplan, before any workload exists.
+Sign-off allows a static drop of 3% of 0.70 V, which is 21 mV on each rail.
+Sign-off run 3 read 20.47 mV (2.92%) on VDD and 20.15 mV (2.88%) on VSS on
+the layout of flow run 21, with the workload's 443 mW. On both rails the worst
+instance is the upper history macro of band 2
+(``u_engine.band[2].u_channel.hist[0].u_sram.u_macro``), which stands against
+the north edge of the core. The eight history macros are the eight worst
+instances on both rails, and the worst standard cell sees 11.3 mV on VDD
+(a clock buffer beside band 0's history macros) and 12.5 mV on VSS.
 
-* The buffer macros draw 4 mW each and the history macros 3 mW each, 152 mW
-  in all, the specification's figures for 1.5 GHz.
-* The logic's total is what the timer computes at the typical corner for the
-  constraints' clocks and its default activity. We keep that total but spread
-  it over the cells in proportion to their area, because the timer's activity
-  propagation sums toggle rates through the adder trees and puts up to
-  0.1 mW on a single gate, a hot spot that no workload has. The cells stand
-  in a trial placement that is not kept.
-* M8 and M9 have no resistance in the platform's data. They are given M7's
-  0.401 ohm per square, as in sign-off.
-* Each net is solved alone with ideal sources of 0.70 V (VDD) and 0 V (VSS)
-  at its feed points, the places where a bump pad lies over one of its M9
-  straps. The same points are written out as the feed points for sign-off.
+The history macros stand out because of the way sign-off counts a memory's
+power. It takes the Liberty power at the workload's activity and adds the
+specification's figure from the limits file on top. The Liberty views charge
+1.345 pJ for each edge of each clock pin, which is 4.1 mW for a buffer macro
+(one clock) and 8.1 mW for a history macro (read and write clocks) at
+1.5 GHz. With 4 mW and 3 mW added, a buffer macro draws 8.2 mW and a history
+macro 11.2 to 11.4 mW, and the 40 memories 353 mW of the 443 mW. A history
+macro has half the width of a buffer macro and still draws more, and its 16
+mA on each net come down through the three M5 straps of that net that cross
+it, with two cuts at each of their 54 crossings with its M4 bars.
+
+``flow/ir_map.py`` draws a map of the drop from a sign-off run's voltage
+files (or the estimate's). Every 2 um bin shows the worst cell in it, every
+memory its own drop, and white squares mark the feed points. On sign-off
+run 3 the map shows the drop gathered over the four pairs of history macros
+and falling off toward the south edge::
+
+    $PYTHON_EXE flow/ir_map.py --def build/flow/final.def \
+      --vdd build/signoff/cerredo_cfr/ir/VDD.voltage.csv \
+      --vss build/signoff/cerredo_cfr/ir/VSS.voltage.csv \
+      --sources signoff/cerredo_cfr.toml --out ir_map.png
+
+The table splits the drop at the worst instance by layer, from the feed
+points down to the memory's M4 supply bars. Each layer's share is how far the
+drop at that instance falls when the layer is made ideal (its resistance
+divided by 10,000) on top of all the layers above it, with sign-off run 3's
+inputs in OpenROAD.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 22 22
+   :widths: 52 16 16 16
 
-   * - net
-     - worst drop
-     - of supply
+   * - layer
+     - VDD (mV)
+     - VSS (mV)
+     - VDD share
+   * - M9, from the feed points to the macro
+     - 7.90
+     - 7.03
+     - 39%
+   * - V8, M8 and V7
+     - 0.66
+     - 1.00
+     - 3%
+   * - M7 and V6
+     - 1.36
+     - 1.13
+     - 7%
+   * - M6
+     - 2.02
+     - 2.01
+     - 10%
+   * - V5
+     - 0.89
+     - 0.96
+     - 4%
+   * - M5
+     - 2.29
+     - 2.81
+     - 11%
+   * - V4 (two cuts at each M4 bar)
+     - 2.31
+     - 2.27
+     - 11%
+   * - M4, the memory's own supply bars
+     - 3.01
+     - 2.92
+     - 15%
+   * - worst drop
+     - 20.47
+     - 20.15
+     -
+
+Two parts carry the drop. The first is M9 between the feed points and the
+macro. On VDD the macro lies 7 to 35 um north of the nearest feed points of
+its column, and the bump above it belongs to VSS. On VSS that bump lies over
+the macro, but its pad covers only one VSS strap, which then carries the
+current of the whole neighbourhood. Fed over the whole length of every M9
+strap, the same instance would still see 12.6 mV (1.79%). The second is
+the thin grid over the macro, M6 down to the M4 bars, with half the drop. M8
+and M7 and their vias add only 2 mV. For the worst standard cell, M9 carries
+7.9 of its 11.3 mV and the cell rails on M2 1.4 mV.
+
+Floorplan estimate
+------------------
+
+``flow/ir_estimate.tcl`` solves the same problem at the floorplan, before a
+workload exists, and with a routed layout and sign-off's power table it
+repeats sign-off's figure. It runs in OpenROAD with the inputs that sign-off
+uses:
+
+* Each memory draws the timer's power at the constraints' clocks plus the
+  limits file's figure (4 mW per buffer macro, 3 mW per history macro).
+* The logic draws the timer's total for the default activity, spread over
+  the cells of a trial placement in proportion to their area, because the
+  timer's activity propagation puts up to 0.1 mW on single gates of the
+  adder trees. ``LOGIC_MW`` sets that total instead, and ``POWER_TABLE``
+  (sign-off's ``power/instances.tsv``) gives every instance its workload
+  figure.
+* The resistances are the platform's figures turned into ohms per square,
+  with M7's 0.401 ohm a square for M8 and M9, as in sign-off.
+* Each net is fed only at its feed points. The estimate works them out from
+  the bumps on the die in hand and writes them to ``power_sources.toml`` for
+  the sign-off configuration. ``SOURCES`` makes it read a configuration's
+  points instead.
+
+The grid is solved in a session that has read no Liberty, as in sign-off.
+Once Liberty is read, OpenROAD's solver takes the layers' resistance from the
+timer's RC settings, and on the same grid it read 1.8 to 7 times sign-off's
+drop. The flow's own layout program has a solver of its own, which read
+3.48% and 4.32% on sign-off run 3's inputs, so it is not used for the
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 14 11 11
+
+   * - layout
+     - power
      - feed points
-     - limit
-   * - VDD
-     - 6.47 mV
-     - 0.92%
-     - 160
-     - 3%
-   * - VSS
-     - 5.50 mV
-     - 0.79%
-     - 120
-     - 3%
+     - VDD
+     - VSS
+   * - flow run 21, sign-off run 3
+     - workload, 443 mW
+     - configuration
+     - 2.92%
+     - 2.88%
+   * - flow run 21, estimate
+     - sign-off run 3's table
+     - configuration
+     - 2.92%
+     - 2.88%
+   * - flow run 21, estimate
+     - logic 90 mW by area
+     - configuration
+     - 2.89%
+     - 2.85%
+   * - flow run 21, estimate
+     - default activity, logic 497 mW
+     - configuration
+     - 3.25%
+     - 3.18%
+   * - floorplan of flow run 21, trial placement
+     - default activity, logic 91 mW
+     - configuration
+     - 2.92%
+     - 2.87%
+   * - floorplan of flow run 21, trial placement
+     - default activity, logic 91 mW
+     - bumps on this die
+     - 2.62%
+     - 2.58%
+   * - flow run 21, estimate
+     - sign-off run 3's table
+     - bumps on this die
+     - 2.63%
+     - 2.58%
 
-The estimate ran on the floorplan of placement 2, and the figures are those of
-its run record. The logic drew 100 mW, so the block took about 252 mW, or
-about 4.5 mA per bump of each net. Sign-off judges the drop again on the
-routed design.
+With sign-off's table and feed points the estimate must read within 0.5% of
+sign-off's figure, which only allows for rounding, since both solve the same
+network with the same inputs. The floorplan figure is held to 5% of sign-off's
+figure (1 mV at the limit) with the same feed points. The worst drop moves by
+about 0.006 mV for each mW of logic spread by area, so 5% allows the logic's
+total to be about 170 mW off the workload's. The default activity gave 91 mW on the floorplan
+of flow run 21 against the workload's 90 mW. On the routed netlist, with its
+hold buffers and clock tree, it gives 497 mW, so a routed layout is estimated
+with sign-off's table.
+
+The estimate of placement 2 read 0.92% on VDD and 0.79% on VSS. It counted
+each memory at the specification's figure alone, 152 mW in all, and ran in
+the flow's own layout program. The memories' power explains almost the whole
+gap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - inputs
+     - VDD
+     - VSS
+   * - placement 2, memories at 4 and 3 mW alone, logic 100 mW by area,
+       the layout program's solver
+     - 0.92%
+     - 0.79%
+   * - flow run 21, memories at 4 and 3 mW alone, workload logic, the
+       configuration's feed points, the layout program's solver
+     - 0.99%
+     - 1.26%
+   * - the same in OpenROAD
+     - 0.92%
+     - 1.00%
+   * - memories at their Liberty power plus 4 and 3 mW (sign-off run 3)
+     - 2.92%
+     - 2.88%
+
+The feed points in the sign-off configuration were written on the outline of
+placement 2, whose die was 325.2 x 204.9 um. The die of flow run 21 is 333.2 x
+209.9 um, and its own bumps lie 4.0 um further east and 2.5 um further north.
+With those points the drop reads 2.63% and 2.58%, so the configuration should
+take the points that the estimate writes for the current die.
 
 Scan chains
 -----------

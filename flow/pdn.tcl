@@ -17,8 +17,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 2.0
+
+# M8 and M9 carry nothing but power, so both run at the deck's 2.0 um maximum
+# width with the 1.0 um spacing that wide metal needs, a VDD and a VSS strap
+# every 6 um. Most of the drop over the history memories ran along M9 from the
+# bumps when these were 1.6 um straps at an 8 um pitch.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # Vias
 # The default cut arrays between M6 and M7 and between M8 and M9 stand closer

@@ -1,5 +1,5 @@
 # Sign-off configuration of cerredo_cfr
-include = "signoff/cerredo_cfr.limits.toml"
+include = ["signoff/cerredo_cfr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -102,292 +102,8 @@ reason = "Gray-coded block counter and the engine's busy level, read on the regi
 
 # Static IR drop
 # Bumps on a 20 um checkerboard, so each rail has one every 40 um, each feeding
-# the M9 straps under its 16 um pad at two points. The points follow the
-# placement-2 outline and are written by the floorplan IR estimate.
+# the M9 straps of its net under its 16 um pad. The feed points of this die are
+# written by the floorplan IR estimate into signoff/power_sources.toml, and
+# make power-sources-check compares that file with the build's.
 [power]
 mode = "func"
-sources.VDD = [
-  ["M9", 14.760, 12.448],
-  ["M9", 6.760, 12.448],
-  ["M9", 14.760, 52.448],
-  ["M9", 6.760, 52.448],
-  ["M9", 14.760, 92.448],
-  ["M9", 6.760, 92.448],
-  ["M9", 14.760, 132.448],
-  ["M9", 6.760, 132.448],
-  ["M9", 14.760, 172.448],
-  ["M9", 6.760, 172.448],
-  ["M9", 38.760, 32.448],
-  ["M9", 30.760, 32.448],
-  ["M9", 38.760, 72.448],
-  ["M9", 30.760, 72.448],
-  ["M9", 38.760, 112.448],
-  ["M9", 30.760, 112.448],
-  ["M9", 38.760, 152.448],
-  ["M9", 30.760, 152.448],
-  ["M9", 38.760, 192.448],
-  ["M9", 30.760, 192.448],
-  ["M9", 54.760, 12.448],
-  ["M9", 46.760, 12.448],
-  ["M9", 54.760, 52.448],
-  ["M9", 46.760, 52.448],
-  ["M9", 54.760, 92.448],
-  ["M9", 46.760, 92.448],
-  ["M9", 54.760, 132.448],
-  ["M9", 46.760, 132.448],
-  ["M9", 54.760, 172.448],
-  ["M9", 46.760, 172.448],
-  ["M9", 78.760, 32.448],
-  ["M9", 70.760, 32.448],
-  ["M9", 78.760, 72.448],
-  ["M9", 70.760, 72.448],
-  ["M9", 78.760, 112.448],
-  ["M9", 70.760, 112.448],
-  ["M9", 78.760, 152.448],
-  ["M9", 70.760, 152.448],
-  ["M9", 78.760, 192.448],
-  ["M9", 70.760, 192.448],
-  ["M9", 94.760, 12.448],
-  ["M9", 86.760, 12.448],
-  ["M9", 94.760, 52.448],
-  ["M9", 86.760, 52.448],
-  ["M9", 94.760, 92.448],
-  ["M9", 86.760, 92.448],
-  ["M9", 94.760, 132.448],
-  ["M9", 86.760, 132.448],
-  ["M9", 94.760, 172.448],
-  ["M9", 86.760, 172.448],
-  ["M9", 118.760, 32.448],
-  ["M9", 110.760, 32.448],
-  ["M9", 118.760, 72.448],
-  ["M9", 110.760, 72.448],
-  ["M9", 118.760, 112.448],
-  ["M9", 110.760, 112.448],
-  ["M9", 118.760, 152.448],
-  ["M9", 110.760, 152.448],
-  ["M9", 118.760, 192.448],
-  ["M9", 110.760, 192.448],
-  ["M9", 134.760, 12.448],
-  ["M9", 126.760, 12.448],
-  ["M9", 134.760, 52.448],
-  ["M9", 126.760, 52.448],
-  ["M9", 134.760, 92.448],
-  ["M9", 126.760, 92.448],
-  ["M9", 134.760, 132.448],
-  ["M9", 126.760, 132.448],
-  ["M9", 134.760, 172.448],
-  ["M9", 126.760, 172.448],
-  ["M9", 158.760, 32.448],
-  ["M9", 150.760, 32.448],
-  ["M9", 158.760, 72.448],
-  ["M9", 150.760, 72.448],
-  ["M9", 158.760, 112.448],
-  ["M9", 150.760, 112.448],
-  ["M9", 158.760, 152.448],
-  ["M9", 150.760, 152.448],
-  ["M9", 158.760, 192.448],
-  ["M9", 150.760, 192.448],
-  ["M9", 174.760, 12.448],
-  ["M9", 166.760, 12.448],
-  ["M9", 174.760, 52.448],
-  ["M9", 166.760, 52.448],
-  ["M9", 174.760, 92.448],
-  ["M9", 166.760, 92.448],
-  ["M9", 174.760, 132.448],
-  ["M9", 166.760, 132.448],
-  ["M9", 174.760, 172.448],
-  ["M9", 166.760, 172.448],
-  ["M9", 198.760, 32.448],
-  ["M9", 190.760, 32.448],
-  ["M9", 198.760, 72.448],
-  ["M9", 190.760, 72.448],
-  ["M9", 198.760, 112.448],
-  ["M9", 190.760, 112.448],
-  ["M9", 198.760, 152.448],
-  ["M9", 190.760, 152.448],
-  ["M9", 198.760, 192.448],
-  ["M9", 190.760, 192.448],
-  ["M9", 214.760, 12.448],
-  ["M9", 206.760, 12.448],
-  ["M9", 214.760, 52.448],
-  ["M9", 206.760, 52.448],
-  ["M9", 214.760, 92.448],
-  ["M9", 206.760, 92.448],
-  ["M9", 214.760, 132.448],
-  ["M9", 206.760, 132.448],
-  ["M9", 214.760, 172.448],
-  ["M9", 206.760, 172.448],
-  ["M9", 238.760, 32.448],
-  ["M9", 230.760, 32.448],
-  ["M9", 238.760, 72.448],
-  ["M9", 230.760, 72.448],
-  ["M9", 238.760, 112.448],
-  ["M9", 230.760, 112.448],
-  ["M9", 238.760, 152.448],
-  ["M9", 230.760, 152.448],
-  ["M9", 238.760, 192.448],
-  ["M9", 230.760, 192.448],
-  ["M9", 254.760, 12.448],
-  ["M9", 246.760, 12.448],
-  ["M9", 254.760, 52.448],
-  ["M9", 246.760, 52.448],
-  ["M9", 254.760, 92.448],
-  ["M9", 246.760, 92.448],
-  ["M9", 254.760, 132.448],
-  ["M9", 246.760, 132.448],
-  ["M9", 254.760, 172.448],
-  ["M9", 246.760, 172.448],
-  ["M9", 278.760, 32.448],
-  ["M9", 270.760, 32.448],
-  ["M9", 278.760, 72.448],
-  ["M9", 270.760, 72.448],
-  ["M9", 278.760, 112.448],
-  ["M9", 270.760, 112.448],
-  ["M9", 278.760, 152.448],
-  ["M9", 270.760, 152.448],
-  ["M9", 278.760, 192.448],
-  ["M9", 270.760, 192.448],
-  ["M9", 294.760, 12.448],
-  ["M9", 286.760, 12.448],
-  ["M9", 294.760, 52.448],
-  ["M9", 286.760, 52.448],
-  ["M9", 294.760, 92.448],
-  ["M9", 286.760, 92.448],
-  ["M9", 294.760, 132.448],
-  ["M9", 286.760, 132.448],
-  ["M9", 294.760, 172.448],
-  ["M9", 286.760, 172.448],
-  ["M9", 318.760, 32.448],
-  ["M9", 310.760, 32.448],
-  ["M9", 318.760, 72.448],
-  ["M9", 310.760, 72.448],
-  ["M9", 318.760, 112.448],
-  ["M9", 310.760, 112.448],
-  ["M9", 318.760, 152.448],
-  ["M9", 310.760, 152.448],
-  ["M9", 318.760, 192.448],
-  ["M9", 310.760, 192.448],
-]
-sources.VSS = [
-  ["M9", 12.160, 32.448],
-  ["M9", 12.160, 72.448],
-  ["M9", 12.160, 112.448],
-  ["M9", 12.160, 152.448],
-  ["M9", 12.160, 192.448],
-  ["M9", 36.160, 12.448],
-  ["M9", 28.160, 12.448],
-  ["M9", 36.160, 52.448],
-  ["M9", 28.160, 52.448],
-  ["M9", 36.160, 92.448],
-  ["M9", 28.160, 92.448],
-  ["M9", 36.160, 132.448],
-  ["M9", 28.160, 132.448],
-  ["M9", 36.160, 172.448],
-  ["M9", 28.160, 172.448],
-  ["M9", 52.160, 32.448],
-  ["M9", 52.160, 72.448],
-  ["M9", 52.160, 112.448],
-  ["M9", 52.160, 152.448],
-  ["M9", 52.160, 192.448],
-  ["M9", 76.160, 12.448],
-  ["M9", 68.160, 12.448],
-  ["M9", 76.160, 52.448],
-  ["M9", 68.160, 52.448],
-  ["M9", 76.160, 92.448],
-  ["M9", 68.160, 92.448],
-  ["M9", 76.160, 132.448],
-  ["M9", 68.160, 132.448],
-  ["M9", 76.160, 172.448],
-  ["M9", 68.160, 172.448],
-  ["M9", 92.160, 32.448],
-  ["M9", 92.160, 72.448],
-  ["M9", 92.160, 112.448],
-  ["M9", 92.160, 152.448],
-  ["M9", 92.160, 192.448],
-  ["M9", 116.160, 12.448],
-  ["M9", 108.160, 12.448],
-  ["M9", 116.160, 52.448],
-  ["M9", 108.160, 52.448],
-  ["M9", 116.160, 92.448],
-  ["M9", 108.160, 92.448],
-  ["M9", 116.160, 132.448],
-  ["M9", 108.160, 132.448],
-  ["M9", 116.160, 172.448],
-  ["M9", 108.160, 172.448],
-  ["M9", 132.160, 32.448],
-  ["M9", 132.160, 72.448],
-  ["M9", 132.160, 112.448],
-  ["M9", 132.160, 152.448],
-  ["M9", 132.160, 192.448],
-  ["M9", 156.160, 12.448],
-  ["M9", 148.160, 12.448],
-  ["M9", 156.160, 52.448],
-  ["M9", 148.160, 52.448],
-  ["M9", 156.160, 92.448],
-  ["M9", 148.160, 92.448],
-  ["M9", 156.160, 132.448],
-  ["M9", 148.160, 132.448],
-  ["M9", 156.160, 172.448],
-  ["M9", 148.160, 172.448],
-  ["M9", 172.160, 32.448],
-  ["M9", 172.160, 72.448],
-  ["M9", 172.160, 112.448],
-  ["M9", 172.160, 152.448],
-  ["M9", 172.160, 192.448],
-  ["M9", 196.160, 12.448],
-  ["M9", 188.160, 12.448],
-  ["M9", 196.160, 52.448],
-  ["M9", 188.160, 52.448],
-  ["M9", 196.160, 92.448],
-  ["M9", 188.160, 92.448],
-  ["M9", 196.160, 132.448],
-  ["M9", 188.160, 132.448],
-  ["M9", 196.160, 172.448],
-  ["M9", 188.160, 172.448],
-  ["M9", 212.160, 32.448],
-  ["M9", 212.160, 72.448],
-  ["M9", 212.160, 112.448],
-  ["M9", 212.160, 152.448],
-  ["M9", 212.160, 192.448],
-  ["M9", 236.160, 12.448],
-  ["M9", 228.160, 12.448],
-  ["M9", 236.160, 52.448],
-  ["M9", 228.160, 52.448],
-  ["M9", 236.160, 92.448],
-  ["M9", 228.160, 92.448],
-  ["M9", 236.160, 132.448],
-  ["M9", 228.160, 132.448],
-  ["M9", 236.160, 172.448],
-  ["M9", 228.160, 172.448],
-  ["M9", 252.160, 32.448],
-  ["M9", 252.160, 72.448],
-  ["M9", 252.160, 112.448],
-  ["M9", 252.160, 152.448],
-  ["M9", 252.160, 192.448],
-  ["M9", 276.160, 12.448],
-  ["M9", 268.160, 12.448],
-  ["M9", 276.160, 52.448],
-  ["M9", 268.160, 52.448],
-  ["M9", 276.160, 92.448],
-  ["M9", 268.160, 92.448],
-  ["M9", 276.160, 132.448],
-  ["M9", 268.160, 132.448],
-  ["M9", 276.160, 172.448],
-  ["M9", 268.160, 172.448],
-  ["M9", 292.160, 32.448],
-  ["M9", 292.160, 72.448],
-  ["M9", 292.160, 112.448],
-  ["M9", 292.160, 152.448],
-  ["M9", 292.160, 192.448],
-  ["M9", 316.160, 12.448],
-  ["M9", 308.160, 12.448],
-  ["M9", 316.160, 52.448],
-  ["M9", 308.160, 52.448],
-  ["M9", 316.160, 92.448],
-  ["M9", 308.160, 92.448],
-  ["M9", 316.160, 132.448],
-  ["M9", 308.160, 132.448],
-  ["M9", 316.160, 172.448],
-  ["M9", 308.160, 172.448],
-]
-
