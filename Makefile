@@ -50,7 +50,8 @@ endef
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
-SDC_FILES := $(FUNC_SDC) constraints/$(DESIGN)_common.sdc
+DERATES_SDC := constraints/$(DESIGN)_derates.sdc
+SDC_FILES := $(FUNC_SDC) constraints/$(DESIGN)_common.sdc $(DERATES_SDC)
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 SKEW_SCHEDULE := constraints/skew_schedule.tsv
 NETLIST := $(SYN_DIR)/$(DESIGN).v
@@ -136,7 +137,7 @@ $(CTS_DEF): $(STAMP_DIR)/cts.sha
 # ---------------------------------------------------------------------------
 # Global routing, with repair on its parasitics
 
-GRT_HOOKS := flow/config.mk flow/grt_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
+GRT_HOOKS := flow/config.mk flow/grt_pre.tcl flow/grt_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC)
 GRT_DEF := $(RESULTS)/5_1_grt.def
 
 .PHONY: grt
@@ -169,7 +170,7 @@ $(ROUTE_DEF): $(STAMP_DIR)/route.sha
 # ---------------------------------------------------------------------------
 # Clock ECO: the skew schedule trimmed on the extracted routed layout
 
-ECO_HOOKS := flow/config.mk flow/clock_eco.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
+ECO_HOOKS := flow/config.mk flow/clock_eco.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC)
 ECO_DEF := $(RESULTS)/6_1_fill.def
 
 .PHONY: clock-eco
@@ -185,7 +186,7 @@ $(ECO_DEF): $(STAMP_DIR)/clock_eco.sha
 # ---------------------------------------------------------------------------
 # Final database, its DEF, extraction and report, and the merged GDS
 
-FINAL_HOOKS := flow/config.mk flow/route_layer_rc.tcl
+FINAL_HOOKS := flow/config.mk flow/final_report_pre.tcl $(DERATES_SDC)
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
 

@@ -13,13 +13,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # On-chip variation
-set_timing_derate -early -cell_delay -net_delay 0.95
-set_timing_derate -late -cell_delay -net_delay 1.05
-
-# The memories come with a typical view only, so they get twice the derate
-set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
-set_timing_derate -early -cell_delay 0.90 $typical_only
-set_timing_derate -late -cell_delay 1.10 $typical_only
+source [file join [file dirname [info script]] cerredo_cfr_derates.sdc]
 
 # Sequencer link, west
 set core_reference [at_mean_arrival clk_core]

@@ -74,18 +74,23 @@ export POST_CTS_TCL = $(CFR_HOOKS)/cts_post.tcl
 export CFR_SDC := $(SDC_FILE)
 export CFR_SKEW_SCHEDULE := $(CFR_ROOT)/constraints/skew_schedule.tsv
 
+# The constraints that the flow writes between stages lose the on-chip
+# variation derates, so the stages that time after the tree read them again.
+export CFR_DERATES := $(CFR_ROOT)/constraints/cerredo_cfr_derates.sdc
+
 # Hold is repaired at both corners, after the tree and at global routing
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing
 # The macro clocks' leaf buffers are sized again on the global routes.
+export PRE_GLOBAL_ROUTE_TCL = $(CFR_HOOKS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CFR_HOOKS)/grt_schedule.tcl
 
 # Routing
 # M8 and M9 carry only power, and the platform gives them no resistance, which
 # stops the final drop analysis; the hook sets it. The memories have no
 # layout in the kit and stay empty cells in the GDS.
-export PRE_FINAL_REPORT_TCL = $(CFR_HOOKS)/route_layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(CFR_HOOKS)/final_report_pre.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
