@@ -199,7 +199,7 @@ $(STAMP_DIR)/final.sha: $(ECO_DEF) $(FINAL_HOOKS) tools/flow.mk FORCE
 # The clock ECO writes the database that the final report starts from.
 # Sign-off reads the layout from these copies.
 $(FINAL_GDS): $(STAMP_DIR)/final.sha
-	$(ORFS) do-6_final.sdc do-6_report do-gds
+	$(ORFS) do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $@
 
@@ -232,7 +232,6 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.py
 
 $(CLOCK_PICTURE): $(ROUTED_DEF) flow/picture.py
 	$(PYTHON) flow/picture.py $< $@ --clock-band $(CLOCK_BAND) --width 480 --colors 32
-
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -399,8 +398,8 @@ signoff-early: $(PLACE_DEF)
 
 # The whole sign-off of the routed layout, then the project's own checks: the
 # targets that it does not measure, router DRC and the flow's slack, the feed
-# points, scan shift, equivalence and the four-state run. Every part runs, and any failure
-# fails.
+# points, scan shift, equivalence, the four-state run, and the hand-off views
+# with their check. Every part runs, and any failure fails.
 signoff: $(FINAL_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
@@ -411,6 +410,9 @@ signoff: $(FINAL_GDS)
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check-broken || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -204,11 +204,15 @@ proc remove_stage { pin leaf error } {
   return $note
 }
 
-# Legalise the changed cells with every other cell locked, route their nets
-# again and fill the rows
-proc route_changes {} {
+# Edits happen between these two. The rows are cleared of fillers and the
+# global router follows the edits; then the changed cells are legalised with
+# every other cell locked, their nets routed again and the rows filled.
+proc begin_changes {} {
   remove_fillers
   global_route -start_incremental
+}
+
+proc route_changes {} {
   set locked {}
   foreach inst [$::block getInsts] {
     if { ![dict exists $::touched_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
@@ -256,6 +260,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   set touched_insts {}
   set touched_nets {}
+  begin_changes
   foreach pin $outside {
     set leaf [leaf_of $pin]
     set before [pin_error $pin]
@@ -275,12 +280,58 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   route_changes
 }
 
+# Schedule as routed, before the hold step reads the derates again
 set worst 0.0
 foreach pin $macro_pins {
   set worst [expr { max($worst, abs([pin_error $pin])) }]
   puts [format "  %s: %.1f ps, %+.1f ps from the target, slew %.1f ps, leaf %s" [get_full_name $pin] \
     [late_latency $pin] [pin_error $pin] [pin_slew $pin] [[[leaf_of $pin] getMaster] getName]]
 }
+
+# Hold on the extracted layout
+# A macro clock brought later can take the hold margin of its inputs where
+# the launching register is early itself. The tree stage gave the memory
+# inputs 20 ps of extra hold margin for what routing would change; the
+# layout is routed and extracted now, so those pins go back to the clock's
+# own uncertainty, the derates are read again, and hold is repaired to a
+# margin of 5 ps, which covers the difference from sign-off's extraction.
+# Setup is repaired to 3 ps first, for the paths that the derates, now read
+# again, show short.
+source $::env(CFR_DERATES)
+unset_clock_uncertainty -setup -hold [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# One repair on the extracted layout, then the changed cells legalised and
+# routed; returns the number of cells added or resized
+proc repair_routed { args } {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  begin_changes
+  repair_timing {*}$args
+  set ::touched_insts {}
+  set ::touched_nets {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      touch $inst
+    }
+  }
+  route_changes
+  extract_layout
+  return [dict size $::touched_insts]
+}
+
+# Setup first, since the hold repair keeps whatever setup slack it finds
+set setup_before [expr { [sta::worst_slack_cmd max] * 1e12 }]
+set hold_before [expr { [sta::worst_slack_cmd min] * 1e12 }]
+set setup_cells [repair_routed -setup -setup_margin 3]
+set hold_cells [repair_routed -hold -hold_margin 5]
+set hold_after [expr { [sta::worst_slack_cmd min] * 1e12 }]
+set setup_after [expr { [sta::worst_slack_cmd max] * 1e12 }]
+puts [format "clock ECO repair: setup %.2f to %.2f ps (%d cells), hold %.2f to %.2f ps (%d cells)" \
+  $setup_before $setup_after $setup_cells $hold_before $hold_after $hold_cells]
 
 # Router violations and antennas of the last round, for the route judgement
 set violations 0
@@ -295,9 +346,13 @@ if { [file exists $drc_file] } {
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_clock_eco_antennas.log]
 set channel [open $::env(LOG_DIR)/5_4_clock_eco.json w]
-puts $channel [format "{\"clock_eco__route__drc_errors\": %d, \"clock_eco__antenna__violating__nets\": %d, \"clock_eco__rounds\": %d, \"clock_eco__outside__pins\": %d, \"clock_eco__worst__error\": %.2f}" \
-  $violations $antennas $round [llength $outside] $worst]
+puts $channel [format "{\"clock_eco__route__drc_errors\": %d, \"clock_eco__antenna__violating__nets\": %d, \"clock_eco__rounds\": %d, \"clock_eco__outside__pins\": %d, \"clock_eco__worst__error\": %.2f, \"clock_eco__setup__cells\": %d, \"clock_eco__hold__cells\": %d, \"clock_eco__hold__ws\": %.2f, \"clock_eco__setup__ws\": %.2f}" \
+  $violations $antennas $round [llength $outside] $worst $setup_cells $hold_cells $hold_after $setup_after]
 close $channel
 
+if { ![design_is_routed] } {
+  error "clock ECO: nets are left without wires"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

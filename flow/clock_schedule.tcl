@@ -136,21 +136,27 @@ foreach entry $macro_clocks {
   puts [format "  %s: %s, %s, %.1f ps" [get_full_name $pin] {*}[dict get $choice $pin] [slow_latency $pin]]
 }
 
-# Tree buffers whose only load was a leaf that moved up
-set emptied {}
-foreach entry $macro_clocks {
-  lappend emptied [[lindex $entry 2] getName]
-}
+# Tree buffers whose only load was a leaf that moved up. A leaf moved two
+# levels can empty the buffer above the one it left as well, so the search
+# goes on until no clock net is left without a load.
 set removed 0
-foreach name [lsort -unique $emptied] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 } {
-    continue
+set emptied 1
+while { $emptied } {
+  set emptied 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set emptied 1
   }
-  set driver [driver_of $net]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  incr removed
 }
 estimate_parasitics -placement
 puts "skew schedule: $removed tree buffers left without a load were removed"
