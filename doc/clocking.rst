@@ -285,9 +285,22 @@ long wire slowed that net and every pin below it, and pins came out up to
 a moved leaf some 30 ps slower than the router makes it, so global routing
 sizes every leaf again on its own parasitics (``flow/grt_schedule.tcl``).
 
+Routing still moves some pins up to 22 ps off their offset, so the schedule is
+finished on the routed layout by a clock ECO stage (``flow/clock_eco.tcl``).
+It extracts the layout and times each macro clock pin as the schedule check
+does. A pin more than 6 ps off gets a new size of its leaf buffer. Where
+sizing alone leaves it more than 10 ps off, a BUFx2 delay stage goes in front
+of the leaf (early pins), or the tree buffer above the leaf is taken out and
+the leaf is fed from the net one level higher (late pins). The changed cells
+are legalised with every other cell locked, their nets routed again and the
+layout extracted again, for up to eight rounds. A memory clock brought later
+takes hold margin from the memory's inputs, so the stage ends with a setup
+and then a hold repair on the extracted layout, with the derates and the
+clock's own uncertainty (run record "Layout 3: clock ECO for the skew
+schedule, power grid, derates after the tree").
+
 The routed tree, measured by ``checks/clock_targets.tcl`` at the slow corner
-without derates (run record "Layout 2: scan enable, port clock gate, core size
-and skew schedule"):
+without derates on flow run 26:
 
 .. list-table::
    :header-rows: 1
@@ -299,15 +312,15 @@ and skew schedule"):
      - skew, ps
    * - ``clk_core``
      - 25,195
-     - 286 to 322 (mean 305)
-     - 35
+     - 285 to 323 (mean 306)
+     - 38
    * - ``clk_dac``
      - 285
-     - 262 to 270 (mean 266)
-     - 9
+     - 250 to 260 (mean 254)
+     - 10
    * - ``clk_reg``
      - 271
-     - 79 to 81 (mean 80)
+     - 75 to 76 (mean 75)
      - 2
 
 Skew schedule
@@ -328,7 +341,7 @@ achieved figures are those of the routed layout, and the table is written by
      - reason
    * - macro clock pins (48)
      - −25
-     - −28.4, −47.2 to −3.7
+     - −27.4, −33.1 to −19.9
      - The read path carries the macro's clock-to-output of 218 ps (240 ps
        derated, an estimate from the typical view) into the register beside
        the macro, while the path into the macro carries only its 50 ps
@@ -339,7 +352,7 @@ achieved figures are those of the routed layout, and the table is written by
        clock-to-output covers it many times over.
    * - carried-peak loop flops (19)
      - 0
-     - 0.0, −0.9 to +0.6
+     - −1.3, −3.4 to −0.3
      - The run maximum register (``run_q`` in the peak detector) feeds
        itself through one compare and one select each cycle. An offset on
        it cancels on that path, because launch and capture move together.
@@ -361,14 +374,11 @@ sizing alone at most pins, where 40 ps needed moves at most of them. In the
 routed layout of sign-off run 2 the request paths into the macros keep 92 ps
 of setup at the slow corner, and no macro input misses hold.
 
-Seven of the 48 macro clock pins miss their offset by more than 15 ps after
-routing, which the target does not allow. Four are 17 to 22 ps too early.
-Their leaf buffers were moved up the tree, and even the slowest size at global
-routing leaves them early. Three, on set 0 of bands 1, 2 and 3, are 17 to
-21 ps too late. The tree builder hangs their leaves on nets that arrive near
-the mean, and no size or move tried reaches 25 ps before it. A branch of their
-own, built after the tree from higher up with its own buffers near the trunk,
-would reach both kinds. This stands as an open item in signoff/pending.
+After the clock ECO every macro clock pin lies within 8.1 ps of its offset
+on flow run 26, where run 21 had seven pins 17 to 22 ps off. The ECO added
+six delay stages and took out no tree buffer there, and its hold repair added
+1,163 buffers, mostly on the inputs of the four history memories whose clocks
+it brought later.
 
 The arithmetic behind the schedule is that of "Arithmetic of Clock Skew", in
 its discussion of equation 12.4. A later capture clock adds setup margin at

@@ -6,8 +6,10 @@ requirements and the plan in hand, looking for faults they could show with a
 concrete case. Rows R1 to R9 come from the first reading and were fixed in
 the plan before any design work. Rows S1 to S6 come from a second reading of
 the plan, and were settled in the specification and checked against the
-design as it was built. The test or run named in each row passes on the
-design unless the row says it is not run yet.
+design as it was built. Rows C1 to C6 come from a reading of the clock ECO
+stage against the requirements and the clocking document, on the logs of flow
+runs 23 to 26; their fixes are open. The test or run named in each row passes
+on the design unless the row says it is not run yet or is open.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +73,12 @@ design unless the row says it is not run yet.
      - Feed derived from the column density: M9 feeds at 40 um or less,
        wider M8 and M9 straps over the columns, drop checked at the
        floorplan.
-     - Own IR estimate at the floorplan (0.92% VDD, 0.79% VSS, an
-       estimate; run record "Placement 2"). Sign-off ``ir`` with the same
-       feed points is not run yet.
+     - Sign-off ``ir`` with the feed points of this die: 2.92% VDD and
+       2.88% VSS on the first grid (sign-off run 3), 2.06% and 2.12% with
+       2.0 um M8 and M9 straps every 6 um (sign-off run 6). The floorplan
+       estimate counts as sign-off does and read 2.06% and 2.10% on the
+       same grid (run record "Layout 3"). Figures rest on the memories'
+       typical-only views.
    * - R7
      - A hand-built trunk with many gated branches leaves them unbalanced
        beyond the 60 ps skew target, and port registers outside the
@@ -82,8 +87,9 @@ design unless the row says it is not run yet.
      - Gates at one depth, cloned per channel, every gated net given to the
        tree builder, macros hung after the tree, skew measured before
        offsets.
-     - Own skew script after the tree and after routing, and sign-off
-       ``clocks``: not run yet, the tree is not built.
+     - Own skew script after routing (``make clock-targets``): 38 ps on
+       ``clk_core`` (flow run 26). Sign-off ``clocks`` passes, port
+       registers inside the window included (sign-off runs 3 and 6).
    * - R8
      - At a pass seam the carried-peak loop compared the new pass's first
        lane with the old pass's carried peak, or needed a second mux inside
@@ -153,3 +159,108 @@ design unless the row says it is not run yet.
      - Only eight lanes are built, which alone meets 4 GS/s. The second
        macro of a set is read two cycles after the first.
      - RTL assertion on the read-to-write latency.
+   * - C1
+     - The slew bound at the macro clock pins is not held on the final
+       layout, and 72 ps at the slow corner does not stand for 60 ps at the
+       typical corner. The leaf size is chosen with its slew checked, then a
+       BUFx2 delay stage is put in front of it without a second check, and a
+       pin that then lands within 6 ps is never sized again. On flow run 24,
+       ``u_buffers.band[1].set[0].half[1].u_sram.u_macro/clk`` (BUFx24 leaf
+       behind a BUFx2 stage) ended at 75.2 ps. On the final layout of flow
+       run 26, the same pin is 68.9 ps at the slow corner and 65.1 ps at the
+       typical corner (ratio 1.06, not 1.3 to 1.5), and
+       ``u_engine.band[3].u_channel.hist[0].u_sram.u_macro/rclk`` (BUFx24
+       behind two BUFx2 stages) is 62.7 and 59.0 ps. Eight pins have a ratio
+       under 1.25. Sign-off run 5 passed ``clocks`` on flow run 24 with the
+       75.2 ps pin, so sign-off's 60 ps clock-pin limit seems not to cover
+       macro pins, and no check bounds their slew.
+     - moderate
+     - Open in this release. Time the slew at the typical corner in the stage (the typical
+       libraries as a third scene) and bound it there. Check the slew again
+       after a delay stage goes in, and check every pin in every round, not
+       only those outside the aim. Put no large leaf behind a BUFx2 stage.
+     - Typical-corner slew column in the stage's pin table, with the stage
+       failing above the bound; sign-off ``clocks`` on the ECO output.
+   * - C2
+     - The hold repair pads ends that already meet its margin. On flow run
+       26 only one end was negative before the repair (WNS and TNS both
+       −2.24 ps, ``u_west_link.entry[0].data[68]``) and 13 were under 5 ps.
+       The repair added 1,163 hold buffers, resized 179 cells and ended at
+       +9.94 ps, twice the margin asked. The same step on flow run 25 added
+       1,171 buffers (about 102 um2), half a point of the budget. Hold
+       buffers then stood at 6.20% against the 7% target, from about 5.7%
+       before the stage. By default the repair also pads ends that meet the
+       margin narrowly.
+     - moderate
+     - Open in this release. Repair with ``-hold_missed_only`` (or cap it with
+       ``-max_buffer_percent``). Log the hold-buffer share after the stage.
+     - Area targets on the ECO output (hold buffers under 7%), the stage's
+       count of cells added, sign-off hold at FF.
+   * - C3
+     - Taking out a tree stage leaves the leaf where it stands, so the
+       higher net gets the long wire. The estimated gain is then far off,
+       and the other loads of that net slow down, which is how hanging the
+       pin on a higher net failed at the tree stage. On flow run 23 (the
+       stage on flow run 21's layout), ``band[1].set[0].half[1]`` was fed
+       from ``clknet_6_7__f_clk_core`` for an estimated 33.1 ps but gained
+       about 11 ps, and it stayed 9.2 ps late for rounds 3 to 7.
+       ``band[2].set[0].half[0]``, fed from ``clknet_5_2__f_clk_core``
+       (41.5 ps), went from +16.8 to −13.9 ps. The rule accepts an
+       overshoot of up to the error plus 10 ps, even in round 7, after which
+       round 8 only measures. A pin 16 ps late can then end 26 ps early,
+       outside 15 ps. Flow run 26 never took this path.
+     - moderate
+     - Open in this release. Move the leaf beside the higher net's driver, as the tree stage does,
+       and time the new wire before keeping the change. Restructure only
+       while a later round is left. Keep each pin's best state and undo any
+       edit that leaves it further off.
+     - A run on a layout with a late pin (flow run 21) that logs the
+       estimated and the achieved gain; clock targets on it.
+   * - C4
+     - A pin that sizing leaves between 6 and 10 ps off only gets the same
+       size again, and the loop has no check for a round that changes
+       nothing. In rounds 4 to 8 of flow run 26 the same four pins (−6.7,
+       −6.6, −8.0 and −6.4 ps) were sized to the same cells, and each round
+       still removed the fillers, routed and extracted again. The stage ends
+       with 4 pins outside its 6 ps aim (worst 8.03 ps, inside the 15 ps
+       target). Flow run 23 held one pin at +9.2 ps for five rounds.
+     - minor
+     - Open in this release. Stop after a round that changes no cell. For pins in that band, try a
+       delay stage with a new size (early pins) or a leaf move (late pins),
+       and keep it only if it times better.
+     - Stage log: rounds end after a round with no change, and the JSON
+       counts the pins outside the aim.
+   * - C5
+     - Each edit is judged on its own pin only, and its input net is
+       re-routed in full, but tree nets are shared. ``clknet_6_14__f_clk_core``
+       feeds four macro leaves, ``clknet_leaf_22_clk_core`` one leaf and four
+       clock gates, and ``clknet_leaf_13_clk_core`` a delay stage and the
+       tree buffer of two more macro leaves. On flow run 26,
+       ``band[1].set[0].half[0]`` was inside the aim in round 1 and −10.2 ps
+       in round 2, after the stage ``clock_delay28132`` went onto
+       ``clknet_leaf_13_clk_core``. On ``clknet_6_14__f_clk_core``, sizing
+       ``band[2].set[1].half[1]`` pushed ``hist[1]`` ``rclk`` and ``wclk``
+       out in round 2, and sizing those pushed ``band[2].set[1].half[0]`` out
+       in round 3. An edit in the last editing round that pushes a neighbour
+       out is left in place. Register skew held this time (38.0 ps).
+     - minor
+     - Open in this release. Time the other macro pins and gates on the same net, and on the net
+       above, with each trial. Edit the pins of one net together. For a
+       resize alone, keep the wire of the tree net.
+     - Stage log of pins pushed out by other edits; clock targets (skew and
+       schedule) on the ECO output.
+   * - C6
+     - The schedule figures (the pin table and
+       ``clock_eco__worst__error``) are taken before the setup and hold
+       repairs. For a miss under 4% of the period (−1.53 ps against 26.6 ps
+       on flow run 26) the setup repair may also change the clock tree a
+       little, and the hold repair resized 179 cells. On flow run 26 the
+       check on the final layout agreed (8.1 against 8.03 ps), but the JSON
+       can disagree with the database that is handed on.
+     - minor
+     - Open in this release. Run the setup repair with ``-skip_last_gasp`` (or mark the clock
+       cells dont_touch during the repairs), and take the schedule figures
+       after the repairs.
+     - Clock targets on the final database against the stage's JSON
+       figure.
+

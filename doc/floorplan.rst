@@ -251,14 +251,14 @@ Signals route on M2 to M7, with clocks from M4 up. M8 and M9 carry only power.
      - connection to the top mesh, twice as dense as the platform's grid
    * - M8
      - horizontal
-     - 1.6
-     - 8.0
-     - top mesh
+     - 2.0
+     - 6.0
+     - top mesh, at the deck's maximum width
    * - M9
      - vertical
-     - 1.6
-     - 8.0
-     - top mesh, fed at the bumps
+     - 2.0
+     - 6.0
+     - top mesh, fed at the bumps, at the deck's maximum width
 
 Each pitch holds one VDD and one VSS strap. Over each macro the M5 straps
 cross every M4 supply bar and are joined to it by a macro grid with the same 2
@@ -369,6 +369,22 @@ strap, the same instance would still see 12.6 mV (1.79%). The second is
 the thin grid over the macro, M6 down to the M4 bars, with half the drop. M8
 and M7 and their vias add only 2 mV. For the worst standard cell, M9 carries
 7.9 of its 11.3 mV and the cell rails on M2 1.4 mV.
+
+The grid was strengthened where the first part lies, on the layers that carry
+nothing but power. M8 and M9 were 1.6 um straps every 8 um and are now 2.0 um
+straps, the deck's maximum width, every 6 um, with the 1.0 um spacing that
+wide metal needs. The second part would take signal tracks on M5 and M6 over
+the macros, and was left. On the release layout (flow run 26) the drop fell
+to 2.06% on VDD and 2.12% on VSS in sign-off run 6, with the history macros
+still the worst instances (run record "Layout 3", map
+``runs/layout-3/ir_map_run26.png``). A top-level drop adds to the block's own, so the block leaves about
+0.9% of the 3% to the chip's grid.
+
+The specification gives 4 mW and 3 mW per memory for this analysis, and
+sign-off adds them to each memory's Liberty power instead of taking them as
+its whole power. The figures above therefore count the memories at 353 mW
+where the specification's figures alone give 152 mW; the drop is
+overstated, not understated.
 
 Floorplan estimate
 ------------------

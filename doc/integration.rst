@@ -9,9 +9,11 @@ in on the south edge. The ports and registers themselves are specified in
 "Interface of cerredo-cfr", and this note covers what the chip around the
 block must provide.
 
-The figures below were measured on the routed layout of flow run 21 (run
-record "Layout 2: scan enable, port clock gate, core size and skew schedule").
-They will move with the next layout. ``make views`` writes the views into
+The figures below were measured on the routed layout of flow run 26 at
+commit d94650b (run record "Layout 3: clock ECO for the skew schedule, power
+grid, derates after the tree"). The release build rebuilt that layout from a
+clean checkout with an identical DEF, and sign-off run 6 judges it. A new
+layout moves the figures. ``make views`` writes the views into
 ``build/views/``, and ``make views-check`` prints the timing and latency
 tables of this note again at its end, so each release's figures can be taken
 from that run.
@@ -56,8 +58,8 @@ signal pin lies on the die edge.
    * - top
      - M9
      - 2
-     - ``VDD`` and ``VSS``, the M9 straps of the power mesh (41 each in
-       flow run 21)
+     - ``VDD`` and ``VSS``, the M9 straps of the power mesh (54 on VDD
+       and 55 on VSS in flow run 26)
 
 The derivation of the pin order is in "Floorplan of cerredo-cfr" (section
 "Pins"). The abstract gives the block no symmetry, so both copies are placed
@@ -97,13 +99,15 @@ cerredo-cfr".
 The insertion delay inside the block, from an ideal rising edge at the clock
 pin, is given below. It is the routed tree with extracted parasitics and
 without derates, as the timing models' clock tree paths give it. The macro
-clock pins of ``clk_core`` run early by the skew schedule (the table
-``skew_schedule.rst`` among the views). A slower edge at the pin adds to every
-figure, for example 16 ps on ``clk_core`` at the slow corner for an 80 ps
-edge. The figures in "Clocking of cerredo-cfr" are some 9 ps later, because
-they include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
+clock pins of ``clk_core`` run 25 ps early by the skew schedule. In flow run 26
+the schedule check finds them 19.9 to 33.1 ps early, every pin within 8.1 ps
+of the offset, so the schedule is met (the table ``skew_schedule.rst`` among the views). A slower
+edge at the pin adds to every figure, for example 16 ps on ``clk_core`` at the
+slow corner for an 80 ps edge. The figures in "Clocking of cerredo-cfr" are
+some 16 ps later on the mean (9 ps on the latest register), because they
+include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
 
-.. list-table:: Insertion delay from the clock pin, flow run 21 (ps)
+.. list-table:: Insertion delay from the clock pin, flow run 26 (ps)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -115,44 +119,44 @@ they include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
      - macro clock pins
    * - ``clk_core``
      - slow
-     - 267.0
-     - 313.0
-     - 288.3
-     - 241.7 to 292.5
+     - 266.9
+     - 314.4
+     - 289.7
+     - 254.5 to 277.3
    * - ``clk_core``
      - fast
-     - 160.5
-     - 189.8
-     - 176.9
-     - 149.1 to 180.5
+     - 161.5
+     - 193.3
+     - 177.1
+     - 155.2 to 175.6
    * - ``clk_dac``
      - slow
-     - 227.0
-     - 245.8
-     - 236.8
+     - 216.2
+     - 235.5
+     - 224.4
      -
    * - ``clk_dac``
      - fast
-     - 144.8
-     - 159.9
-     - 152.6
+     - 134.4
+     - 149.1
+     - 141.1
      -
    * - ``clk_reg``
      - slow
-     - 58.3
-     - 64.6
-     - 61.8
+     - 54.0
+     - 61.1
+     - 57.6
      -
    * - ``clk_reg``
      - fast
-     - 37.2
-     - 41.5
-     - 39.5
+     - 34.7
+     - 39.0
+     - 36.7
      -
 
 Both copies have the same tree. The port budgets below count from the
 block's mean latency, so the chip's registers at the far end of a port path
-are balanced to the arrival at the block's clock pin plus that mean (288 ps
+are balanced to the arrival at the block's clock pin plus that mean (290 ps
 at the slow corner and 177 ps at the fast one for ``clk_core``).
 
 Port timing
@@ -216,9 +220,14 @@ drive each input from a ``BUFx4_ASAP7_75t_L`` and load each output with
 The inside figure is the period less the outside budget and the 20 ps of setup
 uncertainty. The sequencer link's far flops sit across the die beside the
 waveform memory, which is why it gets 65% of the period outside. Every output
-leaves a register, and ``seq_valid`` passes a single gate inside the block. In
-functional mode ``scan_en`` is held at 0, and the scan ports are checked for
-hold only.
+leaves a register, and ``seq_valid`` passes a single gate inside the block.
+The sequencer inputs reach their flops through chains of hold buffers, because
+at the fast corner those flops capture well after the reference register
+launches. Without the buffers hold would miss by 43.7 ps there. On flow run 26
+sign-off run 6 times the sequencer inputs at +4.8 ps of setup at the slow
+corner (``seq_data[106]``) and +10.6 ps of hold at the fast one.
+``dac_credit`` passes a single hold buffer. In functional mode ``scan_en`` is
+held at 0, and the scan ports are checked for hold only.
 
 Timing models
 -------------
@@ -243,9 +252,9 @@ own constraints.
 session, from the same constraints, with an ideal edge at each clock pin and
 10 fF on each output. It compares every port's setup, hold and clock to output
 with the model at the same pin transitions (0 and 80 ps). The figures of flow
-run 21 at 0 ps, worst port of each group, are these.
+run 26 at 0 ps, worst port of each group, are these.
 
-.. list-table:: Models against the routed block, flow run 21 (ps)
+.. list-table:: Models against the routed block, flow run 26 (ps)
    :header-rows: 1
    :widths: 26 8 11 11 11 11 22
 
@@ -258,111 +267,111 @@ run 21 at 0 ps, worst port of each group, are these.
      - largest difference, slow and fast
    * - ``seq_data``, ``seq_valid``
      - setup
-     - −110.6
-     - −110.6
-     - −78.3
-     - −78.3
-     - +0.9, +0.8
+     - −115.7
+     - −115.7
+     - −79.6
+     - −79.6
+     - −0.1, −0.1
    * - ``seq_data``, ``seq_valid``
      - hold
-     - 236.0
-     - 236.1
-     - 149.7
-     - 149.7
-     - −0.1, +0.0
+     - 252.2
+     - 252.2
+     - 153.1
+     - 153.1
+     - +0.1, +0.1
    * - ``seq_ready``
      - late
-     - 413.0
-     - 412.6
-     - 253.0
-     - 253.1
-     - +0.4, −0.1
+     - 396.7
+     - 396.5
+     - 237.6
+     - 237.6
+     - +0.3, +0.0
    * - ``seq_ready``
      - early
-     - 388.6
-     - 388.8
-     - 239.3
-     - 239.5
-     - −0.2, −0.2
+     - 375.7
+     - 375.7
+     - 228.5
+     - 228.5
+     - −0.0, +0.0
    * - ``dac_credit``
      - setup
-     - −87.9
-     - −87.8
-     - −69.7
-     - −69.6
+     - −73.2
+     - −73.1
+     - −56.2
+     - −56.2
      - −0.1, −0.0
    * - ``dac_credit``
      - hold
-     - 157.4
-     - 157.5
-     - 112.8
-     - 112.8
-     - −0.0, +0.0
+     - 142.5
+     - 142.5
+     - 98.2
+     - 98.2
+     - −0.0, −0.0
    * - ``dac_data``, ``dac_valid``, ``dac_block``
      - late
-     - 566.7
-     - 566.4
-     - 347.0
-     - 346.8
+     - 546.0
+     - 545.4
+     - 326.1
+     - 325.8
      - +0.9, +0.5
    * - ``dac_data``, ``dac_valid``, ``dac_block``
      - early
-     - 350.3
-     - 350.4
-     - 212.2
-     - 212.4
-     - −1.1, −0.9
+     - 336.5
+     - 336.7
+     - 200.0
+     - 200.2
+     - −1.2, −1.1
    * - register port inputs
      - setup
-     - 652.5
-     - 645.6
-     - 346.3
+     - 653.0
+     - 646.1
+     - 346.4
      - 339.3
-     - +12.2, +7.2
+     - +12.4, +7.2
    * - register port inputs
      - hold
-     - 10.9
-     - 10.9
-     - 16.7
-     - 16.7
-     - +14.4, +8.6
+     - 5.6
+     - 5.6
+     - 13.0
+     - 12.9
+     - +14.3, +8.5
    * - ``reg_ack``, ``reg_rdata``
      - late
-     - 230.2
-     - 229.8
-     - 124.9
-     - 124.8
-     - +0.4, +0.1
+     - 225.2
+     - 225.0
+     - 121.3
+     - 121.1
+     - +0.2, +0.2
    * - ``reg_ack``, ``reg_rdata``
      - early
-     - 178.6
-     - 178.6
-     - 101.0
-     - 101.0
-     - +0.0, −0.0
+     - 171.5
+     - 171.5
+     - 97.5
+     - 97.6
+     - −0.0, −0.1
 
 The check lets the two figures differ by 2 ps plus the error of interpolating
 the model's table. The two timers read the same parasitics and the same cell
 tables, and the Liberty values are rounded to 0.01 ps, so at an index point of
-the table they differ only in their own arithmetic. That stayed within 1.1 ps
-on every port of flow run 21 without the gates described below, and 2 ps
+the table they differ only in their own arithmetic. That stayed within 1.2 ps
+on every port of flow run 26 without the gates described below, and 2 ps
 leaves room for it. The transitions of 0 and 80 ps lie on every transition
 index of both models, so only the output load (the pin's capacitance plus
 10 fF) falls between two index points. There linear interpolation misses the
 curve by at most f''/2 (x − x0)(x1 − x), and the check takes f'' from the
 table's second differences beside the segment. On ``dac_data`` that adds up
-to 5.8 ps at the slow corner and 3.2 ps at the fast one.
+to 5.8 ps at the slow corner and 2.8 ps at the fast one.
 
 One effect is larger, and the check allows it one way only. The models come
 from the router's timer, which takes two inputs of one gate that carry the
 same signal as switching together, while OpenSTA times each input alone. The
 register port's address decode has such gates (an AO332 and an OA332 whose
-inputs share a net), and there the models read setup up to 12.2 ps and hold up
-to 14.4 ps larger than OpenSTA does. Both are pessimistic, and the register
+inputs share a net), and there the models read setup up to 12.4 ps and hold up
+to 14.3 ps larger than OpenSTA does. Both are pessimistic, and the register
 port has 5 ns of budget. For a port whose cone holds such gates, the check
 lets the model read more pessimistic by up to the largest sum of those gates'
-delays along one path (at the slow corner 86 ps on the register port and
-33 ps on ``seq_valid``), and never more optimistic than the 2 ps.
+delays along one path (at the slow corner 87 ps on the register port and
+32 ps on ``seq_valid``), and never more optimistic than the 2 ps.
 
 The models' minimum period and pulse width rest on internal paths, many of
 them through the memories, whose views are typical only. Those figures are
@@ -482,16 +491,17 @@ Power and IR drop
 
 The block is fed from bumps on a 20 um checkerboard of VDD and VSS over its
 whole area, which gives each net a bump every 40 um along x and y. Each
-16 um pad feeds the M9 straps of its net that lie under it. In flow run 21
-that made 160 feed points on VDD and 120 on VSS, each a 1.6 um square on an
-M9 strap. The floorplan's IR estimate writes the points of each die for
-sign-off, so the points of a release come with its sign-off configuration.
-The chip's bump map over each copy of the block must give the same feed.
+16 um pad feeds the M9 straps of its net that lie under it. The M8 and M9
+straps are 2.0 um wide, a VDD and a VSS strap every 6 um. On the die of flow
+run 26 that makes 185 feed points on VDD and 190 on VSS, each on an M9 strap.
+The floorplan's IR estimate writes the points of each die for sign-off, so the
+points of a release come with its sign-off configuration. The chip's bump map
+over each copy of the block must give the same feed.
 
-Sign-off runs 2 and 3 measured the static drop from those points, taken as
-ideal 0.70 V sources, with the workload's activity. The block then draws
-443 mW: 263 mW in the 32 buffer macros, 90 mW in the 8 history macros and
-90 mW in the logic.
+Sign-off run 6 measured the static drop on flow run 26 from those points,
+taken as ideal 0.70 V sources, with the workload's activity. The block then
+draws 443 mW: 263 mW in the 32 buffer macros, 90 mW in the 8 history macros
+and 90 mW in the logic.
 
 .. list-table::
    :header-rows: 1
@@ -502,22 +512,23 @@ ideal 0.70 V sources, with the workload's activity. The block then draws
      - share of the 3% limit
      - left for the chip's grid, the bumps and the package
    * - VDD
-     - 20.5 mV (2.92%)
-     - 97%
-     - 0.08% (0.6 mV)
+     - 14.4 mV (2.06%)
+     - 69%
+     - 0.94% (6.6 mV)
    * - VSS
-     - 20.1 mV (2.88%)
-     - 96%
-     - 0.12% (0.8 mV)
+     - 14.8 mV (2.12%)
+     - 71%
+     - 0.88% (6.2 mV)
 
 Any drop ahead of the feed points adds to the block's own, since the drops of
-the levels add. The block uses nearly all of the 3%, so the chip must either
-hold its bumps over the block within a millivolt of the supply or set the
-limit for the sum of both levels higher. The figures are estimates, because
-the memories' power rests on their typical-only views. Sign-off takes what
-those views give at the workload's activity and adds the specification's
-4 mW (``fakeram_256x64``) and 3 mW (``fakeregfile_64x64``), which makes
-8.2 mW for each buffer macro and 11.2 to 11.4 mW for each history macro.
+the levels add. The block uses about 2.1% of the 3%, so the chip's grid, bumps
+and package over the block must keep within the remaining 0.9% (about 6 mV),
+or the limit for the sum of both levels must be set higher. The figures are
+estimates, because the memories' power rests on their typical-only views.
+Sign-off takes what those views give at the workload's activity and adds the
+specification's 4 mW (``fakeram_256x64``) and 3 mW (``fakeregfile_64x64``),
+which makes 8.2 mW for each buffer macro and 11.2 to 11.4 mW for each history
+macro.
 
 Hand-off views
 --------------
@@ -582,9 +593,9 @@ parasitics other than through the routed timing that reads them.
 Open items
 ----------
 
-* The sign-off command ends SIGNOFF PASS on the routed block
-  (runs/signoff-3.rst), but the block is not signed off while seven of the
-  48 macro clock pins miss the skew schedule by more than 15 ps.
-* Setup at the sequencer link's skid entries (+1.7 ps at SS) and the static
-  IR drop (2.92% against 3%) are thin.
+* Sign-off run 6 on flow run 26 is the release's sign-off. Every macro clock
+  pin now lies within 8.1 ps of the −25 ps offset, so the skew schedule no
+  longer stands open in the sign-off configuration.
+* Setup at the sequencer link's skid entries is the smallest margin of the
+  block, +4.8 ps at SS in sign-off run 6. Its worst hold is +9.7 ps at FF.
 * The views were not tried in a chip-level integration run.

@@ -81,6 +81,40 @@ figures of later stages and are empty until those stages run.
      - 0
      - 44,207 (65%)
      - layout-2.rst
+   * - layout 3, flow run 23 (clock ECO on run 21)
+     - 38ccb06
+     - routed, ECO, flow's report without derates
+     - +6.6
+     - 0
+     - +7.5
+     -
+     - 0
+     - not measured
+     - layout-3.rst
+   * - layout 3, flow run 24 (M8 and M9 at 2 um every 6 um)
+     - 3f1d15e
+     - routed, ECO, flow's report without derates
+     - +6.1
+     - 0
+     - +0.7
+     -
+     - 0
+     - not measured
+     - layout-3.rst
+   * - layout 3, flow run 26, the release layout
+     - d94650b (rebuilt at c340964)
+     - routed, ECO with repair, flow's report with derates
+     - +5.0
+     - 0
+     - +9.9
+     -
+     - 0
+     - 43,874 (65%)
+     - layout-3.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
-macros, and the percentage is the utilisation of the core.
+macros, and the percentage is the utilisation of the core. The flow's final
+report timed without the on-chip variation derates up to run 24, and the hold
+figure of runs 12 to 24 includes the tree stage's 20 ps of extra uncertainty
+at the memory clock pins. Sign-off runs have records of their own
+(signoff-N.rst), with the release runs in signoff-6.rst and release-1.0.rst.
