@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was read by engineers who had no part in it, with only the
-requirements and the plan in hand, looking for faults they could show with a
-concrete case. Rows R1 to R9 come from the first reading and were fixed in
+The plan was read apart from the design work, with only the requirements
+and the plan in hand, for faults that a concrete case can show. Rows R1 to R9 come from the first reading and were fixed in
 the plan before any design work. Rows S1 to S6 come from a second reading of
 the plan, and were settled in the specification and checked against the
 design as it was built. Rows C1 to C6 come from a reading of the clock ECO

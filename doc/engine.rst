@@ -159,8 +159,8 @@ Arithmetic
 ----------
 
 Each interpolator lane sums up to 24 signed digits of its eight coefficients
-times 16-bit samples. We reduce the shifted copies with rows of 3:2
-compressors to a sum and a carry word, register both, and add them in the next
+times 16-bit samples. The shifted copies are reduced by rows of 3:2
+compressors to a sum and a carry word; both are registered and added in the next
 cycle, so that no stage holds more than one carry-propagate adder. The copies
 get their sign bit inverted, which makes each one unsigned, and the offsets
 that this and the minus digits leave go into one constant word. The same tree
@@ -180,7 +180,7 @@ synthesis with one carry-propagate adder per stage the engine took 80,400
 cells; the carry-save words brought it to 71,500 under the same settings. A
 bit-level Dadda form of the tree saved another 18% of an interpolator lane's
 logic in a trial, but it made the simulator's build and run hundreds of times
-slower, so we kept the word-level rows.
+slower, so the word-level rows were kept.
 
 The decimator is transposed. An error cycle enters as its four tap sums *t0*
 to *t3*, and three carried sums hold what the earlier cycles owe to the next
@@ -198,9 +198,9 @@ earlier, beside the projection, so that the select on the macro's data stays
 out of the correction's adder.
 
 The clip error is the sign of the composite times min(floor((a - T) g / 2048),
-2047). We form a g - T g with T g from the settings, reduce the eight partial
-products of a g and the word -T g to a sum and a carry word in one stage, and
-add and saturate them in the next. The peak detector applies the sign in its
+2047). The stage forms a g - T g with T g from the settings, reduces the eight
+partial products of a g and the word -T g to a sum and a carry word in one
+stage, and the next stage adds and saturates them. The peak detector applies the sign in its
 last stage, next to the peak decision.
 
 .. list-table::

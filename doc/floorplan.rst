@@ -19,8 +19,7 @@ estimates.
 Core size
 ---------
 
-We start from the synthesis at the slow corner and work out the core step by
-step. The figures are those of the current netlist (``make synth``, 90,651
+The core is worked out step by step from the synthesis at the slow corner. The figures are those of the current netlist (``make synth``, 90,651
 cells), and the flow derives them again on every run.
 
 .. list-table::

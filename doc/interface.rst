@@ -321,7 +321,7 @@ the old or the new count and never a mix of the two. On silicon a level that
 changes within the setup time of edge R−2 may show one edge later. The
 testbench's clocks keep clear of that.
 
-We count ``clk_core`` edges from the release of the core reset: edge 0 is the
+``clk_core`` edges are counted from the release of the core reset: edge 0 is the
 first rising edge of ``clk_core`` at which ``rst_core_n`` is high. Blocks
 start only at edges 4, 8, 12 and so on. A block whose last sample set is
 accepted at edge E starts at the first of these edges that lies at or after

@@ -10,7 +10,7 @@ repairs again on its own parasitics. Each stage writes a DEF next to its
 database. On 8 threads the tree stage took 39 s and global routing 15 s, at
 2.3 GB.
 
-We ran it twice. The first run has the settings of the trial's budgets run
+It ran twice. The first run has the settings of the trial's budgets run
 without the M5 clock wire setting, and it gives the trial's figures: the same
 11,660 hold buffers (8,229 after the tree, 3,431 at global routing), the same
 111,574 cells, 18 overflowing gcell edges and −11 ps of setup.
@@ -28,8 +28,8 @@ and address inputs::
 The worst starts at a register behind a clock gate, clocked at 183 ps, and
 reaches the memory (clocked at 224 ps, with its 50 ps hold time) through one
 inverter and 32 ps of wire. The repair at global routing ended at +3.9 ps in
-its own session, so our report session, routed again with one corner loaded,
-sees these nets about 10 ps faster than the repair did. We did not find out
+its own session, so the report session, routed again with one corner loaded,
+sees these nets about 10 ps faster than the repair did. It was not found out
 which of the two differences causes it.
 
 The tree stage therefore gives the memories' clock pins a hold uncertainty of
@@ -136,5 +136,5 @@ Open points
   the slow corner, not the 219 to 236 ps that the trial recorded. Why they
   differ was not looked into.
 * Detailed routing, extraction and sign-off were not run. The flow's own
-  final slack at global routing differs from our report sessions by about
+  final slack at global routing differs from the report sessions by about
   10 ps at the memory inputs, for a reason not found.

@@ -33,8 +33,8 @@ constraints read once the tree is built (port budgets from the mean clock
 arrival), and parasitics from global routing. Latencies are the late arrivals
 at the clock pins, with the 5% late derate.
 
-What we saw
------------
+What the run showed
+-------------------
 
 The stock run repairs against port budgets that still count from an ideal
 clock, so an input with a minimum delay of 0 meets a register clocked some
@@ -225,7 +225,7 @@ Not checked
 
 Detailed routing, extraction, antennas beyond the global router's count (0),
 shift mode, ``clk_reg`` beyond its latency (92 to 109 ps), and any sign-off
-check were not run. Our report sessions route globally again with the same
+check were not run. The report sessions route globally again with the same
 settings instead of reading the flow's guides, so their numbers can differ a
 little from the flow's own. The share of hold-buffer area uses the
 standard-cell area without macros or taps. The placed design already holds
