@@ -102,7 +102,7 @@ figures of later stages and are empty until those stages run.
      - not measured
      - layout-3.rst
    * - layout 3, flow run 26, the release layout
-     - d94650b (rebuilt at c340964)
+     - d94650b (rebuilt at c340964 and 282eeb3)
      - routed, ECO with repair, flow's report with derates
      - +5.0
      - 0
