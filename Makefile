@@ -32,6 +32,7 @@ help:
 	@echo "route clock-eco final           detailed routing and fill, the clock ECO, final database and GDS"
 	@echo "route-check equiv scan-flush    the routed layout's DRC and slack, equivalence, scan shift"
 	@echo "clock-targets area-targets      insertion delay, skew and schedule; hold buffers, SLVT, outline"
+	@echo "hold-report                     hold buffers by where their chains end, at one stage (HOLD_DEF)"
 	@echo "views                           hand-off views: LEF, Liberty per corner, SDC per mode, netlist, SPEF, GDS, DEF, database, skew schedule"
 	@echo "views-check views-check-broken  the views against the pin plan and the routed block's timing, and a damaged copy"
 	@echo "signoff                         the whole sign-off of the routed layout and the project's own checks"
@@ -253,6 +254,19 @@ area-targets: $(FINAL_DEF) checks/area_targets.tcl
 	@mkdir -p $(BUILD)/targets
 	CHECK_DEF=$(RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  openroad -no_splash -exit -threads 4 checks/area_targets.tcl 2>&1 | tee $(BUILD)/targets/area_targets.log
+
+# Hold buffers by where their chains end, with cells, wire length and
+# overflow, for the layout of one stage (HOLD_DEF, its logs in HOLD_LOGS)
+LOGS := $(FLOW_DIR)/logs/asap7/$(DESIGN)/base
+HOLD_DEF ?= $(RESULTS)/6_final.def
+HOLD_LOGS ?= $(LOGS)
+HOLD_REPORT ?= $(BUILD)/targets/hold_report.log
+
+.PHONY: hold-report
+hold-report: checks/hold_report.tcl
+	@mkdir -p $(dir $(HOLD_REPORT))
+	CHECK_DEF=$(HOLD_DEF) CHECK_LOGS=$(HOLD_LOGS) \
+	  openroad -no_splash -exit -threads 4 checks/hold_report.tcl 2>&1 | tee $(HOLD_REPORT)
 
 # ---------------------------------------------------------------------------
 # Hand-off views: abstract, timing models, constraints, netlist, parasitics,
