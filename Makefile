@@ -104,9 +104,9 @@ power-sources-check: $(FLOW_DIR)/power_sources.toml
 	cmp $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
 
 # ---------------------------------------------------------------------------
-# Placement: global placement, scan stitch, repair, detailed placement
+# Placement: global placement, repair, detailed placement
 
-PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_HOOKS := flow/config.mk flow/place_repair.tcl
 PLACE_DEF := $(RESULTS)/3_place.def
 
 .PHONY: place
@@ -120,9 +120,9 @@ $(PLACE_DEF): $(STAMP_DIR)/place.sha
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR) flow/write_def.tcl
 
 # ---------------------------------------------------------------------------
-# Clock tree: the tree, port budgets read again from it, setup and hold repair
+# Clock tree: the tree, port budgets read again from it, scan stitch, setup and hold repair
 
-CTS_HOOKS := flow/config.mk flow/cts_post.tcl flow/clock_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
+CTS_HOOKS := flow/config.mk flow/cts_post.tcl flow/scan_stitch.tcl flow/clock_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
 CTS_DEF := $(RESULTS)/4_cts.def
 
 .PHONY: cts
@@ -237,9 +237,10 @@ $(CLOCK_PICTURE): $(ROUTED_DEF) flow/picture.py
 # ---------------------------------------------------------------------------
 # Checks
 
+# The chains are stitched on the clock tree, so the check reads that stage
 .PHONY: floorplan-check
-floorplan-check: $(PLACE_DEF)
-	CHECK_DEF=$(PLACE_DEF) CHECK_CONFIG=flow/config.mk \
+floorplan-check: $(CTS_DEF)
+	CHECK_DEF=$(CTS_DEF) CHECK_CONFIG=flow/config.mk \
 	  openroad -no_splash -exit -threads 4 checks/floorplan_check.tcl
 
 # Targets that sign-off does not measure, on the routed layout

@@ -62,13 +62,13 @@ export PLACE_DENSITY = 0.68
 # which the repair had left at the 320 ps limit.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-export POST_GLOBAL_PLACE_TCL = $(CFR_HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(CFR_HOOKS)/place_repair.tcl
 
 # Clock tree
 # The stage's own repair is skipped and done in the hook once the constraints
 # have been read again with the tree built. The flow unsets SDC_FILE before
-# the hook runs, so the hook finds the constraints under CFR_SDC.
+# the hook runs, so the hook finds the constraints under CFR_SDC. The scan
+# chains are stitched in the same hook, from the leaf nets of the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFR_HOOKS)/cts_post.tcl
 export CFR_SDC := $(SDC_FILE)

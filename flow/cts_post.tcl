@@ -1,4 +1,4 @@
-# Port budgets from the built tree, then setup and hold repair
+# Port budgets from the built tree, scan stitch, then setup and hold repair
 
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again now that the tree is built. Repair against the ideal-clock
@@ -16,6 +16,11 @@ set_clock_uncertainty -hold 28 $memory_clock_pins
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_schedule.tcl]
+
+# Scan chains on the finished tree
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+repair_design_helper
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,17 +1,26 @@
-# Scan stitch by location, after global placement
+# Scan stitch on the built clock tree
 #
 # Each clock has its own chains: clk_core chains 0 to 47, clk_dac chain 48 and
 # clk_reg chain 49. The clk_core flops are cut into eight slices west to east
 # and each slice into six groups south to north, all of equal count, so that
-# chain numbers rise from west to east like the scan pins. Within a group the
-# chain runs north through its west half and back south through its east half,
-# row by row, so that both of its ends lie near the south edge.
+# chain numbers rise from west to east like the scan pins.
+#
+# Within a group the flops are gathered by the leaf net that clocks them, and
+# a chain visits one leaf after another, latest clock first. A step inside a
+# leaf sees almost no skew, and a step to the next leaf goes to a clock that
+# arrives no later than the last one (to within a step tolerance), so the
+# shift path meets hold without buffers. Among leaves of about the same
+# arrival the nearest comes next, and inside a leaf the nearest flop.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains_by_clock {clk_core {0 8 6} clk_dac {48 1 1} clk_reg {49 1 1}}
 set first_stage_pattern {first_stage}
-set row_height [expr { round(5.4 * $dbu) }]
+
+# Leaves whose clocks arrive within this many picoseconds of each other are
+# taken as one arrival. The step tolerance is kept well under the clock to Q of
+# a scan flop at the fast corner, which the hold margin and uncertainty use up.
+set arrival_step [expr { [info exists ::env(CFR_SCAN_ARRIVAL_STEP)] ? $::env(CFR_SCAN_ARRIVAL_STEP) : 2.0 }]
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -46,7 +55,13 @@ proc clock_of { iterm } {
   return ""
 }
 
-# Scan elements: {name x y scan_in scan_out}
+# Early clock arrivals at the fast corner, where hold is worst
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  dict set arrivals [get_full_name $pin] [get_property $pin arrival_min_rise]
+}
+
+# Scan elements: {name x y scan_in scan_out leaf arrival}
 set elements {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -74,9 +89,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 31 "Flop [$inst getName] is clocked by '$clock', which has no chain."
   }
   set box [$inst getBBox]
+  set clock_pin [$inst findITerm CLK]
+  set arrival [dict get $arrivals [string map {\\ {}} [$inst getName]]/CLK]
   dict lappend elements $clock [list [$inst getName] \
     [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
-    $scan_input [$inst findITerm QN]]
+    $scan_input [$inst findITerm QN] [[$clock_pin getNet] getName] $arrival]
 }
 
 proc split_even { items parts } {
@@ -88,17 +105,68 @@ proc split_even { items parts } {
   return $groups
 }
 
-# Serpentine through rows of one half, north or south
-proc serpentine { items row_height northward } {
-  set rows {}
+proc distance { item x y } {
+  return [expr { abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y) }]
+}
+
+# The item nearest to a point, as its index
+proc nearest { items x y } {
+  set best 0
+  set best_distance Inf
+  set index 0
   foreach item $items {
-    dict lappend rows [expr { [lindex $item 2] / $row_height }] $item
+    set d [distance $item $x $y]
+    if { $d < $best_distance } {
+      set best $index
+      set best_distance $d
+    }
+    incr index
+  }
+  return $best
+}
+
+# Leaf by leaf, latest clock first, from the point (x, y)
+proc leaf_order { items x y arrival_step } {
+  set leaves {}
+  foreach item $items {
+    dict lappend leaves [lindex $item 5] $item
+  }
+  set classes {}
+  dict for { leaf members } $leaves {
+    set total 0.0
+    foreach member $members {
+      set total [expr { $total + [lindex $member 6] }]
+    }
+    set class [expr { int(floor($total / [llength $members] / $arrival_step)) }]
+    dict lappend classes $class $members
   }
   set order {}
-  set eastward 1
-  foreach row [lsort -integer [expr { $northward ? "-increasing" : "-decreasing" }] [dict keys $rows]] {
-    lappend order {*}[lsort -integer [expr { $eastward ? "-increasing" : "-decreasing" }] -index 1 [dict get $rows $row]]
-    set eastward [expr { !$eastward }]
+  foreach class [lsort -integer -decreasing [dict keys $classes]] {
+    set pending [dict get $classes $class]
+    while { [llength $pending] } {
+      # Next leaf: the one with the flop nearest to the last
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach members $pending {
+        set d [distance [lindex $members [nearest $members $x $y]] $x $y]
+        if { $d < $best_distance } {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      set members [lindex $pending $best]
+      set pending [lreplace $pending $best $best]
+      while { [llength $members] } {
+        set index [nearest $members $x $y]
+        set item [lindex $members $index]
+        set members [lreplace $members $index $index]
+        lappend order $item
+        set x [lindex $item 1]
+        set y [lindex $item 2]
+      }
+    }
   }
   return $order
 }
@@ -136,8 +204,9 @@ proc output_net { iterm } {
 
 # Chains
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report [format "%-6s %-9s %7s  %s" chain clock length last]
+puts $report [format "%-6s %-9s %7s %7s  %s" chain clock length leaves last]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_out_buffers {}
 dict for { clock plan } $chains_by_clock {
   lassign $plan first_chain slices rows
   if { ![dict exists $elements $clock] } {
@@ -146,8 +215,9 @@ dict for { clock plan } $chains_by_clock {
   set chain $first_chain
   foreach slice [split_even [lsort -integer -index 1 [dict get $elements $clock]] $slices] {
     foreach group [split_even [lsort -integer -index 2 $slice] $rows] {
-      set halves [split_even [lsort -integer -index 1 $group] 2]
-      set order [concat [serpentine [lindex $halves 0] $row_height 1] [serpentine [lindex $halves 1] $row_height 0]]
+      set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+      lassign [lrange [$scan_in_port getFirstPinLocation] 1 2] port_x port_y
+      set order [leaf_order $group $port_x $port_y $arrival_step]
 
       # A chain must not end on the first stage of a synchroniser
       set last [expr { [llength $order] - 1 }]
@@ -157,7 +227,7 @@ dict for { clock plan } $chains_by_clock {
       }
       set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
-      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set net [$scan_in_port getNet]
       foreach element $order {
         [lindex $element 3] connect $net
         set net [output_net [lindex $element 4]]
@@ -170,8 +240,15 @@ dict for { clock plan } $chains_by_clock {
       set tail [lindex $order end]
       $buffer setLocation [lindex $tail 1] [lindex $tail 2]
       $buffer setPlacementStatus PLACED
+      lappend scan_out_buffers $buffer
 
-      puts $report [format "%-6d %-9s %7d  %s" $chain $clock [llength $order] [lindex $tail 0]]
+      set leaf_steps 0
+      for { set index 1 } { $index < [llength $order] } { incr index } {
+        if { [lindex $order $index 5] ne [lindex $order [expr { $index - 1 }] 5] } {
+          incr leaf_steps
+        }
+      }
+      puts $report [format "%-6d %-9s %7d %7d  %s" $chain $clock [llength $order] [expr { $leaf_steps + 1 }] [lindex $tail 0]]
       incr chain
     }
   }
