@@ -17,10 +17,15 @@ set dbu [$block getDbUnitsPerMicron]
 set chains_by_clock {clk_core {0 8 6} clk_dac {48 1 1} clk_reg {49 1 1}}
 set first_stage_pattern {first_stage}
 
-# Leaves whose clocks arrive within this many picoseconds of each other are
-# taken as one arrival. The step tolerance is kept well under the clock to Q of
-# a scan flop at the fast corner, which the hold margin and uncertainty use up.
-set arrival_step [expr { [info exists ::env(CFR_SCAN_ARRIVAL_STEP)] ? $::env(CFR_SCAN_ARRIVAL_STEP) : 2.0 }]
+# Leaf order. The next leaf is looked for among those whose clocks arrive
+# within 10 ps of the latest left, about a quarter of the clk_core spread at
+# the fast corner, so that a chain can wander near its last flop without
+# leaving a late leaf to the end. Steps are priced with the 5 % derates.
+set ::arrival_window 10.0
+set ::step_allowance 0.0
+set ::clock_derate 0.05
+set ::leaf_arrival {}
+set ::leaf_ancestors {}
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -125,47 +130,91 @@ proc nearest { items x y } {
   return $best
 }
 
-# Leaf by leaf, latest clock first, from the point (x, y)
-proc leaf_order { items x y arrival_step } {
+# Tree nets above a leaf, from the leaf up: {net arrival ...}
+proc ancestors { net } {
+  set found {}
+  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set pin "[$inst getName]/[[$driver getMTerm] getName]"
+    lappend found [$net getName] [get_property [get_pins $pin] arrival_min_rise]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+# Hold that a step from one leaf to another needs beyond that inside a leaf:
+# the later capture clock, and the derates on both clock paths below the
+# net that they share
+proc step_cost { from to } {
+  set shared [dict get $::leaf_arrival $from]
+  dict for { net arrival } [dict get $::leaf_ancestors $to] {
+    if { [dict exists $::leaf_ancestors $from $net] } {
+      set shared $arrival
+      break
+    }
+  }
+  set launch [dict get $::leaf_arrival $from]
+  set capture [dict get $::leaf_arrival $to]
+  return [expr { $capture - $launch + $::clock_derate * ($capture + $launch - 2 * $shared) }]
+}
+
+# Leaf by leaf from the point (x, y). The next leaf is taken from those
+# within the arrival window of the latest left, and among them the nearest
+# whose step needs no more hold than one inside a leaf, or failing that the
+# one that needs least.
+proc leaf_order { items x y } {
   set leaves {}
   foreach item $items {
     dict lappend leaves [lindex $item 5] $item
   }
-  set classes {}
-  dict for { leaf members } $leaves {
-    set total 0.0
-    foreach member $members {
-      set total [expr { $total + [lindex $member 6] }]
+  foreach leaf [dict keys $leaves] {
+    if { ![dict exists $::leaf_arrival $leaf] } {
+      set net [[ord::get_db_block] findNet $leaf]
+      set above [ancestors $net]
+      dict set ::leaf_ancestors $leaf $above
+      dict set ::leaf_arrival $leaf [lindex $above 1]
     }
-    set class [expr { int(floor($total / [llength $members] / $arrival_step)) }]
-    dict lappend classes $class $members
   }
   set order {}
-  foreach class [lsort -integer -decreasing [dict keys $classes]] {
-    set pending [dict get $classes $class]
-    while { [llength $pending] } {
-      # Next leaf: the one with the flop nearest to the last
-      set best 0
-      set best_distance Inf
-      set index 0
-      foreach members $pending {
-        set d [distance [lindex $members [nearest $members $x $y]] $x $y]
-        if { $d < $best_distance } {
-          set best $index
-          set best_distance $d
-        }
-        incr index
+  set current ""
+  while { [dict size $leaves] } {
+    set latest [tcl::mathfunc::max {*}[lmap leaf [dict keys $leaves] { dict get $::leaf_arrival $leaf }]]
+    set best ""
+    set best_key {}
+    dict for { leaf members } $leaves {
+      if { [dict get $::leaf_arrival $leaf] < $latest - $::arrival_window } {
+        continue
       }
-      set members [lindex $pending $best]
-      set pending [lreplace $pending $best $best]
-      while { [llength $members] } {
-        set index [nearest $members $x $y]
-        set item [lindex $members $index]
-        set members [lreplace $members $index $index]
-        lappend order $item
-        set x [lindex $item 1]
-        set y [lindex $item 2]
+      set cost [expr { $current eq "" ? 0 : [step_cost $current $leaf] }]
+      set d [distance [lindex $members [nearest $members $x $y]] $x $y]
+      set key [expr { $cost <= $::step_allowance ? [list 0 $d] : [list 1 $cost] }]
+      if { $best eq "" || [lindex $key 0] < [lindex $best_key 0]
+           || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1]) } {
+        set best $leaf
+        set best_key $key
       }
+    }
+    set members [dict get $leaves $best]
+    dict unset leaves $best
+    set current $best
+    while { [llength $members] } {
+      set index [nearest $members $x $y]
+      set item [lindex $members $index]
+      set members [lreplace $members $index $index]
+      lappend order $item
+      set x [lindex $item 1]
+      set y [lindex $item 2]
     }
   }
   return $order
@@ -217,7 +266,7 @@ dict for { clock plan } $chains_by_clock {
     foreach group [split_even [lsort -integer -index 2 $slice] $rows] {
       set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
       lassign [lrange [$scan_in_port getFirstPinLocation] 1 2] port_x port_y
-      set order [leaf_order $group $port_x $port_y $arrival_step]
+      set order [leaf_order $group $port_x $port_y]
 
       # A chain must not end on the first stage of a synchroniser
       set last [expr { [llength $order] - 1 }]
