@@ -72,9 +72,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match SDFH* $master] } {
     set scan_input [$inst findITerm SI]
-  } elseif { $master eq "DFFASRHQNx1_ASAP7_75t_L" } {
+  } elseif { [string match DFFASRHQNx1_* $master] } {
     # Repair may have put buffers or inverters between the mux and the flop,
-    # and may have turned the mux into its inverting twin
+    # may have turned the mux into its inverting twin, and may have given the
+    # flop another threshold voltage
     set path {}
     set mux [[driver_of [[$inst findITerm D] getNet]] getInst]
     lappend path [[$mux getMaster] getName]
@@ -253,9 +254,8 @@ proc output_net { iterm } {
 
 # Chains
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report [format "%-6s %-9s %7s %7s  %s" chain clock length leaves last]
+puts $report [format "%-6s %-9s %7s  %s" chain clock length last]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set scan_out_buffers {}
 dict for { clock plan } $chains_by_clock {
   lassign $plan first_chain slices rows
   if { ![dict exists $elements $clock] } {
@@ -289,15 +289,8 @@ dict for { clock plan } $chains_by_clock {
       set tail [lindex $order end]
       $buffer setLocation [lindex $tail 1] [lindex $tail 2]
       $buffer setPlacementStatus PLACED
-      lappend scan_out_buffers $buffer
 
-      set leaf_steps 0
-      for { set index 1 } { $index < [llength $order] } { incr index } {
-        if { [lindex $order $index 5] ne [lindex $order [expr { $index - 1 }] 5] } {
-          incr leaf_steps
-        }
-      }
-      puts $report [format "%-6d %-9s %7d %7d  %s" $chain $clock [llength $order] [expr { $leaf_steps + 1 }] [lindex $tail 0]]
+      puts $report [format "%-6d %-9s %7d  %s" $chain $clock [llength $order] [lindex $tail 0]]
       incr chain
     }
   }
