@@ -512,18 +512,31 @@ SI. The ten flops of the five reset synchronisers have an asynchronous reset
 and no scan twin, so each gets an AO22 in front of D that selects SI while
 ``scan_en`` is high.
 
-The chains are stitched by location after the first global placement. Each
-flop's clock is found by tracing its clock pin back through clock gates and
-buffers to a port, and chains never mix clocks. There are 50 chains
-(``SCAN_CHAINS`` in ``cfr_pkg``). Chains 0 to 47 are on ``clk_core``, chain
-48 is on ``clk_dac`` and chain 49 on ``clk_reg``. The ``clk_core`` flops are
-cut into eight slices of equal count from west to east, and each slice into
-six groups of equal count from south to north, one for each chain, so that
-chain numbers rise from west to east like the scan pins. Within a group the
-chain runs north through its west half and back south through its east half,
-row by row, so both of its ends lie near the south edge. A chain never ends
-on the first stage of a synchroniser, and its last flop drives ``scan_out``
-through a buffer placed beside it.
+The chains are stitched once the clock tree is built, in the tree stage's
+hook and before its setup and hold repair. Each flop's clock is found by
+tracing its clock pin back through clock gates and buffers to a port, and
+chains never mix clocks. There are 50 chains (``SCAN_CHAINS`` in
+``cfr_pkg``). Chains 0 to 47 are on ``clk_core``, chain 48 is on ``clk_dac``
+and chain 49 on ``clk_reg``. The ``clk_core`` flops are cut into eight slices
+of equal count from west to east, and each slice into six groups of equal
+count from south to north, one for each chain, so that chain numbers rise from
+west to east like the scan pins. A chain never ends on the first stage of a
+synchroniser, and its last flop drives ``scan_out`` through a buffer placed
+beside it.
+
+Within a group we take the flops leaf net by leaf net, so that most shift
+steps run between flops on one leaf of the tree, where the skew is a few ps
+and the flop's own clock to Q covers hold. A step from one leaf to the next
+should go to a clock that arrives no later than the last one. We price each
+such step at the fast corner as the capture clock's early arrival less the
+launch clock's, plus 5% of both clock paths below the tree net that they
+share, since the derates apply there. The next leaf is the nearest one whose
+step costs nothing, taken from the leaves whose clocks arrive within 10 ps of
+the latest one left, or else the one that costs least. Inside a leaf the
+chain goes to the nearest flop each time. When the chains were stitched by
+location before the tree, neighbours often sat on different leaves, and two
+thirds of the final hold buffers lay on the shift path (run record "Scan
+chains ordered by the clock tree").
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +544,7 @@ through a buffer placed beside it.
 
    * - chains
      - clock
-     - flops each (placement 2)
+     - flops each
      - scan pins on the south edge
    * - 0 to 23
      - ``clk_core``
@@ -559,9 +572,10 @@ through a buffer tree, which keeps the load of each net below 100.
 Floorplan check
 ---------------
 
-A check script reads the placed design and the flow's settings and holds them
-to the floorplan and scan targets below. Its result for a placement belongs in
-that placement's run record.
+A check script reads the design after the clock tree stage, where the scan
+chains first exist, and the flow's settings, and holds them to the floorplan
+and scan targets below. Its result for a layout belongs in that layout's run
+record.
 
 .. list-table::
    :header-rows: 1

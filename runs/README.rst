@@ -111,6 +111,36 @@ figures of later stages and are empty until those stages run.
      - 0
      - 43,874 (65%)
      - layout-3.rst
+   * - scan trial 1
+     - 3396747
+     - routed, ECO with repair, flow's report with derates
+     - +0.4
+     - 0
+     - +10.1
+     - 3
+     - 0
+     - 43,003 (64%)
+     - scan-order.rst
+   * - scan trial 2, a reset flop off the chains
+     - cf1efbf
+     - routed, ECO with repair, flow's report with derates
+     - +0.2
+     - 0
+     - +9.8
+     - 4
+     - 0
+     - 42,891 (63%)
+     - scan-order.rst
+   * - scan trial 3
+     - cd87b30
+     - routed, ECO with repair, flow's report with derates
+     - +2.7
+     - 0
+     - +5.8
+     - 9
+     - 0
+     - 42,901 (63%)
+     - scan-order.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final

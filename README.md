@@ -77,6 +77,7 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make signoff` | the whole sign-off of the routed layout, then every own check below; any failure fails |
 | `make route-check` | router DRC, antennas and the flow's slack against signoff/pending |
 | `make clock-targets area-targets` | insertion delay, skew and the skew schedule; hold buffers, SLVT share and outline |
+| `make hold-report` | hold buffers by where their chains end (scan input, macro input, port register, other), with their area share, cells, wire length and overflow, for the layout in `HOLD_DEF` (default the final one) |
 | `make power-sources-check` | the feed points that the IR figure assumes, against those of this die |
 | `make scan-flush` | a pattern shifted through all 50 chains of the routed netlist |
 | `make equiv` | the routed netlist proved equal to the RTL |
