@@ -172,6 +172,17 @@ violation, setup +2.66 ps, hold +5.82 ps) and ``clock-targets`` pass.
    SCAN FLUSH PASS: 50 of 50 chains pass, 5 s
    pass  hold buffers under 7 % of standard-cell area: 5565 cells, 461 um2, 2.49 %
 
+A sign-off slack run on scan trial 3 (``--only slack``, both modes at SS
+and FF with extracted parasitics and derates) passed all 42 items in 992 s,
+with setup +1.7 ps and hold +6.0 ps, against +4.8 ps and +9.7 ps in sign-off
+run 6 on release 1.0. Paths that touch the memories are estimates, since
+their timing views are typical only. The rest of sign-off was not run.
+
+::
+
+   PASS  slack        42 of 42 items passed, 992 s
+   figures: period_ns=0.666 setup_slack_ns=0.001724 hold_slack_ns=0.005971
+
 ``make hold-report`` was seen to fail on a missing DEF and on a global route
 log cut short before its overflow line (``hold report: not run``). The
 placed design now has no chains, and ``make signoff-early`` on it was not
