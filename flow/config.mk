@@ -78,13 +78,20 @@ export CFR_SKEW_SCHEDULE := $(CFR_ROOT)/constraints/skew_schedule.tsv
 # variation derates, so the stages that time after the tree read them again.
 export CFR_DERATES := $(CFR_ROOT)/constraints/cerredo_cfr_derates.sdc
 
-# Hold is repaired at both corners, after the tree and at global routing
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners, after the tree and at global routing, at
+# the ends that miss this margin only. The margin is derived in the clocking
+# document, under hold margins.
+export HOLD_SLACK_MARGIN = 5
 
 # Global routing
 # The macro clocks' leaf buffers are sized again on the global routes.
 export PRE_GLOBAL_ROUTE_TCL = $(CFR_HOOKS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CFR_HOOKS)/grt_schedule.tcl
+
+# Clock ECO
+# The stage also times the macro clock pins' slew at the typical corner, which
+# the Makefile adds as a third corner for this stage alone.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Routing
 # M8 and M9 carry only power, and the platform gives them no resistance, which

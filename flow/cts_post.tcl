@@ -17,8 +17,13 @@ set_clock_uncertainty -hold 28 $memory_clock_pins
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_schedule.tcl]
 
+# Hold repair to the tree stage's margin (HOLD_SLACK_MARGIN), only at ends
+# that miss it
+source [file join [file dirname [info script]] hold_buffers.tcl]
 estimate_parasitics -placement
-repair_timing_helper
+report_hold_buffers "before the tree stage's repair"
+repair_timing_helper -hold_missed_only
+report_hold_buffers "after the tree stage's repair"
 
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] schedule_procs.tcl]
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
+report_hold_buffers "after the global-route repair"
 
 set leaf_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
