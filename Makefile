@@ -121,7 +121,8 @@ $(PLACE_DEF): $(STAMP_DIR)/place.sha
 # ---------------------------------------------------------------------------
 # Clock tree: the tree, port budgets read again from it, setup and hold repair
 
-CTS_HOOKS := flow/config.mk flow/cts_post.tcl flow/clock_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE)
+CTS_HOOKS := flow/config.mk flow/cts_post.tcl flow/clock_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) \
+  flow/hold_buffers.tcl
 CTS_DEF := $(RESULTS)/4_cts.def
 
 .PHONY: cts
@@ -137,7 +138,8 @@ $(CTS_DEF): $(STAMP_DIR)/cts.sha
 # ---------------------------------------------------------------------------
 # Global routing, with repair on its parasitics
 
-GRT_HOOKS := flow/config.mk flow/grt_pre.tcl flow/grt_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC)
+GRT_HOOKS := flow/config.mk flow/grt_pre.tcl flow/grt_schedule.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC) \
+  flow/hold_buffers.tcl
 GRT_DEF := $(RESULTS)/5_1_grt.def
 
 .PHONY: grt
@@ -170,7 +172,8 @@ $(ROUTE_DEF): $(STAMP_DIR)/route.sha
 # ---------------------------------------------------------------------------
 # Clock ECO: the skew schedule trimmed on the extracted routed layout
 
-ECO_HOOKS := flow/config.mk flow/clock_eco.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC)
+ECO_HOOKS := flow/config.mk flow/clock_eco.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC) \
+  flow/hold_buffers.tcl
 ECO_DEF := $(RESULTS)/6_1_fill.def
 
 .PHONY: clock-eco
@@ -179,8 +182,10 @@ clock-eco: $(ECO_DEF)
 $(STAMP_DIR)/clock_eco.sha: $(ROUTE_DEF) $(ECO_HOOKS) tools/flow.mk FORCE
 	$(update_stamp)
 
+# The stage times the macro clock pins at the typical corner too
 $(ECO_DEF): $(STAMP_DIR)/clock_eco.sha
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
+	  CORNERS="slow fast typical"
 	ODB=$(RESULTS)/6_1_fill.odb DEF=$@ $(PNR) flow/write_def.tcl
 
 # ---------------------------------------------------------------------------

@@ -4,10 +4,12 @@
 # parasitics, and routing moved some pins up to 22 ps off their offset. Here
 # the routed layout is extracted and each macro clock pin outside the aim is
 # brought back by its own leaf buffer: a new size, a delay stage added in front
-# of it, or the stage above it taken out by feeding the leaf from the net one
-# level higher. The changed cells are legalised with the rest locked, their
-# nets routed again, and the layout extracted again, until every pin lies
-# within the aim or the rounds run out. Offsets count from the mean latency of
+# of it, or the stage above it taken out by moving the leaf towards the driver
+# of the net one level higher. The changed cells are legalised with the rest
+# locked, their nets routed again, and the layout extracted again. Each edit
+# is judged on that layout in the next round and undone if it did not help.
+# The rounds end when every pin lies within the aim, a round changes nothing,
+# or the rounds run out. Offsets count from the mean latency of
 # the clk_core registers at the slow corner, as constraints/skew_schedule.tsv
 # gives them.
 
@@ -21,11 +23,13 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Pins within the aim are left alone; a stage is added or taken out only
-# where sizing the leaf leaves more than the second figure
+# where sizing the leaf leaves more than the second figure, or where sizing
+# changes nothing
 set aim 6.0
 set restructure 10.0
 set rounds 8
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set spef_file $::env(RESULTS_DIR)/5_4_clock_eco.spef
 set drc_file $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt
 file delete -force $drc_file
@@ -34,10 +38,9 @@ set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASA
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set delay_cell BUFx2_ASAP7_75t_L
 
-# Clock slew at a macro pin, at the slow corner. Sign-off bounds it at 60 ps
-# at the typical corner, and the slow corner's slews run 1.3 to 1.5 times the
-# typical ones on these nets, so 72 ps here stays inside it.
-set slew_limit 72.0
+# Clock slew at a macro pin, at the typical corner, where sign-off bounds
+# clock pins. The slow corner gave no stand-in for it (ratios of 1.06 to 1.5).
+set slew_limit 60.0
 
 proc extract_layout {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -116,8 +119,15 @@ proc pin_error { pin } {
   return [expr { [late_latency $pin] - $::target }]
 }
 
+# Greatest slew at a pin at the typical corner
 proc pin_slew { pin } {
-  return [get_property $pin slew_max]
+  with_output_to_variable text [list report_slews -scenes typical -digits 3 $pin]
+  set text [string map [list [get_full_name $pin] ""] $text]
+  set values [regexp -all -inline {\d+\.\d+} $text]
+  if { ![llength $values] } {
+    error "clock ECO: no typical slew at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::max {*}$values]
 }
 
 # Every size of the leaf, timed; the nearest to the target within the slew
@@ -131,11 +141,38 @@ proc size_leaf { pin leaf } {
       lappend choices [list [expr { abs([pin_error $pin]) }] $size]
     }
   }
-  if { ![llength $choices] } {
-    error "clock ECO: no leaf size drives [get_full_name $pin] within $::slew_limit ps"
+  if { [llength $choices] } {
+    replace_cell $cell [lindex [lsort -real -index 0 $choices] 0 1]
+    return [pin_error $pin]
+  }
+
+  # No size meets the slew bound from where the leaf stands, so the fastest
+  # edge is kept and the leaf is moved nearer the pin in a later edit
+  foreach size $::leaf_sizes {
+    replace_cell $cell $size
+    lappend choices [list [pin_slew $pin] $size]
   }
   replace_cell $cell [lindex [lsort -real -index 0 $choices] 0 1]
   return [pin_error $pin]
+}
+
+# The leaf moved beside its macro pin, so that the tree net takes the long
+# wire and the pin's own net is short enough for the slew bound
+proc move_near { pin leaf } {
+  set undo [list undo_near [$leaf getName] [microns [$leaf getLocation]]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  touch $leaf
+  $leaf setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $leaf setPlacementStatus PLACED
+  size_leaf $pin $leaf
+  return [list "moved beside the pin, leaf [[$leaf getMaster] getName]" $undo]
+}
+
+proc undo_near { leaf_name location } {
+  set leaf [$::block findInst $leaf_name]
+  $leaf setLocation {*}[lmap value $location { expr { round($value * $::dbu) } }]
+  touch $leaf
 }
 
 # Every net, instance and pin that an edit touched, for legalising and routing
@@ -155,42 +192,111 @@ proc touch { args } {
   }
 }
 
-# A delay stage between the leaf and its tree net, beside the leaf
-proc add_stage { pin leaf } {
-  set input [$leaf findITerm A]
-  lassign [$leaf getLocation] x y
-  set dbu [$::block getDbUnitsPerMicron]
-  set stage [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$leaf getName]/A] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name clock_delay -net_name clock_delay]
-  set stage [$::block findInst [get_full_name $stage]]
-  touch $leaf $stage
-  return "delay stage [$stage getName] added"
+proc microns { point } {
+  return [lmap value $point { expr { double($value) / $::dbu } }]
 }
 
-# The leaf fed from the net above its tree buffer; the buffer goes if the
-# leaf was its only load
-proc remove_stage { pin leaf error } {
+# Macro clock pins and clock gates below a tree net, through at most depth
+# buffers
+proc clock_neighbours { net depth } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [[$inst getMaster] isBlock] || [string match ICG* $master] } {
+      set pin [get_pins -quiet $name]
+      if { $pin ne "" && [sta::is_clock $pin] } {
+        lappend found $pin
+      }
+    } elseif { $depth > 0 && [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend found {*}[clock_neighbours $output [expr { $depth - 1 }]]
+      }
+    }
+  }
+  return $found
+}
+
+# The pins that share the leaf's tree net or the net above it
+proc neighbours_of { pin leaf } {
+  set tree_net [[$leaf findITerm A] getNet]
+  set upper [driver_inst $tree_net]
+  set start $tree_net
+  set depth 1
+  if { [is_buffer $upper] } {
+    set start [[$upper findITerm A] getNet]
+    set depth 2
+  }
+  set own [get_full_name $pin]
+  set snapshot {}
+  foreach neighbour [lsort -unique [clock_neighbours $start $depth]] {
+    set name [get_full_name $neighbour]
+    if { $name ne $own } {
+      dict set snapshot $name [late_latency $neighbour]
+    }
+  }
+  return $snapshot
+}
+
+# A delay stage between the leaf and its tree net, beside the leaf, and the
+# leaf sized again behind it with its slew checked
+proc add_stage { pin leaf } {
+  set tree_net [[$leaf findITerm A] getNet]
+  set stage [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$leaf getName]/A] \
+    -location [microns [$leaf getLocation]] -buffer_name clock_delay -net_name clock_delay]
+  set stage [$::block findInst [get_full_name $stage]]
+  size_leaf $pin $leaf
+  touch $leaf $stage
+  return [list "delay stage [$stage getName] added, leaf [[$leaf getMaster] getName]" \
+    [list undo_stage [$stage getName] [$leaf getName] [$tree_net getName]]]
+}
+
+proc undo_stage { stage_name leaf_name tree_name } {
+  set stage [$::block findInst $stage_name]
+  set leaf [$::block findInst $leaf_name]
+  set tree_net [$::block findNet $tree_name]
+  set stage_net [[$stage findITerm Y] getNet]
+  [$leaf findITerm A] disconnect
+  [$stage findITerm A] disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+  dict unset ::touched_insts $stage_name
+  [$leaf findITerm A] connect $tree_net
+  touch $leaf
+}
+
+# The leaf fed from the net above its tree buffer and moved towards that net's
+# driver, so that the higher net's other loads do not take the whole long wire.
+# The tree buffer goes if the leaf was its only load.
+proc remove_stage { pin leaf } {
   set tree_net [[$leaf findITerm A] getNet]
   set upper [driver_inst $tree_net]
   if { ![is_buffer $upper] } {
     return ""
   }
   set upper_net [[$upper findITerm A] getNet]
-  if { ![is_buffer [driver_inst $upper_net]] } {
+  set driver [driver_inst $upper_net]
+  if { ![is_buffer $driver] } {
     return ""
   }
-
-  # The stage's delay at the slow corner. Taking it out may overshoot by as
-  # much as sizing the leaf and a delay stage can give back in later rounds.
   set stage_delay [expr { [late_latency [get_pins [$leaf getName]/A]] - [late_latency [get_pins [$upper getName]/A]] }]
-  if { $stage_delay > 2 * $error + $::restructure } {
-    return ""
-  }
+  set undo [list undo_move [$leaf getName] [microns [$leaf getLocation]] [$tree_net getName] \
+    [$upper getName] [[$upper getMaster] getName] [microns [$upper getLocation]]]
   touch $leaf $upper
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $upper_net
-  set note [format "fed from %s (stage of %.1f ps)" [$upper_net getName] $stage_delay]
+  # Halfway from that driver to the macro pin, since beside the driver the
+  # leaf's own wire grew too long for the slew bound on run 21's layout
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  lassign [$driver getLocation] x y
+  $leaf setLocation [expr { ($x + ([$box xMin] + [$box xMax]) / 2) / 2 }] [expr { ($y + ([$box yMin] + [$box yMax]) / 2) / 2 }]
+  $leaf setPlacementStatus PLACED
+  set note [format "moved halfway from %s on %s to the pin (stage of %.1f ps)" [$driver getName] [$upper_net getName] $stage_delay]
   if { [llength [$tree_net getITerms]] == 1 } {
     set name [$upper getName]
     set tree_name [$tree_net getName]
@@ -201,7 +307,29 @@ proc remove_stage { pin leaf error } {
     dict unset ::touched_nets $tree_name
     append note ", $name removed"
   }
-  return $note
+  size_leaf $pin $leaf
+  append note ", leaf [[$leaf getMaster] getName]"
+  return [list $note $undo $stage_delay]
+}
+
+proc undo_move { leaf_name location tree_name upper_name upper_master upper_location } {
+  set leaf [$::block findInst $leaf_name]
+  set tree_net [$::block findNet $tree_name]
+  touch $leaf
+  [$leaf findITerm A] disconnect
+  $leaf setLocation {*}[lmap value $location { expr { round($value * $::dbu) } }]
+  if { $tree_net ne "NULL" && [driver_inst $tree_net] ne "NULL" } {
+    [$leaf findITerm A] connect $tree_net
+    touch $tree_net
+    return
+  }
+
+  # The tree buffer was removed, so a new one of its size goes where it stood
+  set feed [$::block findNet [dict get $::move_feeds $leaf_name]]
+  [$leaf findITerm A] connect $feed
+  set stage [insert_buffer -buffer_cell $upper_master -load_pins [get_pins $leaf_name/A] \
+    -location $upper_location -buffer_name clock_restore -net_name clock_restore]
+  touch [$::block findInst [get_full_name $stage]]
 }
 
 # Edits happen between these two. The rows are cleared of fillers and the
@@ -210,6 +338,16 @@ proc remove_stage { pin leaf error } {
 proc begin_changes {} {
   remove_fillers
   global_route -start_incremental
+}
+
+proc close_changes {} {
+  if { [dict size $::touched_insts] || [dict size $::touched_nets] } {
+    route_changes
+  } else {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+  }
 }
 
 proc route_changes {} {
@@ -240,52 +378,174 @@ proc route_changes {} {
   global_connect
 }
 
+# Each edit is judged on the routed layout in the next round. One that leaves
+# its pin further off, or pushes a neighbour out of the aim, is undone and not
+# tried again on that pin. A clock gate counts as pushed when its arrival
+# moved by more than the aim.
+proc judge_edits {} {
+  set undo_list {}
+  foreach edit $::edits {
+    lassign $edit name kind before estimate snapshot undo slew_before
+    set pin [get_pins $name]
+    set after [pin_error $pin]
+    set slew_after [pin_slew $pin]
+    set pushed {}
+    dict for {neighbour latency} $snapshot {
+      set now [late_latency [get_pins $neighbour]]
+      if { [string match *u_macro/* $neighbour] } {
+        set was [expr { $latency - $::target }]
+        set is [expr { $now - $::target }]
+        if { abs($was) <= $::aim && abs($is) > $::aim } {
+          lappend pushed [format "%s %+.1f to %+.1f ps" $neighbour $was $is]
+        }
+      } elseif { abs($now - $latency) > $::aim } {
+        lappend pushed [format "%s moved %+.1f ps" $neighbour [expr { $now - $latency }]]
+      }
+    }
+    if { $kind eq "near" } {
+      set worse [expr { $slew_after >= $slew_before || $slew_after > $::slew_limit }]
+    } else {
+      set worse [expr { abs($after) > abs($before) + 0.05 || ($slew_after > $::slew_limit && $slew_after > $slew_before) }]
+    }
+    set verdict kept
+    if { $worse || [llength $pushed] } {
+      set verdict undone
+      lappend undo_list $name $kind $undo
+      incr ::pushed_out [llength $pushed]
+    }
+    puts [format "  %s: %s %+.1f to %+.1f ps, gain estimated %.1f, achieved %.1f ps, slew %.1f to %.1f ps, %s" \
+      $name $kind $before $after $estimate [expr { $before - $after }] $slew_before $slew_after $verdict]
+    foreach entry $pushed {
+      puts "    pushed out: $entry"
+    }
+  }
+
+  # Undone only once every edit is judged, since an undo leaves its nets
+  # without parasitics until the next extraction
+  set undone {}
+  foreach {name kind undo} $undo_list {
+    if { $kind ne "near" } {
+      dict lappend ::tried $name $kind
+    }
+    eval $undo
+    lappend undone $name
+  }
+  return $undone
+}
+
 set macro_pins [get_pins -hierarchical -filter "direction == input" *u_macro/*clk]
 set offset [schedule_offset "macro clock pins"]
+set edits {}
+set tried {}
+set move_feeds {}
+set pushed_out 0
+set undone_total 0
 for { set round 1 } { $round <= $rounds } { incr round } {
   extract_layout
   set mean [register_mean_late]
   set target [expr { $mean + $offset }]
-  set outside {}
-  foreach pin $macro_pins {
-    if { abs([pin_error $pin]) > $aim } {
-      lappend outside $pin
-    }
-  }
-  puts [format "clock ECO round %d: register mean %.1f ps, target %.1f ps, %d of %d pins outside %.0f ps" \
-    $round $mean $target [llength $outside] [llength $macro_pins] $aim]
-  if { ![llength $outside] || $round == $rounds } {
-    break
-  }
-
   set touched_insts {}
   set touched_nets {}
-  begin_changes
-  foreach pin $outside {
+  set changes 0
+  set open 0
+  if { [llength $edits] } {
+    begin_changes
+    set open 1
+    set undone [judge_edits]
+    incr changes [llength $undone]
+    incr undone_total [llength $undone]
+  } else {
+    set undone {}
+  }
+  set edits {}
+
+  # Pins whose edit was just undone wait for the next extraction
+  set outside {}
+  set slow_edges {}
+  foreach pin $macro_pins {
+    if { [get_full_name $pin] in $undone } {
+      continue
+    }
+    if { abs([pin_error $pin]) > $aim } {
+      lappend outside $pin
+    } elseif { [pin_slew $pin] > $slew_limit } {
+      lappend slow_edges $pin
+    }
+  }
+  puts [format "clock ECO round %d: register mean %.1f ps, target %.1f ps, %d of %d pins outside %.0f ps, %d more above %.0f ps of typical slew" \
+    $round $mean $target [llength $outside] [llength $macro_pins] $aim [llength $slow_edges] $slew_limit]
+  if { $round == $rounds || (![llength $outside] && ![llength $slow_edges] && !$changes) } {
+    if { $open } {
+      close_changes
+      extract_layout
+    }
+    break
+  }
+  if { !$open } {
+    begin_changes
+  }
+
+  # Structural edits only while two rounds are left, one to judge them and
+  # one to route an undo
+  set late_round [expr { $round > $rounds - 2 }]
+  foreach pin [concat $outside $slow_edges] {
+    set name [get_full_name $pin]
+    set kinds [expr { [dict exists $tried $name] ? [dict get $tried $name] : {} }]
     set leaf [leaf_of $pin]
     set before [pin_error $pin]
-    set error [size_leaf $pin $leaf]
-    set note [format "sized %s (%+.1f ps)" [[$leaf getMaster] getName] $error]
-    if { $error > $restructure } {
-      set removed [remove_stage $pin $leaf $error]
-      if { $removed ne "" } {
-        set note $removed
+    set slew_before [pin_slew $pin]
+    set master [[$leaf getMaster] getName]
+    set snapshot [neighbours_of $pin $leaf]
+    if { $pin in $slow_edges || ($slew_before > $slew_limit && "near" ni $kinds) } {
+      if { "near" in $kinds || $late_round } {
+        puts [format "  %s: %+.1f ps, slew %.1f ps, no edit left" $name $before $slew_before]
+        continue
       }
-    } elseif { $error < -$restructure } {
-      set note [add_stage $pin $leaf]
+      lassign [move_near $pin $leaf] note undo
+      dict lappend tried $name near
+      lappend edits [list $name near $before 0.0 $snapshot "replace_cell [$leaf getName] $master; $undo" $slew_before]
+      incr changes
+      puts [format "  %s: %+.1f ps, slew %.1f ps, %s" $name $before $slew_before $note]
+      continue
     }
-    touch $leaf
-    puts [format "  %s: %+.1f ps, %s" [get_full_name $pin] $before $note]
+    if { "size" in $kinds } {
+      set error $before
+    } else {
+      set error [size_leaf $pin $leaf]
+    }
+    set sized [expr { [[$leaf getMaster] getName] ne $master }]
+    set threshold [expr { $sized ? $restructure : $aim }]
+    set edit ""
+    if { $error > $threshold && !$late_round && "move" ni $kinds } {
+      set result [remove_stage $pin $leaf]
+      if { $result ne "" } {
+        lassign $result note undo estimate
+        dict set move_feeds [$leaf getName] [[[$leaf findITerm A] getNet] getName]
+        set edit [list $name move $before $estimate $snapshot "replace_cell [$leaf getName] $master; $undo" $slew_before]
+      }
+    } elseif { $error < -$threshold && !$late_round && "stage" ni $kinds } {
+      lassign [add_stage $pin $leaf] note undo
+      set edit [list $name stage $before [expr { $before - [pin_error $pin] }] $snapshot \
+        "$undo; replace_cell [$leaf getName] $master" $slew_before]
+    }
+    if { $edit eq "" && $sized } {
+      touch $leaf
+      set note "sized [[$leaf getMaster] getName]"
+      set edit [list $name size $before [expr { $before - $error }] $snapshot "replace_cell [$leaf getName] $master" $slew_before]
+    }
+    if { $edit eq "" } {
+      puts [format "  %s: %+.1f ps, no edit left" $name $before]
+      continue
+    }
+    lappend edits $edit
+    incr changes
+    puts [format "  %s: %+.1f ps, %s" $name $before $note]
   }
-  route_changes
-}
-
-# Schedule as routed, before the hold step reads the derates again
-set worst 0.0
-foreach pin $macro_pins {
-  set worst [expr { max($worst, abs([pin_error $pin])) }]
-  puts [format "  %s: %.1f ps, %+.1f ps from the target, slew %.1f ps, leaf %s" [get_full_name $pin] \
-    [late_latency $pin] [pin_error $pin] [pin_slew $pin] [[[leaf_of $pin] getMaster] getName]]
+  puts "clock ECO round $round: $changes cells changed"
+  close_changes
+  if { !$changes } {
+    break
+  }
 }
 
 # Hold on the extracted layout
@@ -293,13 +553,26 @@ foreach pin $macro_pins {
 # the launching register is early itself. The tree stage gave the memory
 # inputs 20 ps of extra hold margin for what routing would change; the
 # layout is routed and extracted now, so those pins go back to the clock's
-# own uncertainty, the derates are read again, and hold is repaired to a
-# margin of 5 ps, which covers the difference from sign-off's extraction.
-# Setup is repaired to 3 ps first, for the paths that the derates, now read
-# again, show short.
+# own uncertainty and the derates are read again. Setup is repaired to 3 ps
+# first, for the paths that the derates show short.
+source [file join [file dirname [info script]] hold_buffers.tcl]
 source $::env(CFR_DERATES)
 unset_clock_uncertainty -setup -hold [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The repairs may not touch the tree that the rounds above have trimmed
+set clock_cells {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    set driver [driver_inst $net]
+    if { $driver ne "NULL" && ![[$driver getMaster] isBlock] } {
+      lappend clock_cells [get_cells [$driver getName]]
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+puts "clock ECO: [llength $clock_cells] clock cells kept as they are during the repairs"
+set_dont_touch $clock_cells
 
 # One repair on the extracted layout, then the changed cells legalised and
 # routed; returns the number of cells added or resized
@@ -323,15 +596,48 @@ proc repair_routed { args } {
   return [dict size $::touched_insts]
 }
 
-# Setup first, since the hold repair keeps whatever setup slack it finds
+# Hold margin of the routed layout, which covers the difference from
+# sign-off's own extraction; derived in the clocking document under hold
+# margins. Only the ends that miss it are repaired.
+set hold_margin 3
+
 set setup_before [expr { [sta::worst_slack_cmd max] * 1e12 }]
 set hold_before [expr { [sta::worst_slack_cmd min] * 1e12 }]
-set setup_cells [repair_routed -setup -setup_margin 3]
-set hold_cells [repair_routed -hold -hold_margin 5]
+set hold_buffers_before [report_hold_buffers "before the clock ECO's repair"]
+set setup_cells [repair_routed -setup -setup_margin 3 -skip_last_gasp]
+set hold_cells [repair_routed -hold -hold_margin $hold_margin -hold_missed_only]
 set hold_after [expr { [sta::worst_slack_cmd min] * 1e12 }]
 set setup_after [expr { [sta::worst_slack_cmd max] * 1e12 }]
-puts [format "clock ECO repair: setup %.2f to %.2f ps (%d cells), hold %.2f to %.2f ps (%d cells)" \
-  $setup_before $setup_after $setup_cells $hold_before $hold_after $hold_cells]
+lassign [hold_buffers] hold_buffers hold_area hold_share
+report_hold_buffers "after the clock ECO's repair"
+puts [format "clock ECO repair: setup %.2f to %.2f ps (%d cells), hold %.2f to %.2f ps (%d cells, %d hold buffers added)" \
+  $setup_before $setup_after $setup_cells $hold_before $hold_after $hold_cells \
+  [expr { $hold_buffers - $hold_buffers_before }]]
+unset_dont_touch $clock_cells
+
+# Schedule and slew as handed on, after the repairs and without derates
+unset_timing_derate
+set mean [register_mean_late]
+set target [expr { $mean + $offset }]
+set worst 0.0
+set outside 0
+set worst_slew 0.0
+set over_slew {}
+puts [format "clock ECO result: register mean %.1f ps, target %.1f ps" $mean $target]
+foreach pin $macro_pins {
+  set error [pin_error $pin]
+  set slew [pin_slew $pin]
+  set worst [expr { max($worst, abs($error)) }]
+  set worst_slew [expr { max($worst_slew, $slew) }]
+  if { abs($error) > $aim } {
+    incr outside
+  }
+  if { $slew > $slew_limit } {
+    lappend over_slew [get_full_name $pin]
+  }
+  puts [format "  %s: %.1f ps, %+.1f ps from the target, typical slew %.1f ps, leaf %s" [get_full_name $pin] \
+    [late_latency $pin] $error $slew [[[leaf_of $pin] getMaster] getName]]
+}
 
 # Router violations and antennas of the last round, for the route judgement
 set violations 0
@@ -346,10 +652,14 @@ if { [file exists $drc_file] } {
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_clock_eco_antennas.log]
 set channel [open $::env(LOG_DIR)/5_4_clock_eco.json w]
-puts $channel [format "{\"clock_eco__route__drc_errors\": %d, \"clock_eco__antenna__violating__nets\": %d, \"clock_eco__rounds\": %d, \"clock_eco__outside__pins\": %d, \"clock_eco__worst__error\": %.2f, \"clock_eco__setup__cells\": %d, \"clock_eco__hold__cells\": %d, \"clock_eco__hold__ws\": %.2f, \"clock_eco__setup__ws\": %.2f}" \
-  $violations $antennas $round [llength $outside] $worst $setup_cells $hold_cells $hold_after $setup_after]
+puts $channel [format "{\"clock_eco__route__drc_errors\": %d, \"clock_eco__antenna__violating__nets\": %d, \"clock_eco__rounds\": %d, \"clock_eco__outside__pins\": %d, \"clock_eco__worst__error\": %.2f, \"clock_eco__worst__typical_slew\": %.2f, \"clock_eco__slew__pins_over\": %d, \"clock_eco__edits__undone\": %d, \"clock_eco__neighbours__pushed\": %d, \"clock_eco__setup__cells\": %d, \"clock_eco__hold__cells\": %d, \"clock_eco__hold__buffers__added\": %d, \"clock_eco__hold__buffers\": %d, \"clock_eco__hold__buffer_share\": %.2f, \"clock_eco__hold__ws\": %.2f, \"clock_eco__setup__ws\": %.2f}" \
+  $violations $antennas $round $outside $worst $worst_slew [llength $over_slew] $undone_total $pushed_out $setup_cells $hold_cells \
+  [expr { $hold_buffers - $hold_buffers_before }] $hold_buffers $hold_share $hold_after $setup_after]
 close $channel
 
+foreach name $over_slew {
+  puts "clock ECO: typical slew above $slew_limit ps at $name"
+}
 if { ![design_is_routed] } {
   error "clock ECO: nets are left without wires"
 }
