@@ -23,6 +23,7 @@ set insertion_clocks {clk_core clk_dac}
 set skew_limit [from_env LIMIT_SKEW_PS 60]
 set offset_range [from_env LIMIT_OFFSET_PS 120]
 set offset_tolerance [from_env LIMIT_OFFSET_ERROR_PS 15]
+set macro_slew_limit [from_env LIMIT_MACRO_CLOCK_SLEW_PS 60]
 set listed_flops 10
 
 set failures 0
@@ -83,15 +84,19 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The typical corner only times the slew at the macro clock pins
 set libraries $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                  SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $libraries/asap7sc7p5t_[format $family $vt]
+define_corners slow typical
+foreach corner {slow typical} tag {SS TT} {
+  foreach vt {LVT SLVT} {
+    foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $libraries/asap7sc7p5t_[format $family $vt $tag]
+    }
   }
+  read_liberty -corner $corner $libraries/fakeram_256x64.lib
+  read_liberty -corner $corner $libraries/fakeregfile_64x64.lib
 }
-read_liberty $libraries/fakeram_256x64.lib
-read_liberty $libraries/fakeregfile_64x64.lib
 read_spef $spef_file
 
 set ::clock_tree_built 1
@@ -206,7 +211,7 @@ foreach clock [lsort [dict keys $flops]] {
   set highest [tcl::mathfunc::max {*}$values]
   dict set mean_latency $clock [mean $values]
   set early [mean [lmap name [dict get $flops $clock] { dict get $early_latency $name }]]
-  set figures [format "%s: %d flops, latency %.1f to %.1f ps, mean %.1f ps (early arrival %.1f ps)" \
+  set figures [format "%s: %d flops, latency %.1f to %.1f ps, mean %.1f ps (early arrival at the typical corner %.1f ps)" \
     $clock [llength $values] $lowest $highest [dict get $mean_latency $clock] $early]
   if { $clock in $insertion_clocks } {
     verdict [expr { $highest <= $insertion_limit }] "insertion delay at most $insertion_limit ps on $figures"
@@ -317,6 +322,25 @@ foreach group $groups {
   }
   lappend rows [list $title [dict get $group pins] [llength $offsets] $intended \
     [format %.1f $achieved] [format %.1f $lowest] [format %.1f $highest] [dict get $group reason]]
+}
+
+# Clock slew at the macro pins, at the typical corner
+set slews {}
+foreach name [dict keys $sink_pin] {
+  set pin [dict get $sink_pin $name]
+  if { [is_macro_pin $pin] } {
+    with_output_to_variable text [list report_slews -scenes typical -digits 3 $pin]
+    set values [regexp -all -inline {\d+\.\d+} [string map [list $name ""] $text]]
+    lappend slews [list $name [tcl::mathfunc::max {*}$values]]
+  }
+}
+set slews [lsort -real -decreasing -index 1 $slews]
+set over [lmap entry $slews { expr { [lindex $entry 1] > $macro_slew_limit ? $entry : [continue] } }]
+verdict [expr { [llength $slews] > 0 && ![llength $over] }] [format \
+  "clock slew at most %s ps at the typical corner on %d macro clock pins (worst %.1f ps at %s)" \
+  $macro_slew_limit [llength $slews] [lindex $slews 0 1] [lindex $slews 0 0]]
+foreach entry $over {
+  puts [format "      %7.1f  %s" [lindex $entry 1] [lindex $entry 0]]
 }
 
 # Schedule table for the hand-off
