@@ -26,6 +26,7 @@ unset_timing_derate
 # where sizing the leaf leaves more than the second figure, or where sizing
 # changes nothing
 set aim 6.0
+set tolerance 15.0
 set restructure 10.0
 set rounds 8
 set block [ord::get_db_block]
@@ -390,6 +391,7 @@ proc judge_edits {} {
     set after [pin_error $pin]
     set slew_after [pin_slew $pin]
     set pushed {}
+    set pushed_worst 0.0
     dict for {neighbour latency} $snapshot {
       set now [late_latency [get_pins $neighbour]]
       if { [string match *u_macro/* $neighbour] } {
@@ -397,10 +399,20 @@ proc judge_edits {} {
         set is [expr { $now - $::target }]
         if { abs($was) <= $::aim && abs($is) > $::aim } {
           lappend pushed [format "%s %+.1f to %+.1f ps" $neighbour $was $is]
+          set pushed_worst [expr { max($pushed_worst, abs($is)) }]
         }
       } elseif { abs($now - $latency) > $::aim } {
         lappend pushed [format "%s moved %+.1f ps" $neighbour [expr { $now - $latency }]]
+        set pushed_worst 1e9
       }
+    }
+
+    # A pin beyond the target's 15 ps keeps an edit that brings it inside,
+    # even where a macro neighbour leaves the aim, as long as that neighbour
+    # stays within the target too
+    if { [llength $pushed] && abs($before) > $::tolerance && abs($after) <= $::tolerance
+         && $pushed_worst <= $::tolerance } {
+      set pushed {}
     }
     if { $kind eq "near" } {
       set worse [expr { $slew_after >= $slew_before || $slew_after > $::slew_limit }]
