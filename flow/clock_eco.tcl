@@ -440,6 +440,7 @@ proc judge_edits {} {
       dict lappend ::tried $name $kind
     }
     eval $undo
+    touch [leaf_of [get_pins $name]]
     lappend undone $name
   }
   return $undone
