@@ -289,15 +289,28 @@ Routing still moves some pins up to 22 ps off their offset, so the schedule is
 finished on the routed layout by a clock ECO stage (``flow/clock_eco.tcl``).
 It extracts the layout and times each macro clock pin as the schedule check
 does. A pin more than 6 ps off gets a new size of its leaf buffer. Where
-sizing alone leaves it more than 10 ps off, a BUFx2 delay stage goes in front
-of the leaf (early pins), or the tree buffer above the leaf is taken out and
-the leaf is fed from the net one level higher (late pins). The changed cells
-are legalised with every other cell locked, their nets routed again and the
-layout extracted again, for up to eight rounds. A memory clock brought later
-takes hold margin from the memory's inputs, so the stage ends with a setup
-and then a hold repair on the extracted layout, with the derates and the
-clock's own uncertainty (run record "Layout 3: clock ECO for the skew
-schedule, power grid, derates after the tree").
+sizing leaves it more than 10 ps off, or changes nothing, a BUFx2 delay stage
+goes in front of the leaf (early pins), or the tree buffer above the leaf is
+taken out, the leaf is fed from the net one level higher and moved halfway
+towards that net's driver (late pins). The changed cells are legalised with
+every other cell locked, their nets routed again and the layout extracted
+again. Each edit is then judged on the new extraction, and undone if it left
+its pin further off or pushed a macro pin on the same or the next higher tree
+net out of the 6 ps aim (or a clock gate there by more than 6 ps). The one
+exception is an edit that brings a pin from beyond 15 ps to within it while
+every neighbour stays within 15 ps. The rounds end when a round changes no
+cell, or after eight.
+
+The stage also times the macro clock pins at the typical corner, where the
+clock-pin slew is bounded at 60 ps. Every leaf size and every delay stage is
+checked against that bound, and a pin above it gets its leaf moved beside the
+pin. A memory clock brought later takes hold margin from the memory's inputs,
+so the stage ends with a setup and then a hold repair on the extracted layout,
+with the derates and the clock's own uncertainty (run record "Layout 3: clock
+ECO for the skew schedule, power grid, derates after the tree"). The clock
+cells are dont_touch during these repairs, and the pin table and the worst
+error in the stage's JSON are taken after them, from the database that is
+handed on.
 
 The routed tree, measured by ``checks/clock_targets.tcl`` at the slow corner
 without derates on flow run 26:
@@ -322,6 +335,65 @@ without derates on flow run 26:
      - 271
      - 75 to 76 (mean 75)
      - 2
+
+Hold margins
+------------
+
+Hold is repaired three times: after the tree on placement estimates, after
+global routing on its routes, and in the clock ECO on the extracted layout.
+Each repair works on one view of the wires, and the margin that it aims for
+must cover how much that view overstates hold against the next view and
+against sign-off's extraction. Every repair pads only the ends that miss its
+margin (``-hold_missed_only``), since each later stage repairs again.
+
+We measured the views on flow run 26's own databases (margin trial 1). The
+database after global routing was timed at the fast corner with the derates,
+once on placement estimates and once on its global routes, and the routed
+database once on its extracted parasitics. For every end with at most 20 ps
+of hold in the later view, the table gives how much more slack the earlier
+view showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - views compared (ends)
+     - 99th percentile, ps
+     - largest, ps
+     - ends
+   * - placement against global route (registers)
+     - 4.2
+     - 21.3
+     - 12,961
+   * - global route against extracted (registers)
+     - 5.0
+     - 12.4
+     - 12,600
+   * - placement against extracted (registers)
+     - 3.9
+     - 42.9
+     - 12,599
+   * - placement against global route (memory inputs)
+     - 21.4
+     - 21.4
+     - 98
+   * - global route against extracted (memory inputs)
+     - 14.1
+     - 18.4
+     - 104
+
+The margins follow from it:
+
+- After the tree and at global routing, 5 ps (``HOLD_SLACK_MARGIN``). It
+  covers 99% of the register ends against both later views. The few ends
+  that lose more are repaired by the next stage, which sees their wires.
+- The memory clock pins keep their 20 ps of extra hold uncertainty at both
+  stages, since the memory inputs move by up to 21 ps between the estimates
+  and the routes.
+- In the clock ECO, 3 ps. Sign-off extracts the same layout with the same
+  rules, and on the release layout it read the worst hold end 0.24 ps lower
+  than the flow (+9.7 against +9.94 ps). The rest covers the wires of the
+  repair's own buffers, which are timed before they are routed.
 
 Skew schedule
 -------------

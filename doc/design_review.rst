@@ -7,7 +7,9 @@ the plan before any design work. Rows S1 to S6 come from a second reading of
 the plan, and were settled in the specification and checked against the
 design as it was built. Rows C1 to C6 come from a reading of the clock ECO
 stage against the requirements and the clocking document, on the logs of flow
-runs 23 to 26; their fixes are open. The test or run named in each row passes
+runs 23 to 26. Their fixes are covered by flow runs e1 to e3 and the clock
+ECO trials on flow run 21's layout, and what is left of a row is named in
+it. The test or run named in each row passes
 on the design unless the row says it is not run yet or is open.
 
 .. list-table::
@@ -174,12 +176,17 @@ on the design unless the row says it is not run yet or is open.
        75.2 ps pin, so sign-off's 60 ps clock-pin limit seems not to cover
        macro pins, and no check bounds their slew.
      - moderate
-     - Open in this release. Time the slew at the typical corner in the stage (the typical
-       libraries as a third scene) and bound it there. Check the slew again
-       after a delay stage goes in, and check every pin in every round, not
-       only those outside the aim. Put no large leaf behind a BUFx2 stage.
-     - Typical-corner slew column in the stage's pin table, with the stage
-       failing above the bound; sign-off ``clocks`` on the ECO output.
+     - The stage times the macro clock pins at the typical corner as a third
+       corner, bounds their slew there at 60 ps, checks every leaf size and
+       the leaf behind each new delay stage against it, and moves the leaf
+       of a pin above it beside the pin. ``make clock-targets`` fails on the
+       final database when a macro clock pin is above 60 ps at the typical
+       corner, and was seen to fail with the bound lowered to 50 ps. On flow
+       run e3 the worst pin is 59.1 ps (the stage had found 84.5 ps at
+       ``band[1].set[0].half[1]`` before its edits).
+     - Flow run e3, clock targets and the stage's JSON; run record
+       "Layout 4: hold repair where needed, clock ECO judged on the routed
+       layout".
    * - C2
      - The hold repair pads ends that already meet its margin. On flow run
        26 only one end was negative before the repair (WNS and TNS both
@@ -191,10 +198,14 @@ on the design unless the row says it is not run yet or is open.
        before the stage. By default the repair also pads ends that meet the
        margin narrowly.
      - moderate
-     - Open in this release. Repair with ``-hold_missed_only`` (or cap it with
-       ``-max_buffer_percent``). Log the hold-buffer share after the stage.
-     - Area targets on the ECO output (hold buffers under 7%), the stage's
-       count of cells added, sign-off hold at FF.
+     - Every hold repair pads only the ends that miss its margin
+       (``-hold_missed_only``). The margins come from the parasitic
+       differences measured on flow run 26 (clocking document, "Hold
+       margins"): 5 ps after the tree and on global routes, 3 ps in the ECO.
+       Each stage logs the hold-buffer count and share. On flow runs e1 and
+       e3 the stages add 7,755, 669 and 38 buffers (were 10,084, 3,229 and
+       1,163), and hold buffers are 3.68% of the cell area (were 6.20%).
+     - Flow run e3, area targets; sign-off slack run e3 for hold at FF.
    * - C3
      - Taking out a tree stage leaves the leaf where it stands, so the
        higher net gets the long wire. The estimated gain is then far off,
@@ -209,12 +220,17 @@ on the design unless the row says it is not run yet or is open.
        round 8 only measures. A pin 16 ps late can then end 26 ps early,
        outside 15 ps. Flow run 26 never took this path.
      - moderate
-     - Open in this release. Move the leaf beside the higher net's driver, as the tree stage does,
-       and time the new wire before keeping the change. Restructure only
-       while a later round is left. Keep each pin's best state and undo any
-       edit that leaves it further off.
-     - A run on a layout with a late pin (flow run 21) that logs the
-       estimated and the achieved gain; clock targets on it.
+     - The leaf is moved halfway from the higher net's driver to the pin,
+       and each edit is judged on the next extraction and undone when its pin
+       ends further off, so every pin keeps its best state. Structural edits
+       stop two rounds before the last. On flow run 21's layout (ECO trial
+       4) ``band[2].set[0].half[0]`` was moved for an estimated 41.5 ps and
+       gained 26.2 ps (+16.8 to −9.4 ps), and ``band[3].set[0].half[1]``
+       gained 16.2 of 24.5 ps. ``band[1].set[0].half[1]`` gained 11.3 of
+       33.1 ps but pushed a neighbour out and was undone. It stays 27.0 ps
+       late, outside the 15 ps target, which is open.
+     - ECO trials 3 and 4 on flow run 21's routed layout, with clock targets
+       on trial 3's result (worst 28.7 ps, as the stage's JSON gave).
    * - C4
      - A pin that sizing leaves between 6 and 10 ps off only gets the same
        size again, and the loop has no check for a round that changes
@@ -224,11 +240,11 @@ on the design unless the row says it is not run yet or is open.
        with 4 pins outside its 6 ps aim (worst 8.03 ps, inside the 15 ps
        target). Flow run 23 held one pin at +9.2 ps for five rounds.
      - minor
-     - Open in this release. Stop after a round that changes no cell. For pins in that band, try a
-       delay stage with a new size (early pins) or a leaf move (late pins),
-       and keep it only if it times better.
-     - Stage log: rounds end after a round with no change, and the JSON
-       counts the pins outside the aim.
+     - The rounds stop after a round that changes no cell. A pin that
+       sizing does not change gets a delay stage or a leaf move, judged as
+       above. Flow run e3 stopped after round 7 with one pin 6.8 ps off, and
+       ECO trial 3 on run 21 after round 5.
+     - Stage log and JSON (``clock_eco__rounds``, ``clock_eco__outside__pins``).
    * - C5
      - Each edit is judged on its own pin only, and its input net is
        re-routed in full, but tree nets are shared. ``clknet_6_14__f_clk_core``
@@ -243,11 +259,13 @@ on the design unless the row says it is not run yet or is open.
        in round 3. An edit in the last editing round that pushes a neighbour
        out is left in place. Register skew held this time (38.0 ps).
      - minor
-     - Open in this release. Time the other macro pins and gates on the same net, and on the net
-       above, with each trial. Edit the pins of one net together. For a
-       resize alone, keep the wire of the tree net.
-     - Stage log of pins pushed out by other edits; clock targets (skew and
-       schedule) on the ECO output.
+     - Each edit records the macro pins and clock gates on its tree net and
+       the net above, and is undone when one of those macro pins leaves the
+       6 ps aim or a gate moves by more than 6 ps, unless the edit brings
+       its own pin inside 15 ps and every neighbour stays inside 15 ps. Flow
+       run e3 undid 6 edits for that. A resize still routes its nets again
+       in full, which is open.
+     - Stage log of pins pushed out; clock targets on flow run e3.
    * - C6
      - The schedule figures (the pin table and
        ``clock_eco__worst__error``) are taken before the setup and hold
@@ -257,9 +275,8 @@ on the design unless the row says it is not run yet or is open.
        check on the final layout agreed (8.1 against 8.03 ps), but the JSON
        can disagree with the database that is handed on.
      - minor
-     - Open in this release. Run the setup repair with ``-skip_last_gasp`` (or mark the clock
-       cells dont_touch during the repairs), and take the schedule figures
-       after the repairs.
-     - Clock targets on the final database against the stage's JSON
-       figure.
-
+     - The setup repair runs with ``-skip_last_gasp``, the clock cells are
+       dont_touch during both repairs, and the pin table and worst error
+       are taken after them. On flow run e3 the JSON's 6.76 ps matches the
+       6.8 ps of ``make clock-targets`` on the final database.
+     - Clock targets on flow run e3 against the stage's JSON.

@@ -111,6 +111,16 @@ figures of later stages and are empty until those stages run.
      - 0
      - 43,874 (65%)
      - layout-3.rst
+   * - layout 4, flow run e3
+     - see layout-4.rst
+     - routed, ECO with repair, flow's report with derates
+     - +2.0
+     - 0
+     - +3.1
+     -
+     - 0
+     - not measured
+     - layout-4.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
