@@ -346,7 +346,7 @@ must cover how much that view overstates hold against the next view and
 against sign-off's extraction. Every repair pads only the ends that miss its
 margin (``-hold_missed_only``), since each later stage repairs again.
 
-We measured the views on flow run 26's own databases (margin trial 1). The
+The views were compared on flow run 26's own databases (margin trial 1). The
 database after global routing was timed at the fast corner with the derates,
 once on placement estimates and once on its global routes, and the routed
 database once on its extracted parasitics. For every end with at most 20 ps

@@ -112,7 +112,7 @@ figures of later stages and are empty until those stages run.
      - 43,874 (65%)
      - layout-3.rst
    * - layout 4, flow run e3
-     - see layout-4.rst
+     - dd1cc5b
      - routed, ECO with repair, flow's report with derates
      - +2.0
      - 0

@@ -3,8 +3,8 @@ Layout 4: hold repair where needed, clock ECO judged on the routed layout
 
 This record covers flow runs e1 to e3 (``make final`` on 4 threads), margin
 trial 1 on flow run 26's databases, and clock ECO trials 3 and 4 on flow run
-21's routed layout (commit 18b3213, rebuilt to ``make route``). Run e3 is
-the layout that the checks below were run on.
+21's routed layout (commit 18b3213, rebuilt to ``make route``). Run e3, at
+commit dd1cc5b, is the layout that the checks below were run on.
 
 Hold repair only where needed
 -----------------------------
