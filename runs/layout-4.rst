@@ -124,6 +124,10 @@ Checks on run e3
 ----------------
 
 ``make clock-targets`` passed, with every macro clock pin within 6.8 ps of
-its offset (the JSON gives 6.76 ps) and the worst typical slew 59.1 ps. The
-same check with ``LIMIT_MACRO_CLOCK_SLEW_PS=50`` on trial 3's result failed
-on seven pins, as it must.
+its offset (the JSON gives 6.76 ps) and the worst typical slew 59.1 ps.
+With ``LIMIT_MACRO_CLOCK_SLEW_PS=50`` the same target failed on run e3's
+final database (``clock slew at most 50 ps ... worst 59.1 ps``), and on
+trial 3's result on seven pins, as it must. ``make area-targets`` passed
+(hold buffers 3.68%), and so did ``make route-check`` (no router violation or
+antenna, flow setup +2.03 ps and hold +3.08 ps), ``make scan-flush`` (50 of
+50 chains) and ``make equiv`` (equivalent in 46 s).
