@@ -393,7 +393,9 @@ The margins follow from it:
 - In the clock ECO, 3 ps. Sign-off extracts the same layout with the same
   rules, and on the release layout it read the worst hold end 0.24 ps lower
   than the flow (+9.7 against +9.94 ps). The rest covers the wires of the
-  repair's own buffers, which are timed before they are routed.
+  repair's own buffers, which are timed before they are routed. On flow run
+  e3 sign-off read hold 2.0 ps lower than the flow (+1.1 against +3.08 ps),
+  so this margin has little to spare.
 
 Skew schedule
 -------------

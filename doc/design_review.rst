@@ -205,7 +205,9 @@ on the design unless the row says it is not run yet or is open.
        Each stage logs the hold-buffer count and share. On flow runs e1 and
        e3 the stages add 7,755, 669 and 38 buffers (were 10,084, 3,229 and
        1,163), and hold buffers are 3.68% of the cell area (were 6.20%).
-     - Flow run e3, area targets; sign-off slack run e3 for hold at FF.
+       Sign-off's slack check on run e3 gives hold +1.1 ps at FF (was
+       +9.7 ps) and setup +6.0 ps at SS (was +4.8 ps).
+     - Flow run e3, area targets; sign-off slack run e3 (``--only slack``).
    * - C3
      - Taking out a tree stage leaves the leaf where it stands, so the
        higher net gets the long wire. The estimated gain is then far off,

@@ -49,6 +49,12 @@ move by up to 21 ps between the placement estimate and the global routes.
    * - flow setup at SS, with derates
      - +4.98 ps
      - +2.03 ps
+   * - sign-off hold at FF, both modes
+     - +9.7 ps
+     - +1.1 ps (sign-off slack run e3)
+   * - sign-off setup at SS, func
+     - +4.8 ps
+     - +6.0 ps (sign-off slack run e3)
    * - worst macro clock pin off its offset
      - 8.1 ps
      - 6.8 ps
@@ -60,7 +66,10 @@ move by up to 21 ps between the placement estimate and the global routes.
      - 40.4 ps
 
 The 49 hold buffers before the tree stage come from the placement repair, as
-in run 26. Setup at SS dropped from +4.98 to +2.03 ps. The setup repair now
+in run 26. Sign-off's own extraction read hold 2.0 ps lower than the flow on
+run e3, against 0.24 ps on run 26, so the ECO's 3 ps margin is about what
+that gap needs. The worst sign-off hold path runs from band 3's
+``read_register[50]`` into ``u_output_fifo.entry[2].data[243]``. Setup at SS dropped from +4.98 to +2.03 ps. The setup repair now
 runs with ``-skip_last_gasp`` and with the clock cells dont_touch, and it
 changed no cell, so the 3 ps aim is not met in the flow's view.
 
@@ -130,4 +139,6 @@ final database (``clock slew at most 50 ps ... worst 59.1 ps``), and on
 trial 3's result on seven pins, as it must. ``make area-targets`` passed
 (hold buffers 3.68%), and so did ``make route-check`` (no router violation or
 antenna, flow setup +2.03 ps and hold +3.08 ps), ``make scan-flush`` (50 of
-50 chains) and ``make equiv`` (equivalent in 46 s).
+50 chains) and ``make equiv`` (equivalent in 46 s). Sign-off was run for slack only
+(``signoff run signoff/cerredo_cfr.toml --only slack``); its other checks,
+``clocks`` among them, were not run on this layout.
