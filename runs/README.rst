@@ -141,6 +141,16 @@ figures of later stages and are empty until those stages run.
      - 0
      - 42,901 (63%)
      - scan-order.rst
+   * - layout 4, flow run e3
+     - dd1cc5b
+     - routed, ECO with repair, flow's report with derates
+     - +2.0
+     - 0
+     - +3.1
+     -
+     - 0
+     - not measured
+     - layout-4.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
