@@ -397,3 +397,109 @@ read path gains 25 ps of setup. The request register launches at the mean and
 the macro captures 25 ps sooner, so that path loses 25 ps of setup and gains
 25 ps of hold. The register beside the macro loses 25 ps of hold, against a
 clock-to-output of 218 ps.
+
+Port registers across corners
+-----------------------------
+
+The port budgets count from the mean clock arrival, and sign-off takes as
+reference the register nearest that mean, one corner at a time. A port
+register therefore has to sit at the mean at both corners, not only at one.
+Cell delay on this tree grows by about 1.8 times from FF to SS while wire
+delay hardly changes, so a branch with more wire or fewer cells than the
+average would drift away from the mean from one corner to the other.
+
+The two skid entries of the sequencer link (``u_west_link.entry[0]`` and
+``entry[1]``, 128 flops each) have a clock gate each, fed from the
+``clk_core`` tree five or six buffers below the root, with three or two
+buffers after the gate. The reference registers sit behind the engine's band
+gates, four buffers below the root with four after the gate. Every one of
+these paths has nine cells, the gate included, and about 40 ps of wire.
+The arrivals below were timed on flow run 26 with the sign-off libraries and
+the extracted parasitics, one corner a session, midway between early and late
+arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - registers
+     - SS, ps
+     - FF, ps
+   * - ``clk_core`` mean, and its reference register
+     - 298.0
+     - 181.3
+   * - ``entry[0]`` (128)
+     - 295.4 (291.8 to 300.1)
+     - 181.3 (178.5 to 184.4)
+   * - ``entry[1]`` (128)
+     - 299.3 (290.0 to 303.5)
+     - 183.2 (175.9 to 186.6)
+   * - link control (``seq_ready``, pointers, valid flags)
+     - 294.8 (288.4 to 297.4)
+     - 179.5 (175.5 to 181.5)
+   * - ``clk_dac`` mean, and its reference register
+     - 248.9
+     - 150.5
+   * - DAC output registers (258)
+     - 248.7 (245.5 to 255.8)
+     - 150.6 (146.8 to 155.7)
+   * - ``dac_credit`` register
+     - 249.8
+     - 149.2
+
+Without derates, the late arrival at the reference is 260 ps of cells and
+46 ps of wire at SS, and 145 and 40 ps at FF. At ``entry[1].data[106]`` it is
+255 and 44 ps at SS, and 139 and 43 ps at FF. The entries are on the mean at
+both corners, within their own spread of about 13 ps, and so are the DAC
+registers. A branch of their own would not move them closer.
+
+The margin of the sequencer inputs goes elsewhere. A port path launches from
+an input delay that counts from the reference pin, so the timer gives no
+reconvergence credit for the tree buffers that the reference and the entry
+share. Setup at SS then compares the reference's late arrival with the
+entry's early one, and hold at FF the reverse. With the 5% derates this early
+and late spread is about 47 ps at the reference at SS and 26 ps at FF. That
+is what the run record "Layout 3" (section "Port paths of the sequencer
+link") reads as an entry 42 ps before the reference at SS and 28.7 ps after
+it at FF. On ``seq_data[106]`` into ``entry[1]``, setup at SS is +6.2 ps with
+the derates and +42.2 ps without.
+
+Hold at FF needs up to 45 ps of delay on these inputs, which the repair
+builds from hold buffers, 681 of them on the 129 inputs of run 26. A hold
+buffer is about twice as slow at SS as at FF, so every picosecond of hold at
+FF costs two of setup at SS. The chains are built mostly of ``BUFx4`` at about
+14 ps each at FF, and the chain before the fork to the two entries is sized for
+the flop that needs the most. They leave 11 to 27 ps of hold at FF against
+the 10 ps repair margin (median 19.6 ps), and the inputs with the least setup
+at SS are those with the most hold to spare: ``seq_data[106]`` has +6.2 ps of
+setup and +25.3 and +27.9 ps of hold on its two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports, flow run 26
+     - setup at SS, worst (median), ps
+     - hold at FF, worst (median), ps
+   * - ``seq_data``, ``seq_valid``
+     - +6.2 (+15.7)
+     - +11.3 (+20.7)
+   * - ``seq_ready``
+     - +70.3
+     - +24.1
+   * - ``dac_credit``
+     - +336.5
+     - +32.9
+   * - ``dac_data``, ``dac_valid``, ``dac_block``
+     - +193.7 (+310.1)
+     - +41.8 (+80.2)
+
+The setup margin of the sequencer inputs is therefore set by the size of the
+hold chains, not by the tree. Taking out the hold buffers that FF hold can
+spare (78), and making 418 others faster, with about 10 ps of hold left
+(9.2 ps at the worst), was tried as an estimate on run 26 without routing
+again. It raised the median
+setup at SS from +15.7 to +31.6 ps, but the worst only to +9.1 ps, because
+the shared part of a chain has to serve the entry flop with less hold. The
+DAC ports have more than 190 ps of setup and 30 ps of hold to spare and
+need no change.
