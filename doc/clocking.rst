@@ -458,7 +458,9 @@ an input delay that counts from the reference pin, so the timer gives no
 reconvergence credit for the tree buffers that the reference and the entry
 share. Setup at SS then compares the reference's late arrival with the
 entry's early one, and hold at FF the reverse. With the 5% derates this early
-and late spread is about 47 ps at the reference at SS and 26 ps at FF. That
+and late spread is about 47 ps at the reference at SS and 26 ps at FF, and
+17 ps of it at SS remain without derates, from the early and late delay
+calculation. That
 is what the run record "Layout 3" (section "Port paths of the sequencer
 link") reads as an entry 42 ps before the reference at SS and 28.7 ps after
 it at FF. On ``seq_data[106]`` into ``entry[1]``, setup at SS is +6.2 ps with
@@ -498,8 +500,8 @@ The setup margin of the sequencer inputs is therefore set by the size of the
 hold chains, not by the tree. Taking out the hold buffers that FF hold can
 spare (78), and making 418 others faster, with about 10 ps of hold left
 (9.2 ps at the worst), was tried as an estimate on run 26 without routing
-again. It raised the median
-setup at SS from +15.7 to +31.6 ps, but the worst only to +9.1 ps, because
-the shared part of a chain has to serve the entry flop with less hold. The
+again. It raised the median setup at SS from +15.7 to +31.6 ps, but the
+worst only to +9.1 ps, because the shared part of a chain has to serve the
+entry flop with less hold. The
 DAC ports have more than 190 ps of setup and 30 ps of hold to spare and
 need no change.
