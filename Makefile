@@ -29,7 +29,8 @@ help:
 	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
 	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
 	@echo "ci                              the checks of continuous integration"
-	@echo "route clock-eco final           detailed routing and fill, the clock ECO, final database and GDS"
+	@echo "route clock-eco port-hold final detailed routing and fill, the clock ECO, the sequencer hold chains,"
+	@echo "                                final database and GDS"
 	@echo "route-check equiv scan-flush    the routed layout's DRC and slack, equivalence, scan shift"
 	@echo "clock-targets area-targets      insertion delay, skew and schedule; hold buffers, SLVT, outline"
 	@echo "views                           hand-off views: LEF, Liberty per corner, SDC per mode, netlist, SPEF, GDS, DEF, database, skew schedule"
@@ -171,7 +172,7 @@ $(ROUTE_DEF): $(STAMP_DIR)/route.sha
 # Clock ECO: the skew schedule trimmed on the extracted routed layout
 
 ECO_HOOKS := flow/config.mk flow/clock_eco.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC)
-ECO_DEF := $(RESULTS)/6_1_fill.def
+ECO_DEF := $(RESULTS)/5_4_clock_eco.def
 
 .PHONY: clock-eco
 clock-eco: $(ECO_DEF)
@@ -181,6 +182,22 @@ $(STAMP_DIR)/clock_eco.sha: $(ROUTE_DEF) $(ECO_HOOKS) tools/flow.mk FORCE
 
 $(ECO_DEF): $(STAMP_DIR)/clock_eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco
+	ODB=$(RESULTS)/5_4_clock_eco.odb DEF=$@ $(PNR) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# Hold chains of the sequencer inputs trimmed on the extracted routed layout
+
+PORT_HOLD_HOOKS := flow/config.mk flow/port_hold.tcl $(DERATES_SDC)
+PORT_HOLD_DEF := $(RESULTS)/6_1_fill.def
+
+.PHONY: port-hold
+port-hold: $(PORT_HOLD_DEF)
+
+$(STAMP_DIR)/port_hold.sha: $(ECO_DEF) $(PORT_HOLD_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+$(PORT_HOLD_DEF): $(STAMP_DIR)/port_hold.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_hold.tcl RUN_LOG_NAME_STEM=5_5_port_hold
 	ODB=$(RESULTS)/6_1_fill.odb DEF=$@ $(PNR) flow/write_def.tcl
 
 # ---------------------------------------------------------------------------
@@ -193,10 +210,10 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 .PHONY: final
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(STAMP_DIR)/final.sha: $(ECO_DEF) $(FINAL_HOOKS) tools/flow.mk FORCE
+$(STAMP_DIR)/final.sha: $(PORT_HOLD_DEF) $(FINAL_HOOKS) tools/flow.mk FORCE
 	$(update_stamp)
 
-# The clock ECO writes the database that the final report starts from.
+# The sequencer hold step writes the database that the final report starts from.
 # Sign-off reads the layout from these copies.
 $(FINAL_GDS): $(STAMP_DIR)/final.sha
 	$(ORFS) do-6_report do-gds
@@ -429,6 +446,7 @@ ci:
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports \
 	  $(STAMP_DIR)/floorplan.sha $(STAMP_DIR)/place.sha $(STAMP_DIR)/cts.sha $(STAMP_DIR)/grt.sha \
-	  $(STAMP_DIR)/route.sha $(STAMP_DIR)/clock_eco.sha $(STAMP_DIR)/final.sha
+	  $(STAMP_DIR)/route.sha $(STAMP_DIR)/clock_eco.sha $(STAMP_DIR)/port_hold.sha \
+	  $(STAMP_DIR)/final.sha
 clean:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMP_DIR)

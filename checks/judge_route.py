@@ -18,6 +18,8 @@ CHECKS = [
     ("detailedroute__antenna__violating__nets", "5_2_route.json", 0, "router-antenna"),
     ("clock_eco__route__drc_errors", "5_4_clock_eco.json", 0, "router-drc"),
     ("clock_eco__antenna__violating__nets", "5_4_clock_eco.json", 0, "router-antenna"),
+    ("port_hold__route__drc_errors", "5_5_port_hold.json", 0, "router-drc"),
+    ("port_hold__antenna__violating__nets", "5_5_port_hold.json", 0, "router-antenna"),
     ("finish__timing__drv__max_slew", "6_report.json", 0, "cerredo_cfr:electrical:slew"),
     ("finish__timing__drv__max_cap", "6_report.json", 0, "cerredo_cfr:electrical:cap"),
     ("finish__timing__drv__max_fanout", "6_report.json", 0, "cerredo_cfr:electrical:fanout"),
@@ -51,7 +53,7 @@ def main():
     try:
         keys = pending_keys(args.pending)
         metrics = {}
-        for name in {"5_2_route.json", "5_4_clock_eco.json", "6_report.json"}:
+        for name in {"5_2_route.json", "5_4_clock_eco.json", "5_5_port_hold.json", "6_report.json"}:
             metrics[name] = json.loads((args.logs / name).read_text())
     except (OSError, ValueError) as error:
         print(f"FAIL  cannot read the flow's results: {error}")

@@ -353,6 +353,5 @@ close $channel
 if { ![design_is_routed] } {
   error "clock ECO: nets are left without wires"
 }
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_clock_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_clock_eco.sdc
