@@ -7,10 +7,12 @@ set_propagated_clock [all_clocks]
 source $::env(CFR_DERATES)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold at FF is kept at 5 ps or more on every sequencer input. The margin
-# covers the difference between this extraction and sign-off's, as the clock
-# ECO's hold repair does.
-set margin 5.0
+# Hold at FF is kept at 6 ps or more on every sequencer input. 5 ps covers
+# the difference between this extraction and sign-off's, as in the clock
+# ECO's hold repair. The other 1 ps is there because these constraints keep
+# the reference register chosen at the tree stage, which reads every
+# sequencer input 0.5 ps later at FF than the register that sign-off picks.
+set margin 6.0
 
 # An estimated tap must leave this much more, for the load that moves with it
 set guard 0.5
@@ -361,7 +363,8 @@ route_changes
 extract_layout
 
 # Registers left short of the margin get hold buffers back from the repair.
-# The rest of the design met 5 ps in the clock ECO, so only they are touched.
+# The repair takes every end under the margin, and the clock ECO leaves the
+# rest of the design with more than that (9.9 ps on flow run 26).
 set short {}
 dict for {name slack} [endpoint_slacks [concat {*}[lmap port $port_names {port_ends $port}]] min fast] {
   if { $slack < $margin } {
