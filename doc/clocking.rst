@@ -505,3 +505,72 @@ worst only to +9.1 ps, because the shared part of a chain has to serve the
 entry flop with less hold. The
 DAC ports have more than 190 ps of setup and 30 ps of hold to spare and
 need no change.
+
+Hold chains of the sequencer inputs
+-----------------------------------
+
+A stage between the clock ECO and the final report (``make port-hold``,
+``flow/port_hold.tcl``) trims these chains on the routed and extracted
+layout, timed at both corners. Every register input of ``seq_data`` and
+``seq_valid`` takes its data from the earliest net of its chain (the port
+net or the output of a hold buffer) where hold at FF still meets the
+margin, so the two entry flops of a port get a tap each. Buffers left
+without loads are removed. The last buffer before each flop is then tried
+as ``BUFx2``, ``BUFx3`` and ``BUFx4``, and a size stays only where setup at
+SS gets better and hold at FF stays at the margin on every flop of the port.
+The changed cells are legalised with the rest locked, their nets routed
+again, and the layout extracted again. A flop that ends short of the margin
+gets hold buffers back from the repair. The stage stops with an error if a
+sequencer input ends under the margin or the worst slack of any other path
+group gets worse.
+
+The hold margin is 6 ps at FF, on top of the 8 ps hold uncertainty. 5 ps of
+it covers the difference between the flow's extraction and sign-off's,
+which was 1.4 ps on the sequencer setup and 0.2 ps on the worst hold of run
+26, as in the clock ECO's own hold repair. The other 1 ps covers the
+reference register. The flow's constraints keep the one chosen at the tree
+stage, while sign-off takes the register nearest the mean on the routed
+layout at each corner. On this layout that reads every sequencer input
+0.5 ps later at FF in the flow than in sign-off. With a 5 ps margin (port
+hold run 1) the port timing showed 4.9 ps of hold on ``seq_data[113]``.
+
+Port hold run 1 rebuilt the clock ECO on run 26's routed layout, with the
+same figures as before, and port hold run 2 ran the new stage and the final
+report after it. The stage moved 211 flops to earlier taps, removed
+131 buffers (80 of them hold buffers) and resized 118. The figures below
+come from the port timing on the final database with the flow's extraction
+and sign-off's constraints, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sequencer inputs
+     - flow run 26
+     - port hold run 2
+   * - setup at SS, worst
+     - +6.2 ps (``seq_data[106]``)
+     - +7.6 ps (``seq_valid``)
+   * - setup at SS, worst of ``seq_data``
+     - +6.2 ps
+     - +25.0 ps (``seq_data[3]``)
+   * - setup at SS, median of the 260 flops
+     - +15.7 ps
+     - +40.5 ps
+   * - hold at FF, worst (median)
+     - +11.3 ps (+20.7 ps)
+     - +5.5 ps (+9.8 ps)
+   * - hold buffers on the inputs
+     - 681
+     - 601
+
+Every ``seq_data`` input now has more than 20 ps of setup at SS.
+``seq_valid`` does not, and this stage cannot give it more. Its path runs
+through the link's control logic (``NAND2x2``, then an ``AOI21xp5`` with a
+49 ps output slew at SS) into ``entry_valid[0]``, and its two hold buffers
+(``BUFx2``, about 10 ps each at FF and 20 ps at SS) sit after that gate,
+outside the port's buffer tree. It keeps 11.2 ps of hold at FF, so taking
+one off would leave about 1 ps, under the margin, and ``BUFx2`` is already
+the smallest size that may be used. The rest of the design keeps its
+figures: hold buffers are 6.17 % of the cell area (6.20 % on run 26), and
+the route check, clock and area targets and equivalence pass.

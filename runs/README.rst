@@ -111,6 +111,16 @@ figures of later stages and are empty until those stages run.
      - 0
      - 43,874 (65%)
      - layout-3.rst
+   * - port hold 2 (sequencer hold chains on run 26)
+     - e9c353d
+     - routed, ECO with repair, hold chain step, flow's report with derates
+     - +5.1
+     - 0
+     - +6.1
+     -
+     - 0
+     - 44,228 (65%)
+     - port-hold-1.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
