@@ -524,11 +524,11 @@ west to east like the scan pins. A chain never ends on the first stage of a
 synchroniser, and its last flop drives ``scan_out`` through a buffer placed
 beside it.
 
-Within a group we take the flops leaf net by leaf net, so that most shift
+Within a group the flops are taken leaf net by leaf net, so that most shift
 steps run between flops on one leaf of the tree, where the skew is a few ps
 and the flop's own clock to Q covers hold. A step from one leaf to the next
-should go to a clock that arrives no later than the last one. We price each
-such step at the fast corner as the capture clock's early arrival less the
+should go to a clock that arrives no later than the last one. Each such step
+is priced at the fast corner as the capture clock's early arrival less the
 launch clock's, plus 5% of both clock paths below the tree net that they
 share, since the derates apply there. The next leaf is the nearest one whose
 step costs nothing, taken from the leaves whose clocks arrive within 10 ps of
