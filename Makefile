@@ -175,7 +175,7 @@ $(ROUTE_DEF): $(STAMP_DIR)/route.sha
 # Clock ECO: the skew schedule trimmed on the extracted routed layout
 
 ECO_HOOKS := flow/config.mk flow/clock_eco.tcl flow/schedule_procs.tcl $(SKEW_SCHEDULE) $(DERATES_SDC) \
-  flow/hold_buffers.tcl
+  flow/hold_buffers.tcl flow/eco_route.tcl
 ECO_DEF := $(RESULTS)/5_4_clock_eco.def
 
 .PHONY: clock-eco
@@ -193,7 +193,7 @@ $(ECO_DEF): $(STAMP_DIR)/clock_eco.sha
 # ---------------------------------------------------------------------------
 # Hold chains of the sequencer inputs trimmed on the extracted routed layout
 
-PORT_HOLD_HOOKS := flow/config.mk flow/port_hold.tcl $(DERATES_SDC)
+PORT_HOLD_HOOKS := flow/config.mk flow/port_hold.tcl flow/eco_route.tcl flow/hold_buffers.tcl $(DERATES_SDC)
 PORT_HOLD_DEF := $(RESULTS)/6_1_fill.def
 
 .PHONY: port-hold

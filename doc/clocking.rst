@@ -390,12 +390,12 @@ The margins follow from it:
 - The memory clock pins keep their 20 ps of extra hold uncertainty at both
   stages, since the memory inputs move by up to 21 ps between the estimates
   and the routes.
-- In the clock ECO, 3 ps. Sign-off extracts the same layout with the same
+- In the clock ECO, 5 ps. Sign-off extracts the same layout with the same
   rules, and on the release layout it read the worst hold end 0.24 ps lower
-  than the flow (+9.7 against +9.94 ps). The rest covers the wires of the
-  repair's own buffers, which are timed before they are routed. On flow run
-  e3 sign-off read hold 2.0 ps lower than the flow (+1.1 against +3.08 ps),
-  so this margin has little to spare.
+  than the flow (+9.7 against +9.94 ps). The repair's own buffers are timed
+  before they are routed, and with a 3 ps margin sign-off read hold 2.0 ps
+  lower than the flow (+1.1 against +3.08 ps on flow run e3), so 5 ps is
+  kept to leave about 3 ps at sign-off.
 
 Skew schedule
 -------------

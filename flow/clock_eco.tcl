@@ -33,6 +33,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spef_file $::env(RESULTS_DIR)/5_4_clock_eco.spef
 set drc_file $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt
+set antenna_file $::env(REPORTS_DIR)/5_4_clock_eco_antennas.log
 file delete -force $drc_file
 set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -333,6 +334,8 @@ proc undo_move { leaf_name location tree_name upper_name upper_master upper_loca
   touch [$::block findInst [get_full_name $stage]]
 }
 
+source [file join [file dirname [info script]] eco_route.tcl]
+
 # Edits happen between these two. The rows are cleared of fillers and the
 # global router follows the edits; then the changed cells are legalised with
 # every other cell locked, their nets routed again and the rows filled.
@@ -351,33 +354,6 @@ proc close_changes {} {
   }
 }
 
-proc route_changes {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if { ![dict exists $::touched_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name [dict keys $::touched_nets] {
-    set net [$::block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::drc_file -droute_end_iter 64 -verbose 1
-  if { [check_antennas -report_file $::env(REPORTS_DIR)/5_4_clock_eco_antennas.log] } {
-    repair_antennas
-    detailed_route -output_drc $::drc_file -droute_end_iter 64 -verbose 1
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-}
 
 # Each edit is judged on the routed layout in the next round. One that leaves
 # its pin further off, or pushes a neighbour out of the aim, is undone and not
@@ -566,8 +542,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 # the launching register is early itself. The tree stage gave the memory
 # inputs 20 ps of extra hold margin for what routing would change; the
 # layout is routed and extracted now, so those pins go back to the clock's
-# own uncertainty and the derates are read again. Setup is repaired to 3 ps
-# first, for the paths that the derates show short.
+# own uncertainty and the derates are read again. Setup is repaired first,
+# to 8 ps: sign-off read the sequencer inputs up to 1.4 ps lower than the
+# flow, and the layout must keep at least the +4.8 ps of the release before.
 source [file join [file dirname [info script]] hold_buffers.tcl]
 source $::env(CFR_DERATES)
 unset_clock_uncertainty -setup -hold [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
@@ -612,12 +589,12 @@ proc repair_routed { args } {
 # Hold margin of the routed layout, which covers the difference from
 # sign-off's own extraction; derived in the clocking document under hold
 # margins. Only the ends that miss it are repaired.
-set hold_margin 3
+set hold_margin 5
 
 set setup_before [expr { [sta::worst_slack_cmd max] * 1e12 }]
 set hold_before [expr { [sta::worst_slack_cmd min] * 1e12 }]
 set hold_buffers_before [report_hold_buffers "before the clock ECO's repair"]
-set setup_cells [repair_routed -setup -setup_margin 3 -skip_last_gasp]
+set setup_cells [repair_routed -setup -setup_margin 8 -skip_last_gasp]
 set hold_cells [repair_routed -hold -hold_margin $hold_margin -hold_missed_only]
 set hold_after [expr { [sta::worst_slack_cmd min] * 1e12 }]
 set setup_after [expr { [sta::worst_slack_cmd max] * 1e12 }]

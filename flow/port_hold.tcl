@@ -192,34 +192,10 @@ proc touch_inst { inst } {
   }
 }
 
-# The changed cells are legalised with every other cell locked, their nets
-# routed again, and the rows filled
-proc route_changes {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if { ![dict exists $::touched_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name [dict keys $::touched_nets] {
-    set net [$::block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::drc_file -droute_end_iter 64 -verbose 1
-  if { [check_antennas -report_file $::antenna_file] } {
-    repair_antennas
-    detailed_route -output_drc $::drc_file -droute_end_iter 64 -verbose 1
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] hold_buffers.tcl]
+proc route_touched {} {
+  route_changes
   set ::touched_insts {}
   set ::touched_nets {}
 }
@@ -311,7 +287,7 @@ while { $found } {
   }
 }
 puts "port hold: $taps register inputs tapped earlier, $removed buffers removed ($removed_hold hold cells)"
-route_changes
+route_touched
 extract_layout
 
 # Sizes
@@ -359,7 +335,7 @@ foreach port $port_names {
   }
 }
 puts "port hold: $resized buffers resized"
-route_changes
+route_touched
 extract_layout
 
 # Registers left short of the margin get hold buffers back from the repair.
@@ -379,14 +355,14 @@ if { [llength $short] } {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin -skip_last_gasp
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_last_gasp
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
       touch_inst $inst
     }
   }
-  route_changes
+  route_touched
   extract_layout
 }
 
@@ -444,6 +420,7 @@ if { $worse } {
 if { ![design_is_routed] } {
   error "port hold: nets are left without wires"
 }
+report_hold_buffers "after the sequencer hold step"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_4_clock_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/5_4_clock_eco.sdc $::env(RESULTS_DIR)/6_final.sdc
