@@ -359,6 +359,15 @@ views-check-broken:
 route-check: $(FINAL_GDS)
 	$(PYTHON) checks/judge_route.py
 
+# The windows that sign-off's drc covered in several draws (one run of
+# `signoff run ... --only drc --seed N --out build/signoff-drc-N` a draw),
+# with the markers of each draw by rule
+DRC_RUNS ?= $(BUILD)/signoff $(wildcard $(BUILD)/signoff-drc-*)
+
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) checks/drc_windows.py $(DRC_RUNS) --columns 34 --rows 21
+
 # Equivalence of the routed netlist with the RTL, scan held off, and the same
 # on a copy with one gate changed, which must be found
 .PHONY: equiv equiv-broken
