@@ -7,9 +7,9 @@ the plan before any design work. Rows S1 to S6 come from a second reading of
 the plan, and were settled in the specification and checked against the
 design as it was built. Rows C1 to C6 come from a reading of the clock ECO
 stage against the requirements and the clocking document, on the logs of flow
-runs 23 to 26. Their fixes are covered by flow runs e1 to e3 and the clock
-ECO trials on flow run 21's layout, and what is left of a row is named in
-it. The test or run named in each row passes
+runs 23 to 26. Their fixes are covered by flow runs e1 to e3, the clock
+ECO trials on flow run 21's layout and flow run 28, the layout of release
+1.1, and what is left of a row is named in it. The test or run named in each row passes
 on the design unless the row says it is not run yet or is open.
 
 .. list-table::
@@ -183,7 +183,8 @@ on the design unless the row says it is not run yet or is open.
        final database when a macro clock pin is above 60 ps at the typical
        corner, and was seen to fail with the bound lowered to 50 ps. On flow
        run e3 the worst pin is 59.1 ps (the stage had found 84.5 ps at
-       ``band[1].set[0].half[1]`` before its edits).
+       ``band[1].set[0].half[1]`` before its edits), and on flow run 28
+       58.5 ps.
      - Flow run e3, clock targets and the stage's JSON; run record
        "Layout 4: hold repair where needed, clock ECO judged on the routed
        layout".
@@ -201,13 +202,17 @@ on the design unless the row says it is not run yet or is open.
      - Every hold repair pads only the ends that miss its margin
        (``-hold_missed_only``). The margins come from the parasitic
        differences measured on flow run 26 (clocking document, "Hold
-       margins"): 5 ps after the tree and on global routes, 3 ps in the ECO.
+       margins"): 5 ps after the tree, on global routes and in the ECO.
        Each stage logs the hold-buffer count and share. On flow runs e1 and
        e3 the stages add 7,755, 669 and 38 buffers (were 10,084, 3,229 and
        1,163), and hold buffers are 3.68% of the cell area (were 6.20%).
-       Sign-off's slack check on run e3 gives hold +1.1 ps at FF (was
-       +9.7 ps) and setup +6.0 ps at SS (was +4.8 ps).
-     - Flow run e3, area targets; sign-off slack run e3 (``--only slack``).
+       Sign-off's slack check on run e3 gave hold +1.1 ps at FF with a 3 ps
+       ECO margin, which went back to 5 ps. On flow run 28, with the scan
+       chains ordered on the tree, the stages add 3,201, 459 and 24 buffers,
+       the sequencer hold step takes 8 away, and hold buffers are 1.68%.
+       Sign-off gives hold +3.4 ps at FF and setup +11.6 ps at SS there.
+     - Flow runs e3 and 28, area targets; sign-off slack runs e3 and 28
+       (``--only slack``).
    * - C3
      - Taking out a tree stage leaves the leaf where it stands, so the
        higher net gets the long wire. The estimated gain is then far off,
@@ -244,8 +249,9 @@ on the design unless the row says it is not run yet or is open.
      - minor
      - The rounds stop after a round that changes no cell. A pin that
        sizing does not change gets a delay stage or a leaf move, judged as
-       above. Flow run e3 stopped after round 7 with one pin 6.8 ps off, and
-       ECO trial 3 on run 21 after round 5.
+       above. Flow run e3 stopped after round 7 with one pin 6.8 ps off,
+       ECO trial 3 on run 21 after round 5, and flow run 28 after round 6
+       with every pin inside the aim (worst 5.95 ps).
      - Stage log and JSON (``clock_eco__rounds``, ``clock_eco__outside__pins``).
    * - C5
      - Each edit is judged on its own pin only, and its input net is
@@ -265,8 +271,9 @@ on the design unless the row says it is not run yet or is open.
        the net above, and is undone when one of those macro pins leaves the
        6 ps aim or a gate moves by more than 6 ps, unless the edit brings
        its own pin inside 15 ps and every neighbour stays inside 15 ps. Flow
-       run e3 undid 6 edits for that. A resize still routes its nets again
-       in full, which is open.
+       run e3 undid 6 edits for that, and flow run 28 undid 11. A resize
+       still routes its nets again in full, and the pins of one net are not
+       edited together, which is open.
      - Stage log of pins pushed out; clock targets on flow run e3.
    * - C6
      - The schedule figures (the pin table and
@@ -280,5 +287,6 @@ on the design unless the row says it is not run yet or is open.
      - The setup repair runs with ``-skip_last_gasp``, the clock cells are
        dont_touch during both repairs, and the pin table and worst error
        are taken after them. On flow run e3 the JSON's 6.76 ps matches the
-       6.8 ps of ``make clock-targets`` on the final database.
-     - Clock targets on flow run e3 against the stage's JSON.
+       6.8 ps of ``make clock-targets`` on the final database, and on flow
+       run 28 5.95 ps matches 6.0 ps.
+     - Clock targets on flow runs e3 and 28 against the stage's JSON.

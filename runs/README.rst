@@ -161,10 +161,32 @@ figures of later stages and are empty until those stages run.
      - 0
      - 44,228 (65%)
      - port-hold-1.rst
+   * - flow run 27, the three changes together
+     - 47293bc
+     - routed, ECO with repair, sequencer hold step, stage reports with derates
+     - +3.6
+     - 0
+     - +5.2
+     - 2
+     - 0
+     - not measured
+     - release-1.1.rst
+   * - layout 5, flow run 28, the layout of release 1.1
+     - dc92987 (rebuilt in sign-off run 8)
+     - routed, ECO with repair, sequencer hold step, flow's report with derates
+     - +11.0
+     - 0
+     - +5.2
+     - 2, all with free tracks
+     - 0
+     - 43,116 (64%)
+     - release-1.1.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
 report timed without the on-chip variation derates up to run 24, and the hold
 figure of runs 12 to 24 includes the tree stage's 20 ps of extra uncertainty
 at the memory clock pins. Sign-off runs have records of their own
-(signoff-N.rst), with the release runs in signoff-6.rst and release-1.0.rst.
+(signoff-N.rst), with the release runs in signoff-6.rst, release-1.0.rst
+and release-1.1.rst (sign-off run 8, the release run and the draws of the
+DRC windows).
