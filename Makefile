@@ -27,7 +27,7 @@ help:
 	@echo "picture-routed picture-clock    the routed layout, and one band channel's clock nets"
 	@echo "floorplan-check                 placed design against the floorplan and scan targets"
 	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
-	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the placed design's constraints"
+	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the constraints before routing"
 	@echo "ci                              the checks of continuous integration"
 	@echo "route clock-eco port-hold final detailed routing and fill, the clock ECO, the sequencer hold chains,"
 	@echo "                                final database and GDS"
@@ -438,9 +438,10 @@ SIGNOFF_ARGS ?=
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-rtl
 
-# Constraints and taps on the placed design
-signoff-early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
+# Constraints and taps before routing, on the clock tree stage's database,
+# since the scan chains are stitched there and shift mode needs them
+signoff-early: $(CTS_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(CTS_DEF) --out $(BUILD)/signoff-early
 
 # The whole sign-off of the routed layout, then the project's own checks: the
 # targets that it does not measure, router DRC and the flow's slack, the feed
