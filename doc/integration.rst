@@ -9,10 +9,10 @@ in on the south edge. The ports and registers themselves are specified in
 "Interface of cerredo-cfr", and this note covers what the chip around the
 block must provide.
 
-The figures below were measured on the routed layout of flow run 26 at
-commit d94650b (run record "Layout 3: clock ECO for the skew schedule, power
-grid, derates after the tree"). The release build rebuilt that layout from a
-clean checkout with an identical DEF, and sign-off run 6 judges it. A new
+The figures below are those of release 1.1, the routed layout of flow run 28
+at commit dc92987 (run record "Release 1.1"), except where a table names
+flow run 26, the layout of release 1.0. Sign-off run 8 rebuilt flow run 28
+from a clean checkout with an identical DEF and judges it. A new
 layout moves the figures. ``make views`` writes the views into
 ``build/views/``, and ``make views-check`` prints the timing and latency
 tables of this note again at its end, so each release's figures can be taken
@@ -99,15 +99,15 @@ cerredo-cfr".
 The insertion delay inside the block, from an ideal rising edge at the clock
 pin, is given below. It is the routed tree with extracted parasitics and
 without derates, as the timing models' clock tree paths give it. The macro
-clock pins of ``clk_core`` run 25 ps early by the skew schedule. In flow run 26
-the schedule check finds them 19.9 to 33.1 ps early, every pin within 8.1 ps
+clock pins of ``clk_core`` run 25 ps early by the skew schedule. In flow run 28
+the schedule check finds them 19.4 to 31.0 ps early, every pin within 6.0 ps
 of the offset, so the schedule is met (the table ``skew_schedule.rst`` among the views). A slower
 edge at the pin adds to every figure, for example 16 ps on ``clk_core`` at the
 slow corner for an 80 ps edge. The figures in "Clocking of cerredo-cfr" are
 some 16 ps later on the mean (9 ps on the latest register), because they
 include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
 
-.. list-table:: Insertion delay from the clock pin, flow run 26 (ps)
+.. list-table:: Insertion delay from the clock pin, flow run 28 (ps)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -119,45 +119,45 @@ include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
      - macro clock pins
    * - ``clk_core``
      - slow
-     - 266.9
-     - 314.4
-     - 289.7
-     - 254.5 to 277.3
+     - 276.3
+     - 316.0
+     - 294.6
+     - 261.9 to 282.9
    * - ``clk_core``
      - fast
-     - 161.5
-     - 193.3
-     - 177.1
-     - 155.2 to 175.6
+     - 163.9
+     - 193.1
+     - 178.9
+     - 153.8 to 173.4
    * - ``clk_dac``
      - slow
-     - 216.2
-     - 235.5
-     - 224.4
+     - 217.1
+     - 236.3
+     - 226.5
      -
    * - ``clk_dac``
      - fast
-     - 134.4
-     - 149.1
-     - 141.1
+     - 137.4
+     - 150.3
+     - 144.5
      -
    * - ``clk_reg``
      - slow
-     - 54.0
-     - 61.1
-     - 57.6
+     - 55.5
+     - 62.2
+     - 58.9
      -
    * - ``clk_reg``
      - fast
-     - 34.7
-     - 39.0
-     - 36.7
+     - 35.2
+     - 39.2
+     - 37.0
      -
 
 Both copies have the same tree. The port budgets below count from the
 block's mean latency, so the chip's registers at the far end of a port path
-are balanced to the arrival at the block's clock pin plus that mean (290 ps
-at the slow corner and 177 ps at the fast one for ``clk_core``).
+are balanced to the arrival at the block's clock pin plus that mean (295 ps
+at the slow corner and 179 ps at the fast one for ``clk_core``).
 
 Port timing
 -----------
@@ -222,10 +222,12 @@ uncertainty. The sequencer link's far flops sit across the die beside the
 waveform memory, which is why it gets 65% of the period outside. Every output
 leaves a register, and ``seq_valid`` passes a single gate inside the block.
 The sequencer inputs reach their flops through chains of hold buffers, because
-at the fast corner those flops capture well after the reference register
-launches. Without the buffers hold would miss by 43.7 ps there. On flow run 26
-sign-off run 6 times the sequencer inputs at +4.8 ps of setup at the slow
-corner (``seq_data[106]``) and +10.6 ps of hold at the fast one.
+at the fast corner the derates put the capturing flops' late arrival well
+after the reference register's early one. Without the buffers hold would
+miss by 44.9 ps there on flow run 28, whose chains give each entry flop its
+own tap (501 hold cells on the 129 inputs, 681 on flow run 26). Sign-off run
+8 times the sequencer inputs at +11.6 ps of setup at the slow corner
+(``seq_valid``; ``seq_data[65]`` +15.0 ps), +4.8 ps on flow run 26.
 ``dac_credit`` passes a single hold buffer. In functional mode ``scan_en`` is
 held at 0, and the scan ports are checked for hold only.
 
@@ -498,10 +500,10 @@ The floorplan's IR estimate writes the points of each die for sign-off, so the
 points of a release come with its sign-off configuration. The chip's bump map
 over each copy of the block must give the same feed.
 
-Sign-off run 6 measured the static drop on flow run 26 from those points,
+Sign-off run 8 measured the static drop on flow run 28 from those points,
 taken as ideal 0.70 V sources, with the workload's activity. The block then
-draws 443 mW: 263 mW in the 32 buffer macros, 90 mW in the 8 history macros
-and 90 mW in the logic.
+draws 440 mW: 353 mW in the 40 macros, as on flow run 26, and 87 mW in the
+logic (90 mW on flow run 26).
 
 .. list-table::
    :header-rows: 1
@@ -593,9 +595,8 @@ parasitics other than through the routed timing that reads them.
 Open items
 ----------
 
-* Sign-off run 6 on flow run 26 is the release's sign-off. Every macro clock
-  pin now lies within 8.1 ps of the −25 ps offset, so the skew schedule no
-  longer stands open in the sign-off configuration.
-* Setup at the sequencer link's skid entries is the smallest margin of the
-  block, +4.8 ps at SS in sign-off run 6. Its worst hold is +9.7 ps at FF.
+* Sign-off run 8 on flow run 28 is the sign-off of release 1.1. Every macro
+  clock pin lies within 6.0 ps of the −25 ps offset.
+* Setup at the sequencer link's inputs is the smallest margin of the block,
+  +11.6 ps at SS in sign-off run 8. The block's worst hold is +3.4 ps at FF.
 * The views were not tried in a chip-level integration run.
