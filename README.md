@@ -115,7 +115,7 @@ the sign-off reports and the layout pictures.
 
 | release | commit of the sign-off runs | commit of the records (tag) | layout | record |
 |---|---|---|---|---|
-| 1.1 | dc92987, 1be42e7 | the commit that adds this row (`v1.1`) | flow run 28 | run record "Release 1.1" |
+| 1.1 | dc92987, 1be42e7 | 5ab1abf (`v1.1`) | flow run 28 | run record "Release 1.1" |
 | 1.0 | 282eeb3 | 4db9422 (`v1.0`) | flow run 26 | run record "Release 1.0" |
 
 Release 1.1:
