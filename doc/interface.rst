@@ -227,8 +227,9 @@ commits are delivered in order and none is lost.
    * - 0x00
      - ID
      - RO
-     - 0x4346_0008
-     - bits 31..16 0x4346, bits 7..0 the lane count (8)
+     - 0x4346_0108
+     - bits 31..16 0x4346, bits 15..8 the revision (0x01 from release
+       1.2 on; 0x00 in releases 1.0 and 1.1), bits 7..0 the lane count (8)
    * - 0x01
      - THRESHOLD1
      - RW
@@ -263,6 +264,13 @@ commits are delivered in order and none is lost.
        bit 1 ENGINE_BUSY: a block is in the engine;
        bits 31..16 BLOCKS: blocks started since the last core reset, modulo
        65536
+   * - 0x07
+     - CLIP_COUNT
+     - RO
+     - 0x0000_0000
+     - bits 15..0 PEAKS1: peaks of pass 1, bits 31..16 PEAKS3: peaks of
+       pass 3, both of the last block whose third pass has ended (see Clip
+       counts); from release 1.2 on (reads 0 in releases 1.0 and 1.1)
    * - 0x09
      - COMMITTED1
      - RO
@@ -310,6 +318,37 @@ needs a given block to take the settings either commits while the engine is
 idle and before that block's last sample set, or commits in the middle of the
 preceding block.
 
+Clip counts
+-----------
+
+CLIP_COUNT tells software how hard the block clips, so that it can set the
+thresholds. It is present from release 1.2 on; in releases 1.0 and 1.1
+address 0x07 was unused and read 0.
+
+A peak is a composite sample *m* with peak[m] as the Specification of
+cerredo-cfr, section "Signal processing", paragraph "Peaks", defines it,
+whatever its clip error (a peak whose excess times the gain rounds to 0
+counts too). A run that the carried run maximum joins across two
+``clk_core`` cycles has one peak and counts once.
+
+Each pass decides the peaks of 8192 consecutive composite samples: the
+samples of its 1024 composite cycles except the last sample of its last
+cycle, whose decision waits for the next block's first cycle, and, in its
+place, the last sample of the same pass of the block before (after a core
+reset that sample lies in the zero history and is never a peak). PEAKS1 is
+the number of peaks that pass 1 of a block decides, and PEAKS3 the number
+that pass 3 of the same block decides. Every sample of the stream is so
+counted in exactly one block. Two neighbouring samples are never both peaks
+(Specification of cerredo-cfr, section "Largest values"), so a pass counts at
+most 4096 peaks, and the 16-bit fields never wrap.
+
+Both fields always belong to one block. The counts of a block are taken in
+the ``clk_core`` domain when its third pass ends, held there, and copied to
+the register side as one 32-bit word behind a synchronised toggle. A read
+therefore never returns a mix of two blocks' counts, or one field of a block
+and 0 in the other, at any cycle of an update and at any reset of either
+side.
+
 Status timing
 -------------
 
@@ -344,6 +383,8 @@ at these edges.
    * - S+3092
      - ENGINE_BUSY falls, unless the next block started before this edge.
        From this edge on the block's result may drain.
+   * - S+3087
+     - the block's PEAKS1 and PEAKS3 are held in the ``clk_core`` domain
 
 For example, with the release at edge 1 and the last sample set accepted at
 edge 1483, the block starts at edge 1493 (the first start edge from 1491 on).
@@ -352,6 +393,18 @@ follows. A STATUS read taken at edge R reads ENGINE_BUSY 1 if edge R−2 of
 ``clk_reg`` lies after ``clk_core`` edge 1494 and not after edge 4585. A read
 whose edge R−2 lies between edges 1494 and 1495 shows ENGINE_BUSY 1 with the
 old BLOCKS.
+
+CLIP_COUNT has one register stage more on the register side. A read of
+CLIP_COUNT taken at the rising edge R of ``clk_reg`` returns the counts held
+in the ``clk_core`` domain at edge R−3, 30 ns earlier: the block's counts if
+edge R−3 of ``clk_reg`` lies after ``clk_core`` edge S+3087, the counts
+of the block before if edge R−3 lies before it. In the example above, a read
+whose edge R−3 lies after ``clk_core`` edge 4580 shows the block's
+counts, and a read whose edge R−3 lies before it the previous ones (0 if the
+block is the first since the core reset). The counts are held five edges
+before ENGINE_BUSY falls, so a CLIP_COUNT read made after a STATUS read that
+shows ENGINE_BUSY 0 for the block returns that block's counts. The same limit
+on silicon applies as for STATUS.
 
 Resets
 ------
@@ -415,6 +468,13 @@ edges at which the ports change.
        the release has ended
      - not affected
      - see below for the first reads after the release
+   * - CLIP_COUNT
+     - cleared: reads return 0 from the fourth rising edge of ``clk_reg``
+       after the assertion until the first block after the release has
+       ended its third pass (see Status timing)
+     - not affected
+     - kept: the counts are held on both sides through the reset, and the
+       first request taken after the release returns the last block's counts
 
 A word is never sent twice or in part. The first word sent after a DAC reset
 is word 0 of the next result to drain, with ``dac_block`` high. That is the
@@ -500,6 +560,17 @@ bench runs that check each are listed in the testbench's notes.
      - not carried out during the reset. If ``reg_req`` is still high after
        the release, it is taken from the third edge at which ``rst_reg_n``
        is high.
+   * - a CLIP_COUNT read while a block's counts are updated
+     - both fields of the old block if edge R−3 lies before ``clk_core``
+       edge S+3087, both of the new block if it lies after; never one
+       field of each
+   * - a CLIP_COUNT read during or right after a core reset
+     - the last block's counts or 0 in both fields; 0 from the fourth
+       ``clk_reg`` edge after the assertion on, until the first block after
+       the release has ended its third pass
+   * - a CLIP_COUNT read right after a register reset
+     - the last block's counts, from the first request taken after the
+       release; a block that ended during the reset shows as after any update
    * - a STATUS read right after a register reset
      - returns 0 in all three fields if taken at the third or fourth edge
        after the release; later reads show the core

@@ -1,0 +1,141 @@
+ECO 1 of cerredo-cfr: clip counts and ID revision
+=================================================
+
+This is the plan of the first engineering change order on release 1.1 (flow
+run 28). It adds the register CLIP_COUNT (0x07) and sets the ID's revision
+field to 0x01, as the Interface of cerredo-cfr, sections "Register port",
+"Clip counts", "Status timing", "Resets" and "Requests that meet", now
+define. Release 1.1's RTL, testbench, model and scripts stay as they are:
+``make`` still rebuilds flow run 28's database byte for byte, and the change
+is applied on a copy of that database by a scripted stage.
+
+Where the change lives
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - content
+   * - ``eco/rtl.patch``
+     - the RTL change, applied by ``make`` to a copy of ``rtl/`` in
+       ``build/eco/src/``
+   * - ``eco/model.patch``
+     - the reference model's clip counts, applied to a copy of ``model/``;
+       the patched model writes the vectors of the patched bench
+   * - ``eco/tb.patch``
+     - the bench's new runs and checks, applied to a copy of ``tb/``
+   * - ``flow/eco1.tcl`` and its helpers
+     - the ECO stage on flow run 28's final database
+   * - ``signoff/cerredo_cfr_eco1.toml``
+     - the ECO's sign-off configuration: the locked limits unchanged, the
+       patched synthesis, the patched bench, a ``[frozen]`` table and the
+       ECO's own goals
+
+Logic
+-----
+
+Core side (``clk_core``), in the composite section beside the peak detector,
+module ``cfr_clip_count``:
+
+* The peak detector's check stage (stage 9) already decides peak[m] for the
+  lanes of one composite cycle. Its eight decisions are registered as they
+  are, except lane 7 of a pass's last cycle, whose decision waits for the
+  next block. The pass history (one register bank per pass) gets one bit
+  more, whether that lane 7 led its run; when the same pass of the next
+  block enters (stage 8, first cycle) the restored lane 7 is a peak if it led
+  and its magnitude is not below the new lane 0, the same compare that
+  already picks its restored error. That decision is registered too and
+  added to the first cycle's count.
+* One stage adds the registered decisions (0 to 5 a cycle), and an
+  accumulator of 13 bits adds the cycles of a pass, restarting at its first
+  cycle. At the last cycle of pass 1 the sum goes to a held pass-1 count; at
+  the last cycle of pass 3 the held pass-1 count and the pass-3 sum go
+  together into the published 32-bit word, a published toggle flips and a
+  published valid level rises, all at one edge (S+3087).
+* A core reset clears the accumulator, the pass-1 count, the published
+  word, the toggle and the valid level at its first ``clk_core`` edge.
+
+Register side (``clk_reg``), in the register block:
+
+* Two-flop synchronisers take the published toggle and the published
+  valid level; a third flop on each keeps the last value seen. None of these
+  flops, and not the 32-bit copy, is reset by ``rst_reg_n``, so a register
+  reset loses nothing and the copy keeps following the core through it.
+* The copy is loaded with the published word when the synchronised toggle
+  differs from the last value seen or the synchronised valid level has just
+  risen, and cleared while the synchronised valid level is low. The word has
+  been stable for at least one ``clk_reg`` cycle when it is taken, and does
+  not change again for 3072 ``clk_core`` cycles (the next block's end) or
+  until a core reset, which clears word and level at the same edge.
+* Address 0x07 reads the copy; the ID constant gets revision 0x01.
+* After power-up the copy is unknown until the core reset has cleared the
+  valid level and it has crossed (three ``clk_reg`` edges); the resets of
+  power-up last at least 8 ``clk_reg`` cycles, so it reads 0 once the
+  register side is out of reset.
+
+Crossings, as sign-off's ``[[crossing]]`` rows: the published toggle and
+valid level are synchronisers (two stages, no gating); the published word is
+qualified data, captured only behind them.
+
+Scan and clock gating: the new flops are plain flops in synthesis, become
+scan flops in the ECO stage like all others, and join chains of their own
+clock: the ``clk_core`` flops spread over the shortest ``clk_core`` chains so
+that those 48 chains stay within one element of each other, the
+``clk_reg`` flops on the ``clk_reg`` chain. The 50 scan ports stay. Synthesis
+gives enabled registers their clock gates as elsewhere; the new gates hang
+on the nearest leaf of their clock's tree.
+
+The ECO stage
+-------------
+
+Each step saves a database in ``build/eco/flow/``.
+
+1. Patched synthesis of the copy in ``build/eco/src/`` with the release's
+   synthesis script, constraints and settings.
+2. Cone import: registers that are new, or whose fan-in differs between the
+   release's synthesis and the patched one, are the changed registers. For
+   each, its fan-in cone in the patched netlist, up to registers, ports,
+   macros and constants, is created in a copy of flow run 28's final
+   database (register names match; new gates and nets get an ``eco1_``
+   prefix), and the old cone's gates that no longer drive anything are
+   removed. New flops become scan flops.
+3. Placement: the fill is removed; every start cell is locked, each new cell
+   is put at the centre of the pins it connects to and the detailed placer
+   legalises only the new cells; the start cells are released afterwards.
+4. Scan: the new flops are stitched into chains of their clock as above.
+5. Clock: new flops and clock gates are connected to the nearest leaf net
+   of their clock; no tree cell is added or moved unless a clock slew limit
+   asks for it.
+6. Routing: global routing only for the nets whose pins changed (their
+   wires destroyed), then detailed routing of those nets.
+7. Repair: setup and hold at the ends that miss the release's derived
+   margins (setup 8 ps, hold 5 ps), with the clock cells dont_touch, then
+   routing of the changed nets again.
+8. Fill, the final report, DEF and GDS.
+
+``[frozen]`` starts at flow run 28's final database and keeps ports, pins,
+pin order and outline; placement and clock tree with the new cells, the
+removed dead gates and the clock pins of the new sinks as exceptions, each
+with its reason.
+
+Goals
+-----
+
+The goals (cells added, removed and moved, nets rerouted) are set from the
+patched synthesis's cone sizes before the first ECO run and are not
+loosened afterwards; the sign-off configuration holds them as
+``[[goal]]`` rows.
+
+Tests
+-----
+
+In the patched bench: the counts against the model on the workload, on a
+block with peaks joined across cycles and on a block with no peak; a read in
+every ``clk_reg`` cycle around an update; a core reset and a register reset
+in each ``clk_reg`` cycle around an update, each alone, with a read in the
+first cycle after each reset ends; the ID. Sign-off's mutants run on the
+ECO's configuration. The equivalence check proves the ECO's netlist equal to
+the patched RTL's synthesis; the scan flush shifts through all 50 chains of
+the ECO's netlist.
