@@ -9,8 +9,12 @@ design as it was built. Rows C1 to C6 come from a reading of the clock ECO
 stage against the requirements and the clocking document, on the logs of flow
 runs 23 to 26. Their fixes are covered by flow runs e1 to e3, the clock
 ECO trials on flow run 21's layout and flow run 28, the layout of release
-1.1, and what is left of a row is named in it. The test or run named in each row passes
-on the design unless the row says it is not run yet or is open.
+1.1, and what is left of a row is named in it. Rows E1 to E23 come from a
+reading of the plan of ECO 1 (the clip counts and the ID revision) with only
+the requirements, the interface document and that plan in hand, before the
+change was written; the plan and the interface were fixed as the rows say.
+The test or run named in each row passes on the design unless the row says it
+is not run yet or is open.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +256,8 @@ on the design unless the row says it is not run yet or is open.
        above. Flow run e3 stopped after round 7 with one pin 6.8 ps off,
        ECO trial 3 on run 21 after round 5, and flow run 28 after round 6
        with every pin inside the aim (worst 5.95 ps).
-     - Stage log and JSON (``clock_eco__rounds``, ``clock_eco__outside__pins``).
+     - Stage log and JSON (``clock_eco__rounds``,
+       ``clock_eco__outside__pins``).
    * - C5
      - Each edit is judged on its own pin only, and its input net is
        re-routed in full, but tree nets are shared. ``clknet_6_14__f_clk_core``
@@ -290,3 +295,197 @@ on the design unless the row says it is not run yet or is open.
        6.8 ps of ``make clock-targets`` on the final database, and on flow
        run 28 5.95 ps matches 6.0 ps.
      - Clock targets on flow runs e3 and 28 against the stage's JSON.
+   * - E1
+     - A core reset that clears the published word while the register side is
+       loading it (about 20 ns after an update) leaves one block's PEAKS1 with
+       PEAKS3 of 0, or a mix of bits, in the copy for two or three reads.
+     - serious
+     - A core reset clears only the toggle and the valid level; the held
+       counts change only at the edge that flips the toggle, 3072 ``clk_core``
+       cycles apart. The register side's clear of its copy gives the 0.
+     - Bench run ``clip_reset_core``: core resets from 15 edges before to 60
+       edges after the update edge, a read at every ``clk_reg`` edge. No gate-
+       level run with delays is made.
+   * - E2
+     - The clear reaches the valid level at the first ``clk_core`` edge after
+       the assertion, up to one ``clk_core`` cycle later, so a read at the
+       fourth ``clk_reg`` edge after an assertion just before an edge still
+       shows the old counts.
+     - moderate
+     - The interface counts the four ``clk_reg`` edges from that ``clk_core``
+       edge, so at the latest from the fifth after the assertion.
+     - Bench run ``clip_reset_core`` (assertions at ``clk_core`` edges, away
+       from ``clk_reg`` edges).
+   * - E3
+     - The plan did not order the clear and the load of the copy at one edge;
+       with the load first a read could show 0, the old counts, then 0 again,
+       and an unknown load condition after power-up leaves the copy unknown.
+     - moderate
+     - The clear comes first: the copy is 0 while the synchronised valid level
+       is low, and loads only otherwise.
+     - Bench runs ``clip_reset_core`` and ``reset_all`` (random start state);
+       the four-state run.
+   * - E4
+     - The nearest leaf of the clock may lie behind an existing clock gate,
+       whose enable would then also gate the new flops, and a publish or a
+       reset clear could be lost.
+     - serious
+     - Each new flop takes the leaf of the nearest flop that the patched
+       netlist clocks from the same source (the port, or the same gate); clock
+       gates are not taken as such neighbours, since their clock pins sit
+       higher in the tree.
+     - Equivalence of the ECO's netlist with the patched synthesis (clock
+       gates proved as enables); ECO run 4's stage log.
+   * - E5
+     - A leaf that clocks a memory carries the schedule's offset, each added
+       pin slows a leaf's existing sinks, and a new clock gate adds its own
+       delay, so skew and the schedule may drift with no step to restore them.
+     - serious
+     - Leaves that clock a memory are passed over, a leaf takes at most four
+       new pins, and the new gate drives three leaf buffers and takes the tree
+       net, one to four levels up, at which its registers' latency comes
+       closest to the leaf's. ``make clock-targets`` runs on the ECO's layout.
+     - Clock targets on ECO run 4: skew 49.4 ps (27.8 ps in release 1.1),
+       schedule within 6.3 ps and the loop within 4.3 ps of intent.
+   * - E6
+     - Every net whose pins change is routed again in full, clock leaves with
+       new sinks among them, so existing latencies and slacks move.
+     - moderate
+     - Accepted: nets are rerouted in full, and the rerouted nets are counted
+       against a goal. Timing and the clock targets are measured again on the
+       ECO's layout, and the record compares them with release 1.1's.
+     - Sign-off of the ECO's configuration; clock targets; the run record's
+       before and after table.
+   * - E7
+     - A cone copied up to registers duplicates the stage-9 compare logic and
+       loads the carried-peak loop's registers.
+     - moderate
+     - A cone stops at a net of the layout that already carries the same
+       function (equal values in a simulation of both netlists, under the
+       net's own name and driver in the layout). The compare logic is reused;
+       383 gates are brought in instead of 852.
+     - Equivalence of the ECO's netlist with the patched synthesis; clock
+       targets for the loop.
+   * - E8
+     - Margin-driven repair also edits ends that the ECO does not touch, and
+       released start cells can move.
+     - moderate
+     - Accepted with limits: the start cells stay locked while new cells are
+       legalised, the clock cells are dont_touch during repair, and the repair
+       touches only ends below the release's margins. Moved and resized cells
+       are counted by sign-off's ``frozen`` and held to a goal.
+     - Sign-off ``frozen`` and ``goals`` on the ECO's configuration.
+   * - E9
+     - Fill, repair cells, moved cells and new clock cells are not listed
+       among the exceptions of the ``[frozen]`` comparison.
+     - moderate
+     - The exceptions are taken from the comparison's own failures, each with
+       its reason.
+     - Sign-off ``frozen`` on the ECO's configuration.
+   * - E10
+     - Registers matched by name can change index if a bank is widened, and a
+       structural comparison of two syntheses marks unchanged registers.
+     - moderate
+     - The new history bit is a register of its own, no register of the
+       release is missing from the patched netlist, and a register counts as
+       changed by the function of its data or enable input over its boundary,
+       not its structure: 26 changed (the read data), 114 new.
+     - The cone tool's summary; equivalence of the ECO's netlist.
+   * - E11
+     - A new cell whose neighbours are all new has no placed pin to start
+       from.
+     - moderate
+     - Every new cell starts at the mean of all placed pins that the patch
+       connects to, then follows its neighbours over twenty rounds; only new
+       cells are legalised.
+     - ECO stage log: new cells at most 8.0 um from their mean position.
+   * - E12
+     - The new lead bit of the history is not cleared by a core reset, so a
+       stale bit could count a peak in the first block after the reset.
+     - serious
+     - No fix needed in the design: the carried decision counts only where the
+       pass has history, and the engine's history flag is cleared by a core
+       reset, so the first block after it counts no carried sample. The plan
+       now says so.
+     - Bench runs ``clip_reset_core`` and ``reset_all``; the four-state run.
+   * - E13
+     - The interface did not say with which block's settings the carried
+       sample is decided.
+     - moderate
+     - It is decided with its own block's settings, as the specification's
+       paragraph on settings gives, and counted in the next block; the
+       interface says so.
+     - Model and bench run ``clip_joined`` (seams of the ``seampeak`` case).
+   * - E14
+     - "Run" was not defined in the interface, nor a run over three cycles or
+       across the seam.
+     - moderate
+     - The interface refers to the specification's peaks and says that runs
+       over several cycles or the seam count each peak once.
+     - Bench run ``clip_joined``: a run over a whole block counts 1.
+   * - E15
+     - The status example takes the release at edge 1 while edge 0 is defined
+       as the release, so its start edge 1493 is not a multiple of 4.
+     - moderate
+     - The example now numbers the edges from 1 at the release, so that starts
+       fall on 5, 9, 13 and so on, as the bench's start rule does.
+     - Bench run ``status_edges``.
+   * - E16
+     - After a register reset, STATUS reads at the third and fourth edges show
+       ENGINE_BUSY 0 whatever the core does, so a CLIP_COUNT read after them
+       need not show that block.
+     - moderate
+     - The interface names those two reads as the exception.
+     - Bench run ``clip_reset_reg``.
+   * - E17
+     - The reset value 0 of CLIP_COUNT contradicts counts kept through a
+       register reset.
+     - moderate
+     - The register table gives 0 after a core reset, kept through a register
+       reset.
+     - Bench runs ``clip_reset_reg`` and ``reset_reg``.
+   * - E18
+     - No timing constraint bounds the path from the held counts to the copy.
+     - moderate
+     - None needed: the constraints already bound every path from ``clk_core``
+       to ``clk_reg`` to one ``clk_core`` period (666 ps) without clock
+       latency, which the new paths meet.
+     - Sign-off ``slack`` and ``exceptions``.
+   * - E19
+     - A new flop far from its place in a chain gives long shift wires, and a
+       leaf with a latency offset beside it a hold risk in shift.
+     - moderate
+     - A flop goes into the shortest chain of its clock ahead of that chain's
+       nearest element, and a flop farther than 20 um joins through a buffer
+       at each end of the long wire; hold is repaired with the flow's
+       constraints, where scan enable is free.
+     - Scan flush through all 50 chains of the ECO's netlist; sign-off
+       ``slack`` in shift mode.
+   * - E20
+     - The plan's tests left out the seam peak, the largest count, a four-
+       state power-up, resets together and a run with delays.
+     - moderate
+     - The model's self-test reaches 4096 peaks in a pass; ``clip_joined``
+       covers the seam; ``reset_all`` and the four-state run cover power-up.
+       No run with delays is made, so E1 rests on the design's reason.
+     - Model self-test; bench runs ``clip_joined``, ``reset_all``; four-state
+       run.
+   * - E21
+     - "Every sample is counted in exactly one block" is not true across a
+       core reset.
+     - minor
+     - The interface names the last sample before a core reset as never
+       decided.
+     - None.
+   * - E22
+     - The status timing table listed S+3092 before S+3087.
+     - minor
+     - Ordered by edge.
+     - None.
+   * - E23
+     - The plan said that the resets of power-up last 8 ``clk_reg`` cycles,
+       which holds for the register reset only.
+     - minor
+     - Reworded; the valid level stays low until the first block ends,
+       whatever the core reset's length.
+     - Bench run ``reset_all``.

@@ -47,15 +47,22 @@ module ``cfr_clip_count``:
   block enters (stage 8, first cycle) the restored lane 7 is a peak if it led
   and its magnitude is not below the new lane 0, the same compare that
   already picks its restored error. That decision is registered too and
-  added to the first cycle's count.
+  added to the first cycle's count. It counts only where the pass has
+  history, a flag that the engine keeps and a core reset clears, so the
+  first block after a core reset counts no carried sample whatever the lead
+  bit holds.
 * One stage adds the registered decisions (0 to 5 a cycle), and an
   accumulator of 13 bits adds the cycles of a pass, restarting at its first
   cycle. At the last cycle of pass 1 the sum goes to a held pass-1 count; at
   the last cycle of pass 3 the held pass-1 count and the pass-3 sum go
   together into the published 32-bit word, a published toggle flips and a
   published valid level rises, all at one edge (S+3087).
-* A core reset clears the accumulator, the pass-1 count, the published
-  word, the toggle and the valid level at its first ``clk_core`` edge.
+* The counting registers, the published counts among them, are clocked by a
+  clock gate of their own that opens in the cycles that count.
+* A core reset clears the count pipeline's control, the toggle and the valid
+  level at its first ``clk_core`` edge, but never the published counts. They
+  change only at the edge that flips the toggle, so the register side never
+  takes them while they move, also at a core reset.
 
 Register side (``clk_reg``), in the register block:
 
@@ -63,17 +70,18 @@ Register side (``clk_reg``), in the register block:
   valid level; a third flop on each keeps the last value seen. None of these
   flops, and not the 32-bit copy, is reset by ``rst_reg_n``, so a register
   reset loses nothing and the copy keeps following the core through it.
-* The copy is loaded with the published word when the synchronised toggle
+* The copy is cleared while the synchronised valid level is low. Otherwise
+  it is loaded with the published counts when the synchronised toggle
   differs from the last value seen or the synchronised valid level has just
-  risen, and cleared while the synchronised valid level is low. The word has
-  been stable for at least one ``clk_reg`` cycle when it is taken, and does
-  not change again for 3072 ``clk_core`` cycles (the next block's end) or
-  until a core reset, which clears word and level at the same edge.
+  risen. The counts have been stable for at least one ``clk_reg`` cycle when
+  they are taken, and do not change again for 3072 ``clk_core`` cycles. The
+  constraints already bound every path from ``clk_core`` to ``clk_reg`` to
+  one ``clk_core`` period without clock latency.
 * Address 0x07 reads the copy; the ID constant gets revision 0x01.
 * After power-up the copy is unknown until the core reset has cleared the
-  valid level and it has crossed (three ``clk_reg`` edges); the resets of
-  power-up last at least 8 ``clk_reg`` cycles, so it reads 0 once the
-  register side is out of reset.
+  valid level and it has crossed (three ``clk_reg`` edges). The level stays
+  low until the first block ends, long after the register reset of power-up
+  (at least 8 ``clk_reg`` cycles) has been released, so the copy reads 0.
 
 Crossings, as sign-off's ``[[crossing]]`` rows: the published toggle and
 valid level are synchronisers (two stages, no gating); the published word is
@@ -94,31 +102,43 @@ Each step saves a database in ``build/eco/flow/``.
 
 1. Patched synthesis of the copy in ``build/eco/src/`` with the release's
    synthesis script, constraints and settings.
-2. Cone import: registers that are new, or whose fan-in differs between the
-   release's synthesis and the patched one, are the changed registers. For
-   each, its fan-in cone in the patched netlist, up to registers, ports,
-   macros and constants, is created in a copy of flow run 28's final
-   database (register names match; new gates and nets get an ``eco1_``
-   prefix), and the old cone's gates that no longer drive anything are
-   removed. New flops become scan flops.
+2. Cone import (``flow/eco_cones.py``): a register is changed when it is new,
+   or when the function of its data or enable input over its boundary
+   (registers by name, ports, memory outputs) differs between the release's
+   synthesis and the patched one. Synthesis restructures much unchanged
+   logic too, so functions are compared by simulating both netlists with
+   the same random values on every boundary name. For each changed register,
+   its fan-in cone in the patched netlist is created in a copy of flow run
+   28's final database (register names match; new gates and nets get an
+   ``eco1_`` prefix). A cone stops at registers, ports and memories, and at
+   any net of the layout that carries the same function under its own name
+   and driver, so that logic the layout already has is reused rather than
+   copied. The old cone's gates that no longer drive anything are removed.
+   New flops become scan flops.
 3. Placement: the fill is removed; every start cell is locked, each new cell
-   is put at the centre of the pins it connects to and the detailed placer
-   legalises only the new cells; the start cells are released afterwards.
-4. Scan: the new flops are stitched into chains of their clock as above.
-5. Clock: new flops and clock gates are connected to the nearest leaf net
-   of their clock; no tree cell is added or moved unless a clock slew limit
-   asks for it.
-6. Routing: global routing only for the nets whose pins changed (their
-   wires destroyed), then detailed routing of those nets.
+   starts at the mean of the placed pins it connects to and follows its new
+   neighbours, and the detailed placer legalises only the new cells.
+4. Clock: each new flop takes the leaf net of the nearest flop that the
+   patched netlist clocks from the same source, passing over leaves that
+   clock a memory and giving no leaf more than four new pins. The new clock
+   gate drives leaf buffers of the tree's usual size, and takes the tree
+   net, one to four levels above a leaf, at which its registers' latency
+   comes closest to that leaf's. No existing tree cell is changed.
+5. Scan: each new flop goes into a shortest chain of its clock, ahead of that
+   chain's element nearest to it, and joins through a buffer at each end of
+   a wire longer than 20 um, so that the wire loads no functional output.
+6. Routing: the changed cells are legalised with all others locked, and the
+   nets whose pins changed are routed again.
 7. Repair: setup and hold at the ends that miss the release's derived
    margins (setup 8 ps, hold 5 ps), with the clock cells dont_touch, then
    routing of the changed nets again.
 8. Fill, the final report, DEF and GDS.
 
 ``[frozen]`` starts at flow run 28's final database and keeps ports, pins,
-pin order and outline; placement and clock tree with the new cells, the
-removed dead gates and the clock pins of the new sinks as exceptions, each
-with its reason.
+pin order and outline, placement and clock tree. What the change needs is
+listed as exceptions, each with its reason: new cells, removed dead gates,
+cells that the repair added, resized or moved, and the new clock sinks,
+buffers and gate.
 
 Goals
 -----

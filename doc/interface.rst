@@ -267,7 +267,7 @@ commits are delivered in order and none is lost.
    * - 0x07
      - CLIP_COUNT
      - RO
-     - 0x0000_0000
+     - 0x0000_0000 after a core reset; kept through a register reset
      - bits 15..0 PEAKS1: peaks of pass 1, bits 31..16 PEAKS3: peaks of
        pass 3, both of the last block whose third pass has ended (see Clip
        counts); from release 1.2 on (reads 0 in releases 1.0 and 1.1)
@@ -328,17 +328,21 @@ address 0x07 was unused and read 0.
 A peak is a composite sample *m* with peak[m] as the Specification of
 cerredo-cfr, section "Signal processing", paragraph "Peaks", defines it,
 whatever its clip error (a peak whose excess times the gain rounds to 0
-counts too). A run that the carried run maximum joins across two
-``clk_core`` cycles has one peak and counts once.
+counts too). A run of samples above the threshold may span several
+``clk_core`` cycles or the seam between two blocks, and its peaks then count
+once each, like any other.
 
 Each pass decides the peaks of 8192 consecutive composite samples: the
 samples of its 1024 composite cycles except the last sample of its last
 cycle, whose decision waits for the next block's first cycle, and, in its
 place, the last sample of the same pass of the block before (after a core
-reset that sample lies in the zero history and is never a peak). PEAKS1 is
-the number of peaks that pass 1 of a block decides, and PEAKS3 the number
-that pass 3 of the same block decides. Every sample of the stream is so
-counted in exactly one block. Two neighbouring samples are never both peaks
+reset that sample lies in the zero history and is never a peak). That
+carried sample is decided with the settings of its own block, as the
+Specification's paragraph "Settings" gives, and counted in the next block.
+PEAKS1 is the number of peaks that pass 1 of a block decides, and PEAKS3 the
+number that pass 3 of the same block decides. Every sample of the stream is
+so counted in exactly one block, except the last sample of a pass before a
+core reset, which is never decided. Two neighbouring samples are never both peaks
 (Specification of cerredo-cfr, section "Largest values"), so a pass counts at
 most 4096 peaks, and the 16-bit fields never wrap.
 
@@ -380,14 +384,15 @@ at these edges.
      - ENGINE_BUSY rises, unless it is still high from the block before
    * - S+2
      - BLOCKS counts the block
+   * - S+3087
+     - the block's PEAKS1 and PEAKS3 are held in the ``clk_core`` domain
    * - S+3092
      - ENGINE_BUSY falls, unless the next block started before this edge.
        From this edge on the block's result may drain.
-   * - S+3087
-     - the block's PEAKS1 and PEAKS3 are held in the ``clk_core`` domain
 
-For example, with the release at edge 1 and the last sample set accepted at
-edge 1483, the block starts at edge 1493 (the first start edge from 1491 on).
+For example, with the edges numbered from 1 at the release (so that blocks
+start at edges 5, 9, 13 and so on) and the last sample set accepted at edge
+1483, the block starts at edge 1493 (the first start edge from 1491 on).
 ENGINE_BUSY is high after edge 1494 and low again after edge 4585 if no block
 follows. A STATUS read taken at edge R reads ENGINE_BUSY 1 if edge R−2 of
 ``clk_reg`` lies after ``clk_core`` edge 1494 and not after edge 4585. A read
@@ -403,8 +408,10 @@ whose edge R−3 lies after ``clk_core`` edge 4580 shows the block's
 counts, and a read whose edge R−3 lies before it the previous ones (0 if the
 block is the first since the core reset). The counts are held five edges
 before ENGINE_BUSY falls, so a CLIP_COUNT read made after a STATUS read that
-shows ENGINE_BUSY 0 for the block returns that block's counts. The same limit
-on silicon applies as for STATUS.
+shows ENGINE_BUSY 0 for the block returns that block's counts. The STATUS
+reads at the third and fourth edges after a register reset are the exception,
+since they read 0 whatever the core is doing. The same limit on silicon
+applies as for STATUS.
 
 Resets
 ------
@@ -469,9 +476,11 @@ edges at which the ports change.
      - not affected
      - see below for the first reads after the release
    * - CLIP_COUNT
-     - cleared: reads return 0 from the fourth rising edge of ``clk_reg``
-       after the assertion until the first block after the release has
-       ended its third pass (see Status timing)
+     - cleared at the first ``clk_core`` edge after the assertion: reads
+       return 0 from the fourth rising edge of ``clk_reg`` after that edge,
+       so at the latest from the fifth after the assertion, until the first
+       block after the release has its counts held (edge S+3087, see Status
+       timing)
      - not affected
      - kept: the counts are held on both sides through the reset, and the
        first request taken after the release returns the last block's counts
@@ -566,8 +575,8 @@ bench runs that check each are listed in the testbench's notes.
        field of each
    * - a CLIP_COUNT read during or right after a core reset
      - the last block's counts or 0 in both fields; 0 from the fourth
-       ``clk_reg`` edge after the assertion on, until the first block after
-       the release has ended its third pass
+       ``clk_reg`` edge after the first ``clk_core`` edge of the reset on,
+       until the first block after the release has its counts held
    * - a CLIP_COUNT read right after a register reset
      - the last block's counts, from the first request taken after the
        release; a block that ended during the reset shows as after any update
