@@ -463,6 +463,79 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# ECO 1 on release 1.1's layout: the patched copy of the RTL, model, bench and
+# vectors. Release 1.1's own files stay as they are.
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tb/bench.json \
+  $(wildcard tb/models/*) $(wildcard tb/scan/*) doc/coefficients.rst
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
+$(STAMP_DIR)/eco_src.sha: $(ECO_SOURCES) $(ECO_PATCHES) eco/design_json.py FORCE
+	$(update_stamp)
+
+# The patched model writes the patched bench's vectors into the copy
+$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/doc
+	cp -r rtl model tb tests $(ECO_SRC)/
+	cp doc/coefficients.rst $(ECO_SRC)/doc/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py > make_cases.log
+	$(PYTHON) eco/design_json.py $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+# Synthesis of the patched RTL with the release's script and constraints
+ECO_NETLIST := $(ECO_DIR)/syn/$(DESIGN).v
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(STAMP_DIR)/eco_synth.sha: $(ECO_SRC)/design.json $(STAMP_DIR)/eco_src.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
+	$(update_stamp)
+
+$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sha
+	@mkdir -p $(@D)
+	$(SYNTH) $(@D) $(FUNC_SDC) $(ECO_RTL_FILES) 2>&1 | tee $(@D)/synth.log
+
+# The ECO stage on a copy of the release's final database, in a flow folder of
+# its own, then the flow's final report and GDS merge there
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/$(DESIGN)/base
+ECO_EDITS := $(ECO_FLOW)/eco_edits.tcl
+ECO_HOOKS := flow/config.mk flow/eco1.tcl flow/eco_route.tcl flow/hold_buffers.tcl flow/eco_cones.py flow/eco_nets.tcl \
+  $(DERATES_SDC)
+ECO_DEF := $(ECO_DIR)/final.def
+ECO_GDS := $(ECO_DIR)/final.gds
+ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_FLOW)
+
+.PHONY: eco
+eco: $(ECO_DEF) $(ECO_GDS)
+
+$(STAMP_DIR)/eco.sha: $(FINAL_GDS) $(ECO_NETLIST) $(NETLIST) $(ECO_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+$(ECO_GDS): $(STAMP_DIR)/eco.sha
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco1_0_start.odb
+	ODB=$(ECO_RESULTS)/eco1_0_start.odb OUT=$(ECO_FLOW)/layout_nets.txt $(PNR) flow/eco_nets.tcl
+	$(PYTHON) flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  $(ECO_FLOW)/layout_nets.txt $(ECO_EDITS) $(ECO_FLOW)/eco_cones.json
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco1_0_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 CFR_ECO_EDITS=$(CURDIR)/$(ECO_EDITS)
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_DEF): $(ECO_GDS)
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 
 .PHONY: ci

@@ -33,6 +33,9 @@ specification.
    * - `Integration notes for cerredo-cfr <integration.rst>`_
      - what the chip needs to know: outline, port budgets, clocks, resets,
        DAC receiver, IR share, scan and hand-off views
+   * - `ECO 1 of cerredo-cfr <eco1.rst>`_
+     - the clip counts and ID revision of release 1.2 as a change on the
+       routed layout of release 1.1: logic, crossing, scan and the ECO stage
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the tests that cover them
 

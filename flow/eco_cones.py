@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+"""Cones of an ECO: eco_cones.py OLD.v NEW.v LIBERTY_DIR LAYOUT_NETS OUT.tcl OUT.json
+
+Compares the release's synthesised netlist with the patched one and writes the
+edits that bring the changed registers' fan-in cones into the routed database.
+A register is changed when it is new, or when the function of its data or
+enable input, taken over its boundary (registers by name, ports, memory
+outputs), differs between the two netlists. Synthesis restructures much of
+the unchanged logic as well, so functions are compared, by simulating both
+netlists with the same random values on every boundary name.
+
+A cone stops early at a net of the layout that already carries the same
+function: a net of the release's netlist with equal simulated values, which
+the layout still has under its name and driver (LAYOUT_NETS lists them). The
+equivalence check of the ECO's netlist proves what this simulation suggests.
+"""
+
+import gzip
+import json
+import pathlib
+import random
+import re
+import sys
+
+OLD_NETLIST, NEW_NETLIST, LIBERTY_DIR, LAYOUT_NETS, OUT_TCL, OUT_JSON = sys.argv[1:7]
+
+# Random vectors: a change that shows in one input pattern of 2^13 is missed
+# with a chance of e^-1 per 8192 patterns, so 65536 are simulated.
+WIDTH = 65536
+MASK = (1 << WIDTH) - 1
+PREFIX = "eco1_"
+
+CELL_RE = re.compile(r"^  (\S+) (\\\S+ |\S+)\s*\(\s*$")
+PIN_RE = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
+PORT_RE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);")
+
+
+def clean(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+# Cell functions from the Liberty files
+def read_functions():
+    functions = {}
+    outputs = {}
+    for path in sorted(pathlib.Path(LIBERTY_DIR).glob("asap7sc7p5t_*_TT_nldm_*")):
+        if "SRAM" in path.name or "FAKE" in path.name:
+            continue
+        opener = gzip.open if path.suffix == ".gz" else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                line = line.strip()
+                match = re.match(r"cell \((\S+)\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"pin \((\S+)\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                if line.startswith("direction : output") and cell:
+                    outputs.setdefault(cell, set()).add(pin)
+                match = re.match(r'function : "(.*)";', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = match.group(1)
+    return functions, outputs
+
+
+def compile_function(text):
+    if text.strip() in ("0", "1"):
+        constant = MASK if text.strip() == "1" else 0
+        return lambda v: constant
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    names = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)))
+    body = expression
+    for name in names:
+        body = re.sub(rf"\b{name}\b", f"v['{name}']", body)
+    return eval(f"lambda v: ({body}) & MASK")
+
+
+def parse(path):
+    insts = {}
+    ports = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if current is None:
+                match = CELL_RE.match(line)
+                if match and match.group(1) != "module":
+                    current = (clean(match.group(2)), match.group(1), {})
+                    continue
+                match = PORT_RE.match(line)
+                if match:
+                    kind, high, low, name = match.groups()
+                    name = clean(name)
+                    if high is None:
+                        ports[name] = kind
+                    else:
+                        for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                            ports[f"{name}[{bit}]"] = kind
+            elif line.strip().startswith(");"):
+                insts[current[0]] = (current[1], current[2])
+                current = None
+            else:
+                match = PIN_RE.match(line)
+                if match:
+                    current[2][match.group(1)] = clean(match.group(2))
+    return insts, ports
+
+
+def is_register(master):
+    return master.startswith(("DFF", "SDF", "ICG"))
+
+
+def is_macro(master):
+    return master.startswith("fake")
+
+
+class Netlist:
+    def __init__(self, path, outputs):
+        self.insts, self.ports = parse(path)
+        self.driver = {}
+        for name, (master, pins) in self.insts.items():
+            for pin, net in pins.items():
+                if pin in outputs.get(master, ()) or (is_macro(master) and pin.startswith("rd_out")):
+                    self.driver[net] = (name, pin)
+        for port, kind in self.ports.items():
+            if kind == "input":
+                self.driver[port] = ("PORT", port)
+
+    def boundary(self, net):
+        """The boundary name of a net, or None if a gate drives it."""
+        driver = self.driver.get(net)
+        if driver is None:
+            return f"undriven:{net}"
+        inst, pin = driver
+        if inst == "PORT":
+            return f"port:{pin}"
+        master = self.insts[inst][0]
+        if is_register(master) or is_macro(master):
+            return f"pin:{inst}/{pin}"
+        return None
+
+    def simulate(self, functions, values):
+        result = {}
+
+        def value(net):
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in result:
+                    stack.pop()
+                    continue
+                name = self.boundary(top)
+                if name is not None:
+                    if name not in values:
+                        values[name] = random.getrandbits(WIDTH)
+                    result[top] = values[name]
+                    stack.pop()
+                    continue
+                inst, pin = self.driver[top]
+                master, pins = self.insts[inst]
+                waiting = [n for p, n in pins.items() if p not in functions[master] and n not in result]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                inputs = {p: result[n] for p, n in pins.items() if p not in functions[master]}
+                for out_pin, out_net in pins.items():
+                    if out_pin in functions[master]:
+                        result[out_net] = compiled(master, out_pin)(inputs)
+                stack.pop()
+            return result[net]
+
+        return value
+
+
+compiled_cache = {}
+FUNCTIONS, OUTPUTS = read_functions()
+
+
+def compiled(master, pin):
+    key = (master, pin)
+    if key not in compiled_cache:
+        compiled_cache[key] = compile_function(FUNCTIONS[master][pin])
+    return compiled_cache[key]
+
+
+random.seed(1)
+old = Netlist(OLD_NETLIST, OUTPUTS)
+new = Netlist(NEW_NETLIST, OUTPUTS)
+values = {}
+old_value = old.simulate(FUNCTIONS, values)
+new_value = new.simulate(FUNCTIONS, values)
+
+# Data and enable pins of registers and clock gates; clock pins by their source
+CHECKED_PINS = {"D", "ENA"}
+
+
+def clock_source(netlist, net):
+    name = netlist.boundary(net)
+    return name if name is not None else f"gate:{netlist.driver[net][0]}"
+
+
+changed = {}
+added = []
+for name, (master, pins) in new.insts.items():
+    if not is_register(master):
+        continue
+    if name not in old.insts:
+        added.append(name)
+        continue
+    old_pins = old.insts[name][1]
+    differing = []
+    for pin, net in pins.items():
+        if pin in CHECKED_PINS and new_value(net) != old_value(old_pins[pin]):
+            differing.append(pin)
+        if pin in ("CLK",) and clock_source(new, net) != clock_source(old, old_pins[pin]):
+            differing.append(pin)
+    if differing:
+        changed[name] = differing
+removed = [name for name, (master, _) in old.insts.items() if is_register(master) and name not in new.insts]
+
+# Nets of the layout that can be reused: driven by a gate of the release's
+# netlist under the same names, and not nearly constant, since a rare
+# difference could hide behind a value that is almost always 0 or 1
+layout_drivers = {}
+with open(LAYOUT_NETS) as handle:
+    for line in handle:
+        net, inst, pin = line.split()
+        layout_drivers[net.replace("\\", "")] = (net, inst.replace("\\", ""), pin)
+reusable = {}
+for net, (inst, pin) in old.driver.items():
+    if inst == "PORT" or old.boundary(net) is not None:
+        continue
+    entry = layout_drivers.get(net)
+    if entry is None or entry[1:] != (inst, pin):
+        continue
+    value = old_value(net)
+    ones = value.bit_count()
+    if WIDTH // 100 < ones < WIDTH - WIDTH // 100:
+        reusable.setdefault(hash(value), []).append((value, entry[0]))
+
+
+def reused(net):
+    value = new_value(net)
+    for candidate, layout_net in reusable.get(hash(value), []):
+        if candidate == value:
+            return layout_net
+    return None
+
+
+# Cones to bring in: from every changed pin back to the boundary
+new_gates = {}
+net_refs = {}
+reuse = {}
+
+
+def reference(net):
+    """How the ECO finds a net of the patched netlist in the database."""
+    if net in net_refs:
+        return net_refs[net]
+    name = new.boundary(net)
+    if name is not None and name.startswith("pin:"):
+        inst = name[4:].split("/")[0]
+        if inst in added:
+            name = None
+    if name is None and net in reuse:
+        ref = f"net:{reuse[net]}"
+    elif name is None or name.startswith("undriven"):
+        ref = f"new:{PREFIX}{len(net_refs)}"
+    else:
+        ref = name
+    net_refs[net] = ref
+    return ref
+
+
+def collect(net):
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if new.boundary(top) is not None or top in reuse:
+            continue
+        layout_net = reused(top)
+        if layout_net is not None:
+            reuse[top] = layout_net
+            continue
+        inst, _ = new.driver[top]
+        if inst in new_gates:
+            continue
+        new_gates[inst] = True
+        stack.extend(n for p, n in new.insts[inst][1].items() if p not in FUNCTIONS[new.insts[inst][0]])
+
+
+ends = []
+for name, pins in changed.items():
+    for pin in pins:
+        if pin != "CLK":
+            ends.append((name, pin, new.insts[name][1][pin]))
+for name in added:
+    master, pins = new.insts[name]
+    for pin, net in pins.items():
+        if pin not in OUTPUTS.get(master, ()) and pin != "CLK":
+            ends.append((name, pin, net))
+for _, _, net in ends:
+    collect(net)
+
+# Edits for the database
+lines = [f"# Generated by flow/eco_cones.py from {OLD_NETLIST} and {NEW_NETLIST}; do not edit"]
+gate_names = {}
+for index, inst in enumerate(sorted(new_gates)):
+    gate_names[inst] = f"{PREFIX}g{index}"
+for inst in sorted(new_gates):
+    master, pins = new.insts[inst]
+    connections = " ".join(f"{pin} {reference(net)}" for pin, net in sorted(pins.items()))
+    lines.append(f"eco_gate {gate_names[inst]} {master} {{{connections}}}")
+for name in sorted(added):
+    master, pins = new.insts[name]
+    connections = " ".join(f"{pin} {reference(net)}" for pin, net in sorted(pins.items()) if pin != "CLK")
+    clock = pins.get("CLK")
+    lines.append(f"eco_register {{{name}}} {master} {{{connections}}} {{{clock_source(new, clock)}}}")
+for name in sorted(changed):
+    master, pins = new.insts[name]
+    connections = " ".join(f"{pin} {reference(pins[pin])}" for pin in changed[name] if pin != "CLK")
+    lines.append(f"eco_rewire {{{name}}} {{{connections}}}")
+
+# Existing flops on each clock source of a new register, to find its leaf net.
+# Clock gates are left out: their clock pins sit higher in the tree.
+siblings = {}
+for name, (master, pins) in new.insts.items():
+    if master.startswith(("DFF", "SDF")) and name not in added and "CLK" in pins:
+        siblings.setdefault(clock_source(new, pins["CLK"]), []).append(name)
+for source in sorted({clock_source(new, new.insts[name][1]["CLK"]) for name in added}):
+    names = " ".join(f"{{{name}}}" for name in sorted(siblings.get(source, [])))
+    lines.append(f"eco_clock_siblings {{{source}}} {{{names}}}")
+pathlib.Path(OUT_TCL).write_text("\n".join(lines) + "\n")
+summary = {
+    "registers_added": sorted(added),
+    "registers_changed": {name: pins for name, pins in sorted(changed.items())},
+    "registers_removed": removed,
+    "gates_added": len(new_gates),
+    "nets_reused": len(reuse),
+    "gates_by_master": {},
+    "clock_sources": {name: clock_source(new, new.insts[name][1]["CLK"]) for name in sorted(added)},
+}
+for inst in new_gates:
+    master = new.insts[inst][0]
+    summary["gates_by_master"][master] = summary["gates_by_master"].get(master, 0) + 1
+pathlib.Path(OUT_JSON).write_text(json.dumps(summary, indent=1) + "\n")
+print(f"registers added {len(added)}, changed {len(changed)}, removed {len(removed)}; "
+      f"gates added {len(new_gates)}, layout nets reused {len(reuse)}")
