@@ -83,7 +83,6 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make route-check` | router DRC, antennas and the flow's slack against signoff/pending |
 | `make clock-targets area-targets` | insertion delay, skew and the skew schedule; hold buffers, SLVT share and outline |
 | `make hold-report` | hold buffers by where their chains end (scan input, macro input, port register, other), with their area share, cells, wire length and overflow, for the layout in `HOLD_DEF` (default the final one) |
-| `make hold-report` | hold buffers by where their chains end, with cells, wire length and overflow, at one stage (`HOLD_DEF`) |
 | `make drc-windows` | the windows that several draws of sign-off's `drc` covered together (`DRC_RUNS`) |
 | `make power-sources-check` | the feed points that the IR figure assumes, against those of this die |
 | `make scan-flush` | a pattern shifted through all 50 chains of the routed netlist |
