@@ -1,5 +1,6 @@
 #!/bin/bash
 # Equivalence of a netlist with the RTL: equiv.sh [--swap-gate] NETLIST [STAGES]
+# The RTL is the one that EQUIV_DESIGN lists (design.json by default).
 # Exits 0 on a proof only, 1 on a difference, 2 on no answer, 3 to 5 when the check could not run.
 set -euo pipefail
 trap 'exit 5' ERR
@@ -50,7 +51,8 @@ done
 # Reference from the RTL
 # The RTL ties scan_out low and the chains drive it only after stitching, so
 # the scan outputs are left out of both designs.
-read -r -a sources < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${EQUIV_DESIGN:-design.json}
+read -r -a sources < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 gatesyn ref --top $top "${lib_options[@]}" \
   --blackbox fakeram_256x64 --blackbox fakeregfile_64x64 \
   --remove-port scan_out --ignore-assertions --threads 4 \
