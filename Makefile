@@ -74,6 +74,44 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN)/base
+
+# ECO 1 on flow run 28's layout, whose rules follow the flow's
+ECO1_DIR := $(BUILD)/eco
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_NETLIST := $(ECO1_DIR)/syn/$(DESIGN).v
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/$(DESIGN)/base
+ECO1_REPORTS := $(ECO1_FLOW)/reports/asap7/$(DESIGN)/base
+ECO1_LOGS := $(ECO1_FLOW)/logs/asap7/$(DESIGN)/base
+ECO1_DEF := $(ECO1_DIR)/final.def
+ECO1_GDS := $(ECO1_DIR)/final.gds
+
+# The layout that the sign-off and the own checks judge. Release 1.2 is ECO 1
+# on flow run 28's layout; LAYOUT=base judges the flow's own layout with
+# release 1.1's configuration.
+LAYOUT ?= eco1
+ifeq ($(LAYOUT),eco1)
+CHECK_RESULTS := $(ECO1_RESULTS)
+CHECK_REPORTS := $(ECO1_REPORTS)
+CHECK_GDS := $(ECO1_GDS)
+CHECK_STAGES := $(ECO1_DIR)/syn/stages
+CHECK_DESIGN := $(ECO1_SRC)/design.json
+CHECK_ROUTE_ARGS := --eco-logs $(ECO1_LOGS)
+CHECK_EARLY_DEF := $(ECO1_DEF)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+else ifeq ($(LAYOUT),base)
+CHECK_RESULTS := $(RESULTS)
+CHECK_REPORTS := $(REPORTS)
+CHECK_GDS := $(FLOW_DIR)/final.gds
+CHECK_STAGES := $(SYN_DIR)/stages
+CHECK_DESIGN := design.json
+CHECK_ROUTE_ARGS :=
+CHECK_EARLY_DEF = $(CTS_DEF)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+else
+$(error LAYOUT is eco1 or base)
+endif
+CHECK_SRC = $(patsubst ./%,%,$(dir $(CHECK_DESIGN)))
 FLOORPLAN_HOOKS := flow/config.mk flow/dont_use.tcl flow/macro_place.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 
@@ -267,15 +305,15 @@ floorplan-check: $(CTS_DEF)
 
 # Targets that sign-off does not measure, on the routed layout
 .PHONY: clock-targets area-targets
-clock-targets: $(FINAL_DEF) $(SKEW_SCHEDULE) checks/clock_targets.tcl
+clock-targets: $(CHECK_GDS) $(SKEW_SCHEDULE) checks/clock_targets.tcl
 	@mkdir -p $(BUILD)/targets
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(RESULTS)/6_final.spef \
+	CHECK_DEF=$(CHECK_RESULTS)/6_final.def CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef \
 	  CHECK_SCHEDULE_TABLE=$(BUILD)/targets/skew_schedule.rst \
 	  openroad -no_splash -exit -threads 4 checks/clock_targets.tcl 2>&1 | tee $(BUILD)/targets/clock_targets.log
 
-area-targets: $(FINAL_DEF) checks/area_targets.tcl
+area-targets: $(CHECK_GDS) checks/area_targets.tcl
 	@mkdir -p $(BUILD)/targets
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	CHECK_DEF=$(CHECK_RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  openroad -no_splash -exit -threads 4 checks/area_targets.tcl 2>&1 | tee $(BUILD)/targets/area_targets.log
 
 # Hold buffers by where their chains end, with cells, wire length and
@@ -302,7 +340,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib _func.sdc _shift.sdc .v .spef .gds .def .odb) \
   $(VIEWS_DIR)/skew_schedule.rst
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_SCRATCH) \
-  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef
+  VIEWS_ODB=$(CHECK_RESULTS)/6_final.odb VIEWS_SPEF=$(CHECK_RESULTS)/6_final.spef
 corner_libs = $$($(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 .PHONY: views views-check views-check-broken
@@ -312,7 +350,7 @@ views: $(VIEWS)
 # model. The skew schedule table is written whether or not the clock targets are
 # met, because a miss is for clock-targets to report. A run that stopped early
 # leaves no verdict line and fails here.
-$(VIEWS) &: $(FINAL_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC) $(SKEW_SCHEDULE) checks/clock_targets.tcl
+$(VIEWS) &: $(CHECK_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC) $(SKEW_SCHEDULE) checks/clock_targets.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_SCRATCH)
 	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=func VIEWS="liberty lef sdc" VIEWS_SDC=$(FUNC_SDC) \
 	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
@@ -320,13 +358,13 @@ $(VIEWS) &: $(FINAL_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC) $(SKEW_S
 	  VIEWS_LIBS="$(call corner_libs,FAST)" $(PNR) flow/write_views.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS=sdc VIEWS_SDC=$(SHIFT_SDC) \
 	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN).def
-	cp $(RESULTS)/6_final.odb $(VIEWS_DIR)/$(DESIGN).odb
+	cp $(CHECK_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(CHECK_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(CHECK_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(CHECK_RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN).def
+	cp $(CHECK_RESULTS)/6_final.odb $(VIEWS_DIR)/$(DESIGN).odb
 	rm -f $(VIEWS_DIR)/skew_schedule.rst
-	status=0; CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(RESULTS)/6_final.spef \
+	status=0; CHECK_DEF=$(CHECK_RESULTS)/6_final.def CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef \
 	  CHECK_SCHEDULE_TABLE=$(VIEWS_DIR)/skew_schedule.rst \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) checks/clock_targets.tcl \
 	  > $(VIEWS_SCRATCH)/clock_targets.log 2>&1 || status=$$?; \
@@ -356,8 +394,8 @@ views-check-broken:
 
 # Router DRC, antennas, the flow's slack and design rules, against the pending list
 .PHONY: route-check
-route-check: $(FINAL_GDS)
-	$(PYTHON) checks/judge_route.py
+route-check: $(CHECK_GDS)
+	$(PYTHON) checks/judge_route.py $(CHECK_ROUTE_ARGS)
 
 # The windows that sign-off's drc covered in several draws (one run of
 # `signoff run ... --only drc --seed N --out build/signoff-drc-N` a draw),
@@ -371,22 +409,22 @@ drc-windows:
 # Equivalence of the routed netlist with the RTL, scan held off, and the same
 # on a copy with one gate changed, which must be found
 .PHONY: equiv equiv-broken
-equiv: $(FINAL_GDS)
-	tools/equiv.sh $(RESULTS)/6_final.v $(SYN_DIR)/stages
+equiv: $(CHECK_GDS)
+	EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES)
 
-equiv-broken: $(FINAL_GDS)
-	status=0; tools/equiv.sh --swap-gate $(RESULTS)/6_final.v $(SYN_DIR)/stages || status=$$?; \
+equiv-broken: $(CHECK_GDS)
+	status=0; EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh --swap-gate $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES) || status=$$?; \
 	  test $$status -eq 1
 
 # Scan shift through every chain of the routed netlist, and the same on a
 # copy with one element of chain 17 skipped, which must fail
 .PHONY: scan-flush scan-flush-broken
-scan-flush: $(FINAL_GDS)
-	$(PYTHON) checks/scan_flush.py $(RESULTS)/6_final.v --report $(REPORTS)/scan_chains.txt
+scan-flush: $(CHECK_GDS)
+	$(PYTHON) checks/scan_flush.py $(CHECK_RESULTS)/6_final.v --report $(CHECK_REPORTS)/scan_chains.txt
 
-scan-flush-broken: $(FINAL_GDS)
+scan-flush-broken: $(CHECK_GDS)
 	@mkdir -p $(BUILD)/scan
-	$(PYTHON) checks/scan_flush.py $(RESULTS)/6_final.v --report $(REPORTS)/scan_chains.txt --break 17 \
+	$(PYTHON) checks/scan_flush.py $(CHECK_RESULTS)/6_final.v --report $(CHECK_REPORTS)/scan_chains.txt --break 17 \
 	  > $(BUILD)/scan/broken.log 2>&1 || true
 	grep -E "^chain +17 FAIL" $(BUILD)/scan/broken.log
 	grep "SCAN FLUSH FAIL: 49 of 50 chains pass" $(BUILD)/scan/broken.log
@@ -414,14 +452,15 @@ unit-engine:
 unit-top:
 	$(PYTHON) tests/unit/top/run.py sim
 
-$(SIM_FILES): design.json FORCE
+$(SIM_FILES): $(CHECK_DESIGN) FORCE
 	@mkdir -p $(@D)
-	@for f in $(SIM_MODELS) $(RTL_FILES); do echo "$(CURDIR)/$$f"; done > $@.new
+	@for f in $(SIM_MODELS) $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))'); \
+	  do echo "$(CURDIR)/$$f"; done > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # No control output is unknown once the resets are out, in four-state simulation
 xcheck: $(SIM_FILES)
-	@echo "$(CURDIR)/tb/xcheck_tb.sv" | cat $(SIM_FILES) - > $(BUILD)/sim/xcheck.f
+	@echo "$(CURDIR)/$(CHECK_SRC)tb/xcheck_tb.sv" | cat $(SIM_FILES) - > $(BUILD)/sim/xcheck.f
 	tools/simulate.sh $(BUILD)/sim/xcheck.f cerredo_cfr_xcheck_tb 1
 
 test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
@@ -429,25 +468,25 @@ test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
 # ---------------------------------------------------------------------------
 # Sign-off
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 # --record renews runs/signoff.csv from the whole run
 SIGNOFF_ARGS ?=
 
 # RTL checks: the lock, design.json, every bench run, coverage and the mutants
 .PHONY: signoff-rtl signoff-early signoff
-signoff-rtl:
+signoff-rtl: $(CHECK_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-rtl
 
-# Constraints and taps before routing, on the clock tree stage's database,
-# since the scan chains are stitched there and shift mode needs them
-signoff-early: $(CTS_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(CTS_DEF) --out $(BUILD)/signoff-early
+# Constraints and taps: on the flow's clock tree stage, since the scan chains
+# are stitched there and shift mode needs them, or on the ECO's layout
+signoff-early: $(CHECK_EARLY_DEF) $(CHECK_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_EARLY_DEF) --out $(BUILD)/signoff-early
 
 # The whole sign-off of the routed layout, then the project's own checks: the
 # targets that it does not measure, router DRC and the flow's slack, the feed
 # points, scan shift, equivalence, the four-state run, and the hand-off views
 # with their check. Every part runs, and any failure fails.
-signoff: $(FINAL_GDS)
+signoff: $(CHECK_GDS) $(CHECK_DESIGN)
+	@echo "flow run 28's layout as rebuilt: $$(sha256sum $(FINAL_DEF))"
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) clock-targets || status=1; \
@@ -466,74 +505,81 @@ signoff: $(FINAL_GDS)
 # ECO 1 on release 1.1's layout: the patched copy of the RTL, model, bench and
 # vectors. Release 1.1's own files stay as they are.
 
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tb/bench.json \
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tb/bench.json \
   $(wildcard tb/models/*) $(wildcard tb/scan/*) doc/coefficients.rst
 
 .PHONY: eco-src
-eco-src: $(ECO_SRC)/design.json
+eco-src: $(ECO1_SRC)/design.json
 
-$(STAMP_DIR)/eco_src.sha: $(ECO_SOURCES) $(ECO_PATCHES) eco/design_json.py FORCE
+$(STAMP_DIR)/eco_src.sha: $(ECO1_SOURCES) $(ECO1_PATCHES) eco/design_json.py FORCE
 	$(update_stamp)
 
 # The patched model writes the patched bench's vectors into the copy
-$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc
-	cp -r rtl model tb tests $(ECO_SRC)/
-	cp doc/coefficients.rst $(ECO_SRC)/doc/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py > make_cases.log
-	$(PYTHON) eco/design_json.py $(ECO_SRC) > $@.new
+$(ECO1_SRC)/design.json: $(STAMP_DIR)/eco_src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/doc
+	cp -r rtl model tb tests $(ECO1_SRC)/
+	cp doc/coefficients.rst $(ECO1_SRC)/doc/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch; done
+	cd $(ECO1_SRC) && $(PYTHON) model/make_cases.py > make_cases.log
+	cd $(ECO1_SRC) && sha256sum rtl/*.sv > rtl.sha
+	$(PYTHON) eco/design_json.py $(ECO1_SRC) > $@.new
 	mv $@.new $@
 
+# The patched RTL's hashes, so that a change of the bench or model alone
+# does not synthesise it again
+$(ECO1_SRC)/rtl.sha: $(ECO1_SRC)/design.json
+
 # Synthesis of the patched RTL with the release's script and constraints
-ECO_NETLIST := $(ECO_DIR)/syn/$(DESIGN).v
-ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+ECO1_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
 
 .PHONY: eco-synth
-eco-synth: $(ECO_NETLIST)
+eco-synth: $(ECO1_NETLIST)
 
-$(STAMP_DIR)/eco_synth.sha: $(ECO_SRC)/design.json $(STAMP_DIR)/eco_src.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
+$(STAMP_DIR)/eco_synth.sha: $(ECO1_SRC)/design.json $(ECO1_SRC)/rtl.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
 	$(update_stamp)
 
-$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sha
+$(ECO1_NETLIST): $(STAMP_DIR)/eco_synth.sha
 	@mkdir -p $(@D)
-	$(SYNTH) $(@D) $(FUNC_SDC) $(ECO_RTL_FILES) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH) $(@D) $(FUNC_SDC) $(ECO1_RTL_FILES) 2>&1 | tee $(@D)/synth.log
 
 # The ECO stage on a copy of the release's final database, in a flow folder of
 # its own, then the flow's final report and GDS merge there
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_RESULTS := $(ECO_FLOW)/results/asap7/$(DESIGN)/base
-ECO_EDITS := $(ECO_FLOW)/eco_edits.tcl
-ECO_HOOKS := flow/config.mk flow/eco1.tcl flow/eco_route.tcl flow/hold_buffers.tcl flow/eco_cones.py flow/eco_nets.tcl \
+ECO1_EDITS := $(ECO1_FLOW)/eco_edits.tcl
+ECO1_HOOKS := flow/config.mk flow/eco1.tcl flow/eco_route.tcl flow/hold_buffers.tcl flow/eco_cones.py flow/eco_nets.tcl \
   $(DERATES_SDC)
-ECO_DEF := $(ECO_DIR)/final.def
-ECO_GDS := $(ECO_DIR)/final.gds
-ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_FLOW)
+ECO1_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO1_FLOW)
 
 .PHONY: eco
-eco: $(ECO_DEF) $(ECO_GDS)
+eco: $(ECO1_DEF) $(ECO1_GDS)
 
-$(STAMP_DIR)/eco.sha: $(FINAL_GDS) $(ECO_NETLIST) $(NETLIST) $(ECO_HOOKS) tools/flow.mk FORCE
+$(STAMP_DIR)/eco.sha: $(FINAL_GDS) $(ECO1_NETLIST) $(NETLIST) $(ECO1_HOOKS) tools/flow.mk FORCE
 	$(update_stamp)
 
-$(ECO_GDS): $(STAMP_DIR)/eco.sha
-	rm -rf $(ECO_FLOW)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco1_0_start.odb
-	ODB=$(ECO_RESULTS)/eco1_0_start.odb OUT=$(ECO_FLOW)/layout_nets.txt $(PNR) flow/eco_nets.tcl
-	$(PYTHON) flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	  $(ECO_FLOW)/layout_nets.txt $(ECO_EDITS) $(ECO_FLOW)/eco_cones.json
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco1_0_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 CFR_ECO_EDITS=$(CURDIR)/$(ECO_EDITS)
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)
-	cp $(ECO_RESULTS)/6_final.gds $@
+$(ECO1_GDS): $(STAMP_DIR)/eco.sha
+	rm -rf $(ECO1_FLOW)
+	mkdir -p $(ECO1_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_0_start.odb
+	ODB=$(ECO1_RESULTS)/eco1_0_start.odb OUT=$(ECO1_FLOW)/layout_nets.txt $(PNR) flow/eco_nets.tcl
+	$(PYTHON) flow/eco_cones.py $(NETLIST) $(ECO1_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  $(ECO1_FLOW)/layout_nets.txt $(ECO1_EDITS) $(ECO1_FLOW)/eco_cones.json
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_start.sdc
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 CFR_ECO_EDITS=$(CURDIR)/$(ECO1_EDITS)
+	$(ECO1_ORFS) do-6_report do-gds
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_DEF)
+	cp $(ECO1_RESULTS)/6_final.gds $@
 
-$(ECO_DEF): $(ECO_GDS)
+$(ECO1_DEF): $(ECO1_GDS)
+
+# The region that ECO 1 changed: cells added and removed since flow run 28
+ECO1_PICTURE := $(ECO1_DIR)/$(DESIGN)_eco1.png
+
+.PHONY: picture-eco
+picture-eco: $(ECO1_PICTURE)
+
+$(ECO1_PICTURE): $(ECO1_DEF) $(FINAL_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py $(ECO1_DEF) $@ --changed-from $(FINAL_DEF) --width 900 --colors 32
 
 # ---------------------------------------------------------------------------
 # Continuous integration

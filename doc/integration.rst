@@ -18,6 +18,27 @@ layout moves the figures. ``make views`` writes the views into
 tables of this note again at its end, so each release's figures can be taken
 from that run.
 
+What changed in release 1.2
+---------------------------
+
+Release 1.2 is an engineering change on the routed layout of release 1.1
+(ECO 1, described in "ECO 1 of cerredo-cfr"). For the chip it adds one
+register and changes the ID, and nothing at the pins:
+
+* CLIP_COUNT (0x07, read-only) gives the peaks that passes 1 and 3 of the
+  last finished block decided, as "Interface of cerredo-cfr", section "Clip
+  counts", defines them. In release 1.1 the address was unused and read 0.
+* ID bits 15..8 hold the revision, 0x01, so that software tells the
+  releases apart (0x4346_0108 against 0x4346_0008).
+* Ports, pin shapes and their order, the outline, the layers and the power
+  grid are those of release 1.1; the ECO's sign-off holds them against flow
+  run 28's layout.
+* The scan chains keep their 50 ports. The 48 ``clk_core`` chains grow to 526
+  and 527 elements and the ``clk_reg`` chain to 303 (271 before), so scan
+  patterns of release 1.1 must be generated again.
+* The hand-off views are written from the ECO's layout. Their port timing
+  moves with the new layout's figures only.
+
 Outline and pins
 ----------------
 

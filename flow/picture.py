@@ -42,6 +42,8 @@ WIRES = {
 }
 CLOCK_WIRES = (255, 225, 0)
 CLOCK_CELLS = (255, 60, 255)
+ADDED_CELLS = (255, 150, 0)
+REMOVED_CELLS = (0, 200, 255)
 TEXT = (230, 230, 230)
 
 
@@ -106,6 +108,54 @@ def read_clock_nets(def_path):
     if is_clock:
         nets[name] = connections
     return nets
+
+
+def components(def_path):
+    """Placed components of a DEF: name to (master, x, y) in DEF units"""
+    found = {}
+    placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s*(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_path) as text:
+        in_components = False
+        for line in text:
+            if not in_components:
+                in_components = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = placed.match(line)
+            if match:
+                name = re.sub(r"\\(.)", r"\1", match.group(1))
+                found[name] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    return found
+
+
+def changed_cells(layout, top, start_def, final_def, classes):
+    """Cells that the ECO added (as placed) and removed (where they stood)"""
+    start = components(start_def)
+    final = components(final_def)
+    if not start or not final:
+        sys.exit("no placed components in %s or %s" % (start_def, final_def))
+
+    def kept(master):
+        return classes.get(master, "") not in ("CORE SPACER", "CORE WELLTAP")
+
+    added_names = {name for name, (master, _, _) in final.items() if name not in start and kept(master)}
+    added = db.Region()
+    for instance in top.each_inst():
+        if instance.property("instance") in added_names:
+            added.insert(instance.bbox())
+    removed = db.Region()
+    units = 1000.0
+    for name, (master, x, y) in start.items():
+        if name in final or not kept(master):
+            continue
+        cell = layout.cell(master)
+        if cell is None:
+            continue
+        box = cell.bbox()
+        origin = db.Point(round(x / units / layout.dbu), round(y / units / layout.dbu))
+        removed.insert(db.Box(origin, origin + db.Vector(box.width(), box.height())))
+    return added, removed, len(added_names)
 
 
 def load(def_path, lef_paths):
@@ -362,6 +412,8 @@ def main():
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--colors", type=int, default=40, help="palette size, at most 256")
+    parser.add_argument("--changed-from", metavar="START_DEF",
+                        help="crop to the cells that an ECO added or removed since this DEF")
     parser.add_argument("--clock-band", type=int, metavar="BAND",
                         help="crop to this band's channel and pick out the clock nets")
     args = parser.parse_args()
@@ -375,7 +427,26 @@ def main():
     if cells.is_empty() or macros.is_empty():
         sys.exit("%s: no standard cells or no macros drawn" % args.def_file)
 
-    if args.clock_band is None:
+    if args.changed_from is not None:
+        added, removed, count = changed_cells(layout, top, args.changed_from, args.def_file, classes)
+        if added.is_empty():
+            sys.exit("no cells added since %s" % args.changed_from)
+        # The scan buffers at the far ends of long scan wires lie all over the
+        # die, so the picture shows where most of the change is: the middle
+        # 90 % of the added cells in each direction
+        margin = 8.0
+        centres = [(polygon.bbox().center().x, polygon.bbox().center().y) for polygon in added.each()]
+        xs = sorted(x for x, _ in centres)
+        ys = sorted(y for _, y in centres)
+        low, high = len(xs) // 20, len(xs) - 1 - len(xs) // 20
+        area = db.Box(xs[low], ys[low], xs[high], ys[high]).to_dtype(layout.dbu).enlarged(margin, margin)
+        area = area & top.dbbox()
+        print("%d cells added and %d removed, within %s" % (count, removed.count(), area))
+        caption = "ECO"
+        entries = [(ADDED_CELLS, "added"), (REMOVED_CELLS, "removed"), (CELLS, "kept")]
+        scale = 20
+        greys = []
+    elif args.clock_band is None:
         pad = 3 * top.dbbox().width() / args.width
         area = top.dbbox().enlarged(pad, pad)
         caption = ""
@@ -406,6 +477,11 @@ def main():
     raster = Raster(layout, db.DBox(area.left, area.bottom - legend * pixel, area.right, area.top),
                     args.width)
     draw_layout(raster, layout, top, cells, macros, die)
+    if args.changed_from is not None:
+        raster.dim(0.5)
+        raster.paint((110, 110, 110), raster.edge(macros))
+        raster.paint(REMOVED_CELLS, raster.coverage(removed))
+        raster.paint(ADDED_CELLS, raster.coverage(added))
     if args.clock_band is not None:
         raster.dim(0.4)
         raster.paint((110, 110, 110), raster.edge(macros))

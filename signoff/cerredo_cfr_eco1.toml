@@ -127,8 +127,41 @@ mode = "func"
 
 # The ECO against the layout of release 1.1 (flow run 28)
 [frozen]
-start = "build/flow/results/asap7/cerredo_cfr/base/6_final.odb"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The new registers, the clock gate of the counting registers and its leaf
+# buffers join the tree; the gates of the old read multiplexer, left without
+# loads, are removed (as the ECO stage lists them in its reports).
+except = [
+  "u_engine.u_composite.u_clip_count.*", "u_engine.u_composite.u_history.lead_bank*", "u_registers.clip_*", "u_registers.u_clip_*", "eco1_clockbuf*",
+  "u_registers._0874_", "u_registers._0892_", "u_registers._0893_",
+  "u_registers._0895_", "u_registers._0896_", "u_registers._0897_",
+  "u_registers._0899_", "u_registers._0900_", "u_registers._0901_",
+  "u_registers._0903_", "u_registers._0904_", "u_registers._0905_",
+  "u_registers._0906_", "u_registers._0907_", "u_registers._0908_",
+  "u_registers._0909_", "u_registers._0921_", "u_registers._0925_",
+  "u_registers._0926_", "u_registers._0927_", "u_registers._0928_",
+  "u_registers._0929_", "u_registers._0930_", "u_registers._0931_",
+  "u_registers._0932_", "u_registers._0933_", "u_registers._0934_",
+  "u_registers._0970_", "u_registers._0971_", "u_registers._0972_",
+  "u_registers._0973_", "u_registers._0974_", "u_registers._0975_",
+  "u_registers._0976_", "u_registers._0977_", "u_registers._0981_",
+  "u_registers._0982_", "u_registers._0983_", "u_registers._0984_",
+  "u_registers._0985_", "u_registers._0986_", "u_registers._0987_",
+  "u_registers._0990_", "u_registers._0991_", "u_registers._0992_",
+  "u_registers._0993_", "u_registers._0995_", "u_registers._0999_",
+  "u_registers._1000_", "u_registers._1001_", "u_registers._1002_",
+  "u_registers._1003_", "u_registers._1004_", "u_registers._1005_",
+  "u_registers._1006_", "u_registers._1007_", "u_registers._1008_",
+  "u_registers._1009_", "u_registers._1010_", "u_registers._1033_",
+  "u_registers._1034_", "u_registers._1038_", "u_registers._1039_",
+  "u_registers._1040_", "u_registers._1045_", "u_registers._1352_",
+  "u_registers._1353_", "u_registers._1354_", "u_registers._1355_",
+  "u_registers._1356_", "u_registers._1357_", "u_registers._1358_",
+  "u_registers._1359_", "u_registers._1360_", "u_registers._1367_",
+  "u_registers._1368_"
+]
+reason = "the clip count registers, their clock gate and its leaf buffers are new sinks and cells of the clock tree, and the 76 removed gates are the release's read multiplexer, whose loads the new one took over"
 
 # Goals of the ECO, set from the cone estimate of the patched synthesis before
 # the first recorded run of the stage: 497 cells brought in, at most two scan
