@@ -56,7 +56,7 @@ module ``cfr_clip_count``:
   cycle. At the last cycle of pass 1 the sum goes to a held pass-1 count; at
   the last cycle of pass 3 the held pass-1 count and the pass-3 sum go
   together into the published 32-bit word, a published toggle flips and a
-  published valid level rises, all at one edge (S+3087).
+  published valid level rises, all at one edge (S+3088).
 * The counting registers, the published counts among them, are clocked by a
   clock gate of their own that opens in the cycles that count.
 * A core reset clears the count pipeline's control, the toggle and the valid

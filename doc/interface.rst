@@ -384,7 +384,7 @@ at these edges.
      - ENGINE_BUSY rises, unless it is still high from the block before
    * - S+2
      - BLOCKS counts the block
-   * - S+3087
+   * - S+3088
      - the block's PEAKS1 and PEAKS3 are held in the ``clk_core`` domain
    * - S+3092
      - ENGINE_BUSY falls, unless the next block started before this edge.
@@ -402,11 +402,11 @@ old BLOCKS.
 CLIP_COUNT has one register stage more on the register side. A read of
 CLIP_COUNT taken at the rising edge R of ``clk_reg`` returns the counts held
 in the ``clk_core`` domain at edge R−3, 30 ns earlier: the block's counts if
-edge R−3 of ``clk_reg`` lies after ``clk_core`` edge S+3087, the counts
+edge R−3 of ``clk_reg`` lies after ``clk_core`` edge S+3088, the counts
 of the block before if edge R−3 lies before it. In the example above, a read
-whose edge R−3 lies after ``clk_core`` edge 4580 shows the block's
+whose edge R−3 lies after ``clk_core`` edge 4581 shows the block's
 counts, and a read whose edge R−3 lies before it the previous ones (0 if the
-block is the first since the core reset). The counts are held five edges
+block is the first since the core reset). The counts are held four edges
 before ENGINE_BUSY falls, so a CLIP_COUNT read made after a STATUS read that
 shows ENGINE_BUSY 0 for the block returns that block's counts. The STATUS
 reads at the third and fourth edges after a register reset are the exception,
@@ -479,7 +479,7 @@ edges at which the ports change.
      - cleared at the first ``clk_core`` edge after the assertion: reads
        return 0 from the fourth rising edge of ``clk_reg`` after that edge,
        so at the latest from the fifth after the assertion, until the first
-       block after the release has its counts held (edge S+3087, see Status
+       block after the release has its counts held (edge S+3088, see Status
        timing)
      - not affected
      - kept: the counts are held on both sides through the reset, and the
@@ -571,7 +571,7 @@ bench runs that check each are listed in the testbench's notes.
        is high.
    * - a CLIP_COUNT read while a block's counts are updated
      - both fields of the old block if edge R−3 lies before ``clk_core``
-       edge S+3087, both of the new block if it lies after; never one
+       edge S+3088, both of the new block if it lies after; never one
        field of each
    * - a CLIP_COUNT read during or right after a core reset
      - the last block's counts or 0 in both fields; 0 from the fourth

@@ -40,8 +40,8 @@ diff -ruN a/rtl/cerredo_cfr.sv b/rtl/cerredo_cfr.sv
    // Drain
 diff -ruN a/rtl/cfr_clip_count.sv b/rtl/cfr_clip_count.sv
 --- a/rtl/cfr_clip_count.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cfr_clip_count.sv	2026-12-23 22:32:29.692852852 +0000
-@@ -0,0 +1,133 @@
++++ b/rtl/cfr_clip_count.sv	2026-12-23 23:07:34.545380584 +0000
+@@ -0,0 +1,146 @@
 +// Peaks that passes 1 and 3 of each block decide. The check stage's decisions
 +// and the restored lane 7 of the block before are added cycle by cycle, and
 +// at the end of pass 3 both passes' counts are published together with a
@@ -133,34 +133,47 @@ diff -ruN a/rtl/cfr_clip_count.sv b/rtl/cfr_clip_count.sv
 +    end
 +  end
 +
++  // A pass's total is taken from the running count in the cycle after its last
++  logic       total_last;
++  logic [1:0] total_pass;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      total_last <= 1'b0;
++      total_pass <= '0;
++    end else begin
++      total_last <= sum_valid && sum_last;
++      total_pass <= sum_pass;
++    end
++  end
++
 +  // Peaks of the pass so far, clocked only in the cycles that count
 +  logic               count_clk;
 +  logic [COUNT_W-1:0] running;
-+  logic [COUNT_W-1:0] pass_total;
 +  logic [COUNT_W-1:0] first_pass;
 +
 +  cfr_clock_gate u_count_gate (
 +    .clk         (clk),
-+    .enable      (sum_valid),
++    .enable      (sum_valid || total_last),
 +    .test_enable (test_enable),
 +    .gated_clk   (count_clk)
 +  );
 +
-+  assign pass_total = (sum_first ? COUNT_W'(0) : running) + COUNT_W'(sum);
-+
 +  always_ff @(posedge count_clk) begin
-+    running <= pass_total;
-+    if (sum_last && sum_pass == 2'd0) begin
-+      first_pass <= pass_total;
++    if (sum_valid) begin
++      running <= (sum_first ? COUNT_W'(0) : running) + COUNT_W'(sum);
++    end
++    if (total_last && total_pass == 2'd0) begin
++      first_pass <= running;
 +    end
 +  end
 +
 +  // Published counts. A core reset clears only the level and the toggle, so
 +  // that the counts never change while the register side may be taking them.
 +  always_ff @(posedge count_clk) begin
-+    if (sum_last && sum_pass == 2'(PASSES - 1)) begin
++    if (total_last && total_pass == 2'(PASSES - 1)) begin
 +      first_count <= first_pass;
-+      third_count <= pass_total;
++      third_count <= running;
 +    end
 +  end
 +
@@ -168,7 +181,7 @@ diff -ruN a/rtl/cfr_clip_count.sv b/rtl/cfr_clip_count.sv
 +    if (!rst_n) begin
 +      toggle <= 1'b0;
 +      valid  <= 1'b0;
-+    end else if (sum_valid && sum_last && sum_pass == 2'(PASSES - 1)) begin
++    end else if (total_last && total_pass == 2'(PASSES - 1)) begin
 +      toggle <= !toggle;
 +      valid  <= 1'b1;
 +    end
