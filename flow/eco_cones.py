@@ -11,16 +11,23 @@ netlists with the same random values on every boundary name.
 
 A cone stops early at a net of the layout that already carries the same
 function: a net of the release's netlist with equal simulated values, which
-the layout still has under its name and driver (LAYOUT_NETS lists them). The
-equivalence check of the ECO's netlist proves what this simulation suggests.
+the layout still has under its name and driver (LAYOUT_NETS lists them).
+Random values miss differences that only rare patterns show (a compare of two
+equal magnitudes, say), so each reuse is then proved by a combinational
+equivalence check of the two cones over their boundary, and a net that is
+not proved is brought in as logic.
 """
 
 import gzip
+import itertools
 import json
+import os
 import pathlib
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 OLD_NETLIST, NEW_NETLIST, LIBERTY_DIR, LAYOUT_NETS, OUT_TCL, OUT_JSON = sys.argv[1:7]
 
@@ -240,15 +247,94 @@ for net, (inst, pin) in old.driver.items():
     value = old_value(net)
     ones = value.bit_count()
     if WIDTH // 100 < ones < WIDTH - WIDTH // 100:
-        reusable.setdefault(hash(value), []).append((value, entry[0]))
+        reusable.setdefault(hash(value), []).append((value, entry[0], net))
 
 
 def reused(net):
     value = new_value(net)
-    for candidate, layout_net in reusable.get(hash(value), []):
+    for candidate, layout_net, old_net in reusable.get(hash(value), []):
         if candidate == value:
-            return layout_net
+            return layout_net, old_net
     return None
+
+
+# Proof of a reuse: both cones as BLIF over the same boundary names, and a
+# combinational equivalence check of the two
+def truth_rows(master, pin, inputs):
+    text = FUNCTIONS[master][pin].strip()
+    if text in ("0", "1"):
+        return ["-" * len(inputs) + " 1"] if text == "1" else []
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    for name in sorted(inputs, key=len, reverse=True):
+        expression = re.sub(rf"\b{name}\b", f"v['{name}']", expression)
+    function = eval(f"lambda v: ({expression}) & 1")
+    rows = []
+    for bits in itertools.product((0, 1), repeat=len(inputs)):
+        if function(dict(zip(inputs, bits))):
+            rows.append("".join(map(str, bits)) + " 1")
+    return rows
+
+
+def cone_blif(netlist, net, boundary_ids, inputs):
+    names = {}
+
+    def name(n):
+        label = netlist.boundary(n)
+        if label is not None:
+            return boundary_ids.setdefault(label, f"b{len(boundary_ids)}")
+        return names.setdefault(n, f"n{len(names)}")
+
+    lines = []
+    seen = set()
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if netlist.boundary(top) is not None:
+            inputs.add(name(top))
+            continue
+        inst, _ = netlist.driver[top]
+        if inst in seen:
+            continue
+        seen.add(inst)
+        master, pins = netlist.insts[inst]
+        in_pins = sorted(p for p in pins if p not in FUNCTIONS[master])
+        for out_pin in sorted(p for p in pins if p in FUNCTIONS[master]):
+            lines.append(".names " + " ".join([name(pins[p]) for p in in_pins] + [name(pins[out_pin])]))
+            lines.extend(truth_rows(master, out_pin, in_pins))
+        stack.extend(pins[p] for p in in_pins)
+    lines.append(f".names {name(net)} out")
+    lines.append("1 1")
+    return lines
+
+
+def unproved(pairs):
+    """New nets of the (new net, old net) pairs whose cones are not proved equal."""
+    if not pairs:
+        return set()
+    failing = set()
+    with tempfile.TemporaryDirectory() as folder:
+        commands = []
+        for index, (new_net, old_net) in enumerate(pairs):
+            boundary_ids = {}
+            inputs = set()
+            bodies = [cone_blif(new, new_net, boundary_ids, inputs),
+                      cone_blif(old, old_net, boundary_ids, inputs)]
+            files = []
+            for side, body in zip("ab", bodies):
+                path = os.path.join(folder, f"{index}{side}.blif")
+                with open(path, "w") as handle:
+                    handle.write(".model cone\n.inputs " + " ".join(sorted(inputs)) + "\n.outputs out\n")
+                    handle.write("\n".join(body) + "\n.end\n")
+                files.append(path)
+            commands.append(f"cec {files[0]} {files[1]}")
+        result = subprocess.run(["yosys-abc", "-c", "; ".join(commands)], capture_output=True, text=True)
+        verdicts = re.findall(r"Networks are (equivalent|NOT EQUIVALENT|UNDECIDED)", result.stdout)
+        if len(verdicts) != len(pairs):
+            sys.exit(f"eco_cones: the equivalence check gave {len(verdicts)} verdicts for {len(pairs)} cones")
+        for (new_net, _), verdict in zip(pairs, verdicts):
+            if verdict != "equivalent":
+                failing.add(new_net)
+    return failing
 
 
 # Cones to bring in: from every changed pin back to the boundary
@@ -267,7 +353,7 @@ def reference(net):
         if inst in added:
             name = None
     if name is None and net in reuse:
-        ref = f"net:{reuse[net]}"
+        ref = f"net:{reuse[net][0]}"
     elif name is None or name.startswith("undriven"):
         ref = f"new:{PREFIX}{len(net_refs)}"
     else:
@@ -282,9 +368,9 @@ def collect(net):
         top = stack.pop()
         if new.boundary(top) is not None or top in reuse:
             continue
-        layout_net = reused(top)
-        if layout_net is not None:
-            reuse[top] = layout_net
+        match = reused(top) if top not in refused else None
+        if match is not None:
+            reuse[top] = match
             continue
         inst, _ = new.driver[top]
         if inst in new_gates:
@@ -303,8 +389,19 @@ for name in added:
     for pin, net in pins.items():
         if pin not in OUTPUTS.get(master, ()) and pin != "CLK":
             ends.append((name, pin, net))
-for _, _, net in ends:
-    collect(net)
+# Nets whose reuse is not proved are brought in as logic, and the cones are
+# collected again until every reuse is proved
+refused = set()
+while True:
+    new_gates.clear()
+    reuse.clear()
+    for _, _, net in ends:
+        collect(net)
+    failing = unproved([(net, old_net) for net, (_, old_net) in reuse.items()])
+    print(f"cones: {len(new_gates)} gates, {len(reuse)} layout nets reused, {len(failing)} reuses not proved")
+    if not failing:
+        break
+    refused |= failing
 
 # Edits for the database
 lines = [f"# Generated by flow/eco_cones.py from {OLD_NETLIST} and {NEW_NETLIST}; do not edit"]
