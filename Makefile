@@ -565,6 +565,7 @@ $(ECO1_GDS): $(STAMP_DIR)/eco.sha
 	$(PYTHON) flow/eco_cones.py $(NETLIST) $(ECO1_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  $(ECO1_FLOW)/layout_nets.txt $(ECO1_EDITS) $(ECO1_FLOW)/eco_cones.json
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO1_RESULTS)/eco1_0_start.spef
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 CFR_ECO_EDITS=$(CURDIR)/$(ECO1_EDITS)
 	$(ECO1_ORFS) do-6_report do-gds
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_DEF)

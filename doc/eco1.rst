@@ -91,9 +91,9 @@ Scan and clock gating: the new flops are plain flops in synthesis, become
 scan flops in the ECO stage like all others, and join chains of their own
 clock: the ``clk_core`` flops spread over the shortest ``clk_core`` chains so
 that those 48 chains stay within one element of each other, the
-``clk_reg`` flops on the ``clk_reg`` chain. The 50 scan ports stay. Synthesis
-gives enabled registers their clock gates as elsewhere; the new gates hang
-on the nearest leaf of their clock's tree.
+``clk_reg`` flops on the ``clk_reg`` chain. The 50 scan ports stay. The
+counting registers have a clock gate of their own, as the design's other
+register groups have; it joins the tree as the stage below describes.
 
 The ECO stage
 -------------
@@ -115,30 +115,42 @@ Each step saves a database in ``build/eco/flow/``.
    and driver, so that logic the layout already has is reused rather than
    copied. The old cone's gates that no longer drive anything are removed.
    New flops become scan flops.
-3. Placement: the fill is removed; every start cell is locked, each new cell
+3. Taps: a net of the layout that the cones load and that has less than
+   60 ps of setup slack in the start layout (timed on flow run 28's own
+   parasitics) gives the new loads through a buffer beside its driver, so
+   that the paths it already times do not slow down.
+4. Placement: the fill is removed; every start cell is locked, each new cell
    starts at the mean of the placed pins it connects to and follows its new
    neighbours, and the detailed placer legalises only the new cells.
-4. Clock: each new flop takes the leaf net of the nearest flop that the
-   patched netlist clocks from the same source, passing over leaves that
-   clock a memory and giving no leaf more than four new pins. The new clock
-   gate drives leaf buffers of the tree's usual size, and takes the tree
-   net, one to four levels above a leaf, at which its registers' latency
-   comes closest to that leaf's. No existing tree cell is changed.
-5. Scan: each new flop goes into a shortest chain of its clock, ahead of that
-   chain's element nearest to it, and joins through a buffer at each end of
-   a wire longer than 20 um, so that the wire loads no functional output.
-6. Routing: the changed cells are legalised with all others locked, and the
+5. Clock: the new registers get leaf buffers of their own, groups of at most
+   18 by position for each clock source (the port, or the new clock gate),
+   so that no existing leaf takes load. Near the counter the tree is made of
+   weak delay buffers that a few pins of load slow by 10 to 45 ps, so each
+   group is fed by a buffer beside a tree net, found by climbing from the
+   leaves of the nearest flops, where the sinks of the leaf below move by at
+   most 3 ps and the group's mean latency lies from 5 ps before to 30 ps
+   after its source's mean (delay buffers are added where it is early). The
+   three new history bits join the leaf of their nearest neighbour behind the
+   composite section's clock gate. No existing tree cell is changed.
+6. Scan: each new flop goes into a shortest chain of its clock, ahead of that
+   chain's element nearest to it, takes scan enable from the nearest scan
+   flop, and joins through a buffer at each end of a wire longer than 20 um,
+   so that the wire loads no functional output. A chain report in the stitch
+   step's form is written for the scan flush.
+7. Electrical repair of the changed nets on estimated wires, with every other
+   net and every start cell dont_touch.
+8. Routing: the changed cells are legalised with all others locked, and the
    nets whose pins changed are routed again.
-7. Repair: setup and hold at the ends that miss the release's derived
-   margins (setup 8 ps, hold 5 ps), with the clock cells dont_touch, then
-   routing of the changed nets again.
-8. Fill, the final report, DEF and GDS.
+9. Repair: setup and hold at the ends that miss the release's derived
+   margins (setup 8 ps, hold 5 ps), with the clock cells and every start cell
+   dont_touch, so that the repair buffers and sizes only the ECO's own cells
+   and no start cell moves; then routing of the changed nets again.
+10. Fill, the final report, DEF and GDS.
 
 ``[frozen]`` starts at flow run 28's final database and keeps ports, pins,
 pin order and outline, placement and clock tree. What the change needs is
-listed as exceptions, each with its reason: new cells, removed dead gates,
-cells that the repair added, resized or moved, and the new clock sinks,
-buffers and gate.
+listed as exceptions: the removed gates of the old read multiplexer, and the
+new clock sinks, gate, leaf and feed buffers.
 
 Goals
 -----

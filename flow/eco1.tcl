@@ -89,7 +89,7 @@ set register_clocks {}
 set rewired_nets {}
 set clock_siblings {}
 
-proc eco_net { ref } {
+proc layout_net { ref } {
   switch -glob -- $ref {
     new:* {
       set name [string range $ref 4 end]
@@ -126,6 +126,43 @@ proc eco_net { ref } {
     }
   }
   error "ECO: unknown reference $ref"
+}
+
+# A net of the layout that gains loads and has little setup slack in the
+# start layout gives them through a buffer beside its driver, so that the new
+# loads do not slow the paths it already times
+set tap_slack 60.0
+set tapped {}
+set taps {}
+set tap_position {}
+proc eco_net { ref } {
+  set net [layout_net $ref]
+  if { [string match new:* $ref] || ![dict exists $::tapped $ref] } {
+    return $net
+  }
+  if { ![dict exists $::taps $ref] } {
+    set name eco1_tap[dict size $::taps]
+    set buffer [odb::dbInst_create $::block [master_of BUFx2_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $::block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set ::taps $ref $output
+    dict set ::new_cells $name $buffer
+    dict set ::tap_position $name [dict get $::tapped $ref]
+  }
+  return [dict get $::taps $ref]
+}
+
+proc driver_place { net } {
+  set driver [driver_of $net]
+  if { $driver ne "NULL" } {
+    return [list [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] [centre [$driver getInst]]]
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [lrange [$bterm getFirstPinLocation] 1 2] x y
+    return [list [get_ports [$bterm getName]] [list $x $y]]
+  }
+  return {}
 }
 
 proc eco_gate { name master connections } {
@@ -173,8 +210,34 @@ proc eco_clock_siblings { source names } {
 }
 
 set cells_before [llength [$block getInsts]]
+set start_names {}
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 remove_fillers
 global_route -start_incremental
+# Nets of the layout that the edits load, timed on the start layout's
+# parasitics
+read_spef $::env(RESULTS_DIR)/eco1_0_start.spef
+set channel [open $::env(CFR_ECO_EDITS)]
+set edits [read $channel]
+close $channel
+foreach ref [lsort -unique [regexp -all -inline {(?:pin|net|port):[^\s\}]+} $edits]] {
+  # Clock sources name cells that do not exist yet
+  if { [catch { layout_net $ref } net] } {
+    continue
+  }
+  set place [driver_place $net]
+  if { ![llength $place] } {
+    continue
+  }
+  lassign $place pin centre
+  set slack [get_property $pin slack_max]
+  if { [string is double -strict $slack] && $slack < $tap_slack } {
+    dict set tapped $ref $centre
+  }
+}
+puts "ECO cones: [dict size $tapped] nets of the layout with less than $tap_slack ps of setup slack are tapped"
 source $::env(CFR_ECO_EDITS)
 foreach inst [dict values $new_cells] {
   touch_inst $inst
@@ -218,6 +281,7 @@ while { [llength $nets] } {
 }
 puts "ECO cones: [dict size $new_cells] cells added ([dict size $new_registers] registers), [llength $removed] dead cells removed"
 dict set figures cells_added [dict size $new_cells]
+dict set figures taps [dict size $taps]
 dict set figures registers_added [dict size $new_registers]
 dict set figures cells_removed [llength $removed]
 set channel [open $::env(REPORTS_DIR)/eco1_removed.txt w]
@@ -264,10 +328,17 @@ dict for {name inst} $new_cells {
 set start_x [expr { $anchor_x / max($anchors, 1) }]
 set start_y [expr { $anchor_y / max($anchors, 1) }]
 dict for {name inst} $new_cells {
-  dict set position $name [list $start_x $start_y]
+  if { [dict exists $tap_position $name] } {
+    dict set position $name [dict get $tap_position $name]
+  } else {
+    dict set position $name [list $start_x $start_y]
+  }
 }
 for { set round 0 } { $round < 20 } { incr round } {
   dict for {name inst} $new_cells {
+    if { [dict exists $tap_position $name] } {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -314,18 +385,24 @@ orfs_write_db $::env(RESULTS_DIR)/eco1_2_place.odb
 
 # ---------------------------------------------------------------------------
 # Clock
-# A register behind a new clock gate takes that gate's output. Every other new
-# register takes the leaf net of the nearest register that the patched
-# netlist clocks from the same source, so that it joins the tree below the
-# same gates as its neighbours. Leaves that clock a memory carry the skew
-# schedule's offset and are passed over, and no leaf takes more than
-# four new clock pins, to keep its delay for the sinks it already has. A new
-# clock gate takes the net one level above such a leaf, so that the gate
-# stands in for a leaf buffer and its registers keep the tree's latency.
+# The new registers get leaf buffers of their own, so that the leaves of the
+# tree keep their loads and the latency of the sinks they already have. The
+# registers of one clock source (the port, or an existing clock gate, as the
+# patched netlist clocks them) are taken in groups of at most 18 by position,
+# each behind a buffer of the tree's usual leaf size. The buffers of a source
+# take the tree net, one to four levels above the leaf of the nearest flop on
+# that source, at which the mean latency of their registers comes closest to
+# that source's mean. A new clock gate is placed in the tree the same way, with
+# its registers behind leaf buffers under it. Sources with fewer than six new
+# registers join the leaf of the nearest flop instead, and leaves that clock
+# a memory, whose schedule gives them an offset, are passed over. Latencies
+# are timed at the slow corner on estimated wires.
 
-set leaf_cap 4
-set added_on_leaf {}
-set first_leaf {}
+set group_size 18
+set few 6
+set clock_buffer BUFx6f_ASAP7_75t_L
+set clock_buffers 0
+set clock_figures {}
 
 proc memory_leaf { net } {
   foreach iterm [$net getITerms] {
@@ -336,18 +413,12 @@ proc memory_leaf { net } {
   return 0
 }
 
-proc nearest_sibling { inst names } {
-  lassign [centre $inst] x y
+proc nearest_sibling { x y names } {
   set best NULL
   set best_distance 1e18
   foreach name $names {
     set other [$::block findInst $name]
-    if { $other eq "NULL" } {
-      continue
-    }
-    set leaf [[$other findITerm CLK] getNet]
-    if { [memory_leaf $leaf] || ([dict exists $::added_on_leaf [$leaf getName]]
-                                 && [dict get $::added_on_leaf [$leaf getName]] >= $::leaf_cap) } {
+    if { $other eq "NULL" || [memory_leaf [[$other findITerm CLK] getNet]] } {
       continue
     }
     lassign [centre $other] other_x other_y
@@ -359,53 +430,6 @@ proc nearest_sibling { inst names } {
   }
   return $best
 }
-
-set hung 0
-dict for {name inst} $new_registers {
-  set source [dict get $register_clocks $name]
-  set clock_pin [$inst findITerm CLK]
-  set gate_name [string map {[ \\[ ] \\]} [string range $source 4 end-5]]
-  if { [string match pin:*/GCLK $source] && [dict exists $new_registers $gate_name] } {
-    set gate [dict get $new_registers $gate_name]
-    set net [[$gate findITerm GCLK] getNet]
-    if { $net eq "NULL" } {
-      set net [odb::dbNet_create $block ${name}_clock]
-      [$gate findITerm GCLK] connect $net
-    }
-  } else {
-    if { ![dict exists $clock_siblings $source] } {
-      error "ECO: no register of the layout on the clock of $name ($source)"
-    }
-    set sibling [nearest_sibling $inst [dict get $clock_siblings $source]]
-    if { $sibling eq "NULL" } {
-      error "ECO: no register of the layout on the clock of $name ($source)"
-    }
-    set net [[$sibling findITerm CLK] getNet]
-    dict incr added_on_leaf [$net getName]
-    dict set first_leaf $name $net
-    set leaf_driver [driver_of $net]
-    if { [string match ICG* [[$inst getMaster] getName]] && $leaf_driver ne "NULL"
-         && [is_repeater [$leaf_driver getInst]] } {
-      set net [[[$leaf_driver getInst] findITerm A] getNet]
-    }
-  }
-  $clock_pin connect $net
-  $net setSigType CLOCK
-  touch_net $net
-  incr hung
-}
-puts "ECO clock: $hung clock pins joined to the tree, on [dict size $added_on_leaf] leaves"
-
-# Branch of a new clock gate
-# The gate drives leaf buffers of the tree's usual size, each for a group of
-# at most 18 of its registers taken by position. The gate then takes the
-# tree net, from one to four levels above the leaf where it was first hung,
-# at which the mean latency of its registers comes closest to that of the
-# leaf's own registers. Latencies are timed at the slow corner on estimated
-# wires.
-set group_size 18
-set clock_buffer BUFx6f_ASAP7_75t_L
-set clock_buffers 0
 
 proc late_latency { pin } {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -436,75 +460,260 @@ proc sink_pins { net } {
   return $pins
 }
 
-dict for {name gate} $new_registers {
-  if { ![string match ICG* [[$gate getMaster] getName]] } {
-    continue
+proc centroid { insts } {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks [lsort -command {apply {{a b} {
-    expr { [lindex [centre [$a getInst]] 0] - [lindex [centre [$b getInst]] 0] }
-  }}} [sink_pins $gated]]
-  set groups [expr { ([llength $sinks] + $group_size - 1) / $group_size }]
-  set per_group [expr { ([llength $sinks] + $groups - 1) / $groups }]
-  set gated_sinks $sinks
-  $gated setSigType CLOCK
+  return [list [expr { $sum_x / [llength $insts] }] [expr { $sum_y / [llength $insts] }]]
+}
+
+# Leaf buffers for registers, each group of them behind one buffer whose
+# input is left on the net given; returns the buffers
+proc leaf_buffers { registers input } {
+  set sorted [lsort -command {apply {{a b} {
+    expr { [lindex [centre $a] 0] - [lindex [centre $b] 0] }
+  }}} $registers]
+  set groups [expr { ([llength $sorted] + $::group_size - 1) / $::group_size }]
+  set per_group [expr { ([llength $sorted] + $groups - 1) / $groups }]
+  set buffers {}
   for { set group 0 } { $group < $groups } { incr group } {
-    set members [lrange $sinks [expr { $group * $per_group }] [expr { ($group + 1) * $per_group - 1 }]]
-    set buffer_name eco1_clockbuf$clock_buffers
-    incr clock_buffers
-    set buffer [odb::dbInst_create $block [master_of $clock_buffer] $buffer_name]
-    set net [odb::dbNet_create $block ${buffer_name}_out]
+    set members [lrange $sorted [expr { $group * $per_group }] [expr { ($group + 1) * $per_group - 1 }]]
+    set name eco1_clockbuf$::clock_buffers
+    incr ::clock_buffers
+    set buffer [odb::dbInst_create $::block [master_of $::clock_buffer] $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $gated
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $net
-      lassign [centre [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
+    foreach register $members {
+      [$register findITerm CLK] connect $net
     }
-    $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+    $buffer setLocation {*}[centroid $members]
     $buffer setPlacementStatus PLACED
     touch_inst $buffer
     touch_net $net
+    lappend buffers $buffer
   }
-  touch_net $gated
-  set clock_pin [$gate findITerm CLK]
-  set leaf [dict get $first_leaf $name]
-  set reference_pins [sink_pins $leaf]
-  set candidates {}
-  set net $leaf
-  for { set level 0 } { $level < 4 } { incr level } {
-    set driver [driver_of $net]
-    if { $driver eq "NULL" || ![is_repeater [$driver getInst]] } {
+  return $buffers
+}
+
+# Places the given input pins in the tree. Near the new registers the tree is
+# made of weak delay buffers that a few pins and a wire slow by 10 to 45 ps,
+# so the pins are fed by a buffer of their own beside a tree net, which then
+# sees one input pin and a short wire. The nets are tried by climbing from the
+# leaves of the five flops nearest to the registers, up to eight levels, and a
+# net qualifies where the sinks of the leaf below it move by at most 3 ps.
+# The new registers mostly capture paths of their own logic, so a latency a
+# little after the source's mean costs nothing, and one before it takes time
+# from those paths: the earliest net from 5 ps before to 30 ps after the mean
+# is taken, or else the latest early one with delay buffers added until the
+# latency is inside that window. Returns the error.
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffers 0
+
+proc place_in_tree { label pins registers names reference } {
+  lassign [centroid $registers] x y
+  set ranked {}
+  foreach name $names {
+    set other [$::block findInst $name]
+    if { $other eq "NULL" } {
+      continue
+    }
+    lassign [centre $other] other_x other_y
+    lappend ranked [list [expr { abs($other_x - $x) + abs($other_y - $y) }] $other]
+  }
+  set leaves {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+    if { ![memory_leaf $leaf] && [lsearch -exact $leaves $leaf] < 0 } {
+      lappend leaves $leaf
+    }
+    if { [llength $leaves] >= 5 } {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
-    lappend candidates $net
+  }
+  set clock_pins [lmap register $registers { $register findITerm CLK }]
+  foreach pin $pins {
+    $pin disconnect
   }
   estimate_parasitics -placement
-  set reference [mean_latency $reference_pins]
-  set best_error 1e9
-  foreach candidate $candidates {
-    $clock_pin disconnect
-    $clock_pin connect $candidate
-    estimate_parasitics -placement
-    set error [expr { [mean_latency $gated_sinks] - $reference }]
-    puts [format "ECO clock: %s on %s, its registers %+.1f ps from the leaf's" $name [$candidate getName] $error]
-    if { abs($error) < abs($best_error) } {
-      set best_error $error
-      set best $candidate
+  set before {}
+  foreach leaf $leaves {
+    dict set before [$leaf getName] [mean_latency [sink_pins $leaf]]
+  }
+
+  # A feed buffer beside the tree net's driver, so that the net itself sees
+  # one input pin and a short wire, and the buffer drives the wire to the pins
+  set feed [odb::dbInst_create $::block [master_of $::delay_buffer] eco1_delay$::delay_buffers]
+  set feed_net [odb::dbNet_create $::block eco1_delay${::delay_buffers}_out]
+  incr ::delay_buffers
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  foreach pin $pins {
+    $pin connect $feed_net
+  }
+  $feed setPlacementStatus PLACED
+  touch_inst $feed
+
+  # Every net above the leaves at which their sinks stay put, with the
+  # registers' latency there
+  set found {}
+  set tried {}
+  foreach leaf $leaves {
+    set net $leaf
+    for { set level 0 } { $level < 8 } { incr level } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" || ![is_repeater [$driver getInst]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if { [dict exists $tried [$net getName]] } {
+        continue
+      }
+      dict set tried [$net getName] 1
+      [$feed findITerm A] disconnect
+      [$feed findITerm A] connect $net
+      $feed setLocation {*}[centre [$driver getInst]]
+      estimate_parasitics -placement
+      set moved [expr { [mean_latency [sink_pins $leaf]] - [dict get $before [$leaf getName]] }]
+      set error [expr { [mean_latency $clock_pins] - $reference }]
+      puts [format "ECO clock: %s on %s, %+.1f ps from the mean, the sinks of %s moved %+.1f ps" \
+        $label [$net getName] $error [$leaf getName] $moved]
+      if { abs($moved) <= 3.0 } {
+        lappend found [list $error $net [centre [$driver getInst]]]
+      }
     }
   }
-  $clock_pin disconnect
-  $clock_pin connect $best
+  if { ![llength $found] } {
+    error "ECO: no tree net near $label keeps the sinks below it within 3 ps"
+  }
+  set inside [lmap entry $found { expr { [lindex $entry 0] >= -5.0 && [lindex $entry 0] <= 30.0 ? $entry : [continue] } }]
+  set early [lmap entry $found { expr { [lindex $entry 0] < -5.0 ? $entry : [continue] } }]
+  if { [llength $inside] } {
+    lassign [lindex [lsort -real -index 0 $inside] 0] error best place
+  } elseif { [llength $early] } {
+    lassign [lindex [lsort -real -decreasing -index 0 $early] 0] error best place
+  } else {
+    lassign [lindex [lsort -real -index 0 $found] 0] error best place
+  }
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect $best
+  $feed setLocation {*}$place
   touch_net $best
-  dict set figures clock_gate_offset [format %.1f $best_error]
+
+  # Delay buffers between the feed and the pins while the latency is early
+  set pin_insts [lmap pin $pins { $pin getInst }]
+  set chain 1
+  while { $error < -5.0 && $chain < 8 } {
+    set buffer [odb::dbInst_create $::block [master_of $::delay_buffer] eco1_delay$::delay_buffers]
+    set net [odb::dbNet_create $::block eco1_delay${::delay_buffers}_out]
+    incr ::delay_buffers
+    incr chain
+    $net setSigType CLOCK
+    set feed [[lindex $pins 0] getNet]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[centroid $pin_insts]
+    $buffer setPlacementStatus PLACED
+    touch_inst $buffer
+    estimate_parasitics -placement
+    set error [expr { [mean_latency $clock_pins] - $reference }]
+  }
+  puts [format "ECO clock: %s on %s through %d buffers, %+.1f ps from the mean" \
+    $label [$best getName] $chain $error]
+  return $error
+}
+
+# Registers by clock source
+set gated {}
+set by_source {}
+dict for {name inst} $new_registers {
+  set source [dict get $register_clocks $name]
+  set gate_name [string map {[ \\[ ] \\]} [string range $source 4 end-5]]
+  if { [string match pin:*/GCLK $source] && [dict exists $new_registers $gate_name] } {
+    dict lappend gated $gate_name $inst
+  } else {
+    if { ![dict exists $clock_siblings $source] } {
+      error "ECO: no register of the layout on the clock of $name ($source)"
+    }
+    dict lappend by_source $source $inst
+  }
+}
+
+# Sources with few new registers: the nearest flop's leaf
+dict for {source registers} $by_source {
+  if { [llength $registers] >= $few } {
+    continue
+  }
+  foreach register $registers {
+    set sibling [nearest_sibling {*}[centre $register] [dict get $clock_siblings $source]]
+    if { $sibling eq "NULL" } {
+      error "ECO: no flop of the layout on $source"
+    }
+    set net [[$sibling findITerm CLK] getNet]
+    [$register findITerm CLK] connect $net
+    touch_net $net
+  }
+  puts "ECO clock: [llength $registers] registers on leaves of $source"
+}
+
+# Every other source and every new clock gate: a branch of its own
+estimate_parasitics -placement
+dict for {source registers} $by_source {
+  if { [llength $registers] < $few } {
+    continue
+  }
+  set flops {}
+  set gates {}
+  foreach register $registers {
+    if { [string match ICG* [[$register getMaster] getName]] } {
+      lappend gates $register
+    } else {
+      lappend flops $register
+    }
+  }
+  set names [dict get $clock_siblings $source]
+  set sample {}
+  set step [expr { max(1, [llength $names] / 2000) }]
+  for { set index 0 } { $index < [llength $names] } { incr index $step } {
+    set other [$block findInst [lindex $names $index]]
+    if { $other ne "NULL" && ![memory_leaf [[$other findITerm CLK] getNet]] } {
+      lappend sample [$other findITerm CLK]
+    }
+  }
+  set reference [mean_latency $sample]
+  set leaf [[[nearest_sibling {*}[centroid $registers] $names] findITerm CLK] getNet]
+  if { [llength $flops] } {
+    set buffers [leaf_buffers $flops $leaf]
+    set error [place_in_tree "[llength $flops] registers of $source" \
+      [lmap buffer $buffers { $buffer findITerm A }] $flops $names $reference]
+    dict set clock_figures $source [format %.1f $error]
+  }
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    set gated_registers [dict get $gated $gate_name]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    leaf_buffers $gated_registers $gated_net
+    $gate setLocation {*}[centroid $gated_registers]
+    touch_inst $gate
+    touch_net $gated_net
+    set error [place_in_tree "$gate_name ([llength $gated_registers] registers)" \
+      [list [$gate findITerm CLK]] $gated_registers $names $reference]
+    dict set clock_figures $gate_name [format %.1f $error]
+  }
 }
 dict set figures clock_buffers $clock_buffers
+dict set figures delay_buffers $delay_buffers
+puts "ECO clock: $clock_buffers leaf buffers; mean latency off the source's mean: $clock_figures"
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -643,6 +852,28 @@ proc scan_buffer { net near } {
   return $output
 }
 
+# Scan enable from the nearest scan flop of the layout, whose net is a leaf of
+# the scan enable tree
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $new_registers [$inst getName]] } {
+    lappend scan_flops [list {*}[centre $inst] $inst]
+  }
+}
+proc scan_enable_near { flop } {
+  lassign [centre $flop] x y
+  set best_distance 1e18
+  foreach entry $::scan_flops {
+    lassign $entry other_x other_y other
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best $other
+    }
+  }
+  return [[$best findITerm SE] getNet]
+}
+
 set stitched 0
 set farthest 0.0
 foreach name [lsort [dict keys $new_registers]] {
@@ -689,9 +920,9 @@ foreach name [lsort [dict keys $new_registers]] {
     set next_input $flop_output
   }
   [$flop findITerm SI] connect $flop_input
-  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  [$flop findITerm SE] connect [scan_enable_near $flop]
   $scan_input connect $next_input
-  foreach net [list $scan_net $flop_input $next_input $flop_output [[$next findITerm SE] getNet]] {
+  foreach net [list $scan_net $flop_input $next_input $flop_output [[$flop findITerm SE] getNet]] {
     touch_net $net
   }
   set farthest [expr { max($farthest, $best_distance / double($dbu)) }]
@@ -704,11 +935,64 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   }
 }
 describe_chains "after"
+
+# Chain report in the stitch step's form, for the scan flush to check against
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-9s %7s  %s" chain clock length last]
+for { set index 0 } { $index < $chain_count } { incr index } {
+  set elements [dict get $chains $index]
+  puts $report [format "%-6d %-9s %7d  %s" $index [dict get $chain_clock $index] [llength $elements] \
+    [[lindex $elements end] getName]]
+}
+close $report
 puts [format "ECO scan: %d flops stitched, %d buffers at the ends of long scan wires, farthest %.1f um" \
   $stitched $scan_buffers $farthest]
 dict set figures flops_stitched $stitched
 dict set figures scan_buffers $scan_buffers
 orfs_write_db $::env(RESULTS_DIR)/eco1_3_scan.odb
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance of the changed nets, on estimated wires. Every other
+# net and every cell of the start is dont_touch here, so the repair buffers
+# the changed nets and sizes only new cells, and no start cell moves.
+set untouched {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]] } {
+    lappend untouched $net
+  }
+}
+foreach net $untouched {
+  $net setDoNotTouch 1
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $touched_insts [$inst getName]] } {
+    lappend start_cells $inst
+    $inst setDoNotTouch 1
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach net $untouched {
+  $net setDoNotTouch 0
+}
+foreach inst $start_cells {
+  $inst setDoNotTouch 0
+}
+set design_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    touch_inst $inst
+    incr design_cells
+  }
+}
+puts "ECO electrical repair: $design_cells cells added or resized"
+dict set figures design_cells $design_cells
 
 # ---------------------------------------------------------------------------
 # Routing of every changed net
@@ -743,14 +1027,24 @@ foreach net [$block getNets] {
 set clock_cells [lsort -unique $clock_cells]
 set_dont_touch $clock_cells
 
+# The cells of the start are dont_touch in the repairs as well, so that the
+# repair buffers and sizes the ECO's own cells and no start cell moves
 proc repair_routed { args } {
-  set masters {}
-  foreach inst [$::block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
   remove_fillers
   global_route -start_incremental
+  set masters {}
+  set kept {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if { [dict exists $::start_names [$inst getName]] } {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
   repair_timing {*}$args
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
@@ -777,6 +1071,7 @@ set setup_cells [repair_routed -setup -setup_margin 8 -skip_last_gasp]
 set hold_cells [repair_routed -hold -hold_margin 5 -hold_missed_only]
 set setup_after [expr { [sta::worst_slack_cmd max] * 1e12 }]
 set hold_after [expr { [sta::worst_slack_cmd min] * 1e12 }]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 lassign [hold_buffers] hold_buffers hold_area hold_share
 report_hold_buffers "after the ECO's repair"
 unset_dont_touch $clock_cells

@@ -129,11 +129,12 @@ mode = "func"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The new registers, the clock gate of the counting registers and its leaf
-# buffers join the tree; the gates of the old read multiplexer, left without
-# loads, are removed (as the ECO stage lists them in its reports).
+# The new registers, the clock gate of the counting registers, their leaf
+# buffers and the buffers that feed them join the tree; the gates of the old
+# read multiplexer, left without loads, are removed (as the ECO stage lists
+# them in its reports).
 except = [
-  "u_engine.u_composite.u_clip_count.*", "u_engine.u_composite.u_history.lead_bank*", "u_registers.clip_*", "u_registers.u_clip_*", "eco1_clockbuf*",
+  "u_engine.u_composite.u_clip_count.*", "u_engine.u_composite.u_history.lead_bank*", "u_registers.clip_*", "u_registers.u_clip_*", "eco1_clockbuf*", "eco1_delay*",
   "u_registers._0874_", "u_registers._0892_", "u_registers._0893_",
   "u_registers._0895_", "u_registers._0896_", "u_registers._0897_",
   "u_registers._0899_", "u_registers._0900_", "u_registers._0901_",
@@ -161,7 +162,7 @@ except = [
   "u_registers._1359_", "u_registers._1360_", "u_registers._1367_",
   "u_registers._1368_"
 ]
-reason = "the clip count registers, their clock gate and its leaf buffers are new sinks and cells of the clock tree, and the 76 removed gates are the release's read multiplexer, whose loads the new one took over"
+reason = "the clip count registers, their clock gate, leaf buffers and feed buffers are new sinks and cells of the clock tree, and the 76 removed gates are the release's read multiplexer, whose loads the new one took over"
 
 # Goals of the ECO, set from the cone estimate of the patched synthesis before
 # the first recorded run of the stage: 497 cells brought in, at most two scan
