@@ -40,8 +40,8 @@ diff -ruN a/rtl/cerredo_cfr.sv b/rtl/cerredo_cfr.sv
    // Drain
 diff -ruN a/rtl/cfr_clip_count.sv b/rtl/cfr_clip_count.sv
 --- a/rtl/cfr_clip_count.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cfr_clip_count.sv	2026-12-23 23:07:34.545380584 +0000
-@@ -0,0 +1,146 @@
++++ b/rtl/cfr_clip_count.sv	2026-12-23 23:45:32.416125430 +0000
+@@ -0,0 +1,145 @@
 +// Peaks that passes 1 and 3 of each block decide. The check stage's decisions
 +// and the restored lane 7 of the block before are added cycle by cycle, and
 +// at the end of pass 3 both passes' counts are published together with a
@@ -159,10 +159,9 @@ diff -ruN a/rtl/cfr_clip_count.sv b/rtl/cfr_clip_count.sv
 +    .gated_clk   (count_clk)
 +  );
 +
++  // The sum is 0 in a cycle that does not count, so running needs no enable
 +  always_ff @(posedge count_clk) begin
-+    if (sum_valid) begin
-+      running <= (sum_first ? COUNT_W'(0) : running) + COUNT_W'(sum);
-+    end
++    running <= ((sum_valid && sum_first) ? COUNT_W'(0) : running) + COUNT_W'(sum);
 +    if (total_last && total_pass == 2'd0) begin
 +      first_pass <= running;
 +    end
