@@ -562,7 +562,7 @@ $(ECO1_GDS): $(STAMP_DIR)/eco.sha
 	mkdir -p $(ECO1_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_0_start.odb
 	ODB=$(ECO1_RESULTS)/eco1_0_start.odb OUT=$(ECO1_FLOW)/layout_nets.txt $(PNR) flow/eco_nets.tcl
-	$(PYTHON) flow/eco_cones.py $(NETLIST) $(ECO1_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	$(PYTHON) flow/eco_cones.py $(RESULTS)/6_final.v $(ECO1_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  $(ECO1_FLOW)/layout_nets.txt $(ECO1_EDITS) $(ECO1_FLOW)/eco_cones.json
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_start.sdc
 	cp $(RESULTS)/6_final.spef $(ECO1_RESULTS)/eco1_0_start.spef

@@ -964,11 +964,17 @@ foreach net [$block getNets] {
 foreach net $untouched {
   $net setDoNotTouch 1
 }
+# The repair may legalise what it inserts, so the start cells are locked too
 set start_cells {}
+set start_placed {}
 foreach inst [$block getInsts] {
   if { ![dict exists $touched_insts [$inst getName]] } {
     lappend start_cells $inst
     $inst setDoNotTouch 1
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend start_placed $inst
+    }
   }
 }
 set masters {}
@@ -982,6 +988,9 @@ foreach net $untouched {
 }
 foreach inst $start_cells {
   $inst setDoNotTouch 0
+}
+foreach inst $start_placed {
+  $inst setPlacementStatus PLACED
 }
 set design_cells 0
 foreach inst [$block getInsts] {
@@ -1034,16 +1043,24 @@ proc repair_routed { args } {
   global_route -start_incremental
   set masters {}
   set kept {}
+  set placed {}
   foreach inst [$::block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if { [dict exists $::start_names [$inst getName]] } {
       $inst setDoNotTouch 1
       lappend kept $inst
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+      }
     }
   }
   repair_timing {*}$args
   foreach inst $kept {
     $inst setDoNotTouch 0
+  }
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
   }
   foreach inst [$::block getInsts] {
     set name [$inst getName]

@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Cones of an ECO: eco_cones.py OLD.v NEW.v LIBERTY_DIR LAYOUT_NETS OUT.tcl OUT.json
+"""Cones of an ECO: eco_cones.py LAYOUT.v NEW.v LIBERTY_DIR LAYOUT_NETS OUT.tcl OUT.json
 
-Compares the release's synthesised netlist with the patched one and writes the
-edits that bring the changed registers' fan-in cones into the routed database.
-A register is changed when it is new, or when the function of its data or
-enable input, taken over its boundary (registers by name, ports, memory
-outputs), differs between the two netlists. Synthesis restructures much of
-the unchanged logic as well, so functions are compared, by simulating both
-netlists with the same random values on every boundary name.
+Compares the routed layout's netlist with the patched synthesis and writes
+the edits that bring the changed registers' fan-in cones into the routed
+database. A register is changed when it is new, or when the function of its
+data or enable input, taken over its boundary (registers by name, ports,
+memory outputs), differs between the two netlists. Synthesis and the flow's
+repairs restructure much of the unchanged logic, so functions are compared,
+by simulating both netlists with the same random values on every boundary
+name and scan enable held at 0.
 
 A cone stops early at a net of the layout that already carries the same
-function: a net of the release's netlist with equal simulated values, which
-the layout still has under its name and driver (LAYOUT_NETS lists them).
+function: a net of the layout's netlist with equal simulated values, under
+the name and driver that the database has (LAYOUT_NETS lists them). The
+layout's own netlist is taken, not the release's synthesis, because the
+flow's repairs may leave a net's name on a changed function.
 Random values miss differences that only rare patterns show (a compare of two
 equal magnitudes, say), so each reuse is then proved by a combinational
 equivalence check of the two cones over their boundary, and a net that is
@@ -30,6 +33,7 @@ import sys
 import tempfile
 
 OLD_NETLIST, NEW_NETLIST, LIBERTY_DIR, LAYOUT_NETS, OUT_TCL, OUT_JSON = sys.argv[1:7]
+SCAN_ENABLE = "port:scan_en"
 
 # Random vectors: a change that shows in one input pattern of 2^13 is missed
 # with a chance of e^-1 per 8192 patterns, so 65536 are simulated.
@@ -37,9 +41,7 @@ WIDTH = 65536
 MASK = (1 << WIDTH) - 1
 PREFIX = "eco1_"
 
-CELL_RE = re.compile(r"^  (\S+) (\\\S+ |\S+)\s*\(\s*$")
-PIN_RE = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
-PORT_RE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);")
+PORT_RE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", re.M)
 
 
 def clean(name):
@@ -87,33 +89,28 @@ def compile_function(text):
     return eval(f"lambda v: ({body}) & MASK")
 
 
+INSTANCE_RE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);[ \t]*$", re.M | re.S)
+CONNECTION_RE = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s(){},]+)\s*\)")
+
+
 def parse(path):
+    """Cells and ports of a flat netlist, as synthesis or the layout writes it"""
+    text = pathlib.Path(path).read_text()
+    body = text[text.index(";", text.index("module ")) + 1:]
     insts = {}
+    for master, name, connections in INSTANCE_RE.findall(body):
+        if master in ("input", "output", "wire", "assign", "module", "endmodule"):
+            continue
+        insts[clean(name)] = (master, {pin: clean(net) for pin, net in CONNECTION_RE.findall(connections)})
     ports = {}
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            if current is None:
-                match = CELL_RE.match(line)
-                if match and match.group(1) != "module":
-                    current = (clean(match.group(2)), match.group(1), {})
-                    continue
-                match = PORT_RE.match(line)
-                if match:
-                    kind, high, low, name = match.groups()
-                    name = clean(name)
-                    if high is None:
-                        ports[name] = kind
-                    else:
-                        for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
-                            ports[f"{name}[{bit}]"] = kind
-            elif line.strip().startswith(");"):
-                insts[current[0]] = (current[1], current[2])
-                current = None
-            else:
-                match = PIN_RE.match(line)
-                if match:
-                    current[2][match.group(1)] = clean(match.group(2))
+    for match in PORT_RE.finditer(body):
+        kind, high, low, name = match.groups()
+        name = clean(name)
+        if high is None:
+            ports[name] = kind
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports[f"{name}[{bit}]"] = kind
     return insts, ports
 
 
@@ -197,7 +194,7 @@ def compiled(master, pin):
 random.seed(1)
 old = Netlist(OLD_NETLIST, OUTPUTS)
 new = Netlist(NEW_NETLIST, OUTPUTS)
-values = {}
+values = {SCAN_ENABLE: 0}
 old_value = old.simulate(FUNCTIONS, values)
 new_value = new.simulate(FUNCTIONS, values)
 
@@ -206,8 +203,17 @@ CHECKED_PINS = {"D", "ENA"}
 
 
 def clock_source(netlist, net):
-    name = netlist.boundary(net)
-    return name if name is not None else f"gate:{netlist.driver[net][0]}"
+    """The port or clock gate that a clock pin's net comes from, through the tree's buffers"""
+    for _ in range(64):
+        name = netlist.boundary(net)
+        if name is not None:
+            return name
+        inst, _ = netlist.driver[net]
+        master, pins = netlist.insts[inst]
+        if not re.match(r"(BUF|HB)", master):
+            return f"gate:{inst}"
+        net = pins["A"]
+    return f"gate:{net}"
 
 
 changed = {}
@@ -278,19 +284,28 @@ def truth_rows(master, pin, inputs):
 def cone_blif(netlist, net, boundary_ids, inputs):
     names = {}
 
+    lines = []
+
     def name(n):
         label = netlist.boundary(n)
+        if label == SCAN_ENABLE:
+            if "scan_zero" not in names.values():
+                names[None] = "scan_zero"
+                lines.append(".names scan_zero")
+            return "scan_zero"
         if label is not None:
             return boundary_ids.setdefault(label, f"b{len(boundary_ids)}")
         return names.setdefault(n, f"n{len(names)}")
 
-    lines = []
     seen = set()
     stack = [net]
     while stack:
         top = stack.pop()
         if netlist.boundary(top) is not None:
-            inputs.add(name(top))
+            if netlist.boundary(top) != SCAN_ENABLE:
+                inputs.add(name(top))
+            else:
+                name(top)
             continue
         inst, _ = netlist.driver[top]
         if inst in seen:
