@@ -330,23 +330,28 @@ is not run yet or is open.
        whose enable would then also gate the new flops, and a publish or a
        reset clear could be lost.
      - serious
-     - Each new flop takes the leaf of the nearest flop that the patched
-       netlist clocks from the same source (the port, or the same gate); clock
-       gates are not taken as such neighbours, since their clock pins sit
-       higher in the tree.
+     - Each new register hangs below the same clock source as the patched
+       netlist gives it (the port, or the same gate), found from the flops on
+       that source; clock gates are not taken as neighbours, since their clock
+       pins sit higher in the tree.
      - Equivalence of the ECO's netlist with the patched synthesis (clock
-       gates proved as enables); ECO run 4's stage log.
+       gates proved as enables); the stage log lists each group's source.
    * - E5
      - A leaf that clocks a memory carries the schedule's offset, each added
        pin slows a leaf's existing sinks, and a new clock gate adds its own
        delay, so skew and the schedule may drift with no step to restore them.
      - serious
-     - Leaves that clock a memory are passed over, a leaf takes at most four
-       new pins, and the new gate drives three leaf buffers and takes the tree
-       net, one to four levels up, at which its registers' latency comes
-       closest to the leaf's. ``make clock-targets`` runs on the ECO's layout.
-     - Clock targets on ECO run 4: skew 49.4 ps (27.8 ps in release 1.1),
-       schedule within 6.3 ps and the loop within 4.3 ps of intent.
+     - No existing leaf takes the new registers: each source's registers get
+       leaf buffers of their own, fed by a buffer beside a tree net at which
+       the sinks below move by at most 3 ps, with the group's mean latency 5
+       ps early to 30 ps late. Near the counter the tree is weak delay buffers
+       that a few pins slowed by 10 to 56 ps, which is how the first layouts
+       lost up to 67 ps on the peak detector's error registers. Memory leaves
+       are passed over.
+     - ``make clock-targets`` on ECO run 20: skew 27.6 ps (27.8 ps in release
+       1.1), memory pins within 6.2 ps and the carried-peak loop within 4.9 ps
+       of intent; the groups lie 1.7 ps before to 8.4 ps after their source's
+       mean.
    * - E6
      - Every net whose pins change is routed again in full, clock leaves with
        new sinks among them, so existing latencies and slacks move.
@@ -360,12 +365,13 @@ is not run yet or is open.
      - A cone copied up to registers duplicates the stage-9 compare logic and
        loads the carried-peak loop's registers.
      - moderate
-     - A cone stops at a net of the layout that already carries the same
-       function (equal values in a simulation of both netlists, under the
-       net's own name and driver in the layout). The compare logic is reused;
-       383 gates are brought in instead of 852.
+     - A cone stops at a net of the layout whose own cone in the routed
+       netlist is proved equal (simulation first, then a combinational
+       equivalence check). 84 nets are reused and 392 gates brought in,
+       against 852 gates copied up to registers. Nets with under 60 ps of
+       slack give the new loads through a buffer beside their driver (9 nets).
      - Equivalence of the ECO's netlist with the patched synthesis; clock
-       targets for the loop.
+       targets for the loop; sign-off ``slack``.
    * - E8
      - Margin-driven repair also edits ends that the ECO does not touch, and
        released start cells can move.
@@ -386,10 +392,10 @@ is not run yet or is open.
      - Registers matched by name can change index if a bank is widened, and a
        structural comparison of two syntheses marks unchanged registers.
      - moderate
-     - The new history bit is a register of its own, no register of the
-       release is missing from the patched netlist, and a register counts as
-       changed by the function of its data or enable input over its boundary,
-       not its structure: 26 changed (the read data), 114 new.
+     - The new history bit is a register of its own, no register of the layout
+       is missing from the patched netlist, and a register counts as changed
+       by the function of its data or enable input over its boundary, compared
+       on the routed netlist: 26 changed (the read data), 117 new.
      - The cone tool's summary; equivalence of the ECO's netlist.
    * - E11
      - A new cell whose neighbours are all new has no placed pin to start
@@ -455,12 +461,13 @@ is not run yet or is open.
      - A new flop far from its place in a chain gives long shift wires, and a
        leaf with a latency offset beside it a hold risk in shift.
      - moderate
-     - A flop goes into the shortest chain of its clock ahead of that chain's
-       nearest element, and a flop farther than 20 um joins through a buffer
-       at each end of the long wire; hold is repaired with the flow's
-       constraints, where scan enable is free.
+     - A flop goes into a shortest chain of its clock ahead of that chain's
+       nearest element, takes scan enable from the nearest scan flop, and a
+       flop farther than 20 um joins through a buffer at each end of the long
+       wire; hold is repaired with the flow's constraints, where scan enable
+       is free.
      - Scan flush through all 50 chains of the ECO's netlist; sign-off
-       ``slack`` in shift mode.
+       ``slack`` and ``electrical`` in shift mode.
    * - E20
      - The plan's tests left out the seam peak, the largest count, a four-
        state power-up, resets together and a run with delays.

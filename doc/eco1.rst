@@ -104,17 +104,18 @@ Each step saves a database in ``build/eco/flow/``.
    synthesis script, constraints and settings.
 2. Cone import (``flow/eco_cones.py``): a register is changed when it is new,
    or when the function of its data or enable input over its boundary
-   (registers by name, ports, memory outputs) differs between the release's
-   synthesis and the patched one. Synthesis restructures much unchanged
-   logic too, so functions are compared by simulating both netlists with
-   the same random values on every boundary name. For each changed register,
-   its fan-in cone in the patched netlist is created in a copy of flow run
-   28's final database (register names match; new gates and nets get an
-   ``eco1_`` prefix). A cone stops at registers, ports and memories, and at
-   any net of the layout that carries the same function under its own name
-   and driver, so that logic the layout already has is reused rather than
-   copied. The old cone's gates that no longer drive anything are removed.
-   New flops become scan flops.
+   (registers by name, ports, memory outputs) differs between flow run 28's
+   routed netlist and the patched synthesis. Synthesis and the flow's repairs
+   restructure much unchanged logic, so functions are compared by simulating
+   both netlists with the same random values on every boundary name, scan
+   enable held at 0. For each changed register, its fan-in cone in the
+   patched netlist is created in a copy of flow run 28's final database
+   (register names match; new gates and nets get an ``eco1_`` prefix). A
+   cone stops at registers, ports and memories, and at any net of the layout
+   whose cone in the routed netlist a combinational equivalence check proves
+   equal, so that logic the layout already has is reused rather than copied.
+   The old cone's gates that no longer drive anything are removed. New flops
+   become scan flops.
 3. Taps: a net of the layout that the cones load and that has less than
    60 ps of setup slack in the start layout (timed on flow run 28's own
    parasitics) gives the new loads through a buffer beside its driver, so
