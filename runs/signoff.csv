@@ -14,3 +14,18 @@ cerredo_cfr,setup_slack_ns,0.011623
 cerredo_cfr,synth_cells,90611
 cerredo_cfr,timed_endpoints,104589
 cerredo_cfr,wire_length_um,969102
+cerredo_cfr_eco1,bench_block_latency_ns,2075.6
+cerredo_cfr_eco1,bench_composite_msps,4004
+cerredo_cfr_eco1,cell_area_um2,18491.1
+cerredo_cfr_eco1,core_area_um2,67570.9
+cerredo_cfr_eco1,die_area_um2,69940.6
+cerredo_cfr_eco1,excepted_endpoints,1668
+cerredo_cfr_eco1,exceptions,14
+cerredo_cfr_eco1,hold_slack_ns,0.003118
+cerredo_cfr_eco1,max_delays_ns,6.332
+cerredo_cfr_eco1,period_ns,0.666
+cerredo_cfr_eco1,power_mw,440.401
+cerredo_cfr_eco1,setup_slack_ns,0.011355
+cerredo_cfr_eco1,synth_cells,92564
+cerredo_cfr_eco1,timed_endpoints,105055
+cerredo_cfr_eco1,wire_length_um,986789
