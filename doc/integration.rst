@@ -11,12 +11,13 @@ block must provide.
 
 The figures below are those of release 1.1, the routed layout of flow run 28
 at commit dc92987 (run record "Release 1.1"), except where a table names
-flow run 26, the layout of release 1.0. Sign-off run 8 rebuilt flow run 28
-from a clean checkout with an identical DEF and judges it. A new
-layout moves the figures. ``make views`` writes the views into
-``build/views/``, and ``make views-check`` prints the timing and latency
-tables of this note again at its end, so each release's figures can be taken
-from that run.
+flow run 26, the layout of release 1.0. Release 1.2 changes that layout only
+by ECO 1 (run record "ECO 1"): its clock tree keeps its skew (27.6 ps against
+27.8 ps) and its worst setup and hold move by 0.3 ps. ``make views`` writes
+the views of release 1.2 from the ECO's layout into ``build/views/``, and
+``make views-check`` prints the timing and latency tables of this note again
+at its end, so each release's figures can be taken from that run (sign-off
+run 9 for release 1.2).
 
 What changed in release 1.2
 ---------------------------

@@ -181,12 +181,33 @@ figures of later stages and are empty until those stages run.
      - 0
      - 43,116 (64%)
      - release-1.1.rst
+   * - ECO runs 1 to 19, ECO 1 trials on flow run 28
+     - ad12151 to d39af14, with the edits between them
+     - ECO with repair, flow's report with derates
+     - −19.6 to +11.0
+     - 0
+     - +5.0 to +5.2
+     -
+     - 0
+     - not measured
+     - eco-1.rst
+   * - ECO run 20, the layout of release 1.2
+     - a4bca23 (rebuilt in sign-off run 9)
+     - ECO on flow run 28, with repair, flow's report with derates
+     - +9.7
+     - 0
+     - +5.2
+     -
+     - 0
+     - not measured
+     - eco-1.rst, release-1.2.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
 report timed without the on-chip variation derates up to run 24, and the hold
 figure of runs 12 to 24 includes the tree stage's 20 ps of extra uncertainty
 at the memory clock pins. Sign-off runs have records of their own
-(signoff-N.rst), with the release runs in signoff-6.rst, release-1.0.rst
-and release-1.1.rst (sign-off run 8, the release run and the draws of the
-DRC windows).
+(signoff-N.rst), with the release runs in signoff-6.rst, release-1.0.rst,
+release-1.1.rst (sign-off run 8, the release run and the draws of the DRC
+windows) and release-1.2.rst (sign-off run 9 and the release run of ECO 1's
+layout).
