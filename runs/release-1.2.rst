@@ -48,8 +48,11 @@ only by the second bench, which a release does not count). Excerpt in
 CI
 --
 
-``.ci/run`` in a fresh clone of the release commit with an empty HOME:
-see the README's releases section, which names the result.
+``.ci/run`` in a fresh clone of the release commit 5ed2d6b with an empty
+HOME: 18 of 18 steps passed, among them the ECO stage (the same DEF as sign-off
+run 9), its early sign-off, route check, equivalence with the patched RTL and
+its broken copy, and the scan flush and its broken copy. The steps took about
+34 minutes together, over the 30 minutes aimed at.
 
 Not run
 -------

@@ -32,7 +32,7 @@ with their check. The release run on that build, `signoff run
 signoff/cerredo_cfr_eco1.toml --release` at the record's commit 4cb676e,
 ended **SIGNOFF PASS** as well (30 passed, record compared; run record
 "Release 1.2"). Release 1.1's own configuration was
-not signed off again in that run; its layout is the one rebuilt byte for
+not signed off again in these runs; its layout is the one rebuilt byte for
 byte, and it stays signed off at its own commit, as does release 1.0 (see
 [Releases](#releases)).
 
@@ -136,7 +136,7 @@ the sign-off reports and the layout pictures.
 
 | release | commit of the sign-off runs | commit of the records (tag) | layout | record |
 |---|---|---|---|---|
-| 1.2 | a4bca23, 4cb676e | the commit tagged `v1.2`, which adds only records, documents and this file | ECO run 20 on flow run 28 | run records "Release 1.2" and "ECO 1" |
+| 1.2 | a4bca23, 4cb676e | 5ed2d6b (`v1.2`) | ECO run 20 on flow run 28 | run records "Release 1.2" and "ECO 1" |
 | 1.1 | dc92987, 1be42e7 | 5ab1abf (`v1.1`) | flow run 28 | run record "Release 1.1" |
 | 1.0 | 282eeb3 | 4db9422 (`v1.0`) | flow run 26 | run record "Release 1.0" |
 
@@ -150,6 +150,9 @@ Release 1.2:
   project's home, on sign-off run 9's build, with that record compared:
   **SIGNOFF PASS** (30 passed; mutants 90% by the design's own bench).
 - Release 1.1's configuration was not signed off again in these runs.
+- CI: `.ci/run` in a fresh clone of 5ed2d6b with an empty HOME passed, 18 of
+  18 steps, in about 34 minutes, over the 30 minutes aimed at, since it now
+  builds ECO 1 and signs off its constraints as well.
 - The commits after 4cb676e change only the run records, the documents and
   this file.
 
