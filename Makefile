@@ -433,7 +433,7 @@ scan-flush-broken: $(CHECK_GDS)
 
 PYTHON ?= python3
 SIM_FILES := $(BUILD)/sim/rtl.f
-SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv rtl/fakeregfile_64x64.sv
+SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tests/models/tie_cells.sv tb/models/fakeram_256x64.sv rtl/fakeregfile_64x64.sv
 
 .PHONY: model-test cases cases-check unit-engine unit-top xcheck test
 model-test:

@@ -18,6 +18,7 @@
     "rtl/cfr_peak_detector.sv",
     "rtl/cfr_clip_error.sv",
     "rtl/cfr_composite_history.sv",
+    "rtl/cfr_clip_count.sv",
     "rtl/cfr_composite.sv",
     "rtl/cfr_engine.sv",
     "rtl/cfr_west_link.sv",
@@ -30,6 +31,7 @@
     "rtl/cfr_drain_control.sv",
     "rtl/cfr_output_fifo.sv",
     "rtl/cfr_dac_link.sv",
+    "rtl/cfr_revision.sv",
     "rtl/cfr_registers.sv",
     "rtl/cfr_settings_receiver.sv",
     "rtl/cerredo_cfr.sv"

@@ -227,9 +227,9 @@ commits are delivered in order and none is lost.
    * - 0x00
      - ID
      - RO
-     - 0x4346_0108
-     - bits 31..16 0x4346, bits 15..8 the revision (0x01 from release
-       1.2 on; 0x00 in releases 1.0 and 1.1), bits 7..0 the lane count (8)
+     - 0x4346_0208
+     - bits 31..16 0x4346, bits 15..8 the revision (see Revisions), bits
+       7..0 the lane count (8)
    * - 0x01
      - THRESHOLD1
      - RW
@@ -293,6 +293,31 @@ commits are delivered in order and none is lost.
      - committed clip gain
 
 Unused bits read 0 and are ignored on write.
+
+Revisions
+~~~~~~~~~
+
+The ID register's bits 15..8 tell software which release of the block it
+talks to. From release 1.3 on, each revision bit is made by a tie cell of its
+own with a cell of the other value beside it, so that a change of the metal
+layers alone can set any revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - release
+     - revision
+     - ID reset value
+   * - 1.0, 1.1
+     - 0x00
+     - 0x4346_0008
+   * - 1.2
+     - 0x01
+     - 0x4346_0108
+   * - 1.3
+     - 0x02
+     - 0x4346_0208
 
 Settings
 --------

@@ -19,6 +19,8 @@ LAG = 4
 PASSES = 3
 MAGNITUDE_MAX = 2 ** 19 - 1
 ERROR_MAX = 2047
+# No two neighbouring samples are both peaks, so a pass of 8192 samples counts at most half
+PEAKS_MAX = BLOCK * LANES // 2
 
 _TABLES = tables()
 INTERP_A = _TABLES["INTERP_A"]
@@ -172,6 +174,8 @@ class PassHistory:
         self.above = False
         self.threshold = 0
         self.gain = 0
+        # Peaks decided in the latest block
+        self.peaks = 0
 
 
 def _clip_error(magnitude, threshold, gain, sign):
@@ -196,11 +200,13 @@ def block_pass(history, samples, threshold, gain, extremes):
 
     # Decision for the previous block's last sample
     pending_error = 0
+    peaks = 0
     first = magnitude[0]
     if (history.above and history.magnitude > history.carried
             and history.magnitude >= first):
         pending_error = _clip_error(history.magnitude, history.threshold,
                                     history.gain, history.sign)
+        peaks += 1
     carried = max(history.carried, history.magnitude) if history.above else 0
 
     # Peak detector, one composite sample at a time
@@ -211,6 +217,7 @@ def block_pass(history, samples, threshold, gain, extremes):
         if value > threshold:
             if value > carried and value >= magnitude[index + 1]:
                 errors[index] = _clip_error(value, threshold, gain, signs[index])
+                peaks += 1
             if value > carried:
                 carried = value
         else:
@@ -221,6 +228,7 @@ def block_pass(history, samples, threshold, gain, extremes):
     history.above = magnitude[last] > threshold
     history.threshold = threshold
     history.gain = gain
+    history.peaks = peaks
 
     # Decimator over error cycles start - 4 .. start + 1022
     block_errors = np.array(errors, np.int64).reshape(BLOCK, LANES)
@@ -243,10 +251,11 @@ def block_pass(history, samples, threshold, gain, extremes):
     return output
 
 
-def run_blocks(stream, settings, engine=None, extremes=None):
+def run_blocks(stream, settings, engine=None, extremes=None, peaks=None):
     """The engine's order: block 0 passes 1 to 3, block 1 passes 1 to 3, ...
     Returns the drained blocks as one stream from position -12. When engine
-    is a list, each pass appends (pass, threshold, gain, input, output)."""
+    is a list, each pass appends (pass, threshold, gain, input, output).
+    When peaks is a list, each block appends the peaks of its three passes."""
     if extremes is None:
         extremes = Extremes()
     data = np.asarray(stream, np.int64)
@@ -264,11 +273,32 @@ def run_blocks(stream, settings, engine=None, extremes=None):
             if engine is not None:
                 engine.append((number, threshold, gain, working, result))
             working = result
+        if peaks is not None:
+            peaks.append([history.peaks for history in histories])
         drained.append(working)
     return np.concatenate(drained)
 
 
 # Views used by the tests and the case generator
+
+def clip_counts(records, blocks):
+    """Peaks that each pass decides in each block, from run_stream's records.
+
+    Block N decides the last sample of block N-1 and every sample of its own
+    but the last, whose decision needs the next block's first sample. Returns
+    an array of shape (blocks, passes)."""
+    counts = np.zeros((blocks, PASSES), np.int64)
+    for number, record in enumerate(records):
+        peak = record["peak"].reshape(-1)
+        decided = np.concatenate([[False], peak[:-1]])[:blocks * BLOCK * LANES]
+        counts[:, number] = decided.reshape(blocks, -1).sum(axis=1)
+    return counts
+
+
+def clip_count_word(counts):
+    """CLIP_COUNT of one block: PEAKS3 in bits 31..16, PEAKS1 in bits 15..0."""
+    return (int(counts[2]) << 16) | int(counts[0])
+
 
 def worst_case_bounds():
     """Largest values that any input and any settings can give."""

@@ -293,6 +293,46 @@ def seam_conditions(records, settings):
     return largest_at_seam, run_over_seam, restored_peak
 
 
+# Checks on the clip counts
+
+def cut_counts(record, blocks):
+    """Peaks per block of one pass if runs were cut at every cycle boundary."""
+    magnitude = record["magnitude"]
+    above = record["above"]
+    carried = np.zeros_like(magnitude)
+    for lane in range(1, LANES):
+        carried[:, lane] = np.where(above[:, lane - 1],
+                                    np.maximum(carried[:, lane - 1], magnitude[:, lane - 1]), 0)
+    flat = magnitude.reshape(-1)
+    following = np.concatenate([flat[1:], [model.MAGNITUDE_MAX + 1]])
+    peak = above.reshape(-1) & (flat > carried.reshape(-1)) & (flat >= following)
+    decided = np.concatenate([[False], peak[:-1]])[:blocks * BLOCK * LANES]
+    return decided.reshape(blocks, -1).sum(axis=1)
+
+
+def count_conditions(records, counts):
+    """Blocks whose counts of pass 1 or 3 rest on runs joined across cycles or
+    across the block seam, and blocks with no peak after one with peaks."""
+    blocks = counts.shape[0]
+    joined = []
+    seam = []
+    for number in (0, 2):
+        record = records[number]
+        cut = cut_counts(record, blocks)
+        above = record["above"].reshape(-1)
+        peak = record["peak"].reshape(-1)
+        for block in range(blocks):
+            if cut[block] != counts[block, number]:
+                joined.append((block, number + 1, int(counts[block, number]), int(cut[block])))
+            last = block * BLOCK * LANES - 1
+            if block > 0 and (peak[last] or (above[last] and above[last + 1])):
+                seam.append((block, number + 1))
+    empty = [block for block in range(1, blocks)
+             if not counts[block, 0] and not counts[block, 2]
+             and (counts[block - 1, 0] or counts[block - 1, 2])]
+    return joined, seam, empty
+
+
 def main():
     for path in write_outputs():
         print(f"wrote {os.path.relpath(path, REPO)}")
@@ -306,9 +346,15 @@ def main():
         extremes = model.Extremes()
         output = model.run_stream(stream, settings, records, extremes)
         engine = [] if with_engine else None
-        check = model.run_blocks(stream, settings, engine)
+        block_peaks = []
+        check = model.run_blocks(stream, settings, engine, peaks=block_peaks)
         if not np.array_equal(output, check):
             raise SystemExit(f"{name}: stream and block forms differ")
+        counts = model.clip_counts(records, blocks)
+        if not np.array_equal(counts, np.array(block_peaks)):
+            raise SystemExit(f"{name}: stream and block forms differ in the clip counts")
+        if counts.max() > model.PEAKS_MAX:
+            raise SystemExit(f"{name}: a pass counts {counts.max()} peaks")
 
         folder = os.path.join(CASES, name)
         os.makedirs(folder, exist_ok=True)
@@ -320,6 +366,8 @@ def main():
         write_lines(os.path.join(folder, "input.hex"), band_lines(stream))
         write_lines(os.path.join(folder, "settings.hex"), settings_text)
         write_lines(os.path.join(folder, "expected.hex"), dac)
+        write_lines(os.path.join(folder, "clip_count.hex"),
+                    [f"{model.clip_count_word(row):08x}" for row in counts])
         if engine is not None:
             inputs, outputs = engine_lines(engine)
             write_lines(os.path.join(folder, "engine_in.hex"), inputs)
@@ -349,6 +397,16 @@ def main():
                       f"{old}: block {block} pass {number} cycle {cycle} lane {lane}")
             if not (largest and crossing and restored):
                 raise SystemExit("seampeak: a seam condition is missing")
+
+            # The clip counts of these blocks rest on the carried run maximum
+            joined, seam, empty = count_conditions(records, counts)
+            for block, number, count, cut in joined:
+                print(f"  clip count {count} with runs joined, {cut} with runs cut at each "
+                      f"cycle: block {block} pass {number}")
+            print(f"  runs or peaks over the seam counted in block and pass {seam}")
+            print(f"  no peak in passes 1 and 3 after a block with peaks: blocks {empty}")
+            if not (joined and seam and empty):
+                raise SystemExit("seampeak: a clip count condition is missing")
     print(f"tests/cases: {total_bytes / 1e6:.1f} MB")
 
 

@@ -102,6 +102,45 @@ def test_forms_agree():
         assert np.any(streamed[12:] != stream[:-12])
 
 
+def test_clip_counts():
+    rng = np.random.default_rng(19)
+    runs = []
+    stream = realistic_stream(45, 4)
+    for block in range(1, 4):
+        edge = block * BLOCK - int(rng.integers(1, 8))
+        stream[edge:edge + 6] = rng.choice([-32768, 32767], size=(6, 4, 2))
+    runs.append((stream, random_settings(rng, 4)))
+
+    # A 1 GHz tone on the edge of bands 1 and 2 leaves every odd composite sample
+    # at a magnitude of 1 or less. With the phase off the zeros of the even ones
+    # and no clipping, every even sample is a peak, which is the largest count.
+    turn = np.exp(1j * (np.pi * np.arange(3 * BLOCK) + np.pi / 8)) * 20000
+    stream = np.zeros((3 * BLOCK, 4, 2), np.int64)
+    stream[:, 1, 0] = stream[:, 2, 0] = np.round(turn.real)
+    stream[:, 1, 1] = np.round(turn.imag)
+    stream[:, 2, 1] = -stream[:, 1, 1]
+    runs.append((stream, np.array([[1000, 1000, 1000, 0]] * 3, np.int64)))
+
+    largest = 0
+    for stream, settings in runs:
+        blocks = stream.shape[0] // BLOCK
+        records = []
+        model.run_stream(stream, settings, records)
+        counts = model.clip_counts(records, blocks)
+        peaks = []
+        model.run_blocks(stream, settings, peaks=peaks)
+        assert np.array_equal(counts, np.array(peaks))
+
+        # Each sample but the stream's last is counted once, and never two neighbours
+        for number, record in enumerate(records):
+            peak = record["peak"].reshape(-1)
+            assert counts[:, number].sum() == peak[:-1].sum()
+            assert not np.any(peak[1:] & peak[:-1])
+        largest = max(largest, int(counts.max()))
+    print(f"  largest clip count of a pass: {largest}")
+    assert largest == model.PEAKS_MAX
+
+
 def test_zero_history():
     # A core reset leaves every pass in the state that a zero block gives
     rng = np.random.default_rng(13)

@@ -92,6 +92,10 @@ module cerredo_cfr
   settings_t delivered;
   logic      engine_busy;
   logic [15:0] blocks_gray;
+  logic [CLIP_COUNT_W-1:0] clip_first;
+  logic [CLIP_COUNT_W-1:0] clip_third;
+  logic        clip_toggle;
+  logic        clip_valid;
 
   cfr_registers u_registers (
     .clk                  (clk_reg),
@@ -107,7 +111,11 @@ module cerredo_cfr
     .delivery_acknowledge (delivery_acknowledge),
     .core_needs_settings  (needs_settings),
     .core_engine_busy     (engine_busy),
-    .core_blocks_gray     (blocks_gray)
+    .core_blocks_gray     (blocks_gray),
+    .core_clip_first      (clip_first),
+    .core_clip_third      (clip_third),
+    .core_clip_toggle     (clip_toggle),
+    .core_clip_valid      (clip_valid)
   );
 
   cfr_settings_receiver u_settings (
@@ -277,7 +285,11 @@ module cerredo_cfr
     .out_first    (out_first),
     .out_pass     (out_pass),
     .out_sample   (out_sample),
-    .busy         (engine_active)
+    .busy         (engine_active),
+    .clip_first   (clip_first),
+    .clip_third   (clip_third),
+    .clip_toggle  (clip_toggle),
+    .clip_valid   (clip_valid)
   );
 
   // Drain

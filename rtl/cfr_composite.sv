@@ -19,7 +19,13 @@ module cfr_composite
   input  logic [GAIN_W-1:0]                             in_gain,
 
   input  logic [BANDS-1:0][LANES-1:0][LANE_VALUE_W-1:0] lane_value,
-  output logic [LANES-1:0][ERROR_W-1:0]                 error
+  output logic [LANES-1:0][ERROR_W-1:0]                 error,
+
+  // Clip counts of the last block
+  output logic [CLIP_COUNT_W-1:0]                       clip_first,
+  output logic [CLIP_COUNT_W-1:0]                       clip_third,
+  output logic                                          clip_toggle,
+  output logic                                          clip_valid
 );
 
   // Stage 7 holds the magnitudes of a sample, stage 9 its peak decisions
@@ -161,6 +167,10 @@ module cfr_composite
   logic [ERROR_W-1:0]            save_pending;
   logic [MAGNITUDE_W-1:0]        save_magnitude;
   logic [MAGNITUDE_W-1:0]        save_run;
+  logic                          restored_lead;
+  logic                          save_lead;
+  logic                          entry_peak;
+  logic [LANES-1:0]              check_peak;
 
   cfr_peak_detector u_peak_detector (
     .clk                (gated_clk),
@@ -177,11 +187,15 @@ module cfr_composite
     .restored_pending   (restored_pending),
     .restored_magnitude (restored_magnitude),
     .restored_run       (restored_run),
+    .restored_lead      (restored_lead),
     .save_error         (save_error),
     .save_pending       (save_pending),
     .save_magnitude     (save_magnitude),
     .save_run           (save_run),
-    .error              (error)
+    .save_lead          (save_lead),
+    .error              (error),
+    .entry_peak         (entry_peak),
+    .check_peak         (check_peak)
   );
 
   cfr_composite_history u_history (
@@ -192,12 +206,32 @@ module cfr_composite
     .save_pending    (save_pending),
     .save_magnitude  (save_magnitude),
     .save_run        (save_run),
+    .save_lead       (save_lead),
     .entry_pass      (stage_pass[8]),
     .entry_error     (restored_error),
     .entry_pending   (restored_pending),
     .entry_magnitude (restored_magnitude),
+    .entry_lead      (restored_lead),
     .run_pass        (stage_pass[9]),
     .run             (restored_run)
+  );
+
+  // Peaks of pass 1 and pass 3 of each block
+  cfr_clip_count u_clip_count (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .entry_first (stage_valid[8] && stage_first[8]),
+    .entry_peak  (entry_peak),
+    .check_valid (stage_valid[9]),
+    .check_first (stage_first[9]),
+    .check_last  (stage_last[9]),
+    .check_pass  (stage_pass[9]),
+    .check_peak  (check_peak),
+    .first_count (clip_first),
+    .third_count (clip_third),
+    .toggle      (clip_toggle),
+    .valid       (clip_valid)
   );
 
 endmodule

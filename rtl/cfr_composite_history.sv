@@ -10,11 +10,13 @@ module cfr_composite_history
   input  logic [ERROR_W-1:0]                   save_pending,
   input  logic [MAGNITUDE_W-1:0]               save_magnitude,
   input  logic [MAGNITUDE_W-1:0]               save_run,
+  input  logic                                 save_lead,
 
   input  logic [1:0]                           entry_pass,
   output logic [LANES-2:0][ERROR_W-1:0]        entry_error,
   output logic [ERROR_W-1:0]                   entry_pending,
   output logic [MAGNITUDE_W-1:0]               entry_magnitude,
+  output logic                                 entry_lead,
 
   input  logic [1:0]                           run_pass,
   output logic [MAGNITUDE_W-1:0]               run
@@ -24,6 +26,7 @@ module cfr_composite_history
   logic [PASSES-1:0][ERROR_W-1:0]            pending_bank;
   logic [PASSES-1:0][MAGNITUDE_W-1:0]        magnitude_bank;
   logic [PASSES-1:0][MAGNITUDE_W-1:0]        run_bank;
+  logic [PASSES-1:0]                         lead_bank;
 
   for (genvar p = 0; p < PASSES; p++) begin : bank
     always_ff @(posedge clk) begin
@@ -32,6 +35,7 @@ module cfr_composite_history
         pending_bank[p]   <= save_pending;
         magnitude_bank[p] <= save_magnitude;
         run_bank[p]       <= save_run;
+        lead_bank[p]      <= save_lead;
       end
     end
   end
@@ -43,16 +47,19 @@ module cfr_composite_history
         entry_error     = error_bank[1];
         entry_pending   = pending_bank[1];
         entry_magnitude = magnitude_bank[1];
+        entry_lead      = lead_bank[1];
       end
       2'd2: begin
         entry_error     = error_bank[2];
         entry_pending   = pending_bank[2];
         entry_magnitude = magnitude_bank[2];
+        entry_lead      = lead_bank[2];
       end
       default: begin
         entry_error     = error_bank[0];
         entry_pending   = pending_bank[0];
         entry_magnitude = magnitude_bank[0];
+        entry_lead      = lead_bank[0];
       end
     endcase
   end

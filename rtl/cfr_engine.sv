@@ -20,7 +20,11 @@ module cfr_engine
   output logic                            out_first,
   output logic [1:0]                      out_pass,
   output logic [BANDS-1:0][COMPLEX_W-1:0] out_sample,
-  output logic                            busy
+  output logic                            busy,
+  output logic [CLIP_COUNT_W-1:0]         clip_first,
+  output logic [CLIP_COUNT_W-1:0]         clip_third,
+  output logic                            clip_toggle,
+  output logic                            clip_valid
 );
 
   localparam int LANE_VALUE_W = 19;
@@ -136,7 +140,11 @@ module cfr_engine
     .in_threshold (in_threshold),
     .in_gain      (in_gain),
     .lane_value   (lane_value),
-    .error        (error)
+    .error        (error),
+    .clip_first   (clip_first),
+    .clip_third   (clip_third),
+    .clip_toggle  (clip_toggle),
+    .clip_valid   (clip_valid)
   );
 
   // Every input index leaves exactly ENGINE_LATENCY cycles later, in step with the channels

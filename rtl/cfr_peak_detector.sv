@@ -30,12 +30,18 @@ module cfr_peak_detector
   input  logic [ERROR_W-1:0]                 restored_pending,
   input  logic [MAGNITUDE_W-1:0]             restored_magnitude,
   input  logic [MAGNITUDE_W-1:0]             restored_run,
+  input  logic                               restored_lead,
   output logic [LANES-2:0][ERROR_W-1:0]      save_error,
   output logic [ERROR_W-1:0]                 save_pending,
   output logic [MAGNITUDE_W-1:0]             save_magnitude,
   output logic [MAGNITUDE_W-1:0]             save_run,
+  output logic                               save_lead,
 
-  output logic [LANES-1:0][ERROR_W-1:0]      error
+  output logic [LANES-1:0][ERROR_W-1:0]      error,
+
+  // Peak decisions for the clip counts
+  output logic                               entry_peak,
+  output logic [LANES-1:0]                   check_peak
 );
 
   // First stage: lanes against the threshold and each other
@@ -193,6 +199,11 @@ module cfr_peak_detector
   assign save_pending   = leads[LANES - 1] ? clip_error[LANES - 1] : '0;
   assign save_magnitude = magnitude_q[LANES - 1];
   assign save_run       = next_run;
+  assign save_lead      = leads[LANES - 1];
+
+  // Decisions for the clip counts
+  assign entry_peak = entry_history && restored_lead && restored_magnitude >= compared_q[0];
+  assign check_peak = peak;
 
   // Entry for the band channels: the previous cycle's errors, or the restored ones
   always_ff @(posedge clk) begin

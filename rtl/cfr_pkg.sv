@@ -38,12 +38,20 @@ package cfr_pkg;
   localparam logic [4:0] ADDR_GAIN           = 5'h04;
   localparam logic [4:0] ADDR_COMMIT         = 5'h05;
   localparam logic [4:0] ADDR_STATUS         = 5'h06;
+  localparam logic [4:0] ADDR_CLIP_COUNT     = 5'h07;
   localparam logic [4:0] ADDR_COMMITTED1     = 5'h09;
   localparam logic [4:0] ADDR_COMMITTED2     = 5'h0A;
   localparam logic [4:0] ADDR_COMMITTED3     = 5'h0B;
   localparam logic [4:0] ADDR_COMMITTED_GAIN = 5'h0C;
 
-  localparam logic [31:0] ID_VALUE = {16'h4346, 8'h00, 8'(LANES)};
+  // Revision of the ID register: 0x00 in releases 1.0 and 1.1, 0x01 in 1.2,
+  // 0x02 from release 1.3 on, given by tie cells (cfr_revision)
+  localparam logic [7:0]  REVISION = 8'h02;
+
+  // Peaks of one pass: at most 4096, since neighbours are never both peaks
+  localparam int CLIP_COUNT_W = 13;
+
+  localparam logic [15:0] ID_TYPE = 16'h4346;
 
   // Reset values of the settings
   localparam logic [THRESHOLD_W-1:0] THRESHOLD_RESET = '1;

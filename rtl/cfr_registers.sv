@@ -25,7 +25,13 @@ module cfr_registers
 
   // Status from the core
   input  logic        core_engine_busy,
-  input  logic [15:0] core_blocks_gray
+  input  logic [15:0] core_blocks_gray,
+
+  // Clip counts from the core
+  input  logic [CLIP_COUNT_W-1:0] core_clip_first,
+  input  logic [CLIP_COUNT_W-1:0] core_clip_third,
+  input  logic                    core_clip_toggle,
+  input  logic                    core_clip_valid
 );
 
   typedef enum logic [1:0] {
@@ -75,6 +81,51 @@ module cfr_registers
     assign blocks[i] = ^blocks_gray[15:i];
   end
 
+  // Clip counts from clk_core. These synchronisers and the copy have no
+  // register reset, so that a register reset loses no counts. The copy is
+  // cleared while the core's valid level is low, which a core reset clears.
+  logic                    clip_toggle;
+  logic                    clip_valid;
+  logic                    clip_toggle_seen;
+  logic                    clip_valid_seen;
+  logic [CLIP_COUNT_W-1:0] clip_first;
+  logic [CLIP_COUNT_W-1:0] clip_third;
+
+  cfr_sync u_clip_toggle_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (core_clip_toggle),
+    .sync_out (clip_toggle)
+  );
+
+  cfr_sync u_clip_valid_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (core_clip_valid),
+    .sync_out (clip_valid)
+  );
+
+  always_ff @(posedge clk) begin
+    clip_toggle_seen <= clip_toggle;
+    clip_valid_seen  <= clip_valid;
+    if (!clip_valid) begin
+      clip_first <= '0;
+      clip_third <= '0;
+    end else if (clip_toggle != clip_toggle_seen || !clip_valid_seen) begin
+      clip_first <= core_clip_first;
+      clip_third <= core_clip_third;
+    end
+  end
+
+  // Revision from its tie cells
+  logic [7:0] revision;
+
+  cfr_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Access decode
   settings_t       pending;
   settings_t       committed;
@@ -96,12 +147,13 @@ module cfr_registers
 
   always_comb begin
     case (reg_addr)
-      ADDR_ID:             read_value = ID_VALUE;
+      ADDR_ID:             read_value = {ID_TYPE, revision, 8'(LANES)};
       ADDR_THRESHOLD1:     read_value = 32'(pending.threshold1);
       ADDR_THRESHOLD2:     read_value = 32'(pending.threshold2);
       ADDR_THRESHOLD3:     read_value = 32'(pending.threshold3);
       ADDR_GAIN:           read_value = 32'(pending.gain);
       ADDR_STATUS:         read_value = {blocks, 14'd0, engine_busy, commit_busy};
+      ADDR_CLIP_COUNT:     read_value = {16'(clip_third), 16'(clip_first)};
       ADDR_COMMITTED1:     read_value = 32'(committed.threshold1);
       ADDR_COMMITTED2:     read_value = 32'(committed.threshold2);
       ADDR_COMMITTED3:     read_value = 32'(committed.threshold3);

@@ -87,8 +87,11 @@ min = 24344
 figure = "bench_composite_msps"
 min = 4000
 
-# Outline at RTL freeze: 62% starting utilisation of the scan netlist and the
-# macros, 1.6:1, with the core margin (die 333.2 x 209.9 um)
+# Outline: 62% starting utilisation of the scan netlist, the spare cells and
+# the macros, 1.6:1, with the core margin. The netlist with the clip count
+# (17,716 um2 of cells with scan) and spare cells of at most 2% of that area,
+# with the macros' 24,344 um2, give a core of 68,410 um2 and a die of about
+# 70,810 um2 before snapping to rows and sites.
 [[goal]]
 figure = "die_area_um2"
-max = 70300
+max = 70900

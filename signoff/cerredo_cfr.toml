@@ -39,7 +39,7 @@ reason = "the widest register field is 19 bits, and the interface ignores the wr
 
 # Bench with the set-role assertions bound into the set control. It repeats
 # every run of the design's bench and adds the runs for which the design's
-# twelve have no room.
+# twelve have no room, the clip count runs among them.
 [[extra_bench]]
 top = "cerredo_cfr_tb"
 files = ["tb/cerredo_cfr_tb.sv", "tb/cerredo_cfr_checks.sv"]
@@ -60,6 +60,11 @@ plusargs = [
   "+test=settings_meet",
   "+test=dac_reset_edges",
   "+test=reset_order",
+  "+test=clip_counts",
+  "+test=clip_joined",
+  "+test=clip_edges",
+  "+test=clip_reset_core",
+  "+test=clip_reset_reg",
 ]
 
 # Clock-domain crossings
@@ -99,6 +104,16 @@ reason = "settings held unchanged while the request is up and captured on the sy
 scheme = "synchroniser"
 from = ["u_set_control.blocks_gray", "u_set_control.engine_busy"]
 reason = "Gray-coded block counter and the engine's busy level, read on the register side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine.u_composite.u_clip_count.toggle", "u_engine.u_composite.u_clip_count.valid"]
+reason = "clip counts published: the toggle flips and the valid level rises at the edge that holds a block's counts, and a core reset clears both; levels, read on the register side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_engine.u_composite.u_clip_count.first_count", "u_engine.u_composite.u_clip_count.third_count"]
+reason = "held counts change only at the edge that flips the toggle, 3072 clk_core cycles apart, never at a core reset, and are captured on the register side only behind the synchronized toggle or valid level"
 
 # Static IR drop
 # Bumps on a 20 um checkerboard, so each rail has one every 40 um, each feeding

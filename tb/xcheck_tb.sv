@@ -75,7 +75,9 @@ module cerredo_cfr_xcheck_tb;
   bit armed = 1'b0;
   bit traffic = 1'b0;
   int unknown_count = 0;
+  int mismatch_count = 0;
   int words = 0;
+  logic [31:0] read_data;
 
   function automatic void unknown(string what);
     unknown_count++;
@@ -113,6 +115,7 @@ module cerredo_cfr_xcheck_tb;
     reg_addr = address;
     reg_wdata = data;
     @(posedge clk_reg iff reg_ack === 1'b1);
+    read_data = reg_rdata;
     @(negedge clk_reg);
     reg_req = 1'b0;
   endtask
@@ -131,6 +134,13 @@ module cerredo_cfr_xcheck_tb;
     repeat (SETTLE_CYCLES) @(posedge clk_reg);
     armed = 1'b1;
     traffic = 1'b1;
+
+    // CLIP_COUNT has no register reset and follows the core's, so it must read a known 0
+    reg_access(1'b0, 5'h07, '0);
+    if (read_data !== '0) begin
+      mismatch_count++;
+      $error("CLIP_COUNT reads %h after the resets, expected 0", read_data);
+    end
     reg_access(1'b0, 5'h00, '0);
     reg_access(1'b1, 5'h01, 32'h0002_0000);
     reg_access(1'b1, 5'h04, 32'h0000_0060);
@@ -140,7 +150,7 @@ module cerredo_cfr_xcheck_tb;
       reg_access(1'b0, 5'h09, '0);
     end
     $display("%0d DAC words seen, %0d unknown outputs", words, unknown_count);
-    if (unknown_count == 0) $display("XCHECK PASS");
+    if (unknown_count == 0 && mismatch_count == 0) $display("XCHECK PASS");
     $finish;
   end
 

@@ -13,7 +13,7 @@ RTL=(
   rtl/cfr_pkg.sv rtl/cfr_coef_pkg.sv rtl/cfr_clock_gate.sv rtl/cfr_sram_tp.sv rtl/cfr_constant_sum.sv
   rtl/cfr_interpolator.sv rtl/cfr_decimator.sv rtl/cfr_correction.sv rtl/cfr_engine_channel.sv
   rtl/cfr_band_sum.sv rtl/cfr_clip_error.sv rtl/cfr_peak_detector.sv rtl/cfr_composite_history.sv
-  rtl/cfr_composite.sv rtl/cfr_engine.sv
+  rtl/cfr_clip_count.sv rtl/cfr_composite.sv rtl/cfr_engine.sv
 )
 MODELS=(tb/models/ICGx2_ASAP7_75t_L.sv rtl/fakeregfile_64x64.sv)
 mkdir -p "$BUILD/log"

@@ -23,7 +23,7 @@ SIMULATOR = str(ROOT / "tools" / "simulate.sh")
 LINTER = os.environ.get("LINTER", "verilator")
 
 TESTS = ["stream", "slow", "gap", "stall", "dac_reset", "core_reset", "commit"]
-MODELS = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv",
+MODELS = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tests/models/tie_cells.sv", "tb/models/fakeram_256x64.sv",
           "rtl/fakeregfile_64x64.sv"]
 
 # Files of the design that are not the engine's
