@@ -75,42 +75,13 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN)/base
 
-# ECO 1 on flow run 28's layout, whose rules follow the flow's
-ECO1_DIR := $(BUILD)/eco
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_NETLIST := $(ECO1_DIR)/syn/$(DESIGN).v
-ECO1_FLOW := $(ECO1_DIR)/flow
-ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/$(DESIGN)/base
-ECO1_REPORTS := $(ECO1_FLOW)/reports/asap7/$(DESIGN)/base
-ECO1_LOGS := $(ECO1_FLOW)/logs/asap7/$(DESIGN)/base
-ECO1_DEF := $(ECO1_DIR)/final.def
-ECO1_GDS := $(ECO1_DIR)/final.gds
-
-# The layout that the sign-off and the own checks judge. Release 1.2 is ECO 1
-# on flow run 28's layout; LAYOUT=base judges the flow's own layout with
-# release 1.1's configuration.
-LAYOUT ?= eco1
-ifeq ($(LAYOUT),eco1)
-CHECK_RESULTS := $(ECO1_RESULTS)
-CHECK_REPORTS := $(ECO1_REPORTS)
-CHECK_GDS := $(ECO1_GDS)
-CHECK_STAGES := $(ECO1_DIR)/syn/stages
-CHECK_DESIGN := $(ECO1_SRC)/design.json
-CHECK_ROUTE_ARGS := --eco-logs $(ECO1_LOGS)
-CHECK_EARLY_DEF := $(ECO1_DEF)
-SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
-else ifeq ($(LAYOUT),base)
+# The layout that the sign-off and the own checks judge
 CHECK_RESULTS := $(RESULTS)
 CHECK_REPORTS := $(REPORTS)
 CHECK_GDS := $(FLOW_DIR)/final.gds
 CHECK_STAGES := $(SYN_DIR)/stages
 CHECK_DESIGN := design.json
-CHECK_ROUTE_ARGS :=
-CHECK_EARLY_DEF = $(CTS_DEF)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-else
-$(error LAYOUT is eco1 or base)
-endif
 CHECK_SRC = $(patsubst ./%,%,$(dir $(CHECK_DESIGN)))
 FLOORPLAN_HOOKS := flow/config.mk flow/dont_use.tcl flow/macro_place.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
@@ -395,7 +366,7 @@ views-check-broken:
 # Router DRC, antennas, the flow's slack and design rules, against the pending list
 .PHONY: route-check
 route-check: $(CHECK_GDS)
-	$(PYTHON) checks/judge_route.py $(CHECK_ROUTE_ARGS)
+	$(PYTHON) checks/judge_route.py
 
 # The windows that sign-off's drc covered in several draws (one run of
 # `signoff run ... --only drc --seed N --out build/signoff-drc-N` a draw),
@@ -477,16 +448,16 @@ signoff-rtl: $(CHECK_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-rtl
 
 # Constraints and taps: on the flow's clock tree stage, since the scan chains
-# are stitched there and shift mode needs them, or on the ECO's layout
-signoff-early: $(CHECK_EARLY_DEF) $(CHECK_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_EARLY_DEF) --out $(BUILD)/signoff-early
+# are stitched there and shift mode needs them
+signoff-early: $(CTS_DEF) $(CHECK_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(CTS_DEF) --out $(BUILD)/signoff-early
 
 # The whole sign-off of the routed layout, then the project's own checks: the
 # targets that it does not measure, router DRC and the flow's slack, the feed
 # points, scan shift, equivalence, the four-state run, and the hand-off views
 # with their check. Every part runs, and any failure fails.
 signoff: $(CHECK_GDS) $(CHECK_DESIGN)
-	@echo "flow run 28's layout as rebuilt: $$(sha256sum $(FINAL_DEF))"
+	@echo "layout: $$(sha256sum $(FINAL_DEF))"
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) clock-targets || status=1; \
@@ -500,87 +471,6 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-broken || status=1; \
 	exit $$status
-
-# ---------------------------------------------------------------------------
-# ECO 1 on release 1.1's layout: the patched copy of the RTL, model, bench and
-# vectors. Release 1.1's own files stay as they are.
-
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tb/bench.json \
-  $(wildcard tb/models/*) $(wildcard tb/scan/*) doc/coefficients.rst
-
-.PHONY: eco-src
-eco-src: $(ECO1_SRC)/design.json
-
-$(STAMP_DIR)/eco_src.sha: $(ECO1_SOURCES) $(ECO1_PATCHES) eco/design_json.py FORCE
-	$(update_stamp)
-
-# The patched model writes the patched bench's vectors into the copy
-$(ECO1_SRC)/design.json: $(STAMP_DIR)/eco_src.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/doc
-	cp -r rtl model tb tests $(ECO1_SRC)/
-	cp doc/coefficients.rst $(ECO1_SRC)/doc/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch; done
-	cd $(ECO1_SRC) && $(PYTHON) model/make_cases.py > make_cases.log
-	cd $(ECO1_SRC) && sha256sum rtl/*.sv > rtl.sha
-	$(PYTHON) eco/design_json.py $(ECO1_SRC) > $@.new
-	mv $@.new $@
-
-# The patched RTL's hashes, so that a change of the bench or model alone
-# does not synthesise it again
-$(ECO1_SRC)/rtl.sha: $(ECO1_SRC)/design.json
-
-# Synthesis of the patched RTL with the release's script and constraints
-ECO1_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
-
-.PHONY: eco-synth
-eco-synth: $(ECO1_NETLIST)
-
-$(STAMP_DIR)/eco_synth.sha: $(ECO1_SRC)/design.json $(ECO1_SRC)/rtl.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
-	$(update_stamp)
-
-$(ECO1_NETLIST): $(STAMP_DIR)/eco_synth.sha
-	@mkdir -p $(@D)
-	$(SYNTH) $(@D) $(FUNC_SDC) $(ECO1_RTL_FILES) 2>&1 | tee $(@D)/synth.log
-
-# The ECO stage on a copy of the release's final database, in a flow folder of
-# its own, then the flow's final report and GDS merge there
-ECO1_EDITS := $(ECO1_FLOW)/eco_edits.tcl
-ECO1_HOOKS := flow/config.mk flow/eco1.tcl flow/eco_route.tcl flow/hold_buffers.tcl flow/eco_cones.py flow/eco_nets.tcl \
-  $(DERATES_SDC)
-ECO1_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO1_FLOW)
-
-.PHONY: eco
-eco: $(ECO1_DEF) $(ECO1_GDS)
-
-$(STAMP_DIR)/eco.sha: $(FINAL_GDS) $(ECO1_NETLIST) $(NETLIST) $(ECO1_HOOKS) tools/flow.mk FORCE
-	$(update_stamp)
-
-$(ECO1_GDS): $(STAMP_DIR)/eco.sha
-	rm -rf $(ECO1_FLOW)
-	mkdir -p $(ECO1_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_0_start.odb
-	ODB=$(ECO1_RESULTS)/eco1_0_start.odb OUT=$(ECO1_FLOW)/layout_nets.txt $(PNR) flow/eco_nets.tcl
-	$(PYTHON) flow/eco_cones.py $(RESULTS)/6_final.v $(ECO1_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	  $(ECO1_FLOW)/layout_nets.txt $(ECO1_EDITS) $(ECO1_FLOW)/eco_cones.json
-	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_start.sdc
-	cp $(RESULTS)/6_final.spef $(ECO1_RESULTS)/eco1_0_start.spef
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 CFR_ECO_EDITS=$(CURDIR)/$(ECO1_EDITS)
-	$(ECO1_ORFS) do-6_report do-gds
-	cp $(ECO1_RESULTS)/6_final.def $(ECO1_DEF)
-	cp $(ECO1_RESULTS)/6_final.gds $@
-
-$(ECO1_DEF): $(ECO1_GDS)
-
-# The region that ECO 1 changed: cells added and removed since flow run 28
-ECO1_PICTURE := $(ECO1_DIR)/$(DESIGN)_eco1.png
-
-.PHONY: picture-eco
-picture-eco: $(ECO1_PICTURE)
-
-$(ECO1_PICTURE): $(ECO1_DEF) $(FINAL_DEF) flow/picture.py
-	$(PYTHON) flow/picture.py $(ECO1_DEF) $@ --changed-from $(FINAL_DEF) --width 900 --colors 32
 
 # ---------------------------------------------------------------------------
 # Continuous integration

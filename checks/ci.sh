@@ -3,8 +3,6 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# The flow rebuilds release 1.1's layout, and ECO 1 makes release 1.2's on it;
-# the checks without LAYOUT=base judge ECO 1 with the patched RTL and bench.
 steps=(
   "model        make model-test"
   "cases        make cases-check"
@@ -14,11 +12,8 @@ steps=(
   "signoff-rtl  make signoff-rtl"
   "place        make place"
   "floorplan    make floorplan-check"
-  "early-base   make signoff-early LAYOUT=base"
-  "route        make final"
-  "route-base   make route-check LAYOUT=base"
-  "eco          make eco"
   "early        make signoff-early"
+  "route        make final"
   "route-check  make route-check"
   "equiv        make equiv"
   "equiv-broken make equiv-broken"

@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
 """Routed layout of the flow against router DRC, antennas, slack and design rules.
 
-With --eco-logs, the ECO's own router DRC and antennas are judged too, and
-the final report's slack and design rules are the ECO's.
-
 A miss passes only where signoff/pending lists it: slack under the sign-off
 command's slack keys, design rules under its electrical keys, router DRC
 and antennas under the keys router-drc and router-antenna.
@@ -26,10 +23,6 @@ CHECKS = [
     ("finish__timing__drv__max_slew", "6_report.json", 0, "cerredo_cfr:electrical:slew"),
     ("finish__timing__drv__max_cap", "6_report.json", 0, "cerredo_cfr:electrical:cap"),
     ("finish__timing__drv__max_fanout", "6_report.json", 0, "cerredo_cfr:electrical:fanout"),
-]
-ECO_CHECKS = [
-    ("eco1__route_drc_errors", "eco1.json", 0, "router-drc"),
-    ("eco1__antenna_violating_nets", "eco1.json", 0, "router-antenna"),
 ]
 # metric, file, the least it may be (ps), pending key
 SLACKS = [
@@ -54,9 +47,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", type=Path, default=LOGS)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
-    parser.add_argument("--eco-logs", type=Path)
     args = parser.parse_args()
-    checks = CHECKS + (ECO_CHECKS if args.eco_logs else [])
+    checks = CHECKS
 
     failures = 0
     try:
@@ -64,9 +56,6 @@ def main():
         metrics = {}
         for name in {"5_2_route.json", "5_4_clock_eco.json", "5_5_port_hold.json", "6_report.json"}:
             metrics[name] = json.loads((args.logs / name).read_text())
-        if args.eco_logs:
-            for name in ("eco1.json", "6_report.json"):
-                metrics[name] = json.loads((args.eco_logs / name).read_text())
     except (OSError, ValueError) as error:
         print(f"FAIL  cannot read the flow's results: {error}")
         print("route judgement: not run")

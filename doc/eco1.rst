@@ -9,6 +9,11 @@ define. Release 1.1's RTL, testbench, model and scripts stay as they are:
 ``make`` still rebuilds flow run 28's database byte for byte, and the change
 is applied on a copy of that database by a scripted stage.
 
+Release 1.3 takes the change into the RTL, model and testbench and builds a
+new layout from them. The patches in ``eco/``, the stage and its sign-off
+configuration, which this plan names below, are therefore found at release
+1.2's commit (tag ``v1.2``) and no longer on the main line.
+
 Where the change lives
 ----------------------
 

@@ -94,9 +94,6 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make final` | detailed routing and fill, the clock ECO stage, the sequencer inputs' hold step, final database, DEF and GDS |
 | `make views` | hand-off views in `build/views/`: LEF, Liberty at the slow and fast corners (one session each), SDC of both modes, netlist, SPEF, GDS, DEF, database, skew schedule table |
 | `make views-check views-check-broken` | the views against the pin plan and the routed block's own timing at both corners, and a damaged copy that must fail |
-| `make eco-src eco-synth` | the patched copy of the RTL, model, bench and vectors in `build/eco/src/`, and its synthesis |
-| `make eco` | ECO 1 on flow run 28's final database: cones, placement, clock, scan, routing, repair, final report and GDS in `build/eco/` |
-| `make picture-eco` | the region that the ECO changed |
 | `make signoff` | the whole sign-off of release 1.2's layout (ECO 1) with its configuration, then every own check below; any failure fails |
 | `make route-check` | router DRC, antennas and the flow's slack against signoff/pending |
 | `make clock-targets area-targets` | insertion delay, skew and the skew schedule; hold buffers, SLVT share and outline |
@@ -109,10 +106,6 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make picture-routed picture-clock` | the routed layout, and one band channel's clock nets |
 | `make test` | model self-tests, vectors up to date, unit benches, four-state run, RTL sign-off checks |
 | `make ci` | the checks of continuous integration (the test command) |
-
-The checks and `make signoff` judge ECO 1's layout with the patched RTL
-(`LAYOUT=eco1`, the default); `LAYOUT=base` judges the flow's own layout,
-flow run 28, with release 1.1's configuration.
 
 Each own check was seen to fail once on a bad input: `make scan-flush-broken`,
 `make equiv-broken` and `make views-check-broken` pass only when their check
