@@ -25,7 +25,10 @@ help:
 	@echo "synth floorplan place cts grt   flow stages, each into $(BUILD)/"
 	@echo "picture                         the placed design as a picture"
 	@echo "picture-routed picture-clock    the routed layout, and one band channel's clock nets"
-	@echo "floorplan-check                 placed design against the floorplan and scan targets"
+	@echo "picture-spares                  the spare groups and revision tie cells over the routed layout"
+	@echo "floorplan-check                 placed design against the floorplan and scan targets, and its spare cells"
+	@echo "floorplan-check-broken          the spare check on a damaged copy of the clock tree stage"
+	@echo "spare-check                     spare groups and revision ties of the routed layout"
 	@echo "test                            model, vectors, unit benches, four-state run, RTL sign-off"
 	@echo "signoff-rtl signoff-early       sign-off of the RTL, and of the constraints before routing"
 	@echo "ci                              the checks of continuous integration"
@@ -116,7 +119,7 @@ power-sources-check: $(FLOW_DIR)/power_sources.toml
 # ---------------------------------------------------------------------------
 # Placement: global placement, repair, detailed placement
 
-PLACE_HOOKS := flow/config.mk flow/place_repair.tcl
+PLACE_HOOKS := flow/config.mk flow/place_repair.tcl flow/spares.tcl
 PLACE_DEF := $(RESULTS)/3_place.def
 
 .PHONY: place
@@ -262,17 +265,50 @@ picture-clock: $(CLOCK_PICTURE)
 $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.py
 	$(PYTHON) flow/picture.py $< $@ --width 1200 --colors 40
 
+# The spare groups and the revision tie cells over the routed layout
+SPARE_PICTURE := $(FLOW_DIR)/$(DESIGN)_spares.png
+
+.PHONY: picture-spares
+picture-spares: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(ROUTED_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --spares --width 1200 --colors 40
+
 $(CLOCK_PICTURE): $(ROUTED_DEF) flow/picture.py
 	$(PYTHON) flow/picture.py $< $@ --clock-band $(CLOCK_BAND) --width 480 --colors 32
 
 # ---------------------------------------------------------------------------
 # Checks
 
-# The chains are stitched on the clock tree, so the check reads that stage
-.PHONY: floorplan-check
+# The chains are stitched on the clock tree, so the check reads that stage.
+# The spare check reads the database, since DEF does not carry dont_touch.
+SPARE_DIR := $(BUILD)/spare-check
+SPARE_CHECK = $(PNR) checks/spare_check.tcl
+
+.PHONY: floorplan-check floorplan-check-broken spare-check
 floorplan-check: $(CTS_DEF)
+	status=0; \
 	CHECK_DEF=$(CTS_DEF) CHECK_CONFIG=flow/config.mk \
-	  openroad -no_splash -exit -threads 4 checks/floorplan_check.tcl
+	  openroad -no_splash -exit -threads 4 checks/floorplan_check.tcl || status=1; \
+	CHECK_ODB=$(RESULTS)/4_cts.odb $(SPARE_CHECK) || status=1; \
+	exit $$status
+
+# The spare check on a copy with one spare cell unfixed and free to touch, one
+# spare input moved onto a net of the logic, and revision bit 3 driven by its
+# high cell, which must fail on all three
+floorplan-check-broken: $(CTS_DEF)
+	@mkdir -p $(SPARE_DIR)
+	cp $(RESULTS)/4_cts.odb $(SPARE_DIR)/broken.odb
+	DAMAGE_ODB=$(SPARE_DIR)/broken.odb $(PNR) checks/spare_damage.tcl
+	CHECK_ODB=$(SPARE_DIR)/broken.odb $(SPARE_CHECK) > $(SPARE_DIR)/broken.log 2>&1 || true
+	grep -E "^FAIL  ties: .*spare_2_3/A on " $(SPARE_DIR)/broken.log
+	grep -E "^FAIL  fixed and dont_touch: .*spare_1_3 PLACED not dont_touch" $(SPARE_DIR)/broken.log
+	grep -E '^FAIL  revision ties: .*reading 0x0a \(0x02\).*rev_bit\\\[3\\\]\.u_tie_high output not open' $(SPARE_DIR)/broken.log
+	grep -E "^spare check: [0-9]+ failed$$" $(SPARE_DIR)/broken.log
+
+# Spare groups and revision ties of the routed layout
+spare-check: $(CHECK_GDS)
+	CHECK_ODB=$(CHECK_RESULTS)/6_final.odb $(SPARE_CHECK)
 
 # Targets that sign-off does not measure, on the routed layout
 .PHONY: clock-targets area-targets
@@ -442,10 +478,28 @@ test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
 # --record renews runs/signoff.csv from the whole run
 SIGNOFF_ARGS ?=
 
-# RTL checks: the lock, design.json, every bench run, coverage and the mutants
+# RTL checks: the lock, design.json and every bench run. Coverage and mutants
+# need a bench that passes, so they run on the copy of signoff-rev1.
 .PHONY: signoff-rtl signoff-early signoff
 signoff-rtl: $(CHECK_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff-rtl
+
+# Coverage and mutants on a copy of the RTL with release 1.2's ID revision
+# (0x01), which the testbench of release 1.2 expects; the copy differs from
+# the RTL in that constant alone
+REV1_DIR := $(BUILD)/rev1
+
+.PHONY: signoff-rev1
+signoff-rev1:
+	rm -rf $(REV1_DIR)
+	mkdir -p $(REV1_DIR)
+	cp -r rtl $(REV1_DIR)/
+	sed -i "s/REVISION = 8'h02;/REVISION = 8'h01;/" $(REV1_DIR)/rtl/cfr_pkg.sv
+	test "$$(diff rtl/cfr_pkg.sv $(REV1_DIR)/rtl/cfr_pkg.sv | grep -c '^[<>]')" = 2
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = ["$(REV1_DIR)/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	  json.dump(d, sys.stdout, indent=2)' > $(REV1_DIR)/design.json
+	signoff run signoff/$(DESIGN)_rev1.toml --only coverage,mutants -j 4 --out $(BUILD)/signoff-rev1
 
 # Constraints and taps: on the flow's clock tree stage, since the scan chains
 # are stitched there and shift mode needs them
@@ -454,8 +508,8 @@ signoff-early: $(CTS_DEF) $(CHECK_DESIGN)
 
 # The whole sign-off of the routed layout, then the project's own checks: the
 # targets that it does not measure, router DRC and the flow's slack, the feed
-# points, scan shift, equivalence, the four-state run, and the hand-off views
-# with their check. Every part runs, and any failure fails.
+# points, scan shift, equivalence, the four-state run, the spare cells, and the
+# hand-off views with their check. Every part runs, and any failure fails.
 signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	@echo "layout: $$(sha256sum $(FINAL_DEF))"
 	status=0; \
@@ -467,6 +521,7 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) spare-check || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-broken || status=1; \

@@ -61,6 +61,7 @@ proc square_um { width height } {
 proc areas {} {
   set cells 0
   set cell_area 0.0
+  set spare_area 0.0
   set macro_area 0.0
   set slvt 0
   set slvt_area 0.0
@@ -82,6 +83,9 @@ proc areas {} {
     }
     incr cells
     set cell_area [expr { $cell_area + $area }]
+    if { [string match spare_* [$inst getName]] } {
+      set spare_area [expr { $spare_area + $area }]
+    }
     if { [string match *_SL $name] } {
       incr slvt
       set slvt_area [expr { $slvt_area + $area }]
@@ -92,7 +96,7 @@ proc areas {} {
       dict incr hold_masters $name
     }
   }
-  return [dict create cells $cells cell_area $cell_area macro_area $macro_area slvt $slvt \
+  return [dict create cells $cells cell_area $cell_area spare_area $spare_area macro_area $macro_area slvt $slvt \
     slvt_area $slvt_area hold $hold hold_area $hold_area left_out $left_out hold_masters $hold_masters]
 }
 
@@ -139,20 +143,12 @@ puts [format "      core %.3f x %.3f um at (%.3f, %.3f), %.3f:1" $core_width $co
 
 # The flow's CORE_UTILIZATION counts every instance, macros included, over the
 # core. Taps are left out because they are placed after the core is sized. The
-# scan flops and tie cells also arrive after sizing, but they are counted,
-# because placement has to hold them.
+# scan flops, tie cells and spare cells also arrive after sizing, but they are
+# counted, because placement has to hold them; the spares are taken from the
+# routed layout below.
 set floorplan [areas]
-set core_area [square_um [$core dx] [$core dy]]
+set start_core [square_um [$core dx] [$core dy]]
 set rows [row_area]
-set cell_area [dict get $floorplan cell_area]
-set macro_area [dict get $floorplan macro_area]
-set utilisation [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-lassign $utilisation_range least most
-verdict [expr { $utilisation >= $least && $utilisation <= $most }] [format \
-  "starting utilisation %.1f %% within %s to %s %%: %.0f um2 of cells and %.0f um2 of macros in %.0f um2 of core" \
-  $utilisation $least $most $cell_area $macro_area $core_area]
-puts [format "      cells over the rows (core less macros and keep-outs): %.0f of %.0f um2, %.1f %%" \
-  $cell_area $rows [expr { 100.0 * $cell_area / $rows }]]
 
 # Hold buffers and Vt mix on the routed layout
 odb::dbChip_destroy [[ord::get_db] getChip]
@@ -181,6 +177,16 @@ verdict [expr { $cells > 0 && $slvt_share <= $slvt_limit }] [format \
   "SLVT at most %s %% of cells: %d of %d, %.2f %% (%.2f %% of the area)" \
   $slvt_limit [dict get $final slvt] $cells $slvt_share \
   [expr { $cell_area > 0 ? 100.0 * [dict get $final slvt_area] / $cell_area : 0 }]]
+
+set spare_area [dict get $final spare_area]
+set start_cells [expr { [dict get $floorplan cell_area] + $spare_area }]
+set utilisation [expr { 100.0 * ($start_cells + [dict get $floorplan macro_area]) / $start_core }]
+lassign $utilisation_range least most
+verdict [expr { $spare_area > 0 && $utilisation >= $least && $utilisation <= $most }] [format \
+  "starting utilisation %.1f %% within %s to %s %%: %.0f um2 of cells with %.0f um2 of spares and %.0f um2 of macros in %.0f um2 of core" \
+  $utilisation $least $most $start_cells $spare_area [dict get $floorplan macro_area] $start_core]
+puts [format "      cells over the rows (core less macros and keep-outs): %.0f of %.0f um2, %.1f %%" \
+  $start_cells $rows [expr { 100.0 * $start_cells / $rows }]]
 
 set core_area [square_um [$core dx] [$core dy]]
 puts [format "      final utilisation %.1f %% (cells and macros over the core), cells over the rows %.1f %%" \

@@ -382,10 +382,11 @@ proc scan_loads { net } {
       set pin [[$iterm getMTerm] getName]
       if { [string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI" } {
         lappend found [list element $inst]
-      } elseif { [regexp {^AOI?22x} [[$inst getMaster] getName]] && $pin eq "A2"
-                 && [clock_of [$inst findITerm A1]] eq "scan_en" } {
+      } elseif { [regexp {^AOI?22x} [[$inst getMaster] getName]] && $pin in {A1 A2}
+                 && [clock_of [$inst findITerm [expr { $pin eq "A1" ? "A2" : "A1" }]]] eq "scan_en" } {
         # The scan multiplexer of an element without a scan twin selects
-        # A2 when A1, driven from the scan_en tree, is high.
+        # one A input when the other, driven from the scan_en tree, is high.
+        # Repair may swap the two, which are equal.
         foreach load [repeated_loads [[$inst findITerm Y] getNet]] {
           if { [[$load getMTerm] getName] eq "D" } {
             lappend found [list element [$load getInst]]
@@ -403,10 +404,17 @@ proc scan_loads { net } {
   return $found
 }
 
+# Spare flops and clock gates are tied off and stand on no chain, so they are
+# left out by name here and held by the spare check instead
 set elements 0
+set spare_elements 0
 foreach inst [$block getInsts] {
   if { [regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]] } {
-    incr elements
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_elements
+    } else {
+      incr elements
+    }
   }
 }
 set chained 0
@@ -459,7 +467,8 @@ for { set chain 0 } { $chain < [llength $chain_clocks] } { incr chain } {
 }
 verdict [expr { $chain_faults == 0 }] \
   "[llength $chain_clocks] chains from scan_in to scan_out, one clock each, none ending on a synchroniser's first stage"
-verdict [expr { $chained == $elements }] "$chained of $elements scan elements on a chain"
+verdict [expr { $chained == $elements }] \
+  "$chained of $elements scan elements on a chain, without the $spare_elements spare flops (spare_*)"
 if { [llength $lengths] } {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -481,19 +490,25 @@ while { [llength $tree_nets] } {
     set inst [$iterm getInst]
     if { [is_repeater $inst] } {
       lappend tree_nets [[$inst findITerm Y] getNet]
-    } elseif { [[$iterm getMTerm] getName] eq "SE" || ([regexp {^AOI?22x} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1") } {
+    } elseif { [[$iterm getMTerm] getName] eq "SE" || ([regexp {^AOI?22x} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A1 A2}) } {
       incr enables
     }
   }
 }
 # Scan flops, clock gates, and the scan mux of each asynchronous-reset flop
 set scan_enables 0
+set spare_enables 0
 foreach inst [$block getInsts] {
   if { [regexp {^(SDFH|ICG|DFFASRHQN)} [[$inst getMaster] getName]] } {
-    incr scan_enables
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_enables
+    } else {
+      incr scan_enables
+    }
   }
 }
-verdict [expr { $enables == $scan_enables }] "scan_en reaches $enables of $scan_enables scan enables"
+verdict [expr { $enables == $scan_enables }] \
+  "scan_en reaches $enables of $scan_enables scan enables, without the $spare_enables spare flops and clock gates (spare_*)"
 verdict [expr { $widest <= $scan_en_fanout }] "scan_en tree fans out to at most $widest loads a net"
 
 puts [expr { $failures ? "floorplan check: $failures failed" : "floorplan check: all passed" }]

@@ -94,7 +94,7 @@ class Netlist:
 def mux_flop(netlist, mux):
     """Reset flop behind a scan multiplexer selected by scan_en, and the inversion on the way"""
     pins = netlist.pins[mux]
-    if netlist.source(pins["A1"]) != ("scan_en", False):
+    if ("scan_en", False) not in (netlist.source(pins["A1"]), netlist.source(pins["A2"])):
         return None, False
     stack = [(pins["Y"], netlist.cells[mux].startswith("AOI"))]
     while stack:
@@ -126,7 +126,9 @@ def successors(netlist, net):
                 stack.append((netlist.pins[name]["Y"], inverted ^ bool(INVERTER.match(cell))))
             elif SCAN_FLOP.match(cell) and pin == "SI":
                 found.append((name, False, inverted))
-            elif SCAN_MUX.match(cell) and pin == "A2":
+            elif SCAN_MUX.match(cell) and pin in ("A1", "A2") and \
+                    netlist.source(netlist.pins[name]["A2" if pin == "A1" else "A1"]) == ("scan_en", False):
+                # Repair may swap the multiplexer's A inputs, which are equal
                 flop, flop_inverted = mux_flop(netlist, name)
                 if flop:
                     found.append((flop, False, inverted ^ flop_inverted))
@@ -172,13 +174,18 @@ def read_report(path):
 
 def cross_check(netlist, chains, report):
     errors = []
-    flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) or RESET_FLOP.match(cell)]
+    # Spare flops stand off the chains, with their pins tied
+    flops = [name for name, cell in netlist.cells.items()
+             if (SCAN_FLOP.match(cell) or RESET_FLOP.match(cell)) and not plain(name).startswith("spare_")]
     others = sorted({cell for cell in netlist.cells.values()
                      if SEQUENTIAL.match(cell) and not SCAN_FLOP.match(cell) and not RESET_FLOP.match(cell)})
     if others:
         errors.append(f"sequential cells outside scan: {', '.join(others)}")
 
     on_chains = [name for chain in chains for name in chain["elements"]]
+    spares = [name for name in on_chains if plain(name).startswith("spare_")]
+    if spares:
+        errors.append(f"spare flops on a chain: {', '.join(spares[:5])}")
     if len(set(on_chains)) != len(on_chains):
         errors.append("an element sits on more than one chain")
     if len(on_chains) != len(flops):

@@ -13,6 +13,10 @@ ECO trials on flow run 21's layout and flow run 28, the layout of release
 reading of the plan of ECO 1 (the clip counts and the ID revision) with only
 the requirements, the interface document and that plan in hand, before the
 change was written; the plan and the interface were fixed as the rows say.
+Rows M1 to M12 come from a reading of the plan of the spare cells and the
+revision tie cells of release 1.3 (floorplan document, section "Spare
+cells"), with only the requirements, the interface document and that plan in
+hand, before the placement script was written.
 The test or run named in each row passes on the design unless the row says it
 is not run yet or is open.
 
@@ -496,3 +500,63 @@ is not run yet or is open.
      - Reworded; the valid level stays low until the first block ends,
        whatever the core reset's length.
      - Bench run ``reset_all``.
+   * - M1
+     - A 16 um lattice on this core has about 135 points, up to 62 of them on macros or keep-outs; with the fill-in the plan came to about 150 groups and 2.1% to 2.3% of the standard-cell area, over the 2% ceiling, where it claimed about 100 and 1.4%.
+     - serious
+     - The regular lattice was given up for a cover of the logic on a 1 um grid (radius 17 um), with redundant places dropped; the group lost ``NAND3x1`` and ``XNOR2xp5`` and holds the clock gate in every third group. The script stops outside 1% to 2%.
+     - Flow run 30: 147 groups, 1.6%, logic at most 18.7 um from a group at placement; the spare check on the routed layout.
+   * - M2
+     - The example fix's cost was given as 20 ps at SS; an x1 gate driving 8.5 fF instead of 1 fF is 39 ps slower, and the driver that gains the branch about 19 ps, about 65 ps in all with the derates.
+     - moderate
+     - The plan gives about 65 ps and asks for the path's SS slack to exceed it, else the group's ``BUFx4`` drives the wire.
+     - Not run: a metal-only change on this layout is the next release's.
+   * - M3
+     - ``HB4xp67`` delays 35 to 61 ps at FF and 62 to 111 ps at SS, so a hold fix of a few ps with it costs 100 to 130 ps of setup.
+     - moderate
+     - The delay cell is ``HB1xp67`` (19 to 31 ps at FF, 33 to 58 ps at SS).
+     - Spare check: the group mix.
+   * - M4
+     - A peak compare changed from ``>`` to ``>=`` needs about 19 XNOR and 7 AND terms a lane, some 150 gates, far beyond a group, and lies in the one-cycle carried-peak loop.
+     - moderate
+     - Dropped from the fixes; since magnitudes are integers, software programs the threshold one lower.
+     - None needed.
+   * - M5
+     - A FIFO flag one entry early or late needs a Gray-to-binary difference of at least six XOR gates spread over several groups.
+     - moderate
+     - Listed as a base-layer change; the FIFO fixes that the groups serve are a flag qualified one cycle later and a term of the pointer-still test.
+     - None needed.
+   * - M6
+     - The example's ``NOR2`` of QN and the inverted drain level gives drain and delayed drain, not draining now or in the cycle before, so the start is not held in the cycle after the drain ends.
+     - minor
+     - ``NAND2`` of QN and the inverted drain level, which gives the OR.
+     - Not run: the example is not built.
+   * - M7
+     - The floorplan check's "every scan element on a chain" and "every scan enable reached" would fail on the spare flops and clock gates, whose SE is tied.
+     - moderate
+     - The check leaves the spares out by name and the spare check holds them to their ties, so a spare on a chain or with a clock fails.
+     - Floorplan check and spare check; the broken copy fails.
+   * - M8
+     - Timing reports list each spare flop's clock pin as unclocked, which could hide a real flop cut off from its clock.
+     - minor
+     - The plan says that the spares are the unclocked pins; the spare check holds their clock pins on tie nets, and sign-off's own clock checks judge the rest.
+     - Spare check; sign-off ``constrained``.
+   * - M9
+     - A spare clock gate joined to a leaf adds about 5 to 7 fF and delays every sink of a ``BUFx4`` leaf by 4 to 6 ps at FF, more than the worst hold margin, and the nearest gate can be over 20 um away.
+     - moderate
+     - The plan asks for the leaf to be chosen by its FF hold margin and gives clock-gate fixes a reach of about 35 um.
+     - Not run: a metal-only change on this layout is the next release's.
+   * - M10
+     - The router refuses to disconnect a pin of a dont_touch cell (ODB-0370), and the plan's procedure never lifted dont_touch.
+     - minor
+     - The procedure takes dont_touch off the cells and nets that it rewires and sets it again afterwards.
+     - Not run: a metal-only change on this layout is the next release's.
+   * - M11
+     - If the RTL held the revision as a constant, synthesis would fold the zero bits away and a metal change would find no gate input to move.
+     - moderate
+     - The RTL instantiates the eight pairs in a wrapper, synthesis keeps both cells and their nets, and the read logic takes each bit as a signal.
+     - Spare check: each used cell drives the register block's read logic and its partner stands beside it.
+   * - M12
+     - The plan did not say which layers a metal-only change may touch, and nothing would catch an ECO that adds or resizes a cell.
+     - minor
+     - Metal-only is every routing layer and via from M1 up, since the spares' pins are on M1, and no cell added, removed, moved or resized.
+     - Not run: the next release's sign-off with its frozen placement and a comparison of the base layers.

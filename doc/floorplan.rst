@@ -569,13 +569,243 @@ flops of placement 2 in 32 chains would have made about 790 a chain.
 ``scan_en`` reaches every scan enable (scan flops, scan muxes and clock gates)
 through a buffer tree, which keeps the load of each net below 100.
 
+Spare cells
+-----------
+
+The layout carries spare cells so that later fixes can be made in the metal
+layers alone. They stand in small groups spread over all the logic, each
+group a kit for one small fix, with its inputs tied to its own tie cells and
+its outputs left open. A change that uses a group cuts the tie connections of
+the pins it needs and wires them into the logic. The base layers, where the
+cells are, stay as they are.
+
+Fixes that a group must serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix follows from the fixes that are likely in this block once it is on
+silicon. They are small changes to control logic and to timing, since a fault
+in the datapath's arithmetic would need far more cells than any spare group
+holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - where
+     - typical fix
+     - cells it takes
+   * - register block
+     - a read value or decode term wrong, a field's reset value, a status bit
+       that must be held until read
+     - NAND, NOR and AOI terms, a 2:1 mux, one flop; a sticky bit with its
+       read term takes about one and a half groups
+   * - set, engine and drain control
+     - a missed condition in a state transition, a start held one cycle
+       longer, an enable that must be gated
+     - AOI/OAI terms, inverters, one flop, a clock gate
+   * - settings receiver
+     - a handshake level sampled one cycle later
+     - one flop, an AND term
+   * - peak detector's compare
+     - a term of the neighbour condition, such as the tie between equal
+       neighbours
+     - XOR, AOI22/OAI22
+   * - output FIFO's flags
+     - the not-empty flag qualified one cycle later, or an extra term in the
+       pointer-still test
+     - NOR, AOI, one flop
+   * - timing
+     - a long net split, a load taken off a critical net, a hold miss
+     - buffers, a delay cell
+
+Two likely requests are not metal fixes. A threshold compare that should
+have been ``>=`` rather than ``>`` is met by programming the threshold one
+lower, since the magnitudes are integers. A FIFO flag one entry early or late
+would need a new Gray-to-binary difference, at least six XOR gates spread
+over several groups, and is a base-layer change.
+
+Group mix
+~~~~~~~~~
+
+Every group holds the base kit of 18 cells and 1.94 um2. Every third group
+also holds a clock gate (0.28 um2). All cells are LVT, like the rest of the
+logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1``
+     - 1
+     - a state bit, a delayed or sticky control signal; a scan flop, so that
+       it can join a chain
+   * - ``INVx2``
+     - 2
+     - polarity, the select of a mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - AND and OR terms
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-level terms of a condition or compare
+   * - ``AO22x1``
+     - 1
+     - with an inverter, a 2:1 mux
+   * - ``XOR2xp5``
+     - 1
+     - an equality or toggle
+   * - ``BUFx4``, ``BUFx2``
+     - 1 each
+     - splitting a net, driving a longer wire
+   * - ``HB1xp67``
+     - 1
+     - a hold delay of 19 to 31 ps at FF (33 to 58 ps at SS)
+   * - ``ICGx2``
+     - (1)
+     - a clock gate with test enable, as the design's own, in every third
+       group
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's input ties
+
+A typical control fix takes three to six gates and at most one flop, so a
+group serves one fix, and a larger fix takes two neighbouring groups. The
+slowest delay cell of the kit (``HB4xp67``, 35 to 61 ps at FF) was not taken,
+because a hold fix of a few ps with it would cost a path some 100 ps of setup
+at SS. A clock-gate fix may have to reach up to about 35 um, since only every
+third group holds one.
+
+The tie-low cell drives the flop's and the clock gate's pins and the buffers'
+and delay cell's inputs, and the gates' inputs are shared between both tie
+cells, so that no tie net has more than 24 loads. The kit's tie cells carry
+no fanout limit, and 24 loads are about 15 fF. Every input is tied, so no
+spare cell has a floating gate.
+
+Count, placement and reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every logic cell must lie within 20 um of a complete group, measured
+Manhattan from the cell's centre to the group's centre, since that is about
+the length of the new wire to one of its pins. The logic does not fill the
+core evenly. It lies in the band channels, in narrow strips beside the macro
+columns and in the strip below them, so a regular lattice wastes groups on
+macros and leaves strips uncovered. The groups are therefore placed by a
+cover of the logic on a 1 um grid: every grid square that holds logic is a
+candidate place, and each step takes the place whose diamond of radius 17 um
+holds the most squares of logic not yet covered. Places that the others cover
+between them are dropped at the end. The other 3 um cover the grid's own
+step and the moves of the logic after the groups are set.
+
+On the first layout of release 1.3 this gave 147 groups of 2,401 cells and
+286 um2, 1.6% of the 17,771 um2 of logic at placement, with no logic cell
+further than 18.7 um from a group (flow run 30). The specification asks for 1%
+to 2%, and the script stops outside that range. The core is sized for the
+spares as well, so they count in the 62% starting utilisation.
+
+The groups are placed once the placement is legal, so that the cover sees the
+logic where it really lies, and the logic is legalised again around them. Each
+group is two rows high, with its cells abutted and snapped to the sites, on
+free rows clear of the tap cells. The cells are fixed and marked dont_touch,
+so that no repair resizes, moves or buffers them, and the tie nets are
+marked dont_touch as well. The clock tree builder does not see them, because
+no clock reaches them.
+
+Spare flops, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock, D, SE and SI pins are tied. It has no clock, so the
+tree builder does not see it as a sink and it draws no clock power, and its
+output is open, so its unknown state never reaches any logic. Timing reports
+list its clock pin as unclocked. It is on no scan chain: the chains are
+stitched from the flops that the tree clocks, and the spares are left out by
+name. The same holds for the spare clock gates.
+
+A change that uses a spare flop must:
+
+* take dont_touch off the cells and tie nets that it rewires, and set it
+  again on the rest of the group afterwards, since the router refuses to
+  disconnect a pin of a dont_touch cell;
+* connect its clock pin to a leaf net of the right clock near the group,
+  chosen by its hold margin at FF as well as by distance, and check the leaf
+  buffer's load and the skew at that leaf again. One more sink with 20 to
+  30 um of clock wire delays a ``BUFx4`` leaf by 4 to 6 ps at FF, more than
+  the worst hold margin of the layout;
+* connect SE to the nearest scan enable net, and either insert the flop into
+  the chain that passes nearest (from one flop's output to its SI, and its QN
+  on to the next flop's SI) or leave it off the chains and say so in the scan
+  record;
+* allow for its inverted output, since ``SDFHx1`` has only QN, as every flop
+  of the design has, and for its lack of a reset: a flop that needs one takes
+  a gate on D with the domain's reset.
+
+The same holds for the clock gate, whose CLK must come from a leaf net and
+whose SE must join the scan enable.
+
+A metal-only change may change every routing layer and via (M1 to M7, V0 to
+V6), since the spare cells' pins are on M1. It adds, removes, moves and
+resizes no cell. The router's incremental mode routes the changed nets, and
+may also move wires of neighbouring nets, which is still a metal-only change.
+Such a change is checked against the base layout by the sign-off's frozen
+placement and a comparison of the base layers of both GDS files.
+
+Revision tie cells
+~~~~~~~~~~~~~~~~~~
+
+The ID register's revision (bits 15..8) is made by eight pairs of tie cells
+that the RTL instantiates in a wrapper of the register block, one pair a bit,
+each pair a ``TIEHIx1`` and a ``TIELOx1``. Synthesis keeps both cells and
+their nets, and the read logic takes each bit from its cell as a signal, not
+as a constant. The bit's net comes from the cell of its value, and the other
+cell's output is open. A metal change moves the net from one cell's pin to
+the other's, so any revision can be set without touching the base layers.
+
+The floorplan marks the pairs dont_touch before its tie repair, which would
+otherwise give the used cell's load a new tie cell, and before the sweep of
+dead logic, which would take the open cells. The spare script then places
+each pair in one row, the two cells abutted, beside the centre of the register
+block, fixed.
+
+Example fix
+~~~~~~~~~~~
+
+Suppose the engine control must hold the start of a pass for one more clock
+when the set control reports a block that is still draining. In RTL that is a
+flop that delays the drain level and a gate that adds it to the start
+condition. As a metal change:
+
+#. The group nearest the engine control's start register is picked (within
+   20 um of it), and dont_touch is taken off the cells and tie nets used.
+#. The spare flop's D is cut from the tie and joined to the drain level. Its
+   clock pin joins the ``clk_core`` leaf net of the start register, which adds
+   one sink to that leaf.
+#. The flop gives QN, the delayed level inverted. The group's ``INVx2`` gives
+   the inverted drain level, and a ``NAND2x1`` of QN and that gives "draining
+   now or in the cycle before". The ``OAI21x1`` folds this into the start
+   condition in place of the original gate's net, and the original gate is
+   left with its output open.
+#. The flop's SE joins the nearest scan enable net, and its SI and QN go into
+   the nearest ``clk_core`` chain between two neighbours.
+#. The routed layout is extracted and timed at SS and FF. The new wires are
+   about 40 um in all, roughly 8 fF. At SS a x1 gate driving that is about
+   40 ps slower than with its usual load, and the original driver that gains
+   the branch about 20 ps, so the path loses about 65 ps with the derates.
+   The engine control's paths must have that to spare, and a path that does
+   not would take the group's ``BUFx4`` as well.
+#. The changed RTL goes through equivalence against the new netlist, the
+   scan flush with the new chain, and the sign-off.
+
 Floorplan check
 ---------------
 
 A check script reads the design after the clock tree stage, where the scan
 chains first exist, and the flow's settings, and holds them to the floorplan
 and scan targets below. Its result for a layout belongs in that layout's run
-record.
+record. The spare items are checked on the database rather than the DEF,
+because DEF does not carry dont_touch, after the clock tree stage and again on
+the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +834,31 @@ record.
      - every chain from ``scan_in`` to ``scan_out``, one clock each, the
        ``clk_core`` chains first, then ``clk_dac`` and ``clk_reg``, none
        ending on a synchroniser's
-       first stage, every scan element on a chain, ``clk_core`` chains within
-       10% of each other in length
+       first stage, every scan element on a chain (spares left out),
+       ``clk_core`` chains within 10% of each other in length
    * - scan enable
-     - every scan enable reached, at most 100 loads a net
+     - every scan enable reached (spares left out), at most 100 loads a net
+   * - spare groups
+     - groups numbered from 0 without a gap, each with its two tie cells and
+       the 16 base cells in order, ``ICGx2`` added in every third group
+   * - spare area
+     - 1% to 2% of the standard-cell area without spares, taps, fill and end
+       caps
+   * - spare reach
+     - every logic cell within 20 um (Manhattan) of the centre of a complete
+       group
+   * - spare ties
+     - every spare input on its own group's tie nets, each tie net driven by
+       its own tie cell alone, with at most 24 loads, all spares of the group
+   * - spare outputs
+     - no output of a spare gate or flop on a net
+   * - spares held
+     - every spare cell fixed and dont_touch, both tie nets of every group
+       dont_touch
+   * - spare scan
+     - no spare flop or clock gate on a chain, its CLK, SE, SI and D or ENA on
+       its group's tie nets
+   * - revision ties
+     - eight pairs, fixed and dont_touch, each abutted in one row within 30 um
+       of the register block's centre, reading 0x02 with the other cell's
+       output open

@@ -31,12 +31,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 export SDC_FILE = $(CFR_ROOT)/constraints/cerredo_cfr_flow.sdc
 
 # Floorplan
-# The core starts at 62 % utilisation, 1.6:1 with the long side east-west,
-# 2.16 um inside the die. The flow sizes it from the synthesised netlist,
-# before the scan swap adds 2,020 um2 (5 %) of scan flops, so it is given 59 %
-# of that netlist, which is 62 % of the scan netlist. Strips and channels are
-# shared out by the macro placement.
-export CORE_UTILIZATION = 59
+# The core starts at 62 % utilisation of the scan netlist with the spare
+# cells, 1.6:1 with the long side east-west, 2.16 um inside the die. The flow
+# sizes it from the synthesised netlist, before the scan swap adds about
+# 2,030 um2 of scan flops and the spare groups about 250 um2, so it is given
+# 58.7 % of that netlist (floorplan document, "Core size").
+export CORE_UTILIZATION = 58.7
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2.16
 
@@ -63,6 +63,10 @@ export PLACE_DENSITY = 0.68
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export PRE_DETAIL_PLACE_TCL = $(CFR_HOOKS)/place_repair.tcl
+
+# Spare cells
+# Placed on the legal placement, then the logic is legalised around them.
+export POST_DETAIL_PLACE_TCL = $(CFR_HOOKS)/spares.tcl
 
 # Clock tree
 # The stage's own repair is skipped and done in the hook once the constraints

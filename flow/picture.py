@@ -414,6 +414,8 @@ def main():
     parser.add_argument("--colors", type=int, default=40, help="palette size, at most 256")
     parser.add_argument("--changed-from", metavar="START_DEF",
                         help="crop to the cells that an ECO added or removed since this DEF")
+    parser.add_argument("--spares", action="store_true",
+                        help="pick out the spare groups and the revision tie cells")
     parser.add_argument("--clock-band", type=int, metavar="BAND",
                         help="crop to this band's channel and pick out the clock nets")
     args = parser.parse_args()
@@ -445,6 +447,24 @@ def main():
         caption = "ECO"
         entries = [(ADDED_CELLS, "added"), (REMOVED_CELLS, "removed"), (CELLS, "kept")]
         scale = 20
+        greys = []
+    elif args.spares:
+        spares = db.Region()
+        revision = db.Region()
+        for instance in top.each_inst():
+            name = instance.property("instance") or ""
+            if name.startswith("spare_"):
+                spares.insert(instance.bbox())
+            elif name.replace("\\", "").startswith("u_registers.u_revision."):
+                revision.insert(instance.bbox())
+        if spares.is_empty() or revision.is_empty():
+            sys.exit("%s: no spare cells or no revision tie cells" % args.def_file)
+        print("%d spare cells, %d revision tie cells" % (spares.count(), revision.count()))
+        pad = 3 * top.dbbox().width() / args.width
+        area = top.dbbox().enlarged(pad, pad)
+        caption = "spares"
+        entries = [(ADDED_CELLS, "spare groups"), (REMOVED_CELLS, "revision ties"), (CELLS, "logic")]
+        scale = 50
         greys = []
     elif args.clock_band is None:
         pad = 3 * top.dbbox().width() / args.width
@@ -482,6 +502,13 @@ def main():
         raster.paint((110, 110, 110), raster.edge(macros))
         raster.paint(REMOVED_CELLS, raster.coverage(removed))
         raster.paint(ADDED_CELLS, raster.coverage(added))
+    if args.spares:
+        raster.dim(0.5)
+        raster.paint((110, 110, 110), raster.edge(macros))
+        # Each group is some 5 um wide, under two pixels at this scale, so it
+        # is drawn as a square of 3 um around its cells
+        raster.paint(ADDED_CELLS, raster.coverage(spares.sized(round(1.0 / layout.dbu)).merged()) > 0)
+        raster.paint(REMOVED_CELLS, raster.coverage(revision.sized(round(2.0 / layout.dbu)).merged()) > 0)
     if args.clock_band is not None:
         raster.dim(0.4)
         raster.paint((110, 110, 110), raster.edge(macros))

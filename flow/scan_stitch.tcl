@@ -70,7 +70,10 @@ foreach pin [all_registers -clock_pins] {
 set elements {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match SDFH* $master] } {
+  if { [string match spare_* [$inst getName]] } {
+    # Spare flops stay off the chains
+    continue
+  } elseif { [string match SDFH* $master] } {
     set scan_input [$inst findITerm SI]
   } elseif { [string match DFFASRHQNx1_* $master] } {
     # Repair may have put buffers or inverters between the mux and the flop,
