@@ -499,7 +499,7 @@ signoff-rev1:
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = ["$(REV1_DIR)/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
 	  json.dump(d, sys.stdout, indent=2)' > $(REV1_DIR)/design.json
-	signoff run signoff/$(DESIGN)_rev1.toml --only coverage,mutants -j 4 --out $(BUILD)/signoff-rev1
+	signoff run signoff/$(DESIGN)_rev1.toml --only coverage,mutants -j 8 --out $(BUILD)/signoff-rev1
 
 # Constraints and taps: on the flow's clock tree stage, since the scan chains
 # are stitched there and shift mode needs them

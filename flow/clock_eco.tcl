@@ -390,6 +390,14 @@ proc judge_edits {} {
          && $pushed_worst <= $::tolerance } {
       set pushed {}
     }
+
+    # So does an edit that lowers the largest error of its pin and the macro
+    # neighbours that it pushes. Flow run 32 left a pin 14.0 ps off, because
+    # two edits that brought it within 5 ps each pushed a neighbour from 4.5
+    # or 5.9 ps to 6.5 ps and were undone.
+    if { [llength $pushed] && $pushed_worst < 1e9 && max(abs($after), $pushed_worst) < abs($before) } {
+      set pushed {}
+    }
     if { $kind eq "near" } {
       set worse [expr { $slew_after >= $slew_before || $slew_after > $::slew_limit }]
     } else {

@@ -91,10 +91,18 @@ foreach pin [get_pins -hierarchical -filter "direction == input" *u_macro/*clk] 
 }
 
 # Each leaf size where the leaf stands, and the fast sizes beside the drivers
-# of the nets above, timed; the nearest to the target is kept
+# of the nets above, timed; the nearest to the target is kept. A driver more
+# than 50 um from the pin is passed over: the leaf's wire from there reached
+# 99 ps of slew once routed (flow run 31), and no later step brought it under
+# the pins' 60 ps at the typical corner without missing the schedule.
+set ::leaf_wire_limit 50.0
+
 proc schedule_pin { pin leaf tree_net home upper_nets } {
   set target $::macro_clock_target
   set leaf_cell [get_cells [$leaf getName]]
+  regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> macro_name term_name
+  lassign [[[[ord::get_db_block] findInst $macro_name] findITerm $term_name] getAvgXY] found pin_x pin_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set choices {}
   feed_leaf $leaf $tree_net $home
   foreach size $::leaf_sizes {
@@ -103,6 +111,10 @@ proc schedule_pin { pin leaf tree_net home upper_nets } {
   }
   foreach upper_net $upper_nets {
     set beside [[driver_of $upper_net] getLocation]
+    lassign $beside beside_x beside_y
+    if { $found && (abs($beside_x - $pin_x) + abs($beside_y - $pin_y)) > $::leaf_wire_limit * $dbu } {
+      continue
+    }
     feed_leaf $leaf $upper_net $beside
     foreach size $::upper_sizes {
       replace_cell $leaf_cell $size
