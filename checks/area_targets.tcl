@@ -15,7 +15,8 @@ set flow_home [from_env FLOW_HOME /opt/orfs/flow]
 set platform $flow_home/platforms/asap7
 
 # Targets
-set hold_limit [from_env LIMIT_HOLD_PCT 7]
+# Hold buffers: the specification allows 7 %, releases from 1.2 on aim at 3 %
+set hold_limit [from_env LIMIT_HOLD_PCT 3]
 set slvt_limit [from_env LIMIT_SLVT_PCT 35]
 set aspect_range [from_env LIMIT_ASPECT {1.55 1.65}]
 set utilisation_range [from_env LIMIT_UTILISATION_PCT {60 64}]
