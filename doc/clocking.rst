@@ -279,7 +279,10 @@ the port budgets count from its mean latency, and the skew schedule is put in
 the target, or, where even its fastest size is late, moved up beside the
 driver of a tree net one or two levels higher and fed from there. The buffer
 then drives the long wire to the macro, and the higher net gets only a short
-stub. Hanging the macro pin straight onto a higher net was tried first. Its
+stub. A driver more than 50 um from the macro pin is passed over, since the
+wire from there reached 99 ps of slew at the typical corner once routed, and
+no later step could bring it under 60 ps on its schedule (flow run 31, run
+record "Spare cells: flow runs 29 to 33"). Hanging the macro pin straight onto a higher net was tried first. Its
 long wire slowed that net and every pin below it, and pins came out up to
 83 ps after their target. The placement estimate prices the long wire of
 a moved leaf some 30 ps slower than the router makes it, so global routing
@@ -296,9 +299,13 @@ towards that net's driver (late pins). The changed cells are legalised with
 every other cell locked, their nets routed again and the layout extracted
 again. Each edit is then judged on the new extraction, and undone if it left
 its pin further off or pushed a macro pin on the same or the next higher tree
-net out of the 6 ps aim (or a clock gate there by more than 6 ps). The one
-exception is an edit that brings a pin from beyond 15 ps to within it while
-every neighbour stays within 15 ps. The rounds end when a round changes no
+net out of the 6 ps aim (or a clock gate there by more than 6 ps). Two
+kinds of edit are kept all the same: one that brings a pin from beyond 15 ps
+to within it while every neighbour stays within 15 ps, and one that lowers
+the largest error among its pin and the macro neighbours that it pushes. The
+second was added for flow run 32, where a pin stayed 14.0 ps off because two
+edits that brought it within 5 ps each pushed a neighbour from 5.9 to 6.5 ps.
+The rounds end when a round changes no
 cell, or after eight.
 
 The stage also times the macro clock pins at the typical corner, where the

@@ -19,8 +19,9 @@ estimates.
 Core size
 ---------
 
-The core is worked out step by step from the synthesis at the slow corner. The figures are those of the current netlist (``make synth``, 90,651
-cells), and the flow derives them again on every run.
+The core is worked out step by step from the synthesis at the slow corner. The
+figures are those of the netlist of release 1.3 (``make synth``, 91,302
+cells, flow run 33), and the flow derives them again on every run.
 
 .. list-table::
    :header-rows: 1
@@ -29,31 +30,33 @@ cells), and the flow derives them again on every run.
    * - step
      - figure
    * - synthesised cells, of which flops
-     - 90,651 and 25,770
+     - 91,302 and 25,886
    * - standard-cell area
-     - 15,548 um2
+     - 15,616 um2
    * - macro outlines (32 of 16.72 x 42.0 um, 8 of 8.36 x 28.0 um)
      - 24,344 um2
    * - cells and macros together, as the flow counts them
-     - 39,892 um2
-   * - scan swap, 25,760 flops to ``SDFHx1``, and tie cells
-     - +2,017 um2
-   * - cells and macros in the scan netlist
-     - 41,909 um2
-   * - core area for 62% of the scan netlist (59% of the synthesised one)
-     - 67,595 um2
+     - 39,960 um2
+   * - scan swap, 25,876 flops to ``SDFHx1`` and the scan muxes, and tie cells
+     - +2,026 um2
+   * - spare groups (section "Spare cells")
+     - +337 um2
+   * - cells, spares and macros at the start of placement
+     - 42,323 um2
+   * - core area for 62% of that (58.7% of the synthesised netlist)
+     - 68,263 um2
    * - core at 1.6:1, snapped to rows (0.27 um) and sites (0.054 um)
-     - 328.86 x 205.47 um (67,571 um2), 62.0% with scan
+     - 329.99 x 206.01 um (67,982 um2), 62.3% with scan and spares
    * - die, with at least 2.16 um between core and die edge
-     - 333.2 x 209.9 um
+     - 334.353 x 210.591 um (70,412 um2; the specification allows 70,900)
    * - utilisation after placement and repair, with the tap cells
-     - 63%
+     - 64%
 
 The flow sizes the core from the netlist that it reads, before the scan swap
-in the floorplan step adds the scan flops. It is therefore given 59% of the
-synthesised netlist, which is 62% once the flops are swapped. The first
-placements used 62% of the synthesised netlist, which came to 65.2% with
-scan, in a core of 320.92 x 200.34 um.
+in the floorplan step adds the scan flops and before the spare groups are
+placed. It is therefore given 58.7% of the synthesised netlist, which is 62%
+once both are in. Releases 1.0 to 1.2 had neither the clip count nor the
+spares, and a core of 328.86 x 205.47 um.
 
 Note that the synthesis report counts the macros at their Liberty area (23,850
 um2), which is smaller than their outlines. The floorplan counts the outlines,

@@ -201,6 +201,56 @@ figures of later stages and are empty until those stages run.
      - 0
      - not measured
      - eco-1.rst, release-1.2.rst
+   * - flow run 29, release 1.3's RTL without spares
+     - 7ad1dba's RTL and outline, before the spares
+     - routed, flow's report with derates
+     - +12.0
+     - 0
+     - +5.1
+     -
+     - 0
+     - not measured
+     - spares-1.rst
+   * - flow run 30, the first spare groups
+     - 7ad1dba without the pins in the cover
+     - routed, flow's report with derates
+     - +9.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - not measured
+     - spares-1.rst
+   * - flow run 31, the pins in the cover
+     - 7ad1dba
+     - routed, flow's report with derates
+     - +11.6
+     - 0
+     - +5.2
+     -
+     - 0
+     - 43,200 (63.5%)
+     - spares-1.rst
+   * - flow run 32, no leaf moved over 50 um
+     - f503d8c without the clock ECO's new rule
+     - routed, flow's report with derates
+     - +9.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - not measured
+     - spares-1.rst
+   * - flow run 33, the layout of release 1.3
+     - f503d8c
+     - routed, clock ECO again on run 32's route, flow's report with derates
+     - +9.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - 43,183 (63.5%)
+     - spares-1.rst, release-1.3.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
