@@ -9,15 +9,44 @@ in on the south edge. The ports and registers themselves are specified in
 "Interface of cerredo-cfr", and this note covers what the chip around the
 block must provide.
 
-The figures below are those of release 1.1, the routed layout of flow run 28
-at commit dc92987 (run record "Release 1.1"), except where a table names
-flow run 26, the layout of release 1.0. Release 1.2 changes that layout only
-by ECO 1 (run record "ECO 1"): its clock tree keeps its skew (27.6 ps against
-27.8 ps) and its worst setup and hold move by 0.3 ps. ``make views`` writes
-the views of release 1.2 from the ECO's layout into ``build/views/``, and
-``make views-check`` prints the timing and latency tables of this note again
-at its end, so each release's figures can be taken from that run (sign-off
-run 9 for release 1.2).
+The figures below are those of release 1.3, the routed layout of flow run 33,
+built from a clean clone of commit 7c4cdb4 and measured by sign-off run 10.
+A figure that was not measured again on that layout names the earlier run it
+comes from. ``make views`` writes the views of a release from its routed
+layout into ``build/views/``, and ``make views-check`` prints the timing and
+latency tables of this note again at its end, so each release's figures can
+be taken from that run (sign-off run 9 for release 1.2, sign-off run 10 for
+release 1.3).
+
+What changed in release 1.3
+---------------------------
+
+Release 1.3 is a new layout, built by the whole flow from RTL that carries
+release 1.2's change, with spare cells for later fixes in the metal layers.
+For the chip:
+
+* ID bits 15..8 read 0x02 (ID 0x4346_0208). Each revision bit comes from a
+  tie cell with a cell of the other value beside it, so that a later release
+  made in the metal layers alone can set its own revision ("Interface of
+  cerredo-cfr", section "Revisions"). CLIP_COUNT and every other register
+  behave as in release 1.2.
+* The outline grows to 334.353 x 210.591 um (70,412 um2, from 333.228 x
+  209.888 um), since the core is sized for the clip count and the spares as
+  well. The pins keep their edges, layers and order, and their positions
+  move with the outline, so the views of release 1.3 must replace those of
+  earlier releases in the chip's floorplan.
+* 166 spare groups (each a scan flop, inverting and complex gates, a 2:1 mux,
+  an XOR, buffers and a delay cell, a clock gate in every third) stand over
+  the logic, so that every logic cell is within 20 um of a group. They
+  hold 1.8% of the cell area, are fixed and tied off, and draw only their
+  leakage ("Floorplan of cerredo-cfr", section "Spare cells"). A later fix
+  made with them changes metal and vias only.
+* The scan chains keep their 50 ports and lengths of release 1.2 (527 to 528
+  ``clk_core`` elements, 285 on ``clk_dac`` and 303 on ``clk_reg``), but
+  their order comes from the new layout, so scan patterns must be generated
+  again from the stitched netlist. Spare flops are on no chain.
+* Timing at the ports follows the new layout, and the tables below give
+  release 1.3's figures.
 
 What changed in release 1.2
 ---------------------------
@@ -34,8 +63,8 @@ register and changes the ID, and nothing at the pins:
 * Ports, pin shapes and their order, the outline, the layers and the power
   grid are those of release 1.1; the ECO's sign-off holds them against flow
   run 28's layout.
-* The scan chains keep their 50 ports. The 48 ``clk_core`` chains grow to 526
-  and 527 elements and the ``clk_reg`` chain to 303 (271 before), so scan
+* The scan chains keep their 50 ports. The 48 ``clk_core`` chains grow to 527
+  and 528 elements and the ``clk_reg`` chain to 303 (271 before), so scan
   patterns of release 1.1 must be generated again.
 * The hand-off views are written from the ECO's layout. Their port timing
   moves with the new layout's figures only.
@@ -43,7 +72,7 @@ register and changes the ID, and nothing at the pins:
 Outline and pins
 ----------------
 
-The outline is a rectangle of 333.228 x 209.888 um (1.59:1, the long side
+The outline is a rectangle of 334.353 x 210.591 um (1.59:1, the long side
 east-west). Signals use M1 to M7 inside the block. M8 and M9 carry its power
 mesh over the whole area, and the abstract blocks every layer from M1 to M9
 over the whole outline, so the chip routes no wire across the block. Every
@@ -80,8 +109,8 @@ signal pin lies on the die edge.
    * - top
      - M9
      - 2
-     - ``VDD`` and ``VSS``, the M9 straps of the power mesh (54 on VDD
-       and 55 on VSS in flow run 26)
+     - ``VDD`` and ``VSS``, the M9 straps of the power mesh (55 on each
+       net)
 
 The derivation of the pin order is in "Floorplan of cerredo-cfr" (section
 "Pins"). The abstract gives the block no symmetry, so both copies are placed
@@ -121,15 +150,16 @@ cerredo-cfr".
 The insertion delay inside the block, from an ideal rising edge at the clock
 pin, is given below. It is the routed tree with extracted parasitics and
 without derates, as the timing models' clock tree paths give it. The macro
-clock pins of ``clk_core`` run 25 ps early by the skew schedule. In flow run 28
-the schedule check finds them 19.4 to 31.0 ps early, every pin within 6.0 ps
-of the offset, so the schedule is met (the table ``skew_schedule.rst`` among the views). A slower
-edge at the pin adds to every figure, for example 16 ps on ``clk_core`` at the
-slow corner for an 80 ps edge. The figures in "Clocking of cerredo-cfr" are
-some 16 ps later on the mean (9 ps on the latest register), because they
-include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
+clock pins of ``clk_core`` run 25 ps early by the skew schedule. In flow run 33
+the schedule check finds them 19.9 to 34.0 ps early, every pin within 9.0 ps
+of the offset, so the schedule is met (the skew schedule among the views). A
+slower edge at the pin adds to every figure, for example 16 ps on ``clk_core``
+at the slow corner for an 80 ps edge. The clock targets check described in
+"Clocking of cerredo-cfr" finds the registers some 17 ps later on the mean
+(306.0 ps) and 9 ps later on the latest one, because it includes the
+constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
 
-.. list-table:: Insertion delay from the clock pin, flow run 28 (ps)
+.. list-table:: Insertion delay from the clock pin, flow run 33 (ps)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -141,45 +171,45 @@ include the constraints' ``BUFx4_ASAP7_75t_L`` driver at the clock pin.
      - macro clock pins
    * - ``clk_core``
      - slow
-     - 276.3
-     - 316.0
-     - 294.6
-     - 261.9 to 282.9
+     - 269.3
+     - 311.2
+     - 288.8
+     - 253.9 to 276.9
    * - ``clk_core``
      - fast
-     - 163.9
-     - 193.1
-     - 178.9
-     - 153.8 to 173.4
+     - 163.6
+     - 191.7
+     - 177.6
+     - 154.1 to 170.5
    * - ``clk_dac``
      - slow
-     - 217.1
-     - 236.3
-     - 226.5
+     - 246.2
+     - 268.9
+     - 256.3
      -
    * - ``clk_dac``
      - fast
-     - 137.4
-     - 150.3
-     - 144.5
+     - 153.9
+     - 169.5
+     - 162.5
      -
    * - ``clk_reg``
      - slow
-     - 55.5
-     - 62.2
-     - 58.9
+     - 61.6
+     - 67.8
+     - 64.7
      -
    * - ``clk_reg``
      - fast
-     - 35.2
-     - 39.2
-     - 37.0
+     - 39.3
+     - 43.9
+     - 41.8
      -
 
 Both copies have the same tree. The port budgets below count from the
 block's mean latency, so the chip's registers at the far end of a port path
-are balanced to the arrival at the block's clock pin plus that mean (295 ps
-at the slow corner and 179 ps at the fast one for ``clk_core``).
+are balanced to the arrival at the block's clock pin plus that mean (289 ps
+at the slow corner and 178 ps at the fast one for ``clk_core``).
 
 Port timing
 -----------
@@ -245,11 +275,12 @@ waveform memory, which is why it gets 65% of the period outside. Every output
 leaves a register, and ``seq_valid`` passes a single gate inside the block.
 The sequencer inputs reach their flops through chains of hold buffers, because
 at the fast corner the derates put the capturing flops' late arrival well
-after the reference register's early one. Without the buffers hold would
-miss by 44.9 ps there on flow run 28, whose chains give each entry flop its
-own tap (501 hold cells on the 129 inputs, 681 on flow run 26). Sign-off run
-8 times the sequencer inputs at +11.6 ps of setup at the slow corner
-(``seq_valid``; ``seq_data[65]`` +15.0 ps), +4.8 ps on flow run 26.
+after the reference register's early one. The chains give each entry flop its
+own tap. On flow run 28 hold would have missed by 44.9 ps there without them,
+and they held 501 hold cells on the 129 inputs. Neither figure was measured
+again on flow run 33. Sign-off run 10 times the sequencer inputs at +10.0 ps
+of setup at the slow corner (``seq_valid``, and +31.4 ps on ``seq_data[127]``)
+and at +4.7 ps of hold at the fast corner (``seq_data[6]``).
 ``dac_credit`` passes a single hold buffer. In functional mode ``scan_en`` is
 held at 0, and the scan ports are checked for hold only.
 
@@ -276,9 +307,9 @@ own constraints.
 session, from the same constraints, with an ideal edge at each clock pin and
 10 fF on each output. It compares every port's setup, hold and clock to output
 with the model at the same pin transitions (0 and 80 ps). The figures of flow
-run 26 at 0 ps, worst port of each group, are these.
+run 33 at 0 ps, worst port of each group, are these.
 
-.. list-table:: Models against the routed block, flow run 26 (ps)
+.. list-table:: Models against the routed block, flow run 33 (ps)
    :header-rows: 1
    :widths: 26 8 11 11 11 11 22
 
@@ -291,111 +322,112 @@ run 26 at 0 ps, worst port of each group, are these.
      - largest difference, slow and fast
    * - ``seq_data``, ``seq_valid``
      - setup
-     - −115.7
-     - −115.7
-     - −79.6
-     - −79.6
-     - −0.1, −0.1
+     - −132.4
+     - −132.4
+     - −86.9
+     - −86.9
+     - +0.1, −0.0
    * - ``seq_data``, ``seq_valid``
      - hold
-     - 252.2
-     - 252.2
-     - 153.1
-     - 153.1
-     - +0.1, +0.1
+     - 259.0
+     - 259.0
+     - 157.7
+     - 157.7
+     - −0.1, +0.0
    * - ``seq_ready``
      - late
-     - 396.7
-     - 396.5
-     - 237.6
-     - 237.6
-     - +0.3, +0.0
+     - 433.0
+     - 432.6
+     - 264.2
+     - 264.0
+     - +0.4, +0.2
    * - ``seq_ready``
      - early
-     - 375.7
-     - 375.7
-     - 228.5
-     - 228.5
-     - −0.0, +0.0
+     - 408.9
+     - 408.9
+     - 251.8
+     - 251.8
+     - +0.0, −0.0
    * - ``dac_credit``
      - setup
-     - −73.2
-     - −73.1
-     - −56.2
-     - −56.2
+     - −136.5
+     - −136.5
+     - −89.4
+     - −89.4
+     - +0.0, −0.0
+   * - ``dac_credit``
+     - hold
+     - 212.8
+     - 212.9
+     - 131.7
+     - 131.8
      - −0.1, −0.0
-   * - ``dac_credit``
-     - hold
-     - 142.5
-     - 142.5
-     - 98.2
-     - 98.2
-     - −0.0, −0.0
    * - ``dac_data``, ``dac_valid``, ``dac_block``
      - late
-     - 546.0
-     - 545.4
-     - 326.1
-     - 325.8
-     - +0.9, +0.5
+     - 526.3
+     - 525.8
+     - 309.6
+     - 309.4
+     - +0.9, +0.6
    * - ``dac_data``, ``dac_valid``, ``dac_block``
      - early
-     - 336.5
-     - 336.7
-     - 200.0
-     - 200.2
-     - −1.2, −1.1
+     - 366.9
+     - 367.1
+     - 223.5
+     - 223.5
+     - −0.8, −0.5
    * - register port inputs
      - setup
-     - 653.0
-     - 646.1
-     - 346.4
-     - 339.3
-     - +12.4, +7.2
+     - 567.8
+     - 557.3
+     - 302.0
+     - 294.6
+     - +10.4, +7.4
    * - register port inputs
      - hold
-     - 5.6
-     - 5.6
-     - 13.0
-     - 12.9
-     - +14.3, +8.5
+     - 29.6
+     - 29.6
+     - 26.0
+     - 26.0
+     - +7.2, +3.8
    * - ``reg_ack``, ``reg_rdata``
      - late
-     - 225.2
-     - 225.0
-     - 121.3
-     - 121.1
-     - +0.2, +0.2
+     - 269.6
+     - 269.4
+     - 140.6
+     - 140.5
+     - +0.3, +0.1
    * - ``reg_ack``, ``reg_rdata``
      - early
-     - 171.5
-     - 171.5
-     - 97.5
-     - 97.6
-     - −0.0, −0.1
+     - 179.5
+     - 179.4
+     - 102.5
+     - 102.5
+     - +0.0, −0.1
 
 The check lets the two figures differ by 2 ps plus the error of interpolating
 the model's table. The two timers read the same parasitics and the same cell
 tables, and the Liberty values are rounded to 0.01 ps, so at an index point of
-the table they differ only in their own arithmetic. That stayed within 1.2 ps
-on every port of flow run 26 without the gates described below, and 2 ps
+the table they differ only in their own arithmetic. That stayed within 0.9 ps
+on every port of flow run 33 without the gates described below, and 2 ps
 leaves room for it. The transitions of 0 and 80 ps lie on every transition
 index of both models, so only the output load (the pin's capacitance plus
 10 fF) falls between two index points. There linear interpolation misses the
 curve by at most f''/2 (x − x0)(x1 − x), and the check takes f'' from the
-table's second differences beside the segment. On ``dac_data`` that adds up
-to 5.8 ps at the slow corner and 2.8 ps at the fast one.
+table's second differences beside the segment. On ``dac_data`` of flow run 33
+that adds up to 2.8 ps at the slow corner and 1.2 ps at the fast one.
 
 One effect is larger, and the check allows it one way only. The models come
 from the router's timer, which takes two inputs of one gate that carry the
 same signal as switching together, while OpenSTA times each input alone. The
 register port's address decode has such gates (an AO332 and an OA332 whose
-inputs share a net), and there the models read setup up to 12.4 ps and hold up
-to 14.3 ps larger than OpenSTA does. Both are pessimistic, and the register
-port has 5 ns of budget. For a port whose cone holds such gates, the check
-lets the model read more pessimistic by up to the largest sum of those gates'
-delays along one path (at the slow corner 87 ps on the register port and
-32 ps on ``seq_valid``), and never more optimistic than the 2 ps.
+inputs share a net), and there the models of flow run 33 read setup up to
+10.4 ps and hold up to 7.2 ps larger than OpenSTA does at the slow corner.
+Both are pessimistic, and the register port has 5 ns of budget. For a port
+whose cone holds such gates, the check lets the model read more pessimistic
+by up to the largest sum of those gates' delays along one path, and never
+more optimistic than the 2 ps. On flow run 33 only the register port has
+such gates, and the allowance there is 101 ps at the slow corner.
 
 The models' minimum period and pulse width rest on internal paths, many of
 them through the memories, whose views are typical only. Those figures are
@@ -484,15 +516,15 @@ resets held high.
 
    * - chains
      - clock
-     - flops each
+     - elements each
      - pins on the south edge
    * - 0 to 23
      - ``clk_core``
-     - 525 to 526
+     - 527 to 528
      - between the west end and the register port
    * - 24 to 47
      - ``clk_core``
-     - 525 to 526
+     - 527 to 528
      - between 6 um east of the centre and 18 um from the east end
    * - 48
      - ``clk_dac``
@@ -500,7 +532,7 @@ resets held high.
      - 8 um from the east end
    * - 49
      - ``clk_reg``
-     - 271
+     - 303
      - just west of the register port
 
 The chains are stitched after placement, so their order comes with each
@@ -514,18 +546,18 @@ Power and IR drop
 -----------------
 
 The block is fed from bumps on a 20 um checkerboard of VDD and VSS over its
-whole area, which gives each net a bump every 40 um along x and y. Each
-16 um pad feeds the M9 straps of its net that lie under it. The M8 and M9
-straps are 2.0 um wide, a VDD and a VSS strap every 6 um. On the die of flow
-run 26 that makes 185 feed points on VDD and 190 on VSS, each on an M9 strap.
-The floorplan's IR estimate writes the points of each die for sign-off, so the
+whole area, which gives each net a bump every 40 um along x and y. Each 16 um
+pad feeds the M9 straps of its net that lie under it. The M8 and M9 straps are
+2.0 um wide, a VDD and a VSS strap every 6 um. On the die of release 1.3 that
+makes 185 feed points on VDD and 185 on VSS, each on an M9 strap. The
+floorplan's IR estimate writes the points of each die for sign-off, so the
 points of a release come with its sign-off configuration. The chip's bump map
 over each copy of the block must give the same feed.
 
-Sign-off run 8 measured the static drop on flow run 28 from those points,
+Sign-off run 10 measured the static drop on flow run 33 from those points,
 taken as ideal 0.70 V sources, with the workload's activity. The block then
-draws 440 mW: 353 mW in the 40 macros, as on flow run 26, and 87 mW in the
-logic (90 mW on flow run 26).
+draws 440.5 mW, of which 353.1 mW is in the 40 macros and 87.3 mW in the
+logic.
 
 .. list-table::
    :header-rows: 1
@@ -536,23 +568,23 @@ logic (90 mW on flow run 26).
      - share of the 3% limit
      - left for the chip's grid, the bumps and the package
    * - VDD
-     - 14.4 mV (2.06%)
+     - 14.5 mV (2.07%)
      - 69%
-     - 0.94% (6.6 mV)
+     - 0.93% (6.5 mV)
    * - VSS
-     - 14.8 mV (2.12%)
-     - 71%
-     - 0.88% (6.2 mV)
+     - 13.3 mV (1.90%)
+     - 63%
+     - 1.10% (7.7 mV)
 
 Any drop ahead of the feed points adds to the block's own, since the drops of
-the levels add. The block uses about 2.1% of the 3%, so the chip's grid, bumps
-and package over the block must keep within the remaining 0.9% (about 6 mV),
-or the limit for the sum of both levels must be set higher. The figures are
-estimates, because the memories' power rests on their typical-only views.
-Sign-off takes what those views give at the workload's activity and adds the
-specification's 4 mW (``fakeram_256x64``) and 3 mW (``fakeregfile_64x64``),
-which makes 8.2 mW for each buffer macro and 11.2 to 11.4 mW for each history
-macro.
+the levels add. The block uses about 2.1% of the 3% on VDD, so the chip's
+grid, bumps and package over the block must keep within the remaining 0.9%
+(about 6.5 mV), or the limit for the sum of both levels must be set higher.
+The figures are estimates, because the memories' power rests on their
+typical-only views. Sign-off takes what those views give at the workload's
+activity and adds the specification's 4 mW (``fakeram_256x64``) and 3 mW
+(``fakeregfile_64x64``), which makes 8.2 mW for each buffer macro and 11.2 to
+11.4 mW for each history macro.
 
 Hand-off views
 --------------
@@ -617,8 +649,13 @@ parasitics other than through the routed timing that reads them.
 Open items
 ----------
 
-* Sign-off run 8 on flow run 28 is the sign-off of release 1.1. Every macro
-  clock pin lies within 6.0 ps of the −25 ps offset.
+* Sign-off run 10 on flow run 33 ends SIGNOFF OPEN only because the
+  testbench, still that of release 1.2, expects ID revision 0x01 in three
+  runs (``commit``, ``reset_reg`` and ``reset_all``), while release 1.3 reads
+  0x02. The same compare stops the gate-level runs on the synthesised and
+  routed netlists, the coverage and the mutants. Every other check passes,
+  and every macro clock pin lies within 9.0 ps of the −25 ps offset.
 * Setup at the sequencer link's inputs is the smallest margin of the block,
-  +11.6 ps at SS in sign-off run 8. The block's worst hold is +3.4 ps at FF.
+  +10.0 ps at SS on ``seq_valid`` in sign-off run 10. The block's worst hold
+  is +2.3 ps at FF.
 * The views were not tried in a chip-level integration run.

@@ -259,5 +259,6 @@ figure of runs 12 to 24 includes the tree stage's 20 ps of extra uncertainty
 at the memory clock pins. Sign-off runs have records of their own
 (signoff-N.rst), with the release runs in signoff-6.rst, release-1.0.rst,
 release-1.1.rst (sign-off run 8, the release run and the draws of the DRC
-windows) and release-1.2.rst (sign-off run 9 and the release run of ECO 1's
-layout).
+windows), release-1.2.rst (sign-off run 9 and the release run of ECO 1's
+layout) and release-1.3.rst (sign-off run 10, the copy with release 1.2's
+revision for coverage and mutants, and the release run of flow run 33).

@@ -8,76 +8,73 @@ back onto each band, and hands the corrected bands to the DAC side. It is one
 flat block in ASAP7 at 1.5 GHz, with 32 single-port and 8 two-port SRAM
 macros, three clocks and two modes (functional and scan shift).
 
-![routed layout: cells, routing and the 40 memories](runs/release-1.2/layout.png)
+![routed layout of release 1.3: cells, routing and the 40 memories](runs/release-1.3/layout.png)
 
 ## Status
 
-**Signed off, release 1.2.** Release 1.2 is an engineering change (ECO 1)
-on the routed layout of release 1.1: it adds the read-only register
-CLIP_COUNT (0x07), the peaks that passes 1 and 3 of the last finished block
-decided, and sets the ID's revision to 0x01 ("Interface of cerredo-cfr",
-section "Clip counts"). Release 1.1's RTL, bench, model and flow stay as
-they are; the change is a scripted stage on flow run 28's database, with its
-RTL, model and bench changes as patches in `eco/` that make applies to a
-copy ("ECO 1 of cerredo-cfr").
+**Release 1.3, not signed off: SIGNOFF OPEN on one compare of the testbench.**
+Release 1.3 is a new base layout. Its RTL takes in release 1.2's change (the
+read-only register CLIP_COUNT, 0x07), the ID reads revision 0x02 from tie
+cells that a metal change can set to any value, and the layout carries 166
+spare groups so that later fixes can be made in the metal layers alone
+("Floorplan of cerredo-cfr", section "Spare cells"; "Interface of
+cerredo-cfr", section "Revisions").
 
-`make signoff` in a clean clone of commit a4bca23 in the project's home
-(sign-off run 9) rebuilt flow run 28's DEF byte for byte (sha256
-100d59e9...), ran the ECO, and ended **SIGNOFF PASS** on the ECO's
-configuration, `signoff/cerredo_cfr_eco1.toml` (29 passed, record written),
-with every project script passing on the ECO's layout: clock and area
-targets, route check, feed points, scan flush through all 50 chains,
-equivalence with the patched RTL, the four-state run, and the hand-off views
-with their check. The release run on that build, `signoff run
-signoff/cerredo_cfr_eco1.toml --release` at the record's commit 4cb676e,
-ended **SIGNOFF PASS** as well (30 passed, record compared; run record
-"Release 1.2"). Release 1.1's own configuration was
-not signed off again in these runs; its layout is the one rebuilt byte for
-byte, and it stays signed off at its own commit, as does release 1.0 (see
-[Releases](#releases)).
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 7c4cdb4 in
+the project's home (sign-off run 10) built flow run 33 (DEF sha256
+eb5030d0454e...) and ended **SIGNOFF OPEN**: 24 checks passed, and bench,
+gatesim, coverage and mutants are open on `signoff/pending`. Each of them
+stops at the same place: the testbench, held as released at 1.2, expects
+the ID 0x4346_0108 (revision 0x01) in its runs `commit`, `reset_reg` and
+`reset_all`, and release 1.3 reads 0x4346_0208, as its specification asks.
+Nothing else in those runs fails, and on a copy of the RTL with the revision
+alone set back to 0x01 (`make signoff-rev1`) every run passes, coverage
+reaches 99.8% of lines and 99.7% of branches and the bench catches 93.3% of
+the mutants (90.0% by the design's own bench). Every project script passed
+on the layout, the spare check among them, and the target ended with exit
+status 0. The release run, `signoff run signoff/cerredo_cfr.toml --release` at the record's commit 3202d38 on that build, ended **SIGNOFF FAIL**: 25 passed with the record compared (17 of 17), and bench, gatesim, coverage and mutants failed, since a release run allows nothing open (run record "Release 1.3").
 
-The ECO keeps every start cell in place: 675 cells added (509 of the patch,
-106 scan buffers, 10 clock buffers, 7 taps, repair), the 76 gates of the old
-read multiplexer removed, none moved or resized, 1,226 nets routed again. What
-stays open is listed under [Open](#open).
+What stays open is listed under [Open](#open). Releases 1.2, 1.1 and 1.0
+stay signed off at their own commits ([Releases](#releases)).
 
 **RTL freeze**: the RTL is frozen at commit b2399e9. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit message. No RTL change was made after it; release 1.2's change is a
-patch on a copy, as the ECO requires.
+commit message. Release 1.3 made one, commit 0a0bf68: release 1.2's change,
+which had been a patch on a copy, taken into the RTL of the new base layout,
+and the revision 0x02 from tie cells.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. ECO run 20 is the
-layout of release 1.2, ECO 1 on flow run 28, built at commit a4bca23;
-sign-off run 9 made it again from a clean clone of that commit, with the
-same DEF byte for byte (sha256 be723db1...). Figures marked "estimate" rest
-on the memories' typical-only timing and power views. Release 1.1's figures
-are in the run record "Release 1.2", section "Before and after".
+Each figure names the commit and the run that produced it. Flow run 33 is
+the layout of release 1.3, built at commit 7c4cdb4 by sign-off run 10 from a
+clean clone (DEF sha256 eb5030d0454e...). Figures marked "estimate" rest on
+the memories' typical-only timing and power views. Release 1.2's figures and
+each move against them are in the run record "Release 1.3", section
+"Release 1.3 against release 1.2".
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | a4bca23, sign-off run 9, bench `workload` |
-| pass latency, read to write-back | at most 28 cycles | 23 cycles | a4bca23, RTL assertion in every bench run of sign-off run 9 |
-| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | a4bca23, sign-off run 9, bench `gap` |
-| setup and hold at SS and FF, both modes | met | setup +11.4 ps (func, SS, `seq_valid` into the west link's write select), hold +3.1 ps (FF, both modes); estimate where paths touch the memories | a4bca23, sign-off run 9 `slack` |
-| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | a4bca23, sign-off run 9 |
-| insertion delay, clk_core and clk_dac | at most 380 ps | 297.5–325.1 ps (clk_core), 253.2–262.5 ps (clk_dac), SS, routed, with the clock pin's driver | a4bca23, `make clock-targets` in sign-off run 9 |
-| skew outside the schedule | at most 60 ps | 27.6 ps (clk_core), 9.3 ps (clk_dac), 5.4 ps (clk_reg) | a4bca23, `make clock-targets` in sign-off run 9 |
-| skew schedule | within 120 ps of mean, met within 15 ps | memory clock pins −25 ps intended, −19.5 to −31.2 ps achieved, worst 6.2 ps off; carried-peak loop 0 ps intended, worst 4.9 ps off | a4bca23, `make clock-targets` in sign-off run 9; table `skew_schedule.rst` in the views |
-| clock pin slew | at most 60 ps at TT | memory clock pins at most 58.5 ps at TT; sign-off `clocks` passes | a4bca23, `make clock-targets`, sign-off run 9 |
-| hold buffers | under 7% of cell area (release 1.2: under 3%) | 1.67% (3,738 cells, 309 um2) | a4bca23, `make area-targets` in sign-off run 9 |
-| SLVT share | at most 35% of cells | 8.25% (8,642 of 104,697) | a4bca23, `make area-targets` in sign-off run 9 |
-| outline | rectangle, 1.6:1, 62% starting utilisation; die at most 70,300 um2 (locked) | die 333.2 x 209.9 um = 69,941 um2 (1.59:1), 62.0% with scan; unchanged by the ECO | a4bca23, sign-off run 9 `placement`, `frozen` |
-| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | a4bca23, sign-off run 9 |
-| static IR drop | at most 3% per rail | 2.06% VDD, 2.12% VSS at the workload's 440 mW (estimate) | a4bca23, sign-off run 9 `ir` |
-| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO, the sequencer hold step and ECO 1; sign-off `drc` passes | a4bca23, `make route-check` and sign-off run 9 |
-| size | about 80,000 placed cells, 40 macros | 92,564 synthesised (patched RTL); 104,697 placed after the ECO (without fill and taps), of them 3,738 hold buffers; 40 macros | a4bca23, sign-off run 9 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.7% branches; mutants 93.3% caught by both benches, 90% by the design's own bench, 90% in control logic (survivors 7, 26, 92, 93) | a4bca23, sign-off run 9 `coverage`, `mutants` |
-| scan | full scan, chains of about 500 | 48 clk_core chains of 527–528, clk_dac 285, clk_reg 303, ordered on the clock tree with the ECO's flops inserted; all 50 shift in the routed netlist | a4bca23, `make scan-flush` in sign-off run 9 |
-| equivalence | routed netlist equal to the RTL | ECO's netlist proved equal to the patched RTL, scan held off | a4bca23, `make equiv` in sign-off run 9, sign-off `equiv` |
-| ECO goals (own) | set from the patch's estimate | 675 cells added (at most 800), 76 removed (120), 0 moved (150), 0 resized, 1,226 nets rerouted (2,000) | a4bca23, sign-off run 9 `frozen`, `goals` |
-| power | none; reported | 440.4 mW at the workload, TT, of it 353.2 mW in the memories and 87.2 mW in the standard cells (estimate) | a4bca23, sign-off run 9 `power` |
+| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | 7c4cdb4, sign-off run 10, bench `workload` |
+| pass latency, read to write-back | at most 28 cycles | 23 cycles | 7c4cdb4, sign-off run 10, RTL assertion in every bench run |
+| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | 7c4cdb4, sign-off run 10, bench `gap` |
+| setup and hold at SS and FF, both modes | met | setup +10.0 ps (func, SS, `seq_valid` into `seq_ready`'s register), hold +2.3 ps (FF, both modes, band 3's `stage_pass[0]` into a history memory; estimate) | 7c4cdb4, sign-off run 10 `slack` |
+| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | 7c4cdb4, sign-off run 10 |
+| insertion delay, clk_core and clk_dac | at most 380 ps | 289.5–320.4 ps (clk_core), 282.2–295.6 ps (clk_dac), SS, routed, with the clock pin's driver | 7c4cdb4, `make clock-targets` in sign-off run 10 |
+| skew outside the schedule | at most 60 ps | 30.9 ps (clk_core), 13.4 ps (clk_dac), 2.1 ps (clk_reg) | 7c4cdb4, `make clock-targets` in sign-off run 10 |
+| skew schedule | within 120 ps of mean, met within 15 ps | memory clock pins −25 ps intended, −34.0 to −19.9 ps achieved, worst 9.0 ps off; carried-peak loop 0 ps intended, worst 5.7 ps off | 7c4cdb4, `make clock-targets` in sign-off run 10; table `skew_schedule.rst` in the views |
+| clock pin slew | at most 60 ps at TT | memory clock pins at most 57.2 ps at TT; sign-off `clocks` passes | 7c4cdb4, `make clock-targets`, sign-off run 10 |
+| hold buffers | under 7% of cell area (release 1.3: under 3%) | 1.74% (3,946 cells, 328 um2) | 7c4cdb4, `make area-targets` in sign-off run 10 |
+| SLVT share | at most 35% of cells | 8.73% (9,374 of 107,372) | 7c4cdb4, `make area-targets` in sign-off run 10 |
+| outline | rectangle, 1.6:1, 62% starting utilisation with the spares; die at most 70,900 um2 (locked) | die 334.353 x 210.591 um = 70,412 um2 (1.59:1), 62.3% with scan and spares | 7c4cdb4, sign-off run 10 `placement`, `make area-targets` |
+| spare cells | 1% to 2% of the cell area, every logic cell within 20 um of a group | 166 groups, 3,044 cells, 337 um2 = 1.82%; farthest logic cell 18.4 um from a group; 8 revision tie pairs beside the register block | 7c4cdb4, `make spare-check` in sign-off run 10 |
+| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | 7c4cdb4, sign-off run 10 |
+| static IR drop | at most 3% per rail | 2.07% VDD, 1.90% VSS at the workload's 440 mW (estimate) | 7c4cdb4, sign-off run 10 `ir` |
+| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO and the sequencer hold step; sign-off `drc` passes | 7c4cdb4, `make route-check` and sign-off run 10 |
+| size | about 80,000 placed cells, 40 macros | 91,262 synthesised; 107,372 placed (without fill and taps), of them 3,946 hold buffers and 3,044 spare cells; 40 macros | 7c4cdb4, sign-off run 10 |
+| coverage | 90% of lines and branches | not signed off (open: the bench's ID compare stops it); on the revision 0x01 copy 99.8% lines, 99.7% branches; mutants 93.3% caught by both benches, 90.0% by the design's own, 90.0% in control logic (survivors 7, 26, 92, 93) | 7c4cdb4, `make signoff-rev1` |
+| scan | full scan, chains of about 500 | 48 clk_core chains of 527–528, clk_dac 285, clk_reg 303, ordered on the clock tree; spare flops on none; all 50 shift in the routed netlist | 7c4cdb4, `make scan-flush` in sign-off run 10 |
+| equivalence | routed netlist equal to the RTL | proved, scan held off, spares in the netlist | 7c4cdb4, `make equiv` in sign-off run 10, sign-off `equiv` |
+| power | none; reported | 440.5 mW at the workload, TT, of it 353.1 mW in the memories (estimate) | 7c4cdb4, sign-off run 10 `power` |
 
 ## Building
 
@@ -94,8 +91,12 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make final` | detailed routing and fill, the clock ECO stage, the sequencer inputs' hold step, final database, DEF and GDS |
 | `make views` | hand-off views in `build/views/`: LEF, Liberty at the slow and fast corners (one session each), SDC of both modes, netlist, SPEF, GDS, DEF, database, skew schedule table |
 | `make views-check views-check-broken` | the views against the pin plan and the routed block's own timing at both corners, and a damaged copy that must fail |
-| `make signoff` | the whole sign-off of release 1.2's layout (ECO 1) with its configuration, then every own check below; any failure fails |
+| `make signoff` | the whole sign-off of the routed layout with `signoff/cerredo_cfr.toml`, then every own check below; any failure fails |
 | `make route-check` | router DRC, antennas and the flow's slack against signoff/pending |
+| `make spare-check` | the spare groups and the revision tie cells of the routed layout: mix, area share, 20 um reach, ties, open outputs, fixed and dont_touch, chains |
+| `make floorplan-check floorplan-check-broken` | the placed design against the floorplan, scan and spare targets after the clock tree, and a damaged copy whose spare check must fail |
+| `make signoff-rev1` | coverage and mutants on a copy of the RTL with release 1.2's ID revision, which the testbench expects |
+| `make picture-spares` | the spare groups and revision tie cells over the routed layout |
 | `make clock-targets area-targets` | insertion delay, skew and the skew schedule; hold buffers, SLVT share and outline |
 | `make hold-report` | hold buffers by where their chains end (scan input, macro input, port register, other), with their area share, cells, wire length and overflow, for the layout in `HOLD_DEF` (default the final one) |
 | `make drc-windows` | the windows that several draws of sign-off's `drc` covered together (`DRC_RUNS`) |
@@ -129,11 +130,36 @@ the sign-off reports and the layout pictures.
 
 | release | commit of the sign-off runs | commit of the records (tag) | layout | record |
 |---|---|---|---|---|
+| 1.3 (not signed off) | 7c4cdb4, 3202d38 | the commit tagged `v1.3` | flow run 33 (sha256 eb5030d0...) | run records "Release 1.3" and "Spare cells: flow runs 29 to 33" |
 | 1.2 | a4bca23, 4cb676e | 5ed2d6b (`v1.2`) | ECO run 20 on flow run 28 | run records "Release 1.2" and "ECO 1" |
 | 1.1 | dc92987, 1be42e7 | 5ab1abf (`v1.1`) | flow run 28 | run record "Release 1.1" |
 | 1.0 | 282eeb3 | 4db9422 (`v1.0`) | flow run 26 | run record "Release 1.0" |
 
+Release 1.3:
+- `make signoff SIGNOFF_ARGS=--record` in a clean clone of 7c4cdb4
+  (sign-off run 10): flow run 33 built (DEF sha256 eb5030d0454e...),
+  **SIGNOFF OPEN** on `signoff/cerredo_cfr.toml` (24 passed; bench, gatesim,
+  coverage and mutants open on the testbench's ID compare, see
+  [Status](#status)), locked limits and testbench compared, every own script
+  passing; the record it wrote is commit 3202d38.
+- `signoff run signoff/cerredo_cfr.toml --release` at 3202d38 in the
+  project's home, on sign-off run 10's build: **SIGNOFF FAIL**, 25 passed,
+  record compared (17 of 17); bench, gatesim, coverage and mutants failed on
+  the testbench's ID compare alone, which a release run does not excuse.
+- CI: `.ci/run` in a fresh clone of 7c4cdb4 with an empty HOME passed, 17 of
+  17 steps, in 25 minutes.
+- The commits after 7c4cdb4 change only the run records, the documents and
+  this file, so the release commit builds the same layout.
+- To rebuild release 1.3: `git clone` this repository, `git checkout v1.3`,
+  link `build/` to an empty folder, and run `make signoff`; the target prints
+  the DEF's sha256, eb5030d0454e....
+
 Release 1.2:
+- To rebuild release 1.2: `git clone` this repository, `git checkout
+  5ed2d6b` (tag `v1.2`), link `build/` to an empty folder, and run `make
+  signoff`. It builds flow run 28 (DEF sha256 100d59e9...) and ECO 1 on it
+  (DEF sha256 be723db1...), and signs off `signoff/cerredo_cfr_eco1.toml`.
+  ECO 1's patches, stage and configuration live at that commit only.
 - `make signoff SIGNOFF_ARGS=--record` in a clean clone of a4bca23
   (sign-off run 9): flow run 28's DEF rebuilt byte for byte, the ECO run,
   **SIGNOFF PASS** on `signoff/cerredo_cfr_eco1.toml`, locked limits and
@@ -178,10 +204,19 @@ Release 1.0:
 
 ## Open
 
-- The sequencer inputs keep +11.4 ps of setup at SS at sign-off (+11.6 ps
-  in release 1.1; `seq_valid`), short of the 20 ps aimed at. Three
-  attempts are recorded: a clock branch of the skid entries' own (not
-  needed, since the entries track the reference at both corners), hold
+- The testbench is held as released at 1.2 and expects ID revision 0x01 in
+  its runs `commit`, `reset_reg` and `reset_all`. Release 1.3 reads 0x02, as
+  the specification asks for this release, so those runs fail at that read
+  on the RTL and on both netlists, and coverage and mutants, which need
+  every run to pass, cannot run on release 1.3's RTL. These items stand in
+  `signoff/pending`, the sign-off ends SIGNOFF OPEN, and the release run
+  cannot pass while they are open. Coverage and mutants were measured on a
+  copy with revision 0x01 alone changed (`make signoff-rev1`) as the smallest
+  stand-in. The bench cannot be changed here, so the item waits for a
+  testbench that expects revision 0x02.
+- The sequencer inputs keep +10.0 ps of setup at SS at sign-off (+11.4 ps in
+  release 1.2; `seq_valid`), short of the 20 ps aimed at. Three attempts are
+  recorded for release 1.1: a clock branch of the skid entries' own, hold
   repairs only where a derived margin is missed, and a step that gives each
   entry flop its own tap on its hold chain. The limit is the window of the
   port: the input delay counts from the reference pin without common-path
@@ -189,13 +224,17 @@ Release 1.0:
   SS, and each delay cell that covers hold at FF costs about twice its delay
   at SS ("Clocking of cerredo-cfr", sections "Port registers across corners"
   and "Hold chains of the sequencer inputs"; run record "Release 1.1").
-- Release 1.2 reads 0.3 ps less setup and 0.3 ps less hold than release
-  1.1, on paths that the ECO did not touch. On the hold path (band 2's
-  sample register, FF) the launch clock arrives 0.6 ps and the capture
-  1.0 ps later, from the load that the ECO's feed buffers and rerouted tree
-  nets add below the shared trunk; the setup path's 0.3 ps was not traced
-  (run record "Release 1.2", section "Before and after").
-- The new crossing's reasoning (design review row E1) was not simulated with
+- Hold at FF is +2.3 ps at sign-off (+3.1 ps in release 1.2), on a path into
+  a history memory whose view is typical only (estimate); the flow's report
+  gives +5.1 ps, and sign-off's extraction of the routed layout takes the
+  rest. The clk_dac tree came out 29 ps later than release 1.2's, and the
+  hold buffers 5.6% more; both are within their targets, and neither cause
+  was traced beyond the reports (run record "Release 1.3").
+- No metal-only change was tried on this layout. The spare check holds the
+  groups, their reach, ties and placement; what a change that uses them must
+  do is derived in the floorplan document, and the design review's rows M2,
+  M9, M10 and M12 name the runs that such a change needs.
+- The clip count's crossing (design review row E1) was not simulated with
   delays; the bench keeps its clocks clear of the synchronisers' setup
   windows.
 - Figures of release 1.0 not kept: hold +3.4 ps (was +9.7 ps), since the
@@ -209,7 +248,7 @@ Release 1.0:
 - Sign-off counts each memory at its Liberty power plus the specification's
   4 or 3 mW on top, 353 mW for the 40 memories where the specification's
   figures alone give 152 mW ("Floorplan of cerredo-cfr", section "Static IR
-  drop"). The 440 mW and the 2.06% / 2.12% drop are therefore overstated;
+  drop"). The 440 mW and the 2.07% / 1.90% drop are therefore overstated;
   both stay as sign-off reads them, and the locked limits are kept as they
   are.
 - Two interface rules were written to what the design does, not chosen for
@@ -217,12 +256,10 @@ Release 1.0:
   the start of the next drops both, and a STATUS read at the third or fourth
   edge after a register reset's release returns 0 in all fields ("Interface
   of cerredo-cfr", section "Requests that meet").
-- Mutants 7, 26, 92 and 93 of release 1.2's draw survive (release 1.1's 7,
-  25, 91 and 92), none of them visible at the ports, each with its reason
-  in the patched bench's notes ("Testbench", section "Mutants"). Mutant 9
-  is caught only by the second bench's `status_edges` run, so the release
-  run, which counts the design's own bench alone, lists it as a fifth
-  survivor (90.0% caught, passing).
+- Mutants 7, 26, 92 and 93 survive on the revision 0x01 copy, as in release
+  1.2, none of them visible at the ports, each with its reason in the
+  bench's notes ("Testbench", section "Mutants"). Mutant 9 is caught only by
+  the second bench's `status_edges` run.
 - Only `LANES` = 8 is built; four lanes cannot reach 4 GS/s or the 28-cycle
   pass (run record "Synthesis: cell counts"). The design is 14% over the
   planned cell count and 41% over the planned cell area.
