@@ -82,18 +82,18 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload +cases=tests/cases",
-      "+test=stalls +seed=1 +cases=tests/cases",
-      "+test=commit +cases=tests/cases",
-      "+test=reset_core +cases=tests/cases",
-      "+test=reset_dac +cases=tests/cases",
-      "+test=reset_reg +cases=tests/cases",
-      "+test=reset_all +verilator+rand+reset+2 +cases=tests/cases",
-      "+test=fullscale +cases=tests/cases",
-      "+test=seampeak +cases=tests/cases",
-      "+test=gap +cases=tests/cases",
-      "+test=deadlock +cases=tests/cases",
-      "+test=reset_sweep +cases=tests/cases"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=commit",
+      "+test=reset_core",
+      "+test=reset_dac",
+      "+test=reset_reg",
+      "+test=reset_all +verilator+rand+reset+2",
+      "+test=fullscale",
+      "+test=seampeak",
+      "+test=gap",
+      "+test=deadlock",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,34 +32,32 @@ reason = "the widest register field is 19 bits, and the interface ignores the wr
 
 # Bench with the set-role assertions bound into the set control. It repeats
 # every run of the design's bench and adds the runs for which the design's
-# twelve have no room, the clip count runs among them. The bench reads its
-# vectors from tests/cases, which +cases names, since its own default is the
-# folder where release 1.2's make wrote them.
+# twelve have no room, the clip count runs among them.
 [[extra_bench]]
 top = "cerredo_cfr_tb"
 files = ["tb/cerredo_cfr_tb.sv", "tb/cerredo_cfr_checks.sv"]
 plusargs = [
-  "+test=workload +cases=tests/cases",
-  "+test=stalls +seed=1 +cases=tests/cases",
-  "+test=commit +cases=tests/cases",
-  "+test=reset_core +cases=tests/cases",
-  "+test=reset_dac +cases=tests/cases",
-  "+test=reset_reg +cases=tests/cases",
-  "+test=reset_all +verilator+rand+reset+2 +cases=tests/cases",
-  "+test=fullscale +cases=tests/cases",
-  "+test=seampeak +cases=tests/cases",
-  "+test=gap +cases=tests/cases",
-  "+test=deadlock +cases=tests/cases",
-  "+test=reset_sweep +cases=tests/cases",
-  "+test=status_edges +cases=tests/cases",
-  "+test=settings_meet +cases=tests/cases",
-  "+test=dac_reset_edges +cases=tests/cases",
-  "+test=reset_order +cases=tests/cases",
-  "+test=clip_counts +cases=tests/cases",
-  "+test=clip_joined +cases=tests/cases",
-  "+test=clip_edges +cases=tests/cases",
-  "+test=clip_reset_core +cases=tests/cases",
-  "+test=clip_reset_reg +cases=tests/cases",
+  "+test=workload",
+  "+test=stalls +seed=1",
+  "+test=commit",
+  "+test=reset_core",
+  "+test=reset_dac",
+  "+test=reset_reg",
+  "+test=reset_all +verilator+rand+reset+2",
+  "+test=fullscale",
+  "+test=seampeak",
+  "+test=gap",
+  "+test=deadlock",
+  "+test=reset_sweep",
+  "+test=status_edges",
+  "+test=settings_meet",
+  "+test=dac_reset_edges",
+  "+test=reset_order",
+  "+test=clip_counts",
+  "+test=clip_joined",
+  "+test=clip_edges",
+  "+test=clip_reset_core",
+  "+test=clip_reset_reg",
 ]
 
 # Clock-domain crossings

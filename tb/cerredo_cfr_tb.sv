@@ -41,7 +41,7 @@ module cerredo_cfr_tb;
   localparam logic [4:0] ADDR_COMMITTED1 = 5'h09;
   localparam logic [4:0] ADDR_COMMITTED2 = 5'h0A;
   localparam logic [4:0] ADDR_COMMITTED_GAIN = 5'h0C;
-  localparam logic [31:0] ID_VALUE = 32'h4346_0108;
+  localparam logic [31:0] ID_VALUE = 32'h4346_0208;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0007_FFFF;
   localparam logic [31:0] GAIN_RESET = 32'h0000_0080;
   localparam logic [31:0] THRESHOLD_MASK = 32'h0007_FFFF;
@@ -50,7 +50,7 @@ module cerredo_cfr_tb;
 
   // Run options
   string test_name = "workload";
-  string cases_dir = "build/eco/src/tests/cases";
+  string cases_dir = "tests/cases";
   int unsigned seed = 1;
   real core_period_ns = 0.666;
   real time_limit_ns = 60000.0;
