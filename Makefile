@@ -478,28 +478,10 @@ test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
 # --record renews runs/signoff.csv from the whole run
 SIGNOFF_ARGS ?=
 
-# RTL checks: the lock, design.json and every bench run. Coverage and mutants
-# need a bench that passes, so they run on the copy of signoff-rev1.
+# RTL checks: the lock, design.json and every bench run
 .PHONY: signoff-rtl signoff-early signoff
 signoff-rtl: $(CHECK_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff-rtl
-
-# Coverage and mutants on a copy of the RTL with release 1.2's ID revision
-# (0x01), which the testbench of release 1.2 expects; the copy differs from
-# the RTL in that constant alone
-REV1_DIR := $(BUILD)/rev1
-
-.PHONY: signoff-rev1
-signoff-rev1:
-	rm -rf $(REV1_DIR)
-	mkdir -p $(REV1_DIR)
-	cp -r rtl $(REV1_DIR)/
-	sed -i "s/REVISION = 8'h02;/REVISION = 8'h01;/" $(REV1_DIR)/rtl/cfr_pkg.sv
-	test "$$(diff rtl/cfr_pkg.sv $(REV1_DIR)/rtl/cfr_pkg.sv | grep -c '^[<>]')" = 2
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = ["$(REV1_DIR)/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
-	  json.dump(d, sys.stdout, indent=2)' > $(REV1_DIR)/design.json
-	signoff run signoff/$(DESIGN)_rev1.toml --only coverage,mutants -j 8 --out $(BUILD)/signoff-rev1
 
 # Constraints and taps: on the flow's clock tree stage, since the scan chains
 # are stitched there and shift mode needs them

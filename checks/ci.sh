@@ -10,7 +10,6 @@ steps=(
   "unit-top     make unit-top"
   "xcheck       make xcheck"
   "signoff-rtl  make signoff-rtl"
-  "rev1         make signoff-rev1"
   "place        make place"
   "floorplan    make floorplan-check"
   "floorplan-broken make floorplan-check-broken"

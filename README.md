@@ -95,7 +95,6 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make route-check` | router DRC, antennas and the flow's slack against signoff/pending |
 | `make spare-check` | the spare groups and the revision tie cells of the routed layout: mix, area share, 20 um reach, ties, open outputs, fixed and dont_touch, chains |
 | `make floorplan-check floorplan-check-broken` | the placed design against the floorplan, scan and spare targets after the clock tree, and a damaged copy whose spare check must fail |
-| `make signoff-rev1` | coverage and mutants on a copy of the RTL with release 1.2's ID revision, which the testbench expects |
 | `make picture-spares` | the spare groups and revision tie cells over the routed layout |
 | `make clock-targets area-targets` | insertion delay, skew and the skew schedule; hold buffers, SLVT share and outline |
 | `make hold-report` | hold buffers by where their chains end (scan input, macro input, port register, other), with their area share, cells, wire length and overflow, for the layout in `HOLD_DEF` (default the final one) |
