@@ -9,14 +9,38 @@ in on the south edge. The ports and registers themselves are specified in
 "Interface of cerredo-cfr", and this note covers what the chip around the
 block must provide.
 
-The figures below are those of release 1.3, the routed layout of flow run 33,
-built from a clean clone of commit 7c4cdb4 and measured by sign-off run 10.
-A figure that was not measured again on that layout names the earlier run it
-comes from. ``make views`` writes the views of a release from its routed
-layout into ``build/views/``, and ``make views-check`` prints the timing and
-latency tables of this note again at its end, so each release's figures can
-be taken from that run (sign-off run 9 for release 1.2, sign-off run 10 for
-release 1.3).
+The figures below are those of releases 1.3 and 1.3.1, the routed layout of
+flow run 33, built from a clean clone of commit 52d827c and measured by
+sign-off run 11, which gave the same layout and figures as sign-off run 10
+for release 1.3. A figure that was not measured again on that layout names
+the earlier run it comes from. ``make views`` writes the views of a release
+from its routed layout into ``build/views/``, and ``make views-check`` prints
+the timing and latency tables of this note again at its end, so each
+release's figures can be taken from that run (sign-off run 9 for release
+1.2, sign-off runs 10 and 11 for releases 1.3 and 1.3.1).
+
+What changed in release 1.3.1
+-----------------------------
+
+Release 1.3.1 is release 1.3's layout, now signed off. For the chip nothing
+changes but that:
+
+* The layout, the GDS and the views are release 1.3's. Sign-off run 11
+  rebuilt them from a clean clone, and they were compared with sign-off run
+  10's. The abstract, both timing models, both modes' constraints, the
+  skew schedule table, the netlist, the parasitics, the DEF and the database
+  are equal byte for byte (sha256 of each file). The GDS differs only in
+  the date stamps that the stream writer puts into the library and each
+  cell: with those set to zero, ``checks/gds_hash.py`` gives both streams
+  the same hash (run record "Release 1.3.1", section "The same layout as
+  release 1.3"). A chip that took release 1.3's views keeps them.
+* The ID reads 0x4346_0208 (revision 0x02), as in release 1.3 ("Interface of
+  cerredo-cfr", section "Revisions"). Software cannot tell releases 1.3 and
+  1.3.1 apart, and need not: they are the same silicon.
+* The block is signed off: the testbench now expects revision 0x02, and the
+  sign-off of release 1.3.1 passed every check that applies to the block,
+  among them the gate-level runs, coverage and mutants, which stopped at
+  the ID compare in release 1.3's.
 
 What changed in release 1.3
 ---------------------------
@@ -278,7 +302,7 @@ at the fast corner the derates put the capturing flops' late arrival well
 after the reference register's early one. The chains give each entry flop its
 own tap. On flow run 28 hold would have missed by 44.9 ps there without them,
 and they held 501 hold cells on the 129 inputs. Neither figure was measured
-again on flow run 33. Sign-off run 10 times the sequencer inputs at +10.0 ps
+again on flow run 33. Sign-off runs 10 and 11 time the sequencer inputs at +10.0 ps
 of setup at the slow corner (``seq_valid``, and +31.4 ps on ``seq_data[127]``)
 and at +4.7 ps of hold at the fast corner (``seq_data[6]``).
 ``dac_credit`` passes a single hold buffer. In functional mode ``scan_en`` is
@@ -554,7 +578,7 @@ floorplan's IR estimate writes the points of each die for sign-off, so the
 points of a release come with its sign-off configuration. The chip's bump map
 over each copy of the block must give the same feed.
 
-Sign-off run 10 measured the static drop on flow run 33 from those points,
+Sign-off runs 10 and 11 measured the static drop on flow run 33 from those points,
 taken as ideal 0.70 V sources, with the workload's activity. The block then
 draws 440.5 mW, of which 353.1 mW is in the 40 macros and 87.3 mW in the
 logic.
@@ -649,13 +673,7 @@ parasitics other than through the routed timing that reads them.
 Open items
 ----------
 
-* Sign-off run 10 on flow run 33 ends SIGNOFF OPEN only because the
-  testbench, still that of release 1.2, expects ID revision 0x01 in three
-  runs (``commit``, ``reset_reg`` and ``reset_all``), while release 1.3 reads
-  0x02. The same compare stops the gate-level runs on the synthesised and
-  routed netlists, the coverage and the mutants. Every other check passes,
-  and every macro clock pin lies within 9.0 ps of the −25 ps offset.
 * Setup at the sequencer link's inputs is the smallest margin of the block,
-  +10.0 ps at SS on ``seq_valid`` in sign-off run 10. The block's worst hold
-  is +2.3 ps at FF.
+  +10.0 ps at SS on ``seq_valid`` in sign-off runs 10 and 11. The block's
+  worst hold is +2.3 ps at FF.
 * The views were not tried in a chip-level integration run.

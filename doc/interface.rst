@@ -315,9 +315,14 @@ layers alone can set any revision.
    * - 1.2
      - 0x01
      - 0x4346_0108
-   * - 1.3
+   * - 1.3, 1.3.1
      - 0x02
      - 0x4346_0208
+
+Release 1.3.1 is release 1.3's layout, signed off with a testbench that
+expects revision 0x02, so the two read the same ID. A later release that
+changes the logic, by new RTL or by a change of the metal layers, takes the
+next revision.
 
 Settings
 --------

@@ -260,5 +260,8 @@ at the memory clock pins. Sign-off runs have records of their own
 (signoff-N.rst), with the release runs in signoff-6.rst, release-1.0.rst,
 release-1.1.rst (sign-off run 8, the release run and the draws of the DRC
 windows), release-1.2.rst (sign-off run 9 and the release run of ECO 1's
-layout) and release-1.3.rst (sign-off run 10, the copy with release 1.2's
-revision for coverage and mutants, and the release run of flow run 33).
+layout), release-1.3.rst (sign-off run 10, the copy with release 1.2's
+revision for coverage and mutants, and the release run of flow run 33) and
+release-1.3.1.rst (sign-off run 11 and the release run of the same layout
+with the testbench of revision 0x02, and the trace of release 1.3's
+``clk_dac`` tree and hold buffers against flow run 28).

@@ -133,10 +133,11 @@ The moves of more than 2 ps or 2%:
   and the skew stays half the 60 ps limit.
 * clk_dac insertion, +29 ps. The tree builder's own report already gives
   288.8 to 296.1 ps after the tree against 269.5 to 274.7 ps in release 1.1's
-  flow, with the same depth of 7 and 33 leaf buffers against 39
-  (``CTS-0901``). No later step touches that tree. The DAC ports' budgets
-  count from the tree's latency, and the 380 ps target holds with 84 ps to
-  spare; why the builder chose fewer, later leaves was not traced.
+  flow, with the same depth of 7 and 33 leaf buffers against 39. No later
+  step touches that tree. The DAC ports' budgets count from the tree's
+  latency, and the 380 ps target holds with 84 ps to spare; why the builder
+  chose fewer, later leaves was not traced here (it is in the run record
+  "Release 1.3.1", section "Release 1.3's two moves, traced").
 * Memory clock pins, +2.8 ps off the schedule. The worst pin (band 2's set 0,
   half 1) ends 9.0 ps early after the clock ECO's seven rounds, within the
   15 ps target (run record "Spare cells: flow runs 29 to 33").
@@ -144,8 +145,8 @@ The moves of more than 2 ps or 2%:
   hold-report``): memory inputs 2,258 against 2,116, other ends 854 against
   770, port registers 511 against 524, scan inputs 323 against 328. The
   growth lies at the memory inputs and in the logic, on a placement and tree
-  built anew; which paths took the extra buffers was not traced further. The
-  share stays under the 3% aimed at.
+  built anew; which paths took the extra buffers was not traced here (run
+  record "Release 1.3.1"). The share stays under the 3% aimed at.
 * Placed cells, +2.6%: the 3,044 spare cells (2,712 and their 332 tie cells).
   Without them the layout has 104,328 cells, 0.4% fewer than release 1.2.
 * Wire length, -2.5%. Release 1.1's flow gave 969,102 um; ECO 1 added the

@@ -8,31 +8,29 @@ back onto each band, and hands the corrected bands to the DAC side. It is one
 flat block in ASAP7 at 1.5 GHz, with 32 single-port and 8 two-port SRAM
 macros, three clocks and two modes (functional and scan shift).
 
-![routed layout of release 1.3: cells, routing and the 40 memories](runs/release-1.3/layout.png)
+![routed layout of release 1.3 and 1.3.1: cells, routing and the 40 memories](runs/release-1.3/layout.png)
 
 ## Status
 
-**Release 1.3, not signed off: SIGNOFF OPEN on one compare of the testbench.**
-Release 1.3 is a new base layout. Its RTL takes in release 1.2's change (the
-read-only register CLIP_COUNT, 0x07), the ID reads revision 0x02 from tie
-cells that a metal change can set to any value, and the layout carries 166
-spare groups so that later fixes can be made in the metal layers alone
-("Floorplan of cerredo-cfr", section "Spare cells"; "Interface of
-cerredo-cfr", section "Revisions").
+**Release 1.3.1, signed off.** Release 1.3.1 is release 1.3's layout,
+flow run 33, signed off with a testbench that expects the ID revision 0x02
+that the interface gives for it ("Interface of cerredo-cfr", section
+"Revisions"). Release 1.3 is a new base layout: its RTL takes in release
+1.2's change (the read-only register CLIP_COUNT, 0x07), the ID reads
+revision 0x02 from tie cells that a metal change can set to any value, and
+the layout carries 166 spare groups so that later fixes can be made in the
+metal layers alone ("Floorplan of cerredo-cfr", section "Spare cells").
+Release 1.3 itself stays **not signed off**: the testbench it was judged
+with, release 1.2's, compared the ID with revision 0x01 in three runs, and
+the sign-off ended SIGNOFF OPEN on that compare alone.
 
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 7c4cdb4 in
-the project's home (sign-off run 10) built flow run 33 (DEF sha256
-eb5030d0454e...) and ended **SIGNOFF OPEN**: 24 checks passed, and bench,
-gatesim, coverage and mutants are open on `signoff/pending`. Each of them
-stops at the same place: the testbench, held as released at 1.2, expects
-the ID 0x4346_0108 (revision 0x01) in its runs `commit`, `reset_reg` and
-`reset_all`, and release 1.3 reads 0x4346_0208, as its specification asks.
-Nothing else in those runs fails, and on a copy of the RTL with the revision
-alone set back to 0x01 (`make signoff-rev1`) every run passes, coverage
-reaches 99.8% of lines and 99.7% of branches and the bench catches 93.3% of
-the mutants (90.0% by the design's own bench). Every project script passed
-on the layout, the spare check among them, and the target ended with exit
-status 0. The release run, `signoff run signoff/cerredo_cfr.toml --release` at the record's commit 3202d38 on that build, ended **SIGNOFF FAIL**: 25 passed with the record compared (17 of 17), and bench, gatesim, coverage and mutants failed, since a release run allows nothing open (run record "Release 1.3").
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 52d827c in
+the project's home, with an empty build folder (sign-off run 11), built flow
+run 33 again, its DEF byte for byte as release 1.3's (sha256
+eb5030d0454e...), and ended **SIGNOFF PASS**: 28 checks passed, nothing
+open, and the 15 recorded figures came out as release 1.3's record, so
+`runs/signoff.csv` did not change. Every project script passed on the
+layout, and the target ended with exit status 0.
 
 What stays open is listed under [Open](#open). Releases 1.2, 1.1 and 1.0
 stay signed off at their own commits ([Releases](#releases)).
@@ -41,40 +39,42 @@ stay signed off at their own commits ([Releases](#releases)).
 change needs a reason from a report, a review or a failing test, named in its
 commit message. Release 1.3 made one, commit 0a0bf68: release 1.2's change,
 which had been a patch on a copy, taken into the RTL of the new base layout,
-and the revision 0x02 from tie cells.
+and the revision 0x02 from tie cells. Release 1.3.1 changes no RTL.
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Flow run 33 is
-the layout of release 1.3, built at commit 7c4cdb4 by sign-off run 10 from a
-clean clone (DEF sha256 eb5030d0454e...). Figures marked "estimate" rest on
+the layout of releases 1.3 and 1.3.1, built at commit 52d827c by sign-off
+run 11 from a clean clone (DEF sha256 eb5030d0454e..., the same as sign-off
+run 10 built for release 1.3 at 7c4cdb4). Figures marked "estimate" rest on
 the memories' typical-only timing and power views. Release 1.2's figures and
 each move against them are in the run record "Release 1.3", section
-"Release 1.3 against release 1.2".
+"Release 1.3 against release 1.2", and two of those moves are traced in the
+run record "Release 1.3.1".
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | 7c4cdb4, sign-off run 10, bench `workload` |
-| pass latency, read to write-back | at most 28 cycles | 23 cycles | 7c4cdb4, sign-off run 10, RTL assertion in every bench run |
-| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | 7c4cdb4, sign-off run 10, bench `gap` |
-| setup and hold at SS and FF, both modes | met | setup +10.0 ps (func, SS, `seq_valid` into `seq_ready`'s register), hold +2.3 ps (FF, both modes, band 3's `stage_pass[0]` into a history memory; estimate) | 7c4cdb4, sign-off run 10 `slack` |
-| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | 7c4cdb4, sign-off run 10 |
-| insertion delay, clk_core and clk_dac | at most 380 ps | 289.5–320.4 ps (clk_core), 282.2–295.6 ps (clk_dac), SS, routed, with the clock pin's driver | 7c4cdb4, `make clock-targets` in sign-off run 10 |
-| skew outside the schedule | at most 60 ps | 30.9 ps (clk_core), 13.4 ps (clk_dac), 2.1 ps (clk_reg) | 7c4cdb4, `make clock-targets` in sign-off run 10 |
-| skew schedule | within 120 ps of mean, met within 15 ps | memory clock pins −25 ps intended, −34.0 to −19.9 ps achieved, worst 9.0 ps off; carried-peak loop 0 ps intended, worst 5.7 ps off | 7c4cdb4, `make clock-targets` in sign-off run 10; table `skew_schedule.rst` in the views |
-| clock pin slew | at most 60 ps at TT | memory clock pins at most 57.2 ps at TT; sign-off `clocks` passes | 7c4cdb4, `make clock-targets`, sign-off run 10 |
-| hold buffers | under 7% of cell area (release 1.3: under 3%) | 1.74% (3,946 cells, 328 um2) | 7c4cdb4, `make area-targets` in sign-off run 10 |
-| SLVT share | at most 35% of cells | 8.73% (9,374 of 107,372) | 7c4cdb4, `make area-targets` in sign-off run 10 |
-| outline | rectangle, 1.6:1, 62% starting utilisation with the spares; die at most 70,900 um2 (locked) | die 334.353 x 210.591 um = 70,412 um2 (1.59:1), 62.3% with scan and spares | 7c4cdb4, sign-off run 10 `placement`, `make area-targets` |
-| spare cells | 1% to 2% of the cell area, every logic cell within 20 um of a group | 166 groups, 3,044 cells, 337 um2 = 1.82%; farthest logic cell 18.4 um from a group; 8 revision tie pairs beside the register block | 7c4cdb4, `make spare-check` in sign-off run 10 |
-| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | 7c4cdb4, sign-off run 10 |
-| static IR drop | at most 3% per rail | 2.07% VDD, 1.90% VSS at the workload's 440 mW (estimate) | 7c4cdb4, sign-off run 10 `ir` |
-| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO and the sequencer hold step; sign-off `drc` passes | 7c4cdb4, `make route-check` and sign-off run 10 |
-| size | about 80,000 placed cells, 40 macros | 91,262 synthesised; 107,372 placed (without fill and taps), of them 3,946 hold buffers and 3,044 spare cells; 40 macros | 7c4cdb4, sign-off run 10 |
-| coverage | 90% of lines and branches | not signed off (open: the bench's ID compare stops it); on the revision 0x01 copy 99.8% lines, 99.7% branches; mutants 93.3% caught by both benches, 90.0% by the design's own, 90.0% in control logic (survivors 7, 26, 92, 93) | 7c4cdb4, `make signoff-rev1` |
-| scan | full scan, chains of about 500 | 48 clk_core chains of 527–528, clk_dac 285, clk_reg 303, ordered on the clock tree; spare flops on none; all 50 shift in the routed netlist | 7c4cdb4, `make scan-flush` in sign-off run 10 |
-| equivalence | routed netlist equal to the RTL | proved, scan held off, spares in the netlist | 7c4cdb4, `make equiv` in sign-off run 10, sign-off `equiv` |
-| power | none; reported | 440.5 mW at the workload, TT, of it 353.1 mW in the memories (estimate) | 7c4cdb4, sign-off run 10 `power` |
+| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | 52d827c, sign-off run 11, bench `workload` |
+| pass latency, read to write-back | at most 28 cycles | 23 cycles | 52d827c, sign-off run 11, RTL assertion in every bench run |
+| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | 52d827c, sign-off run 11, bench `gap` |
+| setup and hold at SS and FF, both modes | met | setup +10.0 ps (func, SS, `seq_valid` into `seq_ready`'s register), hold +2.3 ps (FF, both modes, band 3's `stage_pass[0]` into a history memory; estimate) | 52d827c, sign-off run 11 `slack` |
+| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | 52d827c, sign-off run 11 |
+| insertion delay, clk_core and clk_dac | at most 380 ps | 289.5–320.4 ps (clk_core), 282.2–295.6 ps (clk_dac), SS, routed, with the clock pin's driver | 52d827c, `make clock-targets` in sign-off run 11 |
+| skew outside the schedule | at most 60 ps | 30.9 ps (clk_core), 13.4 ps (clk_dac), 2.1 ps (clk_reg) | 52d827c, `make clock-targets` in sign-off run 11 |
+| skew schedule | within 120 ps of mean, met within 15 ps | memory clock pins −25 ps intended, −34.0 to −19.9 ps achieved, worst 9.0 ps off; carried-peak loop 0 ps intended, worst 5.7 ps off | 52d827c, `make clock-targets` in sign-off run 11; table `skew_schedule.rst` in the views |
+| clock pin slew | at most 60 ps at TT | memory clock pins at most 57.2 ps at TT; sign-off `clocks` passes | 52d827c, `make clock-targets`, sign-off run 11 |
+| hold buffers | under 7% of cell area (release 1.3: under 3%) | 1.74% (3,946 cells, 328 um2) | 52d827c, `make area-targets` in sign-off run 11 |
+| SLVT share | at most 35% of cells | 8.73% (9,374 of 107,372) | 52d827c, `make area-targets` in sign-off run 11 |
+| outline | rectangle, 1.6:1, 62% starting utilisation with the spares; die at most 70,900 um2 (locked) | die 334.353 x 210.591 um = 70,412 um2 (1.59:1), 62.3% with scan and spares | 52d827c, sign-off run 11 `placement`, `make area-targets` |
+| spare cells | 1% to 2% of the cell area, every logic cell within 20 um of a group | 166 groups, 3,044 cells, 337 um2 = 1.82%; farthest logic cell 18.4 um from a group; 8 revision tie pairs beside the register block | 52d827c, `make spare-check` in sign-off run 11 |
+| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | 52d827c, sign-off run 11 |
+| static IR drop | at most 3% per rail | 2.07% VDD, 1.90% VSS at the workload's 440 mW (estimate) | 52d827c, sign-off run 11 `ir` |
+| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO and the sequencer hold step; sign-off `drc` passes | 52d827c, `make route-check` and sign-off run 11 |
+| size | about 80,000 placed cells, 40 macros | 91,262 synthesised; 107,372 placed (without fill and taps), of them 3,946 hold buffers and 3,044 spare cells; 40 macros | 52d827c, sign-off run 11 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, by the design's own bench alone; mutants 93.3% caught by both benches (28 of 30), 90.0% by the design's own (27 of 30), control logic 90.0% (18 of 20); survivors 7, 26, 92, 93, each with its reason in the bench's notes | 52d827c, sign-off run 11 `coverage`, `mutants` |
+| scan | full scan, chains of about 500 | 48 clk_core chains of 527–528, clk_dac 285, clk_reg 303, ordered on the clock tree; spare flops on none; all 50 shift in the routed netlist | 52d827c, `make scan-flush` in sign-off run 11 |
+| equivalence | routed netlist equal to the RTL | proved, scan held off, spares in the netlist | 52d827c, `make equiv` in sign-off run 11, sign-off `equiv` |
+| power | none; reported | 440.5 mW at the workload, TT, of it 353.1 mW in the memories (estimate) | 52d827c, sign-off run 11 `power` |
 
 ## Building
 
@@ -127,31 +127,54 @@ the sign-off reports and the layout pictures.
 
 ## Releases
 
-| release | commit of the sign-off runs | commit of the records (tag) | layout | record |
+| release | commit of the sign-off runs | release commit (tag) | layout | record |
 |---|---|---|---|---|
-| 1.3 (not signed off) | 7c4cdb4, 3202d38 | the commit tagged `v1.3` | flow run 33 (sha256 eb5030d0...) | run records "Release 1.3" and "Spare cells: flow runs 29 to 33" |
+| 1.3.1 | 52d827c | the commit tagged `v1.3.1` | flow run 33 (sha256 eb5030d0...) | run record "Release 1.3.1" |
+| 1.3 (not signed off) | 7c4cdb4, 3202d38 | fc17de3 (`v1.3`) | flow run 33 (sha256 eb5030d0...) | run records "Release 1.3" and "Spare cells: flow runs 29 to 33" |
 | 1.2 | a4bca23, 4cb676e | 5ed2d6b (`v1.2`) | ECO run 20 on flow run 28 | run records "Release 1.2" and "ECO 1" |
 | 1.1 | dc92987, 1be42e7 | 5ab1abf (`v1.1`) | flow run 28 | run record "Release 1.1" |
 | 1.0 | 282eeb3 | 4db9422 (`v1.0`) | flow run 26 | run record "Release 1.0" |
 
-Release 1.3:
+Tags do not reach every copy of the repository, so each release is named by
+its commit hash as well.
+
+Release 1.3.1:
+- `make signoff SIGNOFF_ARGS=--record` in a clean clone of 52d827c in the
+  project's home, with an empty build folder (sign-off run 11): flow run 33
+  built again (DEF sha256 eb5030d0454e..., printed by the target),
+  **SIGNOFF PASS** on `signoff/cerredo_cfr.toml` (28 passed; frozen,
+  antenna, rebuilt, levels, faults and record not applicable), locked limits
+  and testbench compared, every own script passing; the 15 figures it
+  recorded equal release 1.3's record, so `runs/signoff.csv` is unchanged.
+- The layout, GDS and views are release 1.3's: the DEF, the routed and
+  synthesised netlists, the SPEF and the database are equal byte for byte to
+  sign-off run 10's, and the GDS is equal once the date stamps of its
+  library and cells are set aside (`checks/gds_hash.py`); how each view was
+  compared is in "Integration notes for cerredo-cfr", section "What changed
+  in release 1.3.1".
+- The commits after 52d827c change only the run records, the documents, the
+  trace scripts and this file, so the release commit builds the same layout.
+- To rebuild release 1.3.1: `git clone` this repository, `git checkout
+  v1.3.1`, link `build/` to an empty folder, and run
+  `make signoff`; the target prints the DEF's sha256, eb5030d0454e....
+
+Release 1.3 (not signed off):
 - `make signoff SIGNOFF_ARGS=--record` in a clean clone of 7c4cdb4
   (sign-off run 10): flow run 33 built (DEF sha256 eb5030d0454e...),
   **SIGNOFF OPEN** on `signoff/cerredo_cfr.toml` (24 passed; bench, gatesim,
-  coverage and mutants open on the testbench's ID compare, see
-  [Status](#status)), locked limits and testbench compared, every own script
-  passing; the record it wrote is commit 3202d38.
-- `signoff run signoff/cerredo_cfr.toml --release` at 3202d38 in the
-  project's home, on sign-off run 10's build: **SIGNOFF FAIL**, 25 passed,
-  record compared (17 of 17); bench, gatesim, coverage and mutants failed on
-  the testbench's ID compare alone, which a release run does not excuse.
+  coverage and mutants open), every own script passing; the record it wrote
+  is commit 3202d38. The four open checks stopped at one compare: the
+  testbench of release 1.2, which the lock then held, expected the ID
+  0x4346_0108 (revision 0x01) in its runs `commit`, `reset_reg` and
+  `reset_all`, and release 1.3 reads 0x4346_0208, as its specification asks.
+- `signoff run signoff/cerredo_cfr.toml --release` at 3202d38 on sign-off
+  run 10's build: **SIGNOFF FAIL**, 25 passed, the same four failing on that
+  compare, which a release run does not excuse.
 - CI: `.ci/run` in a fresh clone of 7c4cdb4 with an empty HOME passed, 17 of
   17 steps, in 25 minutes.
-- The commits after 7c4cdb4 change only the run records, the documents and
-  this file, so the release commit builds the same layout.
-- To rebuild release 1.3: `git clone` this repository, `git checkout v1.3`,
-  link `build/` to an empty folder, and run `make signoff`; the target prints
-  the DEF's sha256, eb5030d0454e....
+- Release 1.3.1 is the same layout, signed off. To rebuild release 1.3:
+  `git checkout fc17de3` (tag `v1.3`), link `build/` to an empty folder, and
+  run `make signoff`; it builds the same DEF (sha256 eb5030d0454e...).
 
 Release 1.2:
 - To rebuild release 1.2: `git clone` this repository, `git checkout
@@ -203,16 +226,6 @@ Release 1.0:
 
 ## Open
 
-- The testbench is held as released at 1.2 and expects ID revision 0x01 in
-  its runs `commit`, `reset_reg` and `reset_all`. Release 1.3 reads 0x02, as
-  the specification asks for this release, so those runs fail at that read
-  on the RTL and on both netlists, and coverage and mutants, which need
-  every run to pass, cannot run on release 1.3's RTL. These items stand in
-  `signoff/pending`, the sign-off ends SIGNOFF OPEN, and the release run
-  cannot pass while they are open. Coverage and mutants were measured on a
-  copy with revision 0x01 alone changed (`make signoff-rev1`) as the smallest
-  stand-in. The bench cannot be changed here, so the item waits for a
-  testbench that expects revision 0x02.
 - The sequencer inputs keep +10.0 ps of setup at SS at sign-off (+11.4 ps in
   release 1.2; `seq_valid`), short of the 20 ps aimed at. Three attempts are
   recorded for release 1.1: a clock branch of the skid entries' own, hold
@@ -226,9 +239,19 @@ Release 1.0:
 - Hold at FF is +2.3 ps at sign-off (+3.1 ps in release 1.2), on a path into
   a history memory whose view is typical only (estimate); the flow's report
   gives +5.1 ps, and sign-off's extraction of the routed layout takes the
-  rest. The clk_dac tree came out 29 ps later than release 1.2's, and the
-  hold buffers 5.6% more; both are within their targets, and neither cause
-  was traced beyond the reports (run record "Release 1.3").
+  rest.
+- For the next base layout: the spare groups, fixed in the rows before the
+  clock tree, change how the tree builder forms its leaves. The clk_dac tree
+  came out 29 ps later than release 1.2's (295.6 ps against the 380 ps
+  target), and the same tree built on flow run 33's placement without the
+  spares comes out 38 ps earlier by the builder's estimate; the hold buffers
+  grew by 214 over flow run 28 (1.74% of the cell area against the 3% aim),
+  at the memories' write data, following the memories' new clock arrivals.
+  Both are within their targets and need a flow input to change, so release
+  1.3.1 keeps them; the next base layout should place the spares after the
+  tree, or bound the builder's leaves, and compare again. How much of the
+  hold growth the spares cause was not measured (run record "Release 1.3.1",
+  section "Release 1.3's two moves, traced").
 - No metal-only change was tried on this layout. The spare check holds the
   groups, their reach, ties and placement; what a change that uses them must
   do is derived in the floorplan document, and the design review's rows M2,
@@ -255,7 +278,7 @@ Release 1.0:
   the start of the next drops both, and a STATUS read at the third or fourth
   edge after a register reset's release returns 0 in all fields ("Interface
   of cerredo-cfr", section "Requests that meet").
-- Mutants 7, 26, 92 and 93 survive on the revision 0x01 copy, as in release
+- Mutants 7, 26, 92 and 93 survive on release 1.3's RTL, as in release
   1.2, none of them visible at the ports, each with its reason in the
   bench's notes ("Testbench", section "Mutants"). Mutant 9 is caught only by
   the second bench's `status_edges` run.
