@@ -273,6 +273,38 @@ the next base layout ("Open" in the README): place the spare groups after
 the tree, or bound the builder's leaves, and compare the tree and the hold
 buffers again.
 
+At the release commit
+---------------------
+
+The release commit is 9e4111a (tag ``v1.3.1``). It was judged again from
+clean clones of its own:
+
+* Sign-off run 12: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+  of 9e4111a in the project's home, with an empty build folder, on 8 and 4
+  threads (106 minutes, the last 20 beside the release run). Flow run 33
+  was built again (DEF sha256 eb5030d0454e..., printed by the target), and
+  ``signoff run signoff/cerredo_cfr.toml`` ended **SIGNOFF PASS**, 28
+  passed, with the same figures; the record it wrote left
+  ``runs/signoff.csv`` unchanged. Every own script passed with the same
+  verdict lines as in sign-off run 11, the damaged views failed as they
+  must, and the target ended with exit status 0. The DEF, the abstract and
+  both timing models are again equal byte for byte to release 1.3's.
+  Excerpt in ``release-1.3.1/signoff-12.txt``.
+* Release run: ``signoff run signoff/cerredo_cfr.toml --release -j 4`` in
+  that clone on sign-off run 12's build (71 minutes): **SIGNOFF PASS**, 29
+  passed, nothing open, frozen, antenna, rebuilt, levels and faults not
+  applicable, the lock and the record compared (17 of 17 items). A release
+  run counts the design's own bench alone: mutants 90.0% (27 of 30;
+  survivors 7, 9 and 26, mutant 9 being the one that only the second
+  bench's ``status_edges`` catches) and 90.0% in control logic (18 of 20;
+  survivors 92 and 93). Excerpt in ``release-1.3.1/release.txt``.
+* CI: ``.ci/run`` in a fresh clone of 9e4111a outside the project's home,
+  with an empty HOME, beside sign-off run 12: 16 of 16 steps passed in 22
+  minutes (model, vectors, unit benches, four-state run, the RTL sign-off,
+  placement, the floorplan and spare check and its damaged copy, the early
+  sign-off, the flow through detailed routing, the route check, equivalence
+  and its broken copy, the scan flush and its broken copy).
+
 Not run
 -------
 

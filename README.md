@@ -30,7 +30,14 @@ run 33 again, its DEF byte for byte as release 1.3's (sha256
 eb5030d0454e...), and ended **SIGNOFF PASS**: 28 checks passed, nothing
 open, and the 15 recorded figures came out as release 1.3's record, so
 `runs/signoff.csv` did not change. Every project script passed on the
-layout, and the target ended with exit status 0.
+layout, and the target ended with exit status 0. At the release commit
+9e4111a (tag `v1.3.1`), from clean clones of its own: the same command
+(sign-off run 12) built the same DEF and ended **SIGNOFF PASS** with the
+record unchanged and every own script passing; `signoff run
+signoff/cerredo_cfr.toml --release` on that build ended **SIGNOFF PASS**, 29
+passed with the record compared (17 of 17) and nothing open; and `.ci/run`
+with an empty HOME passed 16 of 16 steps in 22 minutes (run record "Release
+1.3.1").
 
 What stays open is listed under [Open](#open). Releases 1.2, 1.1 and 1.0
 stay signed off at their own commits ([Releases](#releases)).
@@ -129,7 +136,7 @@ the sign-off reports and the layout pictures.
 
 | release | commit of the sign-off runs | release commit (tag) | layout | record |
 |---|---|---|---|---|
-| 1.3.1 | 52d827c | the commit tagged `v1.3.1` | flow run 33 (sha256 eb5030d0...) | run record "Release 1.3.1" |
+| 1.3.1 | 52d827c, 9e4111a | 9e4111a (`v1.3.1`) | flow run 33 (sha256 eb5030d0...) | run record "Release 1.3.1" |
 | 1.3 (not signed off) | 7c4cdb4, 3202d38 | fc17de3 (`v1.3`) | flow run 33 (sha256 eb5030d0...) | run records "Release 1.3" and "Spare cells: flow runs 29 to 33" |
 | 1.2 | a4bca23, 4cb676e | 5ed2d6b (`v1.2`) | ECO run 20 on flow run 28 | run records "Release 1.2" and "ECO 1" |
 | 1.1 | dc92987, 1be42e7 | 5ab1abf (`v1.1`) | flow run 28 | run record "Release 1.1" |
@@ -146,16 +153,28 @@ Release 1.3.1:
   antenna, rebuilt, levels, faults and record not applicable), locked limits
   and testbench compared, every own script passing; the 15 figures it
   recorded equal release 1.3's record, so `runs/signoff.csv` is unchanged.
+- The same command in a clean clone of the release commit 9e4111a in the
+  project's home, with an empty build folder (sign-off run 12): the same DEF
+  (sha256 eb5030d0454e...), **SIGNOFF PASS** (28 passed), the record
+  unchanged, every own script passing, exit status 0.
+- `signoff run signoff/cerredo_cfr.toml --release` at 9e4111a on sign-off
+  run 12's build: **SIGNOFF PASS**, 29 passed, nothing open, lock and
+  record compared (17 of 17 items); mutants by the design's own bench alone
+  90.0% (27 of 30, survivors 7, 9 and 26) and 90.0% in control logic
+  (survivors 92 and 93). About 71 minutes.
+- CI: `.ci/run` in a fresh clone of 9e4111a with an empty HOME passed, 16 of
+  16 steps, in 22 minutes.
 - The layout, GDS and views are release 1.3's: the DEF, the routed and
   synthesised netlists, the SPEF and the database are equal byte for byte to
   sign-off run 10's, and the GDS is equal once the date stamps of its
   library and cells are set aside (`checks/gds_hash.py`); how each view was
   compared is in "Integration notes for cerredo-cfr", section "What changed
   in release 1.3.1".
-- The commits after 52d827c change only the run records, the documents, the
-  trace scripts and this file, so the release commit builds the same layout.
+- The commits between 52d827c and 9e4111a change only the run records, the
+  documents, the trace scripts and this file, and those after 9e4111a only
+  the run records and this file, so each builds the same layout.
 - To rebuild release 1.3.1: `git clone` this repository, `git checkout
-  v1.3.1`, link `build/` to an empty folder, and run
+  9e4111a` (tag `v1.3.1`), link `build/` to an empty folder, and run
   `make signoff`; the target prints the DEF's sha256, eb5030d0454e....
 
 Release 1.3 (not signed off):
