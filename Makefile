@@ -78,13 +78,38 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN)/base
 
-# The layout that the sign-off and the own checks judge
+# ECO 2 on the routed layout of release 1.3.1 (flow run 33)
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_NETLIST := $(ECO2_DIR)/syn/$(DESIGN).v
+ECO2_FLOW := $(ECO2_DIR)/flow
+ECO2_RESULTS := $(ECO2_FLOW)/results/asap7/$(DESIGN)/base
+ECO2_REPORTS := $(ECO2_FLOW)/reports/asap7/$(DESIGN)/base
+ECO2_LOGS := $(ECO2_FLOW)/logs/asap7/$(DESIGN)/base
+ECO2_DEF := $(ECO2_DIR)/final.def
+ECO2_GDS := $(ECO2_DIR)/final.gds
+
+# The layout that the sign-off and the own checks judge. Release 1.4 is ECO 2
+# on flow run 33's layout; LAYOUT=base judges the flow's own layout with
+# release 1.3.1's configuration.
+LAYOUT ?= eco2
+ifeq ($(LAYOUT),eco2)
+CHECK_RESULTS := $(ECO2_RESULTS)
+CHECK_REPORTS := $(ECO2_REPORTS)
+CHECK_GDS := $(ECO2_GDS)
+CHECK_STAGES := $(ECO2_DIR)/syn/stages
+CHECK_DESIGN := $(ECO2_SRC)/design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
+else ifeq ($(LAYOUT),base)
 CHECK_RESULTS := $(RESULTS)
 CHECK_REPORTS := $(REPORTS)
 CHECK_GDS := $(FLOW_DIR)/final.gds
 CHECK_STAGES := $(SYN_DIR)/stages
 CHECK_DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+else
+$(error LAYOUT is eco2 or base)
+endif
 CHECK_SRC = $(patsubst ./%,%,$(dir $(CHECK_DESIGN)))
 FLOORPLAN_HOOKS := flow/config.mk flow/dont_use.tcl flow/macro_place.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
@@ -508,6 +533,87 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-broken || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# ECO 2 on release 1.3.1's layout: the patched copy of the RTL, model, bench
+# and vectors. Release 1.3.1's own files stay as they are.
+
+ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO2_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tb/bench.json \
+  $(wildcard tb/models/*) $(wildcard tb/scan/*) doc/coefficients.rst
+
+.PHONY: eco-src
+eco-src: $(ECO2_SRC)/design.json
+
+$(STAMP_DIR)/eco2_src.sha: $(ECO2_SOURCES) $(ECO2_PATCHES) eco/design_json.py FORCE
+	$(update_stamp)
+
+# The patched model writes the patched bench's vectors into the copy
+$(ECO2_SRC)/design.json: $(STAMP_DIR)/eco2_src.sha
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/doc
+	cp -r rtl model tb tests $(ECO2_SRC)/
+	cp doc/coefficients.rst $(ECO2_SRC)/doc/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch; done
+	cd $(ECO2_SRC) && $(PYTHON) model/make_cases.py > make_cases.log
+	cd $(ECO2_SRC) && sha256sum rtl/*.sv > rtl.sha
+	$(PYTHON) eco/design_json.py $(ECO2_SRC) > $@.new
+	mv $@.new $@
+
+# The patched RTL's hashes, so that a change of the bench or model alone
+# does not synthesise it again
+$(ECO2_SRC)/rtl.sha: $(ECO2_SRC)/design.json
+
+# Synthesis of the patched RTL with the release's script and constraints, the
+# reference of the ECO's equivalence
+ECO2_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-synth
+eco-synth: $(ECO2_NETLIST)
+
+$(STAMP_DIR)/eco2_synth.sha: $(ECO2_SRC)/design.json $(ECO2_SRC)/rtl.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
+	$(update_stamp)
+
+$(ECO2_NETLIST): $(STAMP_DIR)/eco2_synth.sha
+	@mkdir -p $(@D)
+	$(SYNTH) $(@D) $(FUNC_SDC) $(ECO2_RTL_FILES) 2>&1 | tee $(@D)/synth.log
+
+# The ECO stage on a copy of release 1.3.1's final database, in a flow folder
+# of its own, then the flow's final report and GDS merge there. It starts only
+# from the layout that release 1.3.1 signed off.
+ECO2_BASE_DEF_SHA := eb5030d0454e6c045a37b72282b520dabdf25eb2b559fab43d7011c279f749f2
+ECO2_HOOKS := flow/config.mk flow/eco2.tcl $(DERATES_SDC)
+ECO2_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO2_FLOW)
+
+.PHONY: eco
+eco: $(ECO2_DEF) $(ECO2_GDS)
+
+$(STAMP_DIR)/eco2.sha: $(FINAL_GDS) $(FINAL_DEF) $(ECO2_HOOKS) tools/flow.mk FORCE
+	$(update_stamp)
+
+$(ECO2_GDS): $(STAMP_DIR)/eco2.sha
+	@echo "$(ECO2_BASE_DEF_SHA)  $(FINAL_DEF)" | sha256sum -c --quiet || \
+	  { echo "ECO 2: $(FINAL_DEF) is not release 1.3.1's layout"; exit 1; }
+	rm -rf $(ECO2_FLOW)
+	mkdir -p $(ECO2_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO2_RESULTS)/eco2_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco2_0_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO2_RESULTS)/eco2_0_start.spef
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2
+	$(ECO2_ORFS) do-6_report do-gds
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_DEF)
+	cp $(ECO2_RESULTS)/6_final.gds $@
+
+$(ECO2_DEF): $(ECO2_GDS)
+
+# The region that ECO 2 changed: cells whose pins moved to other nets
+ECO2_PICTURE := $(ECO2_DIR)/$(DESIGN)_eco2.png
+
+.PHONY: picture-eco
+picture-eco: $(ECO2_PICTURE)
+
+$(ECO2_PICTURE): $(ECO2_DEF) $(FINAL_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py $(ECO2_DEF) $@ --changed-from $(FINAL_DEF) --width 900 --colors 32
 
 # ---------------------------------------------------------------------------
 # Continuous integration

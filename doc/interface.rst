@@ -206,8 +206,9 @@ host may start the next request in the cycle after the acknowledge, or keep
 ``reg_req`` high for it. A write takes effect at the edge that takes it, so
 every later request sees it. A read returns its data on ``reg_rdata`` in the
 cycle in which ``reg_ack`` is high; at other times ``reg_rdata`` is 0. A
-write to a read-only or unused address is acknowledged and changes nothing. A
-read of an unused address returns 0.
+write to a read-only or unused address is acknowledged and changes no
+register. From release 1.4 on it sets WRITE_IGNORED in STATUS (see Ignored
+writes). A read of an unused address returns 0.
 
 A request is normally taken at the first edge at which the block sees it, so
 it completes at the second rising edge of ``clk_reg`` after it was raised.
@@ -227,7 +228,7 @@ commits are delivered in order and none is lost.
    * - 0x00
      - ID
      - RO
-     - 0x4346_0208
+     - 0x4346_0308
      - bits 31..16 0x4346, bits 15..8 the revision (see Revisions), bits
        7..0 the lane count (8)
    * - 0x01
@@ -258,10 +259,13 @@ commits are delivered in order and none is lost.
        delivers it to the core; reads 0
    * - 0x06
      - STATUS
-     - RO
-     - 0x0000_0000
+     - RO, a read clears bit 2
+     - 0x0000_0000 after all three resets
      - bit 0 COMMIT_BUSY: a delivery to the core is in progress or waiting;
        bit 1 ENGINE_BUSY: a block is in the engine;
+       bit 2 WRITE_IGNORED: a write was acknowledged at an address that holds
+       no writable register since the last STATUS read, from release 1.4 on
+       (reads 0 in releases 1.0 to 1.3.1);
        bits 31..16 BLOCKS: blocks started since the last core reset, modulo
        65536
    * - 0x07
@@ -318,11 +322,16 @@ layers alone can set any revision.
    * - 1.3, 1.3.1
      - 0x02
      - 0x4346_0208
+   * - 1.4
+     - 0x03
+     - 0x4346_0308
 
 Release 1.3.1 is release 1.3's layout, signed off with a testbench that
 expects revision 0x02, so the two read the same ID. A later release that
 changes the logic, by new RTL or by a change of the metal layers, takes the
-next revision.
+next revision. Release 1.4 is such a change of the metal layers on release
+1.3.1's layout, and bit 8 of its ID comes from the other tie cell of the
+pair.
 
 Settings
 --------
@@ -383,6 +392,31 @@ therefore never returns a mix of two blocks' counts, or one field of a block
 and 0 in the other, at any cycle of an update and at any reset of either
 side.
 
+Ignored writes
+--------------
+
+WRITE_IGNORED tells software that a write went to an address that holds no
+writable register, such as a mistyped address or a write to a read-only
+register. It is present from release 1.4 on. In releases 1.0 to 1.3.1 bit 2
+of STATUS reads 0 and such a write leaves no trace.
+
+The bit is set at the edge that takes a write at 0x00 or at any address from
+0x06 to 0x1F, STATUS itself included. Writes to 0x01 to 0x05 never set it.
+This holds for COMMIT too, whether it is taken at once or waits for a
+delivery to end. A STATUS read returns the bit as it was before the edge that
+takes the read, and clears it at that edge. The next STATUS read therefore
+returns 0, unless an ignored write was taken between the two reads. A
+request is either a read or a write, so a set and a clear never fall on the
+same edge. Reads of other addresses leave the bit as it is.
+
+For example, a write to ID taken at edge 10, a STATUS read taken at edge 12
+and another at edge 14 return WRITE_IGNORED 1 and then 0. A write to 0x1F
+taken at edge 13 between them would make the second read return 1 as well.
+
+A register reset clears the bit, and it reads 0 from the first request taken
+after the release until an ignored write is taken. Core and DAC resets leave
+it as it is.
+
 Status timing
 -------------
 
@@ -438,10 +472,14 @@ whose edge R−3 lies after ``clk_core`` edge 4581 shows the block's
 counts, and a read whose edge R−3 lies before it the previous ones (0 if the
 block is the first since the core reset). The counts are held four edges
 before ENGINE_BUSY falls, so a CLIP_COUNT read made after a STATUS read that
-shows ENGINE_BUSY 0 for the block returns that block's counts. The STATUS
-reads at the third and fourth edges after a register reset are the exception,
-since they read 0 whatever the core is doing. The same limit on silicon
-applies as for STATUS.
+shows ENGINE_BUSY 0 for the block returns that block's counts. The same limit
+on silicon applies as for STATUS.
+
+From release 1.4 on, the synchronisers of ENGINE_BUSY and BLOCKS have no
+register reset, so every STATUS read, including the first after a register
+reset, returns them as at edge R−2. In releases 1.0 to 1.3.1 the STATUS reads
+at the third and fourth edges after a register reset are the exception, since
+they read 0 in both fields whatever the core is doing.
 
 Resets
 ------
@@ -502,9 +540,10 @@ edges at which the ports change.
      - kept; a delivery in progress completes or is abandoned
    * - STATUS
      - BLOCKS and ENGINE_BUSY read 0, COMMIT_BUSY 1 until the delivery after
-       the release has ended
+       the release has ended; WRITE_IGNORED kept
      - not affected
-     - see below for the first reads after the release
+     - WRITE_IGNORED cleared; see below for the first reads after the
+       release
    * - CLIP_COUNT
      - cleared at the first ``clk_core`` edge after the assertion: reads
        return 0 from the fourth rising edge of ``clk_reg`` after that edge,
@@ -538,10 +577,14 @@ is in reset.
 
 After a release the ports come back in this order. Register requests are
 taken from the third rising edge of ``clk_reg`` at which ``rst_reg_n`` is
-high, so a request waiting at the release completes at the fourth. A STATUS
-read taken at the third or fourth edge returns 0 in ENGINE_BUSY, BLOCKS and
-COMMIT_BUSY, whatever the core is doing, because the synchronisers restart
-with the register side. Later reads show the core's state. Credits are
+high, so a request waiting at the release completes at the fourth. From
+release 1.4 on, a STATUS read taken at the third or fourth edge returns 0 in
+COMMIT_BUSY and in WRITE_IGNORED, and ENGINE_BUSY and BLOCKS as at edge R−2,
+like any other read. COMMIT_BUSY reads 0 there whatever the core is doing,
+because its synchronisers belong to the delivery handshake, which restarts
+with the register side. Later reads show the core's request for settings as
+well. In releases 1.0 to 1.3.1 those two reads return 0 in ENGINE_BUSY,
+BLOCKS and COMMIT_BUSY alike. Credits are
 counted from the first rising edge of ``clk_dac`` at which ``rst_dac_n`` is
 high. ``seq_ready`` rises only when ``rst_core_n`` and ``rst_reg_n`` have both
 been released and the committed copy has reached the core, and words drain
@@ -611,8 +654,20 @@ bench runs that check each are listed in the testbench's notes.
      - the last block's counts, from the first request taken after the
        release; a block that ended during the reset shows as after any update
    * - a STATUS read right after a register reset
-     - returns 0 in all three fields if taken at the third or fourth edge
-       after the release; later reads show the core
+     - from release 1.4 on, ENGINE_BUSY and BLOCKS as at edge R−2 in every
+       read, COMMIT_BUSY and WRITE_IGNORED 0 if taken at the third or fourth
+       edge after the release, since the delivery handshake restarts with
+       the register side; later reads show the core's request for settings
+       too. In releases 1.0 to 1.3.1, 0 in all three fields at the third and
+       fourth edge
+   * - an ignored write and a STATUS read in neighbouring requests
+     - the read returns WRITE_IGNORED 1 if the write was taken at an earlier
+       edge, and clears it; a write ignored in the request right after that
+       read sets it again for the next STATUS read
+   * - a register reset while WRITE_IGNORED is set
+     - cleared; the first STATUS read after the release returns 0 in bit 2
+   * - a core or DAC reset while WRITE_IGNORED is set
+     - kept until a STATUS read or a register reset
    * - ``seq_valid`` during a core reset
      - not accepted; a set still offered after the release is taken as
        position 0 once ``seq_ready`` rises

@@ -1,5 +1,5 @@
 # Sign-off settings of cerredo_cfr that its configurations share: modes,
-# memories, scan, benches, crossings, power and timing
+# memories, scan, crossings, power and timing
 # Modes
 [[mode]]
 name = "func"
@@ -29,36 +29,6 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest register field is 19 bits, and the interface ignores the write data above it"
-
-# Bench with the set-role assertions bound into the set control. It repeats
-# every run of the design's bench and adds the runs for which the design's
-# twelve have no room, the clip count runs among them.
-[[extra_bench]]
-top = "cerredo_cfr_tb"
-files = ["tb/cerredo_cfr_tb.sv", "tb/cerredo_cfr_checks.sv"]
-plusargs = [
-  "+test=workload",
-  "+test=stalls +seed=1",
-  "+test=commit",
-  "+test=reset_core",
-  "+test=reset_dac",
-  "+test=reset_reg",
-  "+test=reset_all +verilator+rand+reset+2",
-  "+test=fullscale",
-  "+test=seampeak",
-  "+test=gap",
-  "+test=deadlock",
-  "+test=reset_sweep",
-  "+test=status_edges",
-  "+test=settings_meet",
-  "+test=dac_reset_edges",
-  "+test=reset_order",
-  "+test=clip_counts",
-  "+test=clip_joined",
-  "+test=clip_edges",
-  "+test=clip_reset_core",
-  "+test=clip_reset_reg",
-]
 
 # Clock-domain crossings
 [[crossing]]

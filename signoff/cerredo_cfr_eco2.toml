@@ -1,0 +1,41 @@
+# Sign-off configuration of ECO 2 on the routed layout of release 1.3.1:
+# STATUS after a register reset, WRITE_IGNORED and revision 0x03, made in the
+# metal layers alone. The RTL, bench and model are the patched copies that
+# make eco-src writes, and the layout is the ECO stage's.
+include = ["signoff/cerredo_cfr.limits.toml", "signoff/power_sources.toml", "signoff/cerredo_cfr.common.toml"]
+design = "build/eco2/src/design.json"
+
+[files]
+synth = "build/eco2/syn/cerredo_cfr.v"
+def = "build/eco2/final.def"
+gds = "build/eco2/final.gds"
+
+# Bench with the set-role assertions bound into the set control, on the
+# patched copy. It repeats every run of the design's bench and adds the runs
+# for which the design's own list has no room.
+[[extra_bench]]
+top = "cerredo_cfr_tb"
+files = ["build/eco2/src/tb/cerredo_cfr_tb.sv", "build/eco2/src/tb/cerredo_cfr_checks.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=stalls +seed=1",
+  "+test=commit",
+  "+test=reset_core",
+  "+test=reset_dac",
+  "+test=reset_reg",
+  "+test=reset_all +verilator+rand+reset+2",
+  "+test=fullscale",
+  "+test=seampeak",
+  "+test=gap",
+  "+test=deadlock",
+  "+test=reset_sweep",
+  "+test=status_edges",
+  "+test=settings_meet",
+  "+test=dac_reset_edges",
+  "+test=reset_order",
+  "+test=clip_counts",
+  "+test=clip_joined",
+  "+test=clip_edges",
+  "+test=clip_reset_core",
+  "+test=clip_reset_reg",
+]
