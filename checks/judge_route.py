@@ -12,7 +12,12 @@ from pathlib import Path
 
 LOGS = Path("build/flow/logs/asap7/cerredo_cfr/base")
 
-# metric, file, the most it may be, pending key that excuses a miss
+# metric, file, the most it may be, pending key that excuses a miss. With
+# --eco-logs the ECO's routing joins them, and the final report is the ECO's.
+ECO_CHECKS = [
+    ("eco2__route_drc_errors", "eco2.json", 0, "router-drc"),
+    ("eco2__antenna_violating_nets", "eco2.json", 0, "router-antenna"),
+]
 CHECKS = [
     ("detailedroute__route__drc_errors", "5_2_route.json", 0, "router-drc"),
     ("detailedroute__antenna__violating__nets", "5_2_route.json", 0, "router-antenna"),
@@ -47,8 +52,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", type=Path, default=LOGS)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--eco-logs", type=Path, help="logs of an ECO stage on the routed layout")
     args = parser.parse_args()
-    checks = CHECKS
+    checks = CHECKS + (ECO_CHECKS if args.eco_logs else [])
 
     failures = 0
     try:
@@ -56,6 +62,9 @@ def main():
         metrics = {}
         for name in {"5_2_route.json", "5_4_clock_eco.json", "5_5_port_hold.json", "6_report.json"}:
             metrics[name] = json.loads((args.logs / name).read_text())
+        if args.eco_logs:
+            for name in {"eco2.json", "6_report.json"}:
+                metrics[name] = json.loads((args.eco_logs / name).read_text())
     except (OSError, ValueError) as error:
         print(f"FAIL  cannot read the flow's results: {error}")
         print("route judgement: not run")

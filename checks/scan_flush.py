@@ -174,18 +174,22 @@ def read_report(path):
 
 def cross_check(netlist, chains, report):
     errors = []
-    # Spare flops stand off the chains, with their pins tied
+    # Spare flops stand off the chains with their pins tied, until a metal
+    # change gives one a clock and a place on a chain
+    def idle_spare(name):
+        return plain(name).startswith("spare_") and plain(netlist.pins[name].get("CLK", "")).startswith("spare_")
+
     flops = [name for name, cell in netlist.cells.items()
-             if (SCAN_FLOP.match(cell) or RESET_FLOP.match(cell)) and not plain(name).startswith("spare_")]
+             if (SCAN_FLOP.match(cell) or RESET_FLOP.match(cell)) and not idle_spare(name)]
     others = sorted({cell for cell in netlist.cells.values()
                      if SEQUENTIAL.match(cell) and not SCAN_FLOP.match(cell) and not RESET_FLOP.match(cell)})
     if others:
         errors.append(f"sequential cells outside scan: {', '.join(others)}")
 
     on_chains = [name for chain in chains for name in chain["elements"]]
-    spares = [name for name in on_chains if plain(name).startswith("spare_")]
+    spares = [name for name in on_chains if idle_spare(name)]
     if spares:
-        errors.append(f"spare flops on a chain: {', '.join(spares[:5])}")
+        errors.append(f"spare flops without a clock on a chain: {', '.join(spares[:5])}")
     if len(set(on_chains)) != len(on_chains):
         errors.append("an element sits on more than one chain")
     if len(on_chains) != len(flops):
