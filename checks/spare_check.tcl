@@ -8,7 +8,6 @@ set cell_suffix _ASAP7_75t_L
 set max_tie_loads 24
 set area_range {1.0 2.0}
 set reach_limit 20.0
-set revision_value 0x02
 set revision_reach 30.0
 set fixed_states {FIRM LOCKED FIXED}
 
@@ -24,6 +23,34 @@ proc verdict { ok what } {
 proc finish {} {
   puts [expr { $::failures ? "spare check: $::failures failed" : "spare check: all passed" }]
   exit [expr { $::failures ? 1 : 0 }]
+}
+
+# Revision and groups that a metal change used
+set revision_value 0x02
+if { [info exists ::env(CHECK_REVISION)] } {
+  set revision_value [string trim $::env(CHECK_REVISION)]
+}
+if { ![string is integer -strict $revision_value] || $revision_value < 0 || $revision_value > 255 } {
+  verdict 0 "revision {$revision_value} of CHECK_REVISION read as a value of 0 to 255"
+  finish
+}
+set revision_value [format 0x%02x $revision_value]
+set used_groups {}
+set used_listed 0
+if { [info exists ::env(CHECK_USED_GROUPS)] && [string trim $::env(CHECK_USED_GROUPS)] ne "" } {
+  set used_listed 1
+  foreach word [split [string map {, " "} $::env(CHECK_USED_GROUPS)]] {
+    if { $word eq "" } {
+      continue
+    }
+    if { ![regexp {^\d+$} $word] } {
+      verdict 0 "used groups {$::env(CHECK_USED_GROUPS)} of CHECK_USED_GROUPS read as group numbers"
+      finish
+    }
+    if { [scan $word %d] ni $used_groups } {
+      lappend used_groups [scan $word %d]
+    }
+  }
 }
 
 # Layout
@@ -140,6 +167,96 @@ verdict [expr { $group_count > 0 && $numbered && [llength $faults] == 0 && [llen
   "groups: $group_count groups, [llength $complete] complete with two tie cells, the [llength $group_base] base cells\
    and $group_gate in every group numbered a multiple of $gate_every[first $faults]"
 
+# Used cells of each group
+# A cell is used once an input leaves its group's tie nets or its output joins
+# a net. Used cells of the groups in CHECK_USED_GROUPS are judged on their own
+# below, and the ties, open outputs and chains judge the rest of each group.
+set used_cells {}
+dict for { index members } $groups {
+  set own [list spare_${index}_high spare_${index}_low]
+  dict for { role inst } $members {
+    if { [string match tie_* $role] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ([$iterm isInputSignal] && [net_name $iterm] ni $own)
+           || ([$iterm isOutputSignal] && [$iterm getNet] ne "NULL") } {
+        dict set used_cells $index $role $inst
+        break
+      }
+    }
+  }
+}
+proc set_aside { index role } {
+  return [expr { $index in $::used_groups && [dict exists $::used_cells $index $role] }]
+}
+
+# 1a. used groups, only where a metal change may have used some
+if { $used_listed } {
+  set count 0
+  set faults {}
+  set listing {}
+  foreach index $used_groups {
+    if { ![dict exists $groups $index] } {
+      lappend faults "group $index not in the layout"
+      continue
+    }
+    if { ![dict exists $used_cells $index] } {
+      lappend faults "group $index has no used cell"
+      continue
+    }
+    set own [list spare_${index}_high spare_${index}_low]
+    foreach role [lsort -integer [dict keys [dict get $used_cells $index]]] {
+      set inst [dict get $used_cells $index $role]
+      incr count
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] && ![$iterm isOutputSignal] } {
+          continue
+        }
+        set net [$iterm getNet]
+        lappend pins "[[$iterm getMTerm] getName] [expr { $net eq "NULL" ? "(no net)" : [$net getName] }]"
+        if { [$iterm isInputSignal] } {
+          if { $net eq "NULL" } {
+            lappend faults "[pin_name $iterm] on no net"
+          } elseif { [$net getName] in $own } {
+            lappend faults "[pin_name $iterm] still on [$net getName]"
+          } else {
+            set driven [expr { [llength [$net getBTerms]] > 0 }]
+            foreach other [$net getITerms] {
+              if { [$other isOutputSignal] } {
+                set driven 1
+              }
+            }
+            if { !$driven } {
+              lappend faults "[pin_name $iterm] on [$net getName], which nothing drives"
+            }
+          }
+        } elseif { [drives_nothing $iterm] } {
+          lappend faults "[pin_name $iterm] drives nothing"
+        }
+      }
+      lappend listing "[$inst getName] [string map [list $cell_suffix ""] [[$inst getMaster] getName]]: [join $pins {, }]"
+    }
+  }
+  verdict [expr { $count > 0 && [llength $faults] == 0 }] \
+    "used groups: $count used cells in group[expr { [llength $used_groups] > 1 ? "s" : "" }] [join $used_groups {, }],\
+     every input and output on a net of the logic, none on its group's tie nets[first $faults]"
+  foreach line $listing {
+    puts "      $line"
+  }
+}
+set aside_count 0
+foreach index $used_groups {
+  if { [dict exists $used_cells $index] } {
+    incr aside_count [dict size [dict get $used_cells $index]]
+  }
+}
+set aside_text ""
+if { $used_listed } {
+  set aside_text ", apart from $aside_count used cells"
+}
+
 # 2. area share
 set spare_area 0.0
 set base_area 0.0
@@ -158,13 +275,20 @@ foreach inst [$block getInsts] {
 }
 set share [expr { $base_area > 0 ? 100.0 * $spare_area / $base_area : 0.0 }]
 lassign $area_range least most
-verdict [expr { $spare_area > 0 && $share >= $least && $share <= $most }] \
-  [format "area share: %.1f um2 of spares over %.1f um2 of standard cells without spares, taps, fill and end caps,\
+set text [format "area share: %.1f um2 of spares over %.1f um2 of standard cells without spares, taps, fill and end caps,\
    %.2f %% (%.0f to %.0f %%)" $spare_area $base_area $share $least $most]
+if { $used_listed && $spare_area > 0 && $base_area > 0 } {
+  puts "NOTE  $text, judged on the base layout since a metal change moves no cell"
+} else {
+  verdict [expr { $spare_area > 0 && $share >= $least && $share <= $most }] $text
+}
 
 # 3. reach, to the centre of each complete group's bounding box
 set centres {}
 foreach index $complete {
+  if { $used_listed && [dict exists $used_cells $index] } {
+    continue
+  }
   set x0 {}
   foreach inst [dict values [dict get $groups $index]] {
     set box [$inst getBBox]
@@ -217,9 +341,15 @@ set worst_text "no complete group"
 if { [llength $centres] } {
   set worst_text [format "worst %s at %.2f um from group %s" $worst_cell [um $worst] $worst_group]
 }
-verdict [expr { $logic > 0 && [llength $centres] > 0 && $beyond == 0 }] \
-  [format "reach: %d of %d logic cells within %.0f um of a complete group, %s" \
-     [expr { $logic - $beyond }] $logic $reach_limit $worst_text]
+if { $used_listed && $logic > 0 && [llength $centres] > 0 } {
+  puts [format "NOTE  reach: %d complete groups remain unused, %d of %d logic cells within %.0f um of one, %s,\
+    judged on the base layout since a metal change moves no cell" [expr { [llength $centres] / 3 }] \
+    [expr { $logic - $beyond }] $logic $reach_limit $worst_text]
+} else {
+  verdict [expr { $logic > 0 && [llength $centres] > 0 && $beyond == 0 }] \
+    [format "reach: %d of %d logic cells within %.0f um of a complete group, %s" \
+       [expr { $logic - $beyond }] $logic $reach_limit $worst_text]
+}
 
 # 4. ties
 set tied 0
@@ -229,7 +359,7 @@ set faults {}
 dict for { index members } $groups {
   set own [list spare_${index}_high spare_${index}_low]
   dict for { role inst } $members {
-    if { [string match tie_* $role] } {
+    if { [string match tie_* $role] || [set_aside $index $role] } {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -277,14 +407,14 @@ dict for { index members } $groups {
 }
 verdict [expr { $group_count > 0 && [llength $faults] == 0 }] \
   "ties: $tied spare inputs on their own group's tie nets, $tie_nets tie nets driven by their own tie cell alone,\
-   at most $most_loads loads ($max_tie_loads allowed), all spare cells of the group[first $faults]"
+   at most $most_loads loads ($max_tie_loads allowed), all spare cells of the group$aside_text[first $faults]"
 
 # 5. outputs open
 set outputs 0
 set faults {}
 dict for { index members } $groups {
   dict for { role inst } $members {
-    if { [string match tie_* $role] } {
+    if { [string match tie_* $role] || [set_aside $index $role] } {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -298,7 +428,7 @@ dict for { index members } $groups {
   }
 }
 verdict [expr { $outputs > 0 && [llength $faults] == 0 }] \
-  "outputs open: [expr { $outputs - [llength $faults] }] of $outputs spare cell outputs without a net[first $faults]"
+  "outputs open: [expr { $outputs - [llength $faults] }] of $outputs spare cell outputs without a net$aside_text[first $faults]"
 
 # 6. fixed and dont_touch
 set cells 0
@@ -331,6 +461,9 @@ set faults {}
 dict for { index members } $groups {
   set own [list spare_${index}_high spare_${index}_low]
   dict for { role inst } $members {
+    if { [set_aside $index $role] } {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if { [string match SDFH* $master] } {
       set pins {CLK SE SI D}
@@ -356,7 +489,7 @@ dict for { index members } $groups {
 }
 verdict [expr { $flops > 0 && [llength $faults] == 0 }] \
   "chains as designed: $flops spare flops and $gates spare clock gates on no chain, CLK, SE, SI and D or ENA\
-   on their own tie nets, outputs open[first $faults]"
+   on their own tie nets, outputs open$aside_text[first $faults]"
 
 # 8. revision ties
 set register_x 0.0

@@ -35,6 +35,28 @@ proc move_pin { iterm net } {
   $inst setDoNotTouch 1
 }
 
+# On a layout that used spare cells, DAMAGE_USED_PIN (such as spare_157_3/B)
+# names one input of a used cell to put back on its group's tie-low net, as a
+# half-rewired cell, and that is the only damage
+if { [info exists ::env(DAMAGE_USED_PIN)] } {
+  if { ![regexp {^(spare_(\d+)_\d+)/(\w+)$} $::env(DAMAGE_USED_PIN) -> name group pin] } {
+    error "spare damage: $::env(DAMAGE_USED_PIN) is not a spare cell's pin"
+  }
+  set input [[find_inst $name] findITerm $pin]
+  set tie_net [$block findNet spare_${group}_low]
+  if { $input eq "NULL" || ![$input isInputSignal] || $tie_net eq "NULL" } {
+    error "spare damage: no input $::env(DAMAGE_USED_PIN) or no net spare_${group}_low"
+  }
+  set old [$input getNet]
+  if { $old eq "NULL" || [$old getName] in [list spare_${group}_high spare_${group}_low] } {
+    error "spare damage: $::env(DAMAGE_USED_PIN) is not a used input"
+  }
+  move_pin $input $tie_net
+  puts "spare damage: $::env(DAMAGE_USED_PIN) moved from [$old getName] to spare_${group}_low"
+  write_db $::env(DAMAGE_ODB)
+  exit
+}
+
 # One spare cell unfixed and free to be touched
 set loose [find_inst spare_1_3]
 $loose setPlacementStatus PLACED
