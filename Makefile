@@ -99,6 +99,8 @@ CHECK_REPORTS := $(ECO2_REPORTS)
 CHECK_GDS := $(ECO2_GDS)
 CHECK_STAGES := $(ECO2_DIR)/syn/stages
 CHECK_DESIGN := $(ECO2_SRC)/design.json
+CHECK_ROUTE_ARGS := --eco-logs $(ECO2_LOGS)
+CHECK_SPARE_ENV := CHECK_USED_GROUPS=157 CHECK_REVISION=0x03
 SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
 else ifeq ($(LAYOUT),base)
 CHECK_RESULTS := $(RESULTS)
@@ -106,6 +108,8 @@ CHECK_REPORTS := $(REPORTS)
 CHECK_GDS := $(FLOW_DIR)/final.gds
 CHECK_STAGES := $(SYN_DIR)/stages
 CHECK_DESIGN := design.json
+CHECK_ROUTE_ARGS :=
+CHECK_SPARE_ENV :=
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 else
 $(error LAYOUT is eco2 or base)
@@ -310,7 +314,7 @@ $(CLOCK_PICTURE): $(ROUTED_DEF) flow/picture.py
 SPARE_DIR := $(BUILD)/spare-check
 SPARE_CHECK = $(PNR) checks/spare_check.tcl
 
-.PHONY: floorplan-check floorplan-check-broken spare-check
+.PHONY: floorplan-check floorplan-check-broken spare-check spare-check-broken
 floorplan-check: $(CTS_DEF)
 	status=0; \
 	CHECK_DEF=$(CTS_DEF) CHECK_CONFIG=flow/config.mk \
@@ -333,7 +337,18 @@ floorplan-check-broken: $(CTS_DEF)
 
 # Spare groups and revision ties of the routed layout
 spare-check: $(CHECK_GDS)
-	CHECK_ODB=$(CHECK_RESULTS)/6_final.odb $(SPARE_CHECK)
+	CHECK_ODB=$(CHECK_RESULTS)/6_final.odb $(CHECK_SPARE_ENV) $(SPARE_CHECK)
+
+# The spare check on a copy of ECO 2's layout with one input of a used spare
+# cell put back on its group's tie net, which must fail
+spare-check-broken: $(ECO2_GDS)
+	@mkdir -p $(SPARE_DIR)
+	cp $(ECO2_RESULTS)/6_final.odb $(SPARE_DIR)/eco2_broken.odb
+	DAMAGE_ODB=$(SPARE_DIR)/eco2_broken.odb DAMAGE_USED_PIN=spare_157_3/B $(PNR) checks/spare_damage.tcl
+	CHECK_ODB=$(SPARE_DIR)/eco2_broken.odb CHECK_USED_GROUPS=157 CHECK_REVISION=0x03 $(SPARE_CHECK) \
+	  > $(SPARE_DIR)/eco2_broken.log 2>&1 || true
+	grep -E "^FAIL  used groups: .*spare_157_3/B still on spare_157_low" $(SPARE_DIR)/eco2_broken.log
+	grep -E "^spare check: 1 failed$$" $(SPARE_DIR)/eco2_broken.log
 
 # Targets that sign-off does not measure, on the routed layout
 .PHONY: clock-targets area-targets
@@ -427,7 +442,7 @@ views-check-broken:
 # Router DRC, antennas, the flow's slack and design rules, against the pending list
 .PHONY: route-check
 route-check: $(CHECK_GDS)
-	$(PYTHON) checks/judge_route.py
+	$(PYTHON) checks/judge_route.py $(CHECK_ROUTE_ARGS)
 
 # The windows that sign-off's drc covered in several draws (one run of
 # `signoff run ... --only drc --seed N --out build/signoff-drc-N` a draw),
@@ -582,7 +597,7 @@ $(ECO2_NETLIST): $(STAMP_DIR)/eco2_synth.sha
 # of its own, then the flow's final report and GDS merge there. It starts only
 # from the layout that release 1.3.1 signed off.
 ECO2_BASE_DEF_SHA := eb5030d0454e6c045a37b72282b520dabdf25eb2b559fab43d7011c279f749f2
-ECO2_HOOKS := flow/config.mk flow/eco2.tcl $(DERATES_SDC)
+ECO2_HOOKS := flow/config.mk flow/eco2.tcl flow/eco2_nets.py $(DERATES_SDC)
 ECO2_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO2_FLOW)
 
 .PHONY: eco
@@ -599,12 +614,31 @@ $(ECO2_GDS): $(STAMP_DIR)/eco2.sha
 	cp $(RESULTS)/6_final.odb $(ECO2_RESULTS)/eco2_0_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco2_0_start.sdc
 	cp $(RESULTS)/6_final.spef $(ECO2_RESULTS)/eco2_0_start.spef
-	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2
+	$(PYTHON) flow/eco2_nets.py $(RESULTS)/6_final.v $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO2_FLOW)/eco2_nets.tcl
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 CFR_ECO_NETS=$(CURDIR)/$(ECO2_FLOW)/eco2_nets.tcl \
+	  CFR_SCAN_REPORT=$(CURDIR)/$(REPORTS)/scan_chains.txt
 	$(ECO2_ORFS) do-6_report do-gds
 	cp $(ECO2_RESULTS)/6_final.def $(ECO2_DEF)
 	cp $(ECO2_RESULTS)/6_final.gds $@
 
 $(ECO2_DEF): $(ECO2_GDS)
+
+# The GDS of ECO 2 against release 1.3.1's, layer by layer with the date
+# stamps set aside: only metal and via layers from M1 to M7 may differ. The
+# same on a copy with one shape of a base layer moved, which must fail.
+GDS_COMPARE_DIR := $(ECO2_DIR)/gds-compare
+
+.PHONY: gds-compare gds-compare-broken
+gds-compare: $(ECO2_GDS) $(FINAL_GDS)
+	@mkdir -p $(GDS_COMPARE_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --report $(GDS_COMPARE_DIR)/layers.txt
+
+gds-compare-broken: $(ECO2_GDS) $(FINAL_GDS)
+	@mkdir -p $(GDS_COMPARE_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --damage $(GDS_COMPARE_DIR)/broken.gds
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) checks/gds_layers.py $(FINAL_GDS) $(GDS_COMPARE_DIR)/broken.gds \
+	  > $(GDS_COMPARE_DIR)/broken.log 2>&1 || test $$? -eq 1
+	grep -E "^gds layers: [0-9]+ differ, 1 not allowed: Gate 7/0$$" $(GDS_COMPARE_DIR)/broken.log
 
 # The region that ECO 2 changed: cells whose pins moved to other nets
 ECO2_PICTURE := $(ECO2_DIR)/$(DESIGN)_eco2.png
