@@ -71,6 +71,36 @@ if grep -qw scan_out <<< "$header" \
   exit 3
 fi
 
+# Registers that a metal change built from spare flops
+# EQUIV_REGISTERS names a file of lines "INSTANCE RTL_REGISTER". Each such
+# instance is named in the copy as synthesis named the register, from the
+# stages' register ladder, so that the search pairs the two by name. The
+# cells and their connections stay as they are.
+if [ -n "${EQUIV_REGISTERS:-}" ]; then
+  python3 - "$EQUIV_REGISTERS" "$stages/ladder.txt" "$work/inputs/netlist.v" <<'EOF' || exit 3
+import re
+import sys
+
+registers, ladder, netlist = sys.argv[1:4]
+names = {}
+for line in open(ladder):
+    fields = line.rstrip("\n").split("\t")
+    if len(fields) > 2 and fields[1] == "kept":
+        names[fields[0]] = fields[2].replace("/", ".")
+text = open(netlist).read()
+for line in open(registers):
+    if not line.strip():
+        continue
+    instance, register = line.split()
+    pattern = re.compile(rf"^(\s*\w+\s+){re.escape(instance)}(\s)", re.M)
+    if register not in names or len(pattern.findall(text)) != 1:
+        sys.exit(f"equiv: {instance} or the register {register} is not found")
+    text = pattern.sub(lambda match: match.group(1) + "\\" + names[register] + " " + match.group(2), text)
+    print(f"equiv: {instance} is compared as {names[register]}")
+open(netlist, "w").write(text)
+EOF
+fi
+
 # Deliberate fault
 # The first AND2 of the engine in the file becomes an OR2 of the same
 # threshold voltage, to show that the check finds a one-gate change.
