@@ -747,8 +747,8 @@ A change that uses a spare flop must:
 The same holds for the clock gate, whose CLK must come from a leaf net and
 whose SE must join the scan enable.
 
-A metal-only change may change every routing layer and via (M1 to M7, V0 to
-V6), since the spare cells' pins are on M1. It adds, removes, moves and
+A metal-only change may change every routing layer and via (M1 to M7, V1 to
+V6), since the spare cells' pins are on M1. V0 lies inside the cells. It adds, removes, moves and
 resizes no cell. The router's incremental mode routes the changed nets, and
 may also move wires of neighbouring nets, which is still a metal-only change.
 Such a change is checked against the base layout by the sign-off's frozen

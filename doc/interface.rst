@@ -409,9 +409,10 @@ returns 0, unless an ignored write was taken between the two reads. A
 request is either a read or a write, so a set and a clear never fall on the
 same edge. Reads of other addresses leave the bit as it is.
 
-For example, a write to ID taken at edge 10, a STATUS read taken at edge 12
-and another at edge 14 return WRITE_IGNORED 1 and then 0. A write to 0x1F
-taken at edge 13 between them would make the second read return 1 as well.
+For example, with a write to ID taken at edge 10, STATUS reads taken at edges
+12 and 14 return WRITE_IGNORED 1 and then 0. Requests are taken at most every
+second edge, so a write to 0x1F taken at edge 14 instead, between reads at
+edges 12 and 16, would make the second read return 1 as well.
 
 A register reset clears the bit, and it reads 0 from the first request taken
 after the release until an ignored write is taken. Core and DAC resets leave
@@ -637,7 +638,9 @@ bench runs that check each are listed in the testbench's notes.
      - the value at edge R−2, old or new (see Status timing); ENGINE_BUSY
        rises one ``clk_core`` cycle before BLOCKS counts, so a read may show
        ENGINE_BUSY 1 with the old count, and never the new count with the
-       level still low after a start
+       level still low after a start. A core reset clears the count in one
+       step, which may change several Gray bits at once, so a read whose
+       edge R−2 meets that clear may show any count; the next read shows 0
    * - a register request during a register reset
      - not carried out during the reset. If ``reg_req`` is still high after
        the release, it is taken from the third edge at which ``rst_reg_n``

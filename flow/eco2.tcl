@@ -130,6 +130,7 @@ proc arrival { pin scene side } {
 
 # Every pin edit, for the report
 set edits {}
+set removed_nets {}
 set touched_nets {}
 set touched_insts {}
 set wire_before {}
@@ -330,7 +331,8 @@ set flop_point [centre $flop]
 # ---------------------------------------------------------------------------
 # Leaf net of clk_reg for the flop: leaf nets of the clk_reg tree whose
 # nearest sink lies within reach, chosen by the worst hold slack at FF of the
-# registers that they clock, then by distance
+# registers that they clock, then by distance. The tree is followed through
+# buffers and inverters only, so no leaf lies behind a clock gate.
 
 proc clock_leaves { net } {
   set leaves {}
@@ -463,7 +465,9 @@ foreach entry $eco_sync_gates {
 
 set revision_low [find_inst {u_registers.u_revision.rev_bit[0].u_tie_low}]
 set revision_high [find_inst {u_registers.u_revision.rev_bit[0].u_tie_high}]
-# The open cell's output has a net of its own with no load, which goes.
+# The open cell's output has a net of its own with no load. That net goes
+# with the tie-high cell's output, and the tie-low cell gets one of the same
+# kind, as synthesis names it for the open cells of the other bits.
 set revision_net [[pin $revision_low L] getNet]
 set open_net [[pin $revision_high H] getNet]
 if { $revision_net eq "NULL" || ($open_net ne "NULL" && [llength [$open_net getITerms]] != 1) } {
@@ -478,10 +482,13 @@ if { $open_net ne "NULL" } {
   reconnect [pin $revision_high H] NULL
   dict unset touched_nets [$open_net getName]
   dict unset wire_before [$open_net getName]
-  lappend edits "  net [$open_net getName] removed, left without pins"
+  lappend removed_nets [$open_net getName]
   odb::dbNet_destroy $open_net
 }
 reconnect [pin $revision_high H] $revision_net
+set low_open_net [new_net {u_registers.u_revision.rev_bit\[0\].low}]
+reconnect [pin $revision_low L] $low_open_net
+$low_open_net setDoNotTouch 1
 
 # ---------------------------------------------------------------------------
 # WRITE_IGNORED on the group's cells
@@ -628,9 +635,18 @@ report_checks -to [sta_pin [pin $chain_after SI]] -path_delay min -scenes fast -
 
 set before_wire 0.0
 set after_wire 0.0
+set wire_gained 0.0
+set wire_lost 0.0
 dict for {name net} $touched_nets {
-  set before_wire [expr { $before_wire + [dict get $wire_before $name] }]
-  set after_wire [expr { $after_wire + [wire_length $net] }]
+  set before [dict get $wire_before $name]
+  set after [wire_length $net]
+  set before_wire [expr { $before_wire + $before }]
+  set after_wire [expr { $after_wire + $after }]
+  if { $after > $before } {
+    set wire_gained [expr { $wire_gained + $after - $before }]
+  } else {
+    set wire_lost [expr { $wire_lost + $before - $after }]
+  }
 }
 set violations 0
 if { [file exists $drc_file] } {
@@ -667,9 +683,10 @@ puts $channel "Pin edits ([llength $edits]):"
 foreach edit $edits {
   puts $channel "  $edit"
 }
+puts $channel "Nets removed, left without pins: $removed_nets"
 puts $channel ""
-puts $channel [format "Nets touched: %d, wire %.1f um before and %.1f um after the change (%+.1f um)" \
-  [dict size $touched_nets] $before_wire $after_wire [expr { $after_wire - $before_wire }]]
+puts $channel [format "Nets touched: %d, wire %.1f um before and %.1f um after the change (%+.1f um: %.1f um more on the nets that gained wire, %.1f um less on those that lost it)" \
+  [dict size $touched_nets] $before_wire $after_wire [expr { $after_wire - $before_wire }] $wire_gained $wire_lost]
 puts $channel [format "Leaf clock at a sink, FF early: %.1f -> %.1f ps (%+.1f); SS late: %.1f -> %.1f ps (%+.1f); new flop's clock at FF %.1f ps" \
   $before_leaf_fast $after_leaf_fast [expr { $after_leaf_fast - $before_leaf_fast }] \
   $before_leaf_slow $after_leaf_slow [expr { $after_leaf_slow - $before_leaf_slow }] $flop_clock_fast]
@@ -753,11 +770,17 @@ if { !$found } {
 puts "ECO 2: the flop joined scan chain $chain_number"
 
 set figures [list cells_used [dict size $used] pin_edits [llength $edits] nets_touched [dict size $touched_nets] \
-  wire_added [format %.1f [expr { $after_wire - $before_wire }]] scan_chain $chain_number \
+  wire_added [format %.1f [expr { $after_wire - $before_wire }]] wire_gained [format %.1f $wire_gained] \
+  wire_lost [format %.1f $wire_lost] scan_chain $chain_number \
   leaf_delay_ff [format %.1f [expr { $after_leaf_fast - $before_leaf_fast }]] \
   status_path_ss [format %.1f [expr { $after_status_setup - $before_status_setup }]] \
   setup_ws [format %.2f $setup_ws] hold_ws [format %.2f $hold_ws] \
   route_drc_errors $violations antenna_violating_nets $antenna_nets]
+# The register that the spare flop holds, for the proof's pairing
+set channel [open $::env(RESULTS_DIR)/eco2_registers.txt w]
+puts $channel "[$flop getName] u_registers/write_ignored"
+close $channel
+
 set channel [open $::env(LOG_DIR)/eco2.json w]
 puts $channel "{[join [lmap {key value} $figures {format {"eco2__%s": %s} $key $value}] {, }]}"
 close $channel

@@ -39,3 +39,35 @@ plusargs = [
   "+test=clip_reset_core",
   "+test=clip_reset_reg",
 ]
+
+# The ECO against release 1.3.1's layout (flow run 33), as make rebuilds it
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_157_0"]
+reason = "the spare flop of group 157 holds WRITE_IGNORED and joins the clk_reg tree as a new sink of its leaf net; its cell and place are release 1.3.1's"
+
+# Goals of the ECO, set from the change before the recorded runs (the ECO's
+# document, section "Rerouted nets"): no cell added, removed, moved or
+# resized; 61 nets whose pins change, and as many neighbours again that the
+# router may move while it routes them
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 122
