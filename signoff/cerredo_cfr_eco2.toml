@@ -38,6 +38,8 @@ plusargs = [
   "+test=clip_edges",
   "+test=clip_reset_core",
   "+test=clip_reset_reg",
+  "+test=write_ignored",
+  "+test=status_reg_reset",
 ]
 
 # The ECO against release 1.3.1's layout (flow run 33), as make rebuilds it
