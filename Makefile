@@ -100,6 +100,9 @@ CHECK_GDS := $(ECO2_GDS)
 CHECK_STAGES := $(ECO2_DIR)/syn/stages
 CHECK_DESIGN := $(ECO2_SRC)/design.json
 CHECK_ROUTE_ARGS := --eco-logs $(ECO2_LOGS)
+CHECK_EQUIV_ENV := EQUIV_REGISTERS=$(ECO2_RESULTS)/eco2_registers.txt
+CHECK_EARLY_DEF := $(ECO2_DEF)
+CHECK_EXTRA := gds-compare
 CHECK_SPARE_ENV := CHECK_USED_GROUPS=157 CHECK_REVISION=0x03
 SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
 else ifeq ($(LAYOUT),base)
@@ -109,6 +112,9 @@ CHECK_GDS := $(FLOW_DIR)/final.gds
 CHECK_STAGES := $(SYN_DIR)/stages
 CHECK_DESIGN := design.json
 CHECK_ROUTE_ARGS :=
+CHECK_EQUIV_ENV :=
+CHECK_EARLY_DEF = $(CTS_DEF)
+CHECK_EXTRA :=
 CHECK_SPARE_ENV :=
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 else
@@ -457,10 +463,10 @@ drc-windows:
 # on a copy with one gate changed, which must be found
 .PHONY: equiv equiv-broken
 equiv: $(CHECK_GDS)
-	EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES)
+	$(CHECK_EQUIV_ENV) EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES)
 
 equiv-broken: $(CHECK_GDS)
-	status=0; EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh --swap-gate $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES) || status=$$?; \
+	status=0; $(CHECK_EQUIV_ENV) EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh --swap-gate $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES) || status=$$?; \
 	  test $$status -eq 1
 
 # Scan shift through every chain of the routed netlist, and the same on a
@@ -524,16 +530,17 @@ signoff-rtl: $(CHECK_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff-rtl
 
 # Constraints and taps: on the flow's clock tree stage, since the scan chains
-# are stitched there and shift mode needs them
-signoff-early: $(CTS_DEF) $(CHECK_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --early $(CTS_DEF) --out $(BUILD)/signoff-early
+# are stitched there and shift mode needs them, or on the ECO's layout
+signoff-early: $(CHECK_EARLY_DEF) $(CHECK_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_EARLY_DEF) --out $(BUILD)/signoff-early
 
 # The whole sign-off of the routed layout, then the project's own checks: the
 # targets that it does not measure, router DRC and the flow's slack, the feed
 # points, scan shift, equivalence, the four-state run, the spare cells, and the
 # hand-off views with their check. Every part runs, and any failure fails.
 signoff: $(CHECK_GDS) $(CHECK_DESIGN)
-	@echo "layout: $$(sha256sum $(FINAL_DEF))"
+	@echo "release 1.3.1's layout as rebuilt: $$(sha256sum $(FINAL_DEF))"
+	@echo "layout judged: $$(sha256sum $(CHECK_RESULTS)/6_final.def)"
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) clock-targets || status=1; \
@@ -544,6 +551,7 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(MAKE) equiv || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) spare-check || status=1; \
+	for target in $(CHECK_EXTRA); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-broken || status=1; \

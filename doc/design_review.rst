@@ -17,6 +17,12 @@ Rows M1 to M12 come from a reading of the plan of the spare cells and the
 revision tie cells of release 1.3 (floorplan document, section "Spare
 cells"), with only the requirements, the interface document and that plan in
 hand, before the placement script was written.
+Rows G1 to G11 come from a reading of the plan of ECO 2 (STATUS after a
+register reset, WRITE_IGNORED and revision 0x03, in the metal layers alone)
+with only the requirements, the interface document, the floorplan
+document's section "Spare cells", the RTL patch and that plan in hand, after
+the stage's trial runs and before the recorded runs. Rows G12 to G16 are the
+change's own hazards, which that reading worked through and found sound.
 The test or run named in each row passes on the design unless the row says it
 is not run yet or is open.
 
@@ -509,7 +515,7 @@ is not run yet or is open.
      - The example fix's cost was given as 20 ps at SS; an x1 gate driving 8.5 fF instead of 1 fF is 39 ps slower, and the driver that gains the branch about 19 ps, about 65 ps in all with the derates.
      - moderate
      - The plan gives about 65 ps and asks for the path's SS slack to exceed it, else the group's ``BUFx4`` drives the wire.
-     - Not run: a metal-only change on this layout is the next release's.
+     - ECO 2's stage: +33.0 ps at SS through group 157 into ``reg_rdata[2]``, with 4.5 ns of slack left (ECO document, section "Timing cost").
    * - M3
      - ``HB4xp67`` delays 35 to 61 ps at FF and 62 to 111 ps at SS, so a hold fix of a few ps with it costs 100 to 130 ps of setup.
      - moderate
@@ -544,12 +550,12 @@ is not run yet or is open.
      - A spare clock gate joined to a leaf adds about 5 to 7 fF and delays every sink of a ``BUFx4`` leaf by 4 to 6 ps at FF, more than the worst hold margin, and the nearest gate can be over 20 um away.
      - moderate
      - The plan asks for the leaf to be chosen by its FF hold margin and gives clock-gate fixes a reach of about 35 um.
-     - Not run: a metal-only change on this layout is the next release's.
+     - ECO 2's stage chose ``clknet_leaf_9_clk_reg`` by hold margin (15.1 ps at FF) among 12 leaves within 20 um; the sink delayed it by 0.5 ps at FF. No clock gate was used.
    * - M10
      - The router refuses to disconnect a pin of a dont_touch cell (ODB-0370), and the plan's procedure never lifted dont_touch.
      - minor
      - The procedure takes dont_touch off the cells and nets that it rewires and sets it again afterwards.
-     - Not run: a metal-only change on this layout is the next release's.
+     - ECO 2's stage; the spare check on its layout finds every spare cell fixed and dont_touch.
    * - M11
      - If the RTL held the revision as a constant, synthesis would fold the zero bits away and a metal change would find no gate input to move.
      - moderate
@@ -558,5 +564,85 @@ is not run yet or is open.
    * - M12
      - The plan did not say which layers a metal-only change may touch, and nothing would catch an ECO that adds or resizes a cell.
      - minor
-     - Metal-only is every routing layer and via from M1 up, since the spares' pins are on M1, and no cell added, removed, moved or resized.
-     - Not run: the next release's sign-off with its frozen placement and a comparison of the base layers.
+     - Metal-only is every routing layer and via from M1 to M7 and V1 to V6, since the spares' pins are on M1, and no cell added, removed, moved or resized.
+     - ECO 2's sign-off: ``[frozen]`` placement, base layers, M8, M9, V7 and V8, and the goals of no cell added, removed, moved or resized; ``make gds-compare`` finds 13 layers changed, all of them M1 to M7 and V1 to V6.
+   * - G1
+     - The flag's reset came only through the ``NAND2`` on what it keeps. If the tapped "write taken" and "STATUS read taken" nets were the RTL's ``serve`` terms without the reset, a write to 0x1F held through the reset's last edge would set the flag during the reset, and a STATUS read raised as the reset falls would drive ``reg_rdata[2]`` high while ``reg_ack`` is low.
+     - moderate
+     - The nets that the stage taps hold the released reset, as synthesis built the request decode; ``flow/eco2_nets.py`` draws the reset at random, so a net without it cannot take the role. The plan says so.
+     - ``make equiv`` (the ECO's netlist against the patched RTL, reset free); bench runs ``write_ignored`` (a write waiting through the reset) and ``reset_reg``.
+   * - G2
+     - The leaf was chosen by hold margin and distance alone. A leaf behind a clock gate would clock the flag only when the gate is open, so an ignored write taken while it is closed would be lost.
+     - moderate
+     - The stage follows the ``clk_reg`` tree through buffers and inverters only, so no candidate leaf lies behind a gate. The plan says so.
+     - ``make equiv``; bench run ``write_ignored`` with the core idle.
+   * - G3
+     - The interface's example put a write at edge 13 between STATUS reads taken at edges 12 and 14, which the handshake cannot do: a request is taken at most every second edge.
+     - minor
+     - The example takes the reads at edges 12 and 16 and the write at edge 14.
+     - Bench run ``write_ignored`` (a write right after the clearing read).
+   * - G4
+     - The plan said "the first two reads after a register reset"; a read taken at the third edge holds the port for the fourth, so only one of them is taken.
+     - minor
+     - The plan says "a read taken at the third or fourth edge".
+     - Bench run ``status_reg_reset`` (reads at edges 3 and 5, or 4 and 6).
+   * - G5
+     - A core reset clears BLOCKS from a count such as 2 (Gray 0011) to 0 in one step, so a STATUS read whose edge R−2 meets it can show 1 or 3. The interface said that BLOCKS never shows a mix. From release 1.4 the first read after a register reset can meet it too.
+     - minor
+     - The interface's "Requests that meet" says that such a read may show any count, and the next one shows 0.
+     - Not run: a simulation of the RTL cannot show it. The sign-off's crossing check takes the synchronisers by structure only.
+   * - G6
+     - The plan's counts did not add up: 29 pin edits for seven cells of 26 pins, 51 nets that gain or lose pins where there are 52, and a rerouting bound of 120 from 61 changed nets.
+     - minor
+     - Counted again from the stage's report: 66 pin edits, 61 changed nets, bound 122.
+     - Sign-off goal ``nets_rerouted``; the stage's report.
+   * - G7
+     - The rerouting bound took its neighbour ratio from ECO 1, which placed cells, and did not say which neighbours may move. A moved ``clk_core`` leaf wire would stay within the bound and still change the skew that the schedule records.
+     - minor
+     - The plan says so, and names the checks that would show a moved clock net.
+     - Sign-off ``clocks``; ``make clock-targets`` on the ECO's layout.
+   * - G8
+     - The plan gave the added wire as +60 um against the 40 um estimate, a net figure that mixes the new wires with the 34 synchroniser branches that the reset nets lost.
+     - minor
+     - The stage reports both: 96.9 um more on the nets that gained pins, 36.8 um less on the reset nets.
+     - The stage's report.
+   * - G9
+     - The floorplan document let a metal-only change alter V0, which lies inside the cells; the GDS comparison allows V1 to V6 only.
+     - minor
+     - The floorplan document says M1 to M7 and V1 to V6.
+     - ``make gds-compare``.
+   * - G10
+     - The floorplan check leaves spares out of its chain and scan-enable items by name, and its spare items would fail on a layout that uses a group.
+     - minor
+     - The floorplan check judges the base layout's tree stage only. On the ECO's layout the spare check lists the used group, and the scan flush counts a spare flop with a clock as a chain element.
+     - ``make spare-check`` and ``make scan-flush`` on the ECO's layout.
+   * - G11
+     - The floorplan document gives flow run 30's 147 groups, while release 1.3.1's layout has 166, and group 157 lies beyond that count.
+     - minor
+     - The run record "Spare cells" gives flow run 33's figures (166 groups, 1.82%), which the spare check reports on every layout.
+     - ``make spare-check``.
+   * - G12
+     - The synchronisers of ENGINE_BUSY and BLOCKS lose their register reset. At power-up they hold any value, and a register reset in the middle of a Gray change no longer clears them.
+     - none found
+     - None needed: the register reset lasts at least 8 ``clk_reg`` cycles with the clocks running, so both stages hold the core's levels before the first request is taken at the third edge, and outside a core reset the Gray count changes one bit at a time whatever the register side does.
+     - Four-state run (``make xcheck``); bench runs ``status_reg_reset`` (reads at the third to sixth edge, alone and with the other resets) and ``reset_all``.
+   * - G13
+     - The new sink delays its leaf and every register on it, which spends their hold margin at FF.
+     - none found
+     - The leaf with the most hold margin within reach; measured +0.5 ps at FF on a leaf with 15.1 ps.
+     - Sign-off ``slack`` in both modes at SS and FF.
+   * - G14
+     - The flop joins chain 49 between two ``clk_reg`` registers. Its QN inverts, so the chain's inversion changes, and its SI sees the previous register's output directly in shift mode.
+     - none found
+     - The stitch report of the ECO's layout gives chain 49 one element more; hold at FF is 20.8 ps at the flop's SI and 21.3 ps at the next register's.
+     - ``make scan-flush`` (chain 49, 304 elements); sign-off ``slack`` in mode shift.
+   * - G15
+     - No scan flop has a reset, so the flag's reset is a gate on D.
+     - none found
+     - The ``NAND2`` on D with the released reset, as row G1 adds.
+     - ``make equiv``; bench run ``write_ignored`` (register resets after, during and before an ignored write).
+   * - G16
+     - The router may move wires of nets that the change does not touch.
+     - none found
+     - The goal ``nets_rerouted`` bounds them (row G7).
+     - Sign-off ``frozen`` and ``goals``.
