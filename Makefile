@@ -655,7 +655,7 @@ ECO2_PICTURE := $(ECO2_DIR)/$(DESIGN)_eco2.png
 picture-eco: $(ECO2_PICTURE)
 
 $(ECO2_PICTURE): $(ECO2_DEF) $(FINAL_DEF) flow/picture.py
-	$(PYTHON) flow/picture.py $(ECO2_DEF) $@ --changed-from $(FINAL_DEF) --width 900 --colors 32
+	$(PYTHON) flow/picture.py $(ECO2_DEF) $@ --rewired-from $(FINAL_DEF) --width 900 --colors 32
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -158,6 +158,46 @@ def changed_cells(layout, top, start_def, final_def, classes):
     return added, removed, len(added_names)
 
 
+def connections(def_path):
+    """Pins of each instance with their nets, from the NETS section of a DEF"""
+    found = {}
+    pin = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(def_path) as text:
+        in_nets = False
+        net = None
+        for line in text:
+            if not in_nets:
+                in_nets = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                net = stripped.split()[1]
+            elif stripped.startswith("+") or net is None:
+                net = None if stripped.startswith("+ ROUTED") else net
+                continue
+            head = stripped.split("+", 1)[0]
+            for instance, name in pin.findall(head):
+                if instance != "PIN":
+                    found.setdefault(re.sub(r"\\(.)", r"\1", instance), set()).add((name, net))
+            if "+" in stripped or stripped.endswith(";"):
+                net = None
+    return found
+
+
+def rewired_cells(top, start_def, final_def):
+    """Cells whose pins moved to other nets between two DEFs of one placement"""
+    start = connections(start_def)
+    final = connections(final_def)
+    names = {name for name in set(start) | set(final) if start.get(name) != final.get(name)}
+    region = db.Region()
+    for instance in top.each_inst():
+        if (instance.property("instance") or "").replace("\\", "") in names:
+            region.insert(instance.bbox())
+    return region, len(names)
+
+
 def load(def_path, lef_paths):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -412,6 +452,8 @@ def main():
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--colors", type=int, default=40, help="palette size, at most 256")
+    parser.add_argument("--rewired-from", metavar="START_DEF",
+                        help="mark the cells whose pins moved to other nets since START_DEF")
     parser.add_argument("--changed-from", metavar="START_DEF",
                         help="crop to the cells that an ECO added or removed since this DEF")
     parser.add_argument("--spares", action="store_true",
@@ -447,6 +489,17 @@ def main():
         caption = "ECO"
         entries = [(ADDED_CELLS, "added"), (REMOVED_CELLS, "removed"), (CELLS, "kept")]
         scale = 20
+        greys = []
+    elif args.rewired_from is not None:
+        rewired, count = rewired_cells(top, args.rewired_from, args.def_file)
+        if rewired.is_empty():
+            sys.exit("no cell rewired since %s" % args.rewired_from)
+        margin = 8.0
+        area = rewired.bbox().to_dtype(layout.dbu).enlarged(margin, margin) & top.dbbox()
+        print("%d cells rewired, within %s" % (count, area))
+        caption = "metal ECO"
+        entries = [(ADDED_CELLS, "rewired"), (CELLS, "kept")]
+        scale = 10
         greys = []
     elif args.spares:
         spares = db.Region()
@@ -502,6 +555,10 @@ def main():
         raster.paint((110, 110, 110), raster.edge(macros))
         raster.paint(REMOVED_CELLS, raster.coverage(removed))
         raster.paint(ADDED_CELLS, raster.coverage(added))
+    if args.rewired_from is not None:
+        raster.dim(0.5)
+        raster.paint((110, 110, 110), raster.edge(macros))
+        raster.paint(ADDED_CELLS, raster.coverage(rewired))
     if args.spares:
         raster.dim(0.5)
         raster.paint((110, 110, 110), raster.edge(macros))
