@@ -36,6 +36,10 @@ specification.
    * - `ECO 1 of cerredo-cfr <eco1.rst>`_
      - the clip counts and ID revision of release 1.2 as a change on the
        routed layout of release 1.1: logic, crossing, scan and the ECO stage
+   * - `ECO 2 of cerredo-cfr <eco2.rst>`_
+     - STATUS after a register reset, WRITE_IGNORED and revision 0x03 of
+       release 1.4, made in the metal layers of release 1.3.1's layout with
+       one spare group
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the tests that cover them
 

@@ -19,6 +19,41 @@ the timing and latency tables of this note again at its end, so each
 release's figures can be taken from that run (sign-off run 9 for release
 1.2, sign-off runs 10 and 11 for releases 1.3 and 1.3.1).
 
+What changed in release 1.4
+---------------------------
+
+Release 1.4 is an engineering change on the routed layout of release 1.3.1,
+made in the metal layers alone (ECO 2, described in "ECO 2 of
+cerredo-cfr"). For the chip:
+
+* Only the masks of M1 to M7 and V1 to V6 change. ``make gds-compare`` reads
+  both GDS files layer by layer, with the date stamps set aside, and finds
+  those 13 layers changed and every other layer equal: the wells, implants,
+  Vt layers, active, gate, the local interconnect, M0, V0, V7, M8, V8 and
+  M9, and the placements of the 40 memories. No cell is added, removed,
+  moved or resized.
+* The abstract (LEF) is the same file, byte for byte. The skew schedule table
+  is the same but for the file names in its first line. Both modes'
+  constraints keep every delay and budget, and differ only in the register
+  that each port budget names as its reference (``-reference_pin``), the
+  register nearest the mean clock arrival of its clock, which the new
+  extraction picks anew. Both timing models are written again from the
+  ECO's extraction, and their figures move as the tables of ``make
+  views-check`` give (run record "ECO 2"). The netlist, the parasitics, the
+  DEF and the database carry the change.
+* STATUS shows ENGINE_BUSY and BLOCKS in every read after a register reset,
+  bit 2 of STATUS is WRITE_IGNORED, and the ID reads 0x4346_0308 (revision
+  0x03), as "Interface of cerredo-cfr" gives from release 1.4 on. Software
+  that never writes to a read-only or unused address and that does not rely
+  on the old reads after a register reset sees no other change.
+* The ``clk_reg`` scan chain (chain 49) grows from 303 to 304 elements, since
+  the spare flop that holds WRITE_IGNORED joins it. Scan patterns of release
+  1.3.1 must be generated again. The other 49 chains keep their order and
+  length.
+* Ports, pin shapes and their order, the outline, the power grid and the
+  clock trees (but the one new sink on a ``clk_reg`` leaf) are release
+  1.3.1's, as the ECO's sign-off holds them.
+
 What changed in release 1.3.1
 -----------------------------
 

@@ -12,10 +12,24 @@ macros, three clocks and two modes (functional and scan shift).
 
 ## Status
 
-**Release 1.3.1, signed off.** Release 1.3.1 is release 1.3's layout,
-flow run 33, signed off with a testbench that expects the ID revision 0x02
-that the interface gives for it ("Interface of cerredo-cfr", section
-"Revisions"). Release 1.3 is a new base layout: its RTL takes in release
+**Release 1.4** is an engineering change made in the metal layers alone on
+release 1.3.1's routed layout (ECO 2, "ECO 2 of cerredo-cfr"). STATUS shows
+ENGINE_BUSY and BLOCKS in every read after a register reset, STATUS bit 2
+(WRITE_IGNORED) flags writes to addresses that hold no writable register,
+and the ID reads revision 0x03 ("Interface of cerredo-cfr", sections
+"Ignored writes", "Status timing" and "Revisions"). Seven cells of one spare
+group, the synchronisers' own gates and revision bit 0's tie pair are
+rewired, and 61 nets are routed again; no cell is added, removed, moved or
+resized, and only M1 to M7 and V1 to V6 change. `make` rebuilds release
+1.3.1's layout (flow run 33, DEF sha256 eb5030d0454e...) and runs the ECO
+stage on it, with the RTL and testbench changes applied as patches from
+`eco/` to a copy, and `signoff/cerredo_cfr_eco2.toml` judges the result.
+The sign-off runs of the release commit and their verdicts are in the run
+record "ECO 2" and under [Releases](#releases).
+
+**Release 1.3.1, signed off**, is release 1.3's layout, flow run 33, signed
+off with a testbench that expects the ID revision 0x02 that the interface
+gives for it. Release 1.3 is a new base layout: its RTL takes in release
 1.2's change (the read-only register CLIP_COUNT, 0x07), the ID reads
 revision 0x02 from tie cells that a metal change can set to any value, and
 the layout carries 166 spare groups so that later fixes can be made in the
@@ -24,29 +38,19 @@ Release 1.3 itself stays **not signed off**: the testbench it was judged
 with, release 1.2's, compared the ID with revision 0x01 in three runs, and
 the sign-off ended SIGNOFF OPEN on that compare alone.
 
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 52d827c in
-the project's home, with an empty build folder (sign-off run 11), built flow
-run 33 again, its DEF byte for byte as release 1.3's (sha256
-eb5030d0454e...), and ended **SIGNOFF PASS**: 28 checks passed, nothing
-open, and the 15 recorded figures came out as release 1.3's record, so
-`runs/signoff.csv` did not change. Every project script passed on the
-layout, and the target ended with exit status 0. At the release commit
-9e4111a (tag `v1.3.1`), from clean clones of its own: the same command
-(sign-off run 12) built the same DEF and ended **SIGNOFF PASS** with the
-record unchanged and every own script passing; `signoff run
-signoff/cerredo_cfr.toml --release` on that build ended **SIGNOFF PASS**, 29
-passed with the record compared (17 of 17) and nothing open; and `.ci/run`
-with an empty HOME passed 16 of 16 steps in 22 minutes (run record "Release
-1.3.1").
+`make signoff SIGNOFF_ARGS=--record LAYOUT=base` judges release 1.3.1's
+layout with its own configuration (`signoff/cerredo_cfr.toml`) on this
+commit as well; release 1.3.1's runs are under [Releases](#releases).
 
 What stays open is listed under [Open](#open). Releases 1.2, 1.1 and 1.0
-stay signed off at their own commits ([Releases](#releases)).
+stay signed off at their own commits.
 
 **RTL freeze**: the RTL is frozen at commit b2399e9. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit message. Release 1.3 made one, commit 0a0bf68: release 1.2's change,
 which had been a patch on a copy, taken into the RTL of the new base layout,
-and the revision 0x02 from tie cells. Release 1.3.1 changes no RTL.
+and the revision 0x02 from tie cells. Release 1.3.1 changes no RTL, and
+release 1.4's change is a patch in `eco/` that make applies to a copy.
 
 ## Targets and results
 
@@ -98,7 +102,12 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make final` | detailed routing and fill, the clock ECO stage, the sequencer inputs' hold step, final database, DEF and GDS |
 | `make views` | hand-off views in `build/views/`: LEF, Liberty at the slow and fast corners (one session each), SDC of both modes, netlist, SPEF, GDS, DEF, database, skew schedule table |
 | `make views-check views-check-broken` | the views against the pin plan and the routed block's own timing at both corners, and a damaged copy that must fail |
-| `make signoff` | the whole sign-off of the routed layout with `signoff/cerredo_cfr.toml`, then every own check below; any failure fails |
+| `make signoff` | the whole sign-off of ECO 2's layout with `signoff/cerredo_cfr_eco2.toml`, then every own check below; any failure fails. With `LAYOUT=base` every check judges release 1.3.1's layout with `signoff/cerredo_cfr.toml` |
+| `make eco-src eco-synth` | the patched copy of the RTL, model, bench and vectors in `build/eco2/src/` (patches in `eco/`), and its synthesis |
+| `make eco` | ECO 2 on release 1.3.1's final database: its DEF hash is checked first, then `flow/eco2.tcl` rewires the spare group and routes the changed nets; report `eco2_edits.rpt` |
+| `make gds-compare gds-compare-broken` | ECO 2's GDS against release 1.3.1's, layer by layer with the date stamps set aside, and a copy with one base-layer shape moved that must fail |
+| `make spare-check-broken` | the spare check on a copy of ECO 2's layout with one used cell's input put back on its tie, which must fail |
+| `make picture-eco` | the cells that ECO 2 rewired over its layout |
 | `make route-check` | router DRC, antennas and the flow's slack against signoff/pending |
 | `make spare-check` | the spare groups and the revision tie cells of the routed layout: mix, area share, 20 um reach, ties, open outputs, fixed and dont_touch, chains |
 | `make floorplan-check floorplan-check-broken` | the placed design against the floorplan, scan and spare targets after the clock tree, and a damaged copy whose spare check must fail |
@@ -115,12 +124,14 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make ci` | the checks of continuous integration (the test command) |
 
 Each own check was seen to fail once on a bad input: `make scan-flush-broken`,
-`make equiv-broken` and `make views-check-broken` pass only when their check
-fails, and the first two run in every CI run.
+`make equiv-broken`, `make views-check-broken`, `make gds-compare-broken`,
+`make spare-check-broken` and `make floorplan-check-broken` pass only when
+their check fails, and the first two run in every CI run.
 
 Required tools beyond the RTL-to-GDS flow: the sign-off command `signoff`,
-which is the project's sign-off, configured in `signoff/cerredo_cfr.toml`
-with the locked limits in `signoff/cerredo_cfr.limits.toml`. Only its
+which is the project's sign-off, configured in `signoff/cerredo_cfr_eco2.toml`
+(release 1.4) and `signoff/cerredo_cfr.toml` (release 1.3.1's layout) with
+the locked limits in `signoff/cerredo_cfr.limits.toml`. Only its
 SIGNOFF PASS counts as signed off.
 
 ## Documents
