@@ -251,6 +251,16 @@ figures of later stages and are empty until those stages run.
      - 0
      - 43,183 (63.5%)
      - spares-1.rst, release-1.3.rst
+   * - ECO 2 runs 1 to 10, the layout of release 1.4
+     - 1605ae6 to 69c0fde
+     - metal-only ECO on flow run 33, flow's report with derates
+     - +9.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - 43,183 (63.5%), unchanged
+     - eco-2.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
@@ -264,4 +274,5 @@ layout), release-1.3.rst (sign-off run 10, the copy with release 1.2's
 revision for coverage and mutants, and the release run of flow run 33) and
 release-1.3.1.rst (sign-off run 11 and the release run of the same layout
 with the testbench of revision 0x02, and the trace of release 1.3's
-``clk_dac`` tree and hold buffers against flow run 28).
+``clk_dac`` tree and hold buffers against flow run 28). ECO 2's record,
+eco-2.rst, holds its sign-off runs as well.
