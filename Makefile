@@ -639,12 +639,12 @@ GDS_COMPARE_DIR := $(ECO2_DIR)/gds-compare
 .PHONY: gds-compare gds-compare-broken
 gds-compare: $(ECO2_GDS) $(FINAL_GDS)
 	@mkdir -p $(GDS_COMPARE_DIR)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --report $(GDS_COMPARE_DIR)/layers.txt
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --report $(GDS_COMPARE_DIR)/layers.txt
 
 gds-compare-broken: $(ECO2_GDS) $(FINAL_GDS)
 	@mkdir -p $(GDS_COMPARE_DIR)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --damage $(GDS_COMPARE_DIR)/broken.gds
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) checks/gds_layers.py $(FINAL_GDS) $(GDS_COMPARE_DIR)/broken.gds \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --damage $(GDS_COMPARE_DIR)/broken.gds
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/gds_layers.py $(FINAL_GDS) $(GDS_COMPARE_DIR)/broken.gds \
 	  > $(GDS_COMPARE_DIR)/broken.log 2>&1 || test $$? -eq 1
 	grep -E "^gds layers: [0-9]+ differ, 1 not allowed: Gate 7/0$$" $(GDS_COMPARE_DIR)/broken.log
 
