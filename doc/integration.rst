@@ -38,8 +38,12 @@ cerredo-cfr"). For the chip:
   that each port budget names as its reference (``-reference_pin``), the
   register nearest the mean clock arrival of its clock, which the new
   extraction picks anew. Both timing models are written again from the
-  ECO's extraction, and their figures move as the tables of ``make
-  views-check`` give (run record "ECO 2"). The netlist, the parasitics, the
+  ECO's extraction. Against release 1.3.1's, the setup times of the register
+  port's inputs grow by 29 ps at SS and 13 ps at FF (to 597 and 315 ps,
+  against the port's 5 ns budget), since the address and request now also
+  feed the flag, its output arcs move by under 0.5 ps, and the figures of
+  the sequencer and DAC links do not change (``make views-check``, run
+  record "ECO 2"). The netlist, the parasitics, the
   DEF and the database carry the change.
 * STATUS shows ENGINE_BUSY and BLOCKS in every read after a register reset,
   bit 2 of STATUS is WRITE_IGNORED, and the ID reads 0x4346_0308 (revision
