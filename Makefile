@@ -98,6 +98,7 @@ CHECK_RESULTS := $(ECO2_RESULTS)
 CHECK_REPORTS := $(ECO2_REPORTS)
 CHECK_GDS := $(ECO2_GDS)
 CHECK_STAGES := $(ECO2_DIR)/syn/stages
+CHECK_SYNTH := $(ECO2_NETLIST)
 CHECK_DESIGN := $(ECO2_SRC)/design.json
 CHECK_ROUTE_ARGS := --eco-logs $(ECO2_LOGS)
 CHECK_EQUIV_ENV := EQUIV_REGISTERS=$(ECO2_RESULTS)/eco2_registers.txt
@@ -110,6 +111,7 @@ CHECK_RESULTS := $(RESULTS)
 CHECK_REPORTS := $(REPORTS)
 CHECK_GDS := $(FLOW_DIR)/final.gds
 CHECK_STAGES := $(SYN_DIR)/stages
+CHECK_SYNTH := $(NETLIST)
 CHECK_DESIGN := design.json
 CHECK_ROUTE_ARGS :=
 CHECK_EQUIV_ENV :=
@@ -462,10 +464,10 @@ drc-windows:
 # Equivalence of the routed netlist with the RTL, scan held off, and the same
 # on a copy with one gate changed, which must be found
 .PHONY: equiv equiv-broken
-equiv: $(CHECK_GDS)
+equiv: $(CHECK_GDS) $(CHECK_SYNTH)
 	$(CHECK_EQUIV_ENV) EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES)
 
-equiv-broken: $(CHECK_GDS)
+equiv-broken: $(CHECK_GDS) $(CHECK_SYNTH)
 	status=0; $(CHECK_EQUIV_ENV) EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh --swap-gate $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES) || status=$$?; \
 	  test $$status -eq 1
 
@@ -538,7 +540,7 @@ signoff-early: $(CHECK_EARLY_DEF) $(CHECK_DESIGN)
 # targets that it does not measure, router DRC and the flow's slack, the feed
 # points, scan shift, equivalence, the four-state run, the spare cells, and the
 # hand-off views with their check. Every part runs, and any failure fails.
-signoff: $(CHECK_GDS) $(CHECK_DESIGN)
+signoff: $(CHECK_GDS) $(CHECK_SYNTH) $(CHECK_DESIGN)
 	@echo "release 1.3.1's layout as rebuilt: $$(sha256sum $(FINAL_DEF))"
 	@echo "layout judged: $$(sha256sum $(CHECK_RESULTS)/6_final.def)"
 	status=0; \
