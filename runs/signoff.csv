@@ -29,3 +29,18 @@ cerredo_cfr_eco1,setup_slack_ns,0.011355
 cerredo_cfr_eco1,synth_cells,92564
 cerredo_cfr_eco1,timed_endpoints,105055
 cerredo_cfr_eco1,wire_length_um,986789
+cerredo_cfr_eco2,bench_block_latency_ns,2075.6
+cerredo_cfr_eco2,bench_composite_msps,4004
+cerredo_cfr_eco2,cell_area_um2,18839.4
+cerredo_cfr_eco2,core_area_um2,67982.1
+cerredo_cfr_eco2,die_area_um2,70411.7
+cerredo_cfr_eco2,excepted_endpoints,1668
+cerredo_cfr_eco2,exceptions,14
+cerredo_cfr_eco2,hold_slack_ns,0.002328
+cerredo_cfr_eco2,max_delays_ns,6.332
+cerredo_cfr_eco2,period_ns,0.666
+cerredo_cfr_eco2,power_mw,440.452
+cerredo_cfr_eco2,setup_slack_ns,0.009969
+cerredo_cfr_eco2,synth_cells,91091
+cerredo_cfr_eco2,timed_endpoints,105059
+cerredo_cfr_eco2,wire_length_um,962480
