@@ -136,3 +136,109 @@ in place of ``delivery_data[63]`` for the register port, and
 ports. With those names set aside the files are equal. The timing models are
 written again from the new extraction, and their breakpoints move by a few
 thousandths of a ps.
+
+Sign-off of release 1.4
+-----------------------
+
+The configuration's record (commit b2ae6b0) was written by ``signoff run
+signoff/cerredo_cfr_eco2.toml --only bench,size,placement,routing,slack,power,constrained,exceptions,sdc
+--record`` on the working build of 06beb05, whose ECO DEF is the clean
+build's byte for byte (sha256 c7a389798734...). That commit is the release
+commit, tag ``v1.4``.
+
+Sign-off run 13, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+b2ae6b0 in the project's home with an empty build folder::
+
+  release 1.3.1's layout as rebuilt: eb5030d0454e6c045a37b72282b520dabdf25eb2b559fab43d7011c279f749f2  build/flow/final.def
+  layout judged: c7a389798734a75b9e795ffc2700170a9b1c4d845082c65ea2ed165eca7f627b  build/eco2/flow/results/asap7/cerredo_cfr/base/6_final.def
+  PASS  frozen       12 of 12 items passed
+          note: clock_tree: frozen.except allows 1 changes
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        8 of 8 items passed
+  SIGNOFF PASS cerredo_cfr_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record came out unchanged. The own scripts that the target runs after it
+all passed: clock and area targets, route check, feed points, scan flush (50
+of 50, chain 49 with 304 elements), equivalence (37 s), the four-state run,
+the spare check with group 157 used and revision 0x03, the GDS comparison
+(13 layers differ, all M1 to M7 and V1 to V6), the views, the views check
+and its damaged copy. The target took 100 minutes and ended with exit status 0.
+
+The release run, ``signoff run signoff/cerredo_cfr_eco2.toml --release`` in
+a clean clone of b2ae6b0 on sign-off run 13's build (69 minutes)::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS cerredo_cfr_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Coverage on the patched RTL is 99.8% of lines (884 of 886) and 99.7% of
+branches (366 of 367), the misses in the set queue as in release 1.3.1.
+Mutants: 28 of 30 (93.3%) by both benches and 18 of 20 in control logic;
+by the design's own bench alone 90.0% and 90.0%, survivors 7, 9 and 26
+(all) and 92 and 93 (control), the same as release 1.3.1's, each with its
+reason in the testbench's notes. No mutant of the draw lies in the changed
+logic. The bench's planted faults stand in for it: a flag never set, never
+cleared, not cleared by a register reset, set by COMMIT, cleared by any
+read, and each synchroniser given its register reset back; each was caught
+by at least two runs (testbench notes).
+
+CI, ``.ci/run`` in a fresh clone of 06beb05 with an empty HOME: 19 of 19
+steps in 24 minutes (the flow 5 minutes, the ECO stage 1 minute, the
+``--early`` check 5 minutes, the equivalence of the ECO's netlist with the
+patched RTL 82 s). The first CI run, at 69c0fde, failed the equivalence
+steps: nothing built the patched synthesis, whose stages the proof reads,
+and the same gap had sign-off run 13's first attempt fail ``size`` and
+``equiv``, so that run was stopped. Commit 06beb05 makes the sign-off and
+the equivalence check build it.
+
+Release 1.4 against release 1.3.1
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3.1 (sign-off run 11)
+     - release 1.4 (sign-off run 13)
+   * - setup, func, SS
+     - +10.0 ps, ``seq_valid``
+     - +10.0 ps, the same path
+   * - hold, FF, both modes
+     - +2.3 ps, a history memory's write address (estimate)
+     - +2.3 ps, the same path (estimate)
+   * - ``clk_reg`` registers and insertion delay at SS
+     - 303, 61.6 to 67.8 ps
+     - 304, 61.6 to 67.8 ps
+   * - skew, ``clk_core``, ``clk_dac``, ``clk_reg``
+     - 30.9, 13.4, 2.1 ps
+     - 30.9, 13.4, 2.1 ps
+   * - cells, hold buffers
+     - 107,372, 3,946 (1.74%)
+     - 107,372, 3,946 (1.74%)
+   * - spare cells in use
+     - 0
+     - 7 of group 157
+   * - wire length
+     - 962,420 um
+     - 962,480 um
+   * - signal nets
+     - 127,414
+     - 127,420
+   * - power at the workload, TT
+     - 440.45 mW (estimate)
+     - 440.45 mW (estimate)
+   * - IR drop, VDD and VSS
+     - 2.07%, 1.90%
+     - 2.07%, 1.90%
+   * - synthesised cells (the reference of the proofs)
+     - 91,262
+     - 91,091, the patched RTL's
+
+Not checked: the DRC deck runs on a draw of 150 of the die's 748 windows,
+as for every release; the change's 45 cells lie in windows that this draw
+may or may not hold, and the route check's router DRC (0) covers all
+windows.

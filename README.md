@@ -12,7 +12,7 @@ macros, three clocks and two modes (functional and scan shift).
 
 ## Status
 
-**Release 1.4** is an engineering change made in the metal layers alone on
+**Release 1.4, signed off**, is an engineering change made in the metal layers alone on
 release 1.3.1's routed layout (ECO 2, "ECO 2 of cerredo-cfr"). STATUS shows
 ENGINE_BUSY and BLOCKS in every read after a register reset, STATUS bit 2
 (WRITE_IGNORED) flags writes to addresses that hold no writable register,
@@ -24,8 +24,17 @@ resized, and only M1 to M7 and V1 to V6 change. `make` rebuilds release
 1.3.1's layout (flow run 33, DEF sha256 eb5030d0454e...) and runs the ECO
 stage on it, with the RTL and testbench changes applied as patches from
 `eco/` to a copy, and `signoff/cerredo_cfr_eco2.toml` judges the result.
-The sign-off runs of the release commit and their verdicts are in the run
-record "ECO 2" and under [Releases](#releases).
+
+At the release commit b2ae6b0 (tag `v1.4`), from a clean clone in the
+project's home with an empty build folder, `make signoff
+SIGNOFF_ARGS=--record` (sign-off run 13) rebuilt flow run 33 (DEF sha256
+eb5030d0454e...) and ECO 2's layout (DEF sha256 c7a389798734...), ended
+**SIGNOFF PASS** (29 passed, nothing open, the record unchanged), and every
+own script passed. `signoff run signoff/cerredo_cfr_eco2.toml --release` on
+that build ended **SIGNOFF PASS**: 30 passed with the record compared (17
+of 17). `.ci/run` in a fresh clone of 06beb05, whose flow inputs are the
+release commit's, passed 19 of 19 steps with an empty HOME in 24 minutes
+(run record "ECO 2").
 
 **Release 1.3.1, signed off**, is release 1.3's layout, flow run 33, signed
 off with a testbench that expects the ID revision 0x02 that the interface
@@ -54,38 +63,38 @@ release 1.4's change is a patch in `eco/` that make applies to a copy.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Flow run 33 is
-the layout of releases 1.3 and 1.3.1, built at commit 52d827c by sign-off
-run 11 from a clean clone (DEF sha256 eb5030d0454e..., the same as sign-off
-run 10 built for release 1.3 at 7c4cdb4). Figures marked "estimate" rest on
-the memories' typical-only timing and power views. Release 1.2's figures and
-each move against them are in the run record "Release 1.3", section
-"Release 1.3 against release 1.2", and two of those moves are traced in the
-run record "Release 1.3.1".
+Each figure names the commit and the run that produced it. Release 1.4's
+layout is ECO 2 on flow run 33, built at the release commit b2ae6b0 by
+sign-off run 13 from a clean clone (ECO DEF sha256 c7a389798734..., on flow
+run 33's eb5030d0454e...). Figures marked "estimate" rest on the memories'
+typical-only timing and power views. Every figure that the change could move
+is set beside release 1.3.1's (sign-off run 11) in the run record "ECO 2",
+section "Release 1.4 against release 1.3.1"; most are unchanged.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | 52d827c, sign-off run 11, bench `workload` |
-| pass latency, read to write-back | at most 28 cycles | 23 cycles | 52d827c, sign-off run 11, RTL assertion in every bench run |
-| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | 52d827c, sign-off run 11, bench `gap` |
-| setup and hold at SS and FF, both modes | met | setup +10.0 ps (func, SS, `seq_valid` into `seq_ready`'s register), hold +2.3 ps (FF, both modes, band 3's `stage_pass[0]` into a history memory; estimate) | 52d827c, sign-off run 11 `slack` |
-| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | 52d827c, sign-off run 11 |
-| insertion delay, clk_core and clk_dac | at most 380 ps | 289.5–320.4 ps (clk_core), 282.2–295.6 ps (clk_dac), SS, routed, with the clock pin's driver | 52d827c, `make clock-targets` in sign-off run 11 |
-| skew outside the schedule | at most 60 ps | 30.9 ps (clk_core), 13.4 ps (clk_dac), 2.1 ps (clk_reg) | 52d827c, `make clock-targets` in sign-off run 11 |
-| skew schedule | within 120 ps of mean, met within 15 ps | memory clock pins −25 ps intended, −34.0 to −19.9 ps achieved, worst 9.0 ps off; carried-peak loop 0 ps intended, worst 5.7 ps off | 52d827c, `make clock-targets` in sign-off run 11; table `skew_schedule.rst` in the views |
-| clock pin slew | at most 60 ps at TT | memory clock pins at most 57.2 ps at TT; sign-off `clocks` passes | 52d827c, `make clock-targets`, sign-off run 11 |
-| hold buffers | under 7% of cell area (release 1.3: under 3%) | 1.74% (3,946 cells, 328 um2) | 52d827c, `make area-targets` in sign-off run 11 |
-| SLVT share | at most 35% of cells | 8.73% (9,374 of 107,372) | 52d827c, `make area-targets` in sign-off run 11 |
-| outline | rectangle, 1.6:1, 62% starting utilisation with the spares; die at most 70,900 um2 (locked) | die 334.353 x 210.591 um = 70,412 um2 (1.59:1), 62.3% with scan and spares | 52d827c, sign-off run 11 `placement`, `make area-targets` |
-| spare cells | 1% to 2% of the cell area, every logic cell within 20 um of a group | 166 groups, 3,044 cells, 337 um2 = 1.82%; farthest logic cell 18.4 um from a group; 8 revision tie pairs beside the register block | 52d827c, `make spare-check` in sign-off run 11 |
-| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | 52d827c, sign-off run 11 |
-| static IR drop | at most 3% per rail | 2.07% VDD, 1.90% VSS at the workload's 440 mW (estimate) | 52d827c, sign-off run 11 `ir` |
-| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO and the sequencer hold step; sign-off `drc` passes | 52d827c, `make route-check` and sign-off run 11 |
-| size | about 80,000 placed cells, 40 macros | 91,262 synthesised; 107,372 placed (without fill and taps), of them 3,946 hold buffers and 3,044 spare cells; 40 macros | 52d827c, sign-off run 11 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, by the design's own bench alone; mutants 93.3% caught by both benches (28 of 30), 90.0% by the design's own (27 of 30), control logic 90.0% (18 of 20); survivors 7, 26, 92, 93, each with its reason in the bench's notes | 52d827c, sign-off run 11 `coverage`, `mutants` |
-| scan | full scan, chains of about 500 | 48 clk_core chains of 527–528, clk_dac 285, clk_reg 303, ordered on the clock tree; spare flops on none; all 50 shift in the routed netlist | 52d827c, `make scan-flush` in sign-off run 11 |
-| equivalence | routed netlist equal to the RTL | proved, scan held off, spares in the netlist | 52d827c, `make equiv` in sign-off run 11, sign-off `equiv` |
-| power | none; reported | 440.5 mW at the workload, TT, of it 353.1 mW in the memories (estimate) | 52d827c, sign-off run 11 `power` |
+| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | b2ae6b0, sign-off run 13, bench `workload` |
+| pass latency, read to write-back | at most 28 cycles | 23 cycles | b2ae6b0, sign-off run 13, RTL assertion in every bench run |
+| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | b2ae6b0, sign-off run 13, bench `gap` |
+| setup and hold at SS and FF, both modes | met | setup +10.0 ps (func, SS, `seq_valid` into `seq_ready`'s register), hold +2.3 ps (FF, both modes, band 3's `stage_pass[0]` into a history memory; estimate) | b2ae6b0, sign-off run 13 `slack` |
+| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | b2ae6b0, sign-off run 13 |
+| insertion delay, clk_core and clk_dac | at most 380 ps | 289.5–320.4 ps (clk_core), 282.2–295.6 ps (clk_dac), SS, routed, with the clock pin's driver | b2ae6b0, `make clock-targets` in sign-off run 13 |
+| skew outside the schedule | at most 60 ps | 30.9 ps (clk_core), 13.4 ps (clk_dac), 2.1 ps (clk_reg) | b2ae6b0, `make clock-targets` in sign-off run 13 |
+| skew schedule | within 120 ps of mean, met within 15 ps | memory clock pins −25 ps intended, −34.0 to −19.9 ps achieved, worst 9.0 ps off; carried-peak loop 0 ps intended, worst 5.7 ps off | b2ae6b0, `make clock-targets` in sign-off run 13; table `skew_schedule.rst` in the views |
+| clock pin slew | at most 60 ps at TT | memory clock pins at most 57.2 ps at TT; sign-off `clocks` passes | b2ae6b0, `make clock-targets`, sign-off run 13 |
+| hold buffers | under 7% of cell area (release 1.3: under 3%) | 1.74% (3,946 cells, 328 um2) | b2ae6b0, `make area-targets` in sign-off run 13 |
+| SLVT share | at most 35% of cells | 8.73% (9,374 of 107,372) | b2ae6b0, `make area-targets` in sign-off run 13 |
+| outline | rectangle, 1.6:1, 62% starting utilisation with the spares; die at most 70,900 um2 (locked) | die 334.353 x 210.591 um = 70,412 um2 (1.59:1), 62.3% with scan and spares | b2ae6b0, sign-off run 13 `placement`, `make area-targets` |
+| spare cells | 1% to 2% of the cell area, every logic cell within 20 um of a group | on the base layout 166 groups, 3,044 cells, 337 um2 = 1.82%, farthest logic cell 18.4 um from a group; ECO 2 used 7 cells of group 157, and every logic cell is still within 18.4 um of one of the 165 complete groups; 8 revision tie pairs, reading 0x03 | b2ae6b0, `make spare-check` in sign-off run 13 |
+| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | b2ae6b0, sign-off run 13 |
+| static IR drop | at most 3% per rail | 2.07% VDD, 1.90% VSS at the workload's 440 mW (estimate) | b2ae6b0, sign-off run 13 `ir` |
+| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO, the sequencer hold step and the ECO stage; sign-off `drc` passes | b2ae6b0, `make route-check` and sign-off run 13 |
+| size | about 80,000 placed cells, 40 macros | 91,091 synthesised (the patched RTL); 107,372 placed (without fill and taps), of them 3,946 hold buffers and 3,044 spare cells; 40 macros | b2ae6b0, sign-off run 13 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, by the design's own bench alone; mutants 93.3% caught by both benches (28 of 30), 90.0% by the design's own (27 of 30), control logic 90.0% (18 of 20); survivors 7, 26, 92, 93, each with its reason in the bench's notes | b2ae6b0, sign-off run 13 `coverage`, `mutants` |
+| scan | full scan, chains of about 500 | 48 clk_core chains of 527–528, clk_dac 285, clk_reg 304 with the spare flop of WRITE_IGNORED, ordered on the clock tree; the other spare flops on none; all 50 shift in the routed netlist | b2ae6b0, `make scan-flush` in sign-off run 13 |
+| equivalence | routed netlist equal to the RTL | the ECO's netlist proved equal to the patched RTL, scan held off, the spare flop compared as the register it holds | b2ae6b0, `make equiv` in sign-off run 13, sign-off `equiv` |
+| power | none; reported | 440.5 mW at the workload, TT, of it 353.1 mW in the memories (estimate) | b2ae6b0, sign-off run 13 `power` |
+| metal-only change | no cell added, removed, moved or resized; base layers, M8, M9 and their vias unchanged | 0, 0, 0, 0; sign-off `frozen` 0 changes but the one listed clock sink; 59 nets rerouted (goal at most 122); GDS layers that differ: M1 to M7 and V1 to V6 only | b2ae6b0, sign-off run 13 `frozen`, `goals`, `make gds-compare` |
 
 ## Building
 
@@ -147,6 +156,7 @@ the sign-off reports and the layout pictures.
 
 | release | commit of the sign-off runs | release commit (tag) | layout | record |
 |---|---|---|---|---|
+| 1.4 | b2ae6b0 | b2ae6b0 (`v1.4`) | ECO 2 on flow run 33 (sha256 c7a38979...) | run record "ECO 2" |
 | 1.3.1 | 52d827c, 9e4111a | 9e4111a (`v1.3.1`) | flow run 33 (sha256 eb5030d0...) | run record "Release 1.3.1" |
 | 1.3 (not signed off) | 7c4cdb4, 3202d38 | fc17de3 (`v1.3`) | flow run 33 (sha256 eb5030d0...) | run records "Release 1.3" and "Spare cells: flow runs 29 to 33" |
 | 1.2 | a4bca23, 4cb676e | 5ed2d6b (`v1.2`) | ECO run 20 on flow run 28 | run records "Release 1.2" and "ECO 1" |
@@ -155,6 +165,33 @@ the sign-off reports and the layout pictures.
 
 Tags do not reach every copy of the repository, so each release is named by
 its commit hash as well.
+
+Release 1.4:
+- `make signoff SIGNOFF_ARGS=--record` in a clean clone of the release
+  commit b2ae6b0 in the project's home, with an empty build folder (sign-off
+  run 13): flow run 33 built again (DEF sha256 eb5030d0454e...), ECO 2 on it
+  (DEF sha256 c7a389798734..., both printed by the target), **SIGNOFF PASS**
+  on `signoff/cerredo_cfr_eco2.toml` (29 passed; antenna, rebuilt, levels,
+  faults and record not applicable, the record unchanged, 100 minutes), every own script
+  passing, among them the GDS comparison and the spare check of the ECO.
+- `signoff run signoff/cerredo_cfr_eco2.toml --release` at b2ae6b0 on sign-off
+  run 13's build: **SIGNOFF PASS**, 30 passed, nothing open, lock and record
+  compared (17 of 17); mutants by the design's own bench alone 90.0% (27 of
+  30, survivors 7, 9 and 26) and 90.0% in control logic (survivors 92 and
+  93). 69 minutes.
+- The record of the configuration (commit b2ae6b0) was written by a run with
+  `--record` over the checks that give its figures, on the working build of
+  06beb05, whose layout is byte for byte the clean build's; sign-off run 13
+  wrote the same figures again.
+- CI: `.ci/run` in a fresh clone of 06beb05 (the release commit's flow
+  inputs; only the record differs) with an empty HOME passed 19 of 19 steps
+  in 24 minutes, among them the ECO stage, the equivalence of its netlist
+  with the patched RTL and the ECO configuration's lock, design and bench.
+- To rebuild release 1.4: `git clone` this repository, `git checkout
+  b2ae6b0` (tag `v1.4`), link `build/` to an empty folder, and run `make
+  signoff`; the target prints both DEF hashes. `make signoff LAYOUT=base` on
+  the same checkout judges release 1.3.1's layout with its own
+  configuration.
 
 Release 1.3.1:
 - `make signoff SIGNOFF_ARGS=--record` in a clean clone of 52d827c in the
@@ -282,10 +319,14 @@ Release 1.0:
   tree, or bound the builder's leaves, and compare again. How much of the
   hold growth the spares cause was not measured (run record "Release 1.3.1",
   section "Release 1.3's two moves, traced").
-- No metal-only change was tried on this layout. The spare check holds the
-  groups, their reach, ties and placement; what a change that uses them must
-  do is derived in the floorplan document, and the design review's rows M2,
-  M9, M10 and M12 name the runs that such a change needs.
+- ECO 2 made the first metal-only change on this layout. Open after it: no
+  mutant of sign-off's draw falls in the new logic, so the flag rests on the
+  bench's own model of it and on the faults planted by hand (testbench
+  notes); a STATUS read whose edge R−2 meets a core reset's clear of BLOCKS
+  can show any count (design review row G5, not simulated); the STATUS reads
+  after a register reset see BLOCKS steady, never on a change (testbench
+  notes); the design's own bench holds the twelve runs that sign-off allows,
+  so the two new runs are in the second bench only.
 - The clip count's crossing (design review row E1) was not simulated with
   delays; the bench keeps its clocks clear of the synchronisers' setup
   windows.
