@@ -8,7 +8,7 @@ back onto each band, and hands the corrected bands to the DAC side. It is one
 flat block in ASAP7 at 1.5 GHz, with 32 single-port and 8 two-port SRAM
 macros, three clocks and two modes (functional and scan shift).
 
-![routed layout of release 1.3 and 1.3.1: cells, routing and the 40 memories](runs/release-1.3/layout.png)
+![routed layout of releases 1.3 to 1.4 (the metal change of 1.4 does not show at this scale): cells, routing and the 40 memories](runs/release-1.3/layout.png)
 
 ## Status
 
