@@ -112,8 +112,9 @@ draining, S1 and S3 results and the next block full in S2, the engine idle and
 ``seq_ready`` low. As soon as S0 empties it becomes B of the waiting block.
 
 Back-pressure reaches the sequencer only through the fill. ``seq_ready`` falls
-when the fill holds no set and none can be claimed, and for a few cycles at
-every block boundary while the last word is written in every band.
+once the two skid entries are full while the fill holds no set. That happens
+when no set can be claimed, and for up to nine ``clk_core`` cycles at every
+block boundary while the last word is written in every band.
 
 Memory schedule
 ---------------
@@ -556,8 +557,8 @@ its slot, so the block starts 8 to 11 cycles after the acceptance, depending
 on where in the frame the last sample set came. The FIFO makes up the
 difference. The set control works out the missing cycles from the frame phase
 of the last pop and the FIFO shows its write pointer to ``clk_dac`` that many
-cycles later, for this block only. A block that waited for the engine is not
-held.
+cycles later, for this block only. A block that waits past its first start
+edge, for the engine or for a free set, is not held.
 
 .. list-table:: Events after the acceptance edge E (clk_core cycles)
    :header-rows: 1
@@ -646,10 +647,13 @@ and raises the request in the same ``clk_reg`` cycle. The core synchronises
 the request, captures the held copy in the first cycle in which it sees the
 request high and its own acknowledge low, and raises the acknowledge. The
 register side then drops the request and waits for the acknowledge to fall.
-COMMIT_BUSY is high from the COMMIT until the acknowledge has fallen, which
-takes about six ``clk_reg`` cycles. A COMMIT that arrives while a delivery is
-under way is acknowledged only when that delivery has ended, and a delivery
-starts only while the synchronised acknowledge is low.
+COMMIT_BUSY is high from the COMMIT until the acknowledge has fallen. A
+STATUS read taken from the seventh ``clk_reg`` edge after the edge that takes
+the COMMIT returns COMMIT_BUSY 0 (on silicon, or one edge later), when the
+core is out of reset, the delivery that follows its reset has ended and no
+other COMMIT waits. A COMMIT that arrives while a delivery is under way is
+acknowledged only when that delivery has ended, and a delivery starts only
+while the synchronised acknowledge is low.
 
 The core uses the delivered copy from the next block start on, for all three
 passes of that block. Each pass takes its threshold and the block's gain into
@@ -672,10 +676,10 @@ BLOCKS counts block starts on ``clk_core`` since the core reset and crosses to
 high from a block start until the last write of its pass 3 has landed, or while
 the engine reports itself busy. Both cross as levels through two-flop
 synchronisers, and the edges at which they change are given under "Status
-timing" in the interface specification. The synchronisers restart with the
-register side, so a STATUS read in the first cycles after ``rst_reg_n`` is
-released reads 0 in ENGINE_BUSY, BLOCKS and COMMIT_BUSY, whatever the core is
-doing.
+timing" in the interface specification. In the first STATUS reads after
+``rst_reg_n`` is released only COMMIT_BUSY reads 0, and ENGINE_BUSY and
+BLOCKS read as at any other time (see "Resets" in the interface
+specification).
 
 Resets
 ------
@@ -817,8 +821,9 @@ Clock crossings
      - ``u_reg_reset``
 
 Every synchroniser is a ``cfr_sync`` of two flops. The Gray pointers and
-codes leave registers, and each moves by one step at a time. ``dac_credit`` is
-synchronous to ``clk_dac`` and the register port to ``clk_reg``.
+codes leave registers, and each moves by one step at a time, except BLOCKS at
+a core reset. ``dac_credit`` is synchronous to ``clk_dac`` and the register
+port to ``clk_reg``.
 
 Clock gates
 -----------

@@ -545,9 +545,11 @@ credit, and each ``clk_dac`` cycle with ``dac_credit`` high returns one. The
 receiver must be reset together with ``rst_dac_n``, so that it holds no word
 when the count restarts at 16. A core reset alone keeps the count, and
 credits returned during it are counted. At the sustained rate the link
-carries 512 words every 3072 ``clk_core`` cycles, about one word every 4 ns,
-so the receiver must free places at that rate on average. In a burst the link
-can send a word in every ``clk_dac`` cycle while it holds words and credits.
+carries 512 words every 3072 ``clk_core`` cycles, about one word every 4 ns.
+To keep up with that rate, the receiver must return each credit within 60
+``clk_dac`` cycles of the edge that took its word (``dac_credit`` high at the
+60th rising edge after it at the latest). In a burst the link can send a word
+in every ``clk_dac`` cycle while it holds words and credits.
 
 End of a waveform
 -----------------

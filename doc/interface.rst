@@ -130,12 +130,16 @@ ends in ``_n``.
      - in
      - 50
      -
-     - scan chain inputs
+     - scan chain inputs; ignored while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 50
      -
      - scan chain outputs; 0 in the RTL, stitched after placement
+
+The clocks may have any phase to one another. The rules in this document hold
+for clock periods within 2 percent of the rated ones, and figures in ns are
+for the rated clocks.
 
 Samples are two's complement, 16 bits each for I and Q. A sample word of
 32 bits carries I on bits 15..0 and Q on bits 31..16.
@@ -154,10 +158,11 @@ after ``rst_core_n`` is released. There is no marker on this link.
 
 ``seq_ready`` is low while the ``clk_core`` domain is in reset, and stays low
 after the release until the settings have been loaded again from the register
-side (see Resets). It also falls when no buffer set is free to fill, which
-is the only back-pressure. At the sustained rate the block accepts one block
-every 3072 cycles. It can take up to one sample set per cycle until its fill
-buffer is full.
+side (see Resets). It also falls once the two skid entries are full while the
+fill holds no set, which is the only back-pressure. That happens while no
+buffer set is free to fill and at every block seam (see Requests that meet).
+At the sustained rate the block accepts one block every 3072 cycles. It can
+take up to one sample set per cycle until its fill buffer is full.
 
 Output stream and DAC link
 --------------------------
@@ -260,7 +265,7 @@ commits are delivered in order and none is lost.
    * - 0x06
      - STATUS
      - RO, a read clears bit 2
-     - 0x0000_0000 after all three resets
+     - 0x0000_0000 once the delivery that follows the resets has ended
      - bit 0 COMMIT_BUSY: a delivery to the core is in progress or waiting;
        bit 1 ENGINE_BUSY: a block is in the engine;
        bit 2 WRITE_IGNORED: a write was acknowledged at an address that holds
@@ -347,15 +352,18 @@ therefore always runs with one complete committed set, and samples of the
 previous block still in the pipeline keep the previous block's settings.
 
 COMMIT_BUSY is high from the edge that takes the COMMIT until the delivery has
-reached the core and the handshake has ended, about six ``clk_reg`` cycles. A
-block uses the copy that the core has received by its start edge. Every block
-that starts after COMMIT_BUSY has been read low uses the new settings, and a
-block that starts while COMMIT_BUSY is still high may use either copy. When
-ENGINE_BUSY reads 0 in a STATUS read after COMMIT_BUSY has been read low, the
-next block to start has index BLOCKS and uses the new settings. Software that
-needs a given block to take the settings either commits while the engine is
-idle and before that block's last sample set, or commits in the middle of the
-preceding block.
+reached the core and the handshake has ended. A STATUS read taken from the
+seventh ``clk_reg`` edge after the edge that takes the COMMIT returns
+COMMIT_BUSY 0, when the core is out of reset, the delivery that follows its
+reset has ended and no other COMMIT waits. On silicon the 0 may show one edge
+later (see Status timing). A block uses the copy that the core has received
+by its start edge. Every block that starts after COMMIT_BUSY has been read
+low uses the new settings, and a block that starts while COMMIT_BUSY is still
+high may use either copy. When ENGINE_BUSY reads 0 in a STATUS read after
+COMMIT_BUSY has been read low, the next block to start has index BLOCKS and
+uses the new settings. Software that needs a given block to take the settings
+either commits while the engine is idle and before that block's last sample
+set, or commits in the middle of the preceding block.
 
 Clip counts
 -----------
@@ -684,7 +692,8 @@ bench runs that check each are listed in the testbench's notes.
        start of the next
      - both are dropped, and the next word is word 0 of the block after them
    * - a sample set at the block seam while the last fill word is written
-     - ``seq_ready`` is low for a few cycles and the set waits
+     - ``seq_ready`` is low for up to nine ``clk_core`` cycles and the set
+       waits
    * - the three resets, released in any order
      - each port comes back as given under Resets; the block is live when the
        last is released

@@ -57,11 +57,15 @@ Composite. The four bands are summed and clamped to 20 bits::
 
 The lane coefficients omit the factor exp(i w_b 8n), which is (−1)^n for
 every band. The composite is therefore the DAC's composite with every other
-cycle negated. Magnitudes, runs and local maxima are unchanged, the clip
-error changes sign with the composite, and the decimator's conjugate shift
-takes the same factor out again, so the corrected bands are exactly those of
-the true composite. The reference model checks this identity on a 250 MHz
-tone.
+cycle negated. The negation leaves magnitudes, runs and local maxima
+unchanged, the clip error changes sign with the composite, and the
+decimator's conjugate shift takes the same factor out again, so the corrected
+bands are those of the true composite to within the rounding of *y*, one step
+per band. In an odd cycle the floor in *y* rounds the negated value the other
+way, so a magnitude, and with it a decision at the threshold or at a tie, can
+differ from the true composite's by that much. The reference model checks
+the composite against the true one on a 250 MHz tone, to within the rounding
+of the coefficients and of *y*.
 
 Magnitude and threshold. *T* is the threshold of the sample's pass and block
 (19 bits, unsigned) and *g* the clip gain of its block (8 bits, 7 fraction
