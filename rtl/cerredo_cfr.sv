@@ -45,8 +45,10 @@ module cerredo_cfr
   // Resets. Either side of the output FIFO resets both sides, so that the
   // pointers always agree.
   logic core_rst_n;
+  logic ready_rst_n;
   logic fifo_write_rst_n;
   logic dac_rst_n;
+  logic dac_core_rst_n;
   logic fifo_read_rst_n;
   logic reg_rst_n;
   logic fifo_async_rst_n;
@@ -59,6 +61,14 @@ module cerredo_cfr
     .sync_rst_n  (core_rst_n)
   );
 
+  // seq_ready's own synchroniser, whose output reaches only the port's gate,
+  // so that the port falls within a short path of rst_core_n
+  cfr_reset_sync u_ready_reset (
+    .clk         (clk_core),
+    .async_rst_n (rst_core_n),
+    .sync_rst_n  (ready_rst_n)
+  );
+
   cfr_reset_sync u_fifo_write_reset (
     .clk         (clk_core),
     .async_rst_n (fifo_async_rst_n),
@@ -69,6 +79,14 @@ module cerredo_cfr
     .clk         (clk_dac),
     .async_rst_n (rst_dac_n),
     .sync_rst_n  (dac_rst_n)
+  );
+
+  // The core reset on clk_dac clears the link's count of block starts, which a
+  // DAC reset must keep
+  cfr_reset_sync u_dac_core_reset (
+    .clk         (clk_dac),
+    .async_rst_n (rst_core_n),
+    .sync_rst_n  (dac_core_rst_n)
   );
 
   cfr_reset_sync u_fifo_read_reset (
@@ -88,6 +106,7 @@ module cerredo_cfr
   settings_t delivery_data;
   logic      delivery_acknowledge;
   logic      needs_settings;
+  logic      core_in_reset;
   logic      settings_ready;
   settings_t delivered;
   logic      engine_busy;
@@ -110,6 +129,7 @@ module cerredo_cfr
     .delivery_data        (delivery_data),
     .delivery_acknowledge (delivery_acknowledge),
     .core_needs_settings  (needs_settings),
+    .core_in_reset        (core_in_reset),
     .core_engine_busy     (engine_busy),
     .core_blocks_gray     (blocks_gray),
     .core_clip_first      (clip_first),
@@ -125,6 +145,7 @@ module cerredo_cfr
     .delivery_data        (delivery_data),
     .delivery_acknowledge (delivery_acknowledge),
     .needs_settings       (needs_settings),
+    .in_reset             (core_in_reset),
     .settings_ready       (settings_ready),
     .delivered            (delivered)
   );
@@ -145,6 +166,7 @@ module cerredo_cfr
   cfr_west_link u_west_link (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .ready_rst_n (ready_rst_n),
     .test_enable (scan_en),
     .open        (settings_ready),
     .seq_data    (seq_data),
@@ -187,12 +209,14 @@ module cerredo_cfr
   logic [1:0]            drain_start_delay;
   logic                  drain_done;
   logic                  drain_allowed;
+  logic                  blocks_sent_parity;
 
   cfr_set_control u_set_control (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .fifo_rst_n        (fifo_write_rst_n),
     .drain_allowed     (drain_allowed),
+    .sent_parity       (blocks_sent_parity),
     .frame_phase       (frame_phase),
     .set_state         (set_state),
     .delivered         (delivered),
@@ -389,6 +413,7 @@ module cerredo_cfr
     .clk            (clk_dac),
     .credit_rst_n   (dac_rst_n),
     .link_rst_n     (fifo_read_rst_n),
+    .block_rst_n    (dac_core_rst_n),
     .test_enable    (scan_en),
     .fifo_not_empty (fifo_not_empty),
     .fifo_data      (fifo_data),
@@ -396,7 +421,8 @@ module cerredo_cfr
     .dac_credit     (dac_credit),
     .dac_data       (dac_data),
     .dac_valid      (dac_valid),
-    .dac_block      (dac_block)
+    .dac_block      (dac_block),
+    .sent_parity    (blocks_sent_parity)
   );
 
 endmodule

@@ -5,6 +5,7 @@ module cfr_dac_link
   input  logic         clk,
   input  logic         credit_rst_n,
   input  logic         link_rst_n,
+  input  logic         block_rst_n,
   input  logic         test_enable,
   input  logic         fifo_not_empty,
   input  logic [256:0] fifo_data,
@@ -12,7 +13,8 @@ module cfr_dac_link
   input  logic         dac_credit,
   output logic [255:0] dac_data,
   output logic         dac_valid,
-  output logic         dac_block
+  output logic         dac_block,
+  output logic         sent_parity
 );
 
   logic [4:0] credits;
@@ -61,6 +63,17 @@ module cfr_dac_link
     end else begin
       dac_valid <= fifo_read;
       dac_block <= fifo_read && fifo_data[256];
+    end
+  end
+
+  // Blocks whose word 0 has left the FIFO, as a parity that only a core reset
+  // clears. A DAC reset keeps it, so that the core can tell afterwards whether
+  // the block it was draining had begun on the link.
+  always_ff @(posedge clk) begin
+    if (!block_rst_n) begin
+      sent_parity <= 1'b0;
+    end else if (fifo_read && fifo_data[256]) begin
+      sent_parity <= !sent_parity;
     end
   end
 

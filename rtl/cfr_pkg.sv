@@ -45,8 +45,9 @@ package cfr_pkg;
   localparam logic [4:0] ADDR_COMMITTED_GAIN = 5'h0C;
 
   // Revision of the ID register: 0x00 in releases 1.0 and 1.1, 0x01 in 1.2,
-  // 0x02 from release 1.3 on, given by tie cells (cfr_revision)
-  localparam logic [7:0]  REVISION = 8'h02;
+  // 0x02 in 1.3 and 1.3.1, 0x03 in 1.4, 0x04 from release 1.5 on, given by
+  // tie cells (cfr_revision)
+  localparam logic [7:0]  REVISION = 8'h04;
 
   // Peaks of one pass: at most 4096, since neighbours are never both peaks
   localparam int CLIP_COUNT_W = 13;

@@ -2,7 +2,9 @@
 // into the committed copy and delivers that to the core by a four-phase
 // request and acknowledge with the data held in a register of its own. The core
 // asks for the committed copy again after its own reset by holding a level.
-// A COMMIT that arrives during a delivery is acknowledged once the delivery ends.
+// A COMMIT that arrives during a delivery is acknowledged once the delivery ends,
+// unless the core is in reset: it is then taken at once, and its copy follows
+// in a delivery of its own after the one under way.
 module cfr_registers
   import cfr_pkg::*;
 (
@@ -22,6 +24,7 @@ module cfr_registers
   output settings_t   delivery_data,
   input  logic        delivery_acknowledge,
   input  logic        core_needs_settings,
+  input  logic        core_in_reset,
 
   // Status from the core
   input  logic        core_engine_busy,
@@ -43,6 +46,7 @@ module cfr_registers
   // Crossings from clk_core
   logic        acknowledge;
   logic        needs_settings;
+  logic        core_held;
   logic        engine_busy;
   logic [15:0] blocks_gray;
   logic [15:0] blocks;
@@ -61,9 +65,18 @@ module cfr_registers
     .sync_out (needs_settings)
   );
 
-  cfr_sync u_engine_busy_sync (
+  cfr_sync u_core_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
+    .async_in (core_in_reset),
+    .sync_out (core_held)
+  );
+
+  // The engine's level and the block count have no register reset, so that
+  // STATUS shows the core from the first request after a register reset.
+  cfr_sync u_engine_busy_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
     .async_in (core_engine_busy),
     .sync_out (engine_busy)
   );
@@ -71,7 +84,7 @@ module cfr_registers
   for (genvar i = 0; i < 16; i++) begin : blocks_sync
     cfr_sync u_sync (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (1'b1),
       .async_in (core_blocks_gray[i]),
       .sync_out (blocks_gray[i])
     );
@@ -136,14 +149,20 @@ module cfr_registers
   logic            serve;
   logic            commit;
   logic            commit_busy;
+  logic            copy_owed;
+  logic            write_ignored;
+  logic            ignored_write;
+  logic            status_read;
   logic [31:0]     read_value;
 
   assign delivery_free = delivery_state == DELIVERY_IDLE && !acknowledge;
   assign access        = reg_req && !reg_ack;
   assign commit_access = access && reg_write && reg_addr == ADDR_COMMIT;
-  assign serve         = access && (!commit_access || delivery_free);
+  assign serve         = access && (!commit_access || delivery_free || core_held);
   assign commit        = serve && commit_access;
-  assign commit_busy   = delivery_state != DELIVERY_IDLE || needs_settings;
+  assign commit_busy   = delivery_state != DELIVERY_IDLE || needs_settings || copy_owed;
+  assign ignored_write = serve && reg_write && !(reg_addr inside {[ADDR_THRESHOLD1:ADDR_COMMIT]});
+  assign status_read   = serve && !reg_write && reg_addr == ADDR_STATUS;
 
   always_comb begin
     case (reg_addr)
@@ -152,7 +171,7 @@ module cfr_registers
       ADDR_THRESHOLD2:     read_value = 32'(pending.threshold2);
       ADDR_THRESHOLD3:     read_value = 32'(pending.threshold3);
       ADDR_GAIN:           read_value = 32'(pending.gain);
-      ADDR_STATUS:         read_value = {blocks, 14'd0, engine_busy, commit_busy};
+      ADDR_STATUS:         read_value = {blocks, 13'd0, write_ignored, engine_busy, commit_busy};
       ADDR_CLIP_COUNT:     read_value = {16'(clip_third), 16'(clip_first)};
       ADDR_COMMITTED1:     read_value = 32'(committed.threshold1);
       ADDR_COMMITTED2:     read_value = 32'(committed.threshold2);
@@ -185,6 +204,18 @@ module cfr_registers
     end
   end
 
+  // Sticky flag of writes that changed nothing, cleared by the STATUS read
+  // that returns it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ignored <= 1'b0;
+    end else if (ignored_write) begin
+      write_ignored <= 1'b1;
+    end else if (status_read) begin
+      write_ignored <= 1'b0;
+    end
+  end
+
   // Delivery. The held copy has no reset, so that a register reset during a
   // delivery never changes the data that the core may be capturing.
   always_ff @(posedge clk) begin
@@ -194,7 +225,7 @@ module cfr_registers
     end else begin
       case (delivery_state)
         DELIVERY_IDLE: begin
-          if (!acknowledge && (commit || needs_settings)) begin
+          if (!acknowledge && (commit || needs_settings || copy_owed)) begin
             delivery_state   <= DELIVERY_REQUEST;
             delivery_request <= 1'b1;
           end
@@ -215,8 +246,20 @@ module cfr_registers
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && delivery_free && (commit || needs_settings)) begin
+    if (rst_n && delivery_free && (commit || needs_settings || copy_owed)) begin
       delivery_data <= commit ? pending : committed;
+    end
+  end
+
+  // A COMMIT taken while a delivery waits for a core in reset owes the core
+  // its copy, which the next delivery carries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_owed <= 1'b0;
+    end else if (commit && !delivery_free) begin
+      copy_owed <= 1'b1;
+    end else if (delivery_free) begin
+      copy_owed <= 1'b0;
     end
   end
 

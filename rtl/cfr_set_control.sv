@@ -4,6 +4,8 @@
 // B, A is released after the last read of pass 3, and B becomes a result when
 // the last write of pass 3 has landed. While a full set waits for an idle
 // engine, the last empty set is kept for B, so the fill can never take them all.
+// A DAC reset loses the draining set only if its word 0 has left the output
+// FIFO; otherwise the set drains again from word 0 once the reset is over.
 module cfr_set_control
   import cfr_pkg::*;
   import cfr_buffer_pkg::*;
@@ -12,6 +14,7 @@ module cfr_set_control
   input  logic                      rst_n,
   input  logic                      fifo_rst_n,
   output logic                      drain_allowed,
+  input  logic                      sent_parity,
   output logic [1:0]                frame_phase,
   output set_state_t [SETS-1:0]     set_state,
 
@@ -74,8 +77,21 @@ module cfr_set_control
   logic             engine_reading;
   logic [SET_W-1:0] engine_a;
   logic             drain_busy;
+  logic             drain_again;
+  logic             drain_first;
+  logic             drain_parity;
   logic             block_started;
 
+
+  // Blocks begun on the DAC link, from clk_dac
+  logic sent_parity_seen;
+
+  cfr_sync u_sent_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (sent_parity),
+    .sync_out (sent_parity_seen)
+  );
 
   // Full sets wait for the engine, and results for the drain, in block order
   logic             fill_complete;
@@ -99,7 +115,7 @@ module cfr_set_control
     .rst_n    (rst_n),
     .push     (landed),
     .push_set (landed_set),
-    .pop      (drain_start),
+    .pop      (drain_first),
     .head     (result_set),
     .waiting  (result_waiting)
   );
@@ -112,15 +128,20 @@ module cfr_set_control
   logic             two_empty;
   logic [SET_W-1:0] lowest_empty;
   logic [SET_W-1:0] highest_empty;
+  logic [SET_W-1:0] draining_set;
 
   always_comb begin
     lowest_empty  = '0;
     highest_empty = '0;
+    draining_set  = '0;
     for (int s = SETS - 1; s >= 0; s--) begin
       is_draining[s] = set_state[s] == SET_DRAINING;
       is_working[s]  = set_state[s] == SET_WORK_A || set_state[s] == SET_WORK_B;
       if (is_empty[s]) begin
         lowest_empty = SET_W'(s);
+      end
+      if (is_draining[s]) begin
+        draining_set = SET_W'(s);
       end
     end
     for (int s = 0; s < SETS; s++) begin
@@ -139,6 +160,7 @@ module cfr_set_control
   // kept for B. The fill takes the highest empty set and B the lowest.
   logic need_b;
   logic fill_claim;
+  logic word0_sent;
   logic drain_release;
 
   assign need_b            = full_waiting && !engine_reading;
@@ -147,10 +169,13 @@ module cfr_set_control
   assign block_start       = start_phase && !engine_reading && full_waiting && any_empty;
   assign start_a           = full_set;
   assign start_b           = lowest_empty;
-  assign drain_start       = drain_allowed && !drain_busy && result_waiting;
-  assign drain_start_set   = result_set;
-  assign drain_start_delay = publish_delay[result_set];
-  assign drain_release     = drain_done || !drain_allowed;
+  assign drain_again       = !drain_busy && is_draining != '0;
+  assign drain_start       = drain_allowed && !drain_busy && (result_waiting || drain_again);
+  assign drain_first       = drain_start && !drain_again;
+  assign drain_start_set   = drain_again ? draining_set : result_set;
+  assign drain_start_delay = publish_delay[drain_start_set];
+  assign word0_sent        = sent_parity_seen == drain_parity;
+  assign drain_release     = drain_done || (!drain_allowed && word0_sent);
 
   // Set states. At most one event falls on a set in a cycle.
   set_state_t [SETS-1:0] state_next;
@@ -176,7 +201,7 @@ module cfr_set_control
       if (landed && landed_set == SET_W'(s)) begin
         state_next[s] = SET_RESULT;
       end
-      if (drain_start && result_set == SET_W'(s)) begin
+      if (drain_first && result_set == SET_W'(s)) begin
         state_next[s] = SET_DRAINING;
       end
       if (is_draining[s] && drain_release) begin
@@ -250,21 +275,27 @@ module cfr_set_control
 
   // Engine and drain. The drain and its set follow the reset of the FIFO's
   // write side a cycle late, both alike, which keeps that reset's large fan-out
-  // out of these paths. A drain that starts in the first cycle of the reset is
-  // dropped with it.
+  // out of these paths. During that reset the draining set is released once the
+  // link is seen to have begun it; the parity from clk_dac has settled within
+  // three cycles of the reset, long before the drain is allowed again. A set
+  // still draining then starts again from word 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_reading <= 1'b0;
       engine_a       <= '0;
       block_settings <= SETTINGS_RESET;
       drain_busy     <= 1'b0;
+      drain_parity   <= 1'b0;
       drain_allowed  <= 1'b0;
     end else begin
       drain_allowed <= fifo_rst_n;
       if (drain_start) begin
         drain_busy <= 1'b1;
-      end else if (drain_release) begin
+      end else if (drain_done || !drain_allowed) begin
         drain_busy <= 1'b0;
+      end
+      if (drain_first) begin
+        drain_parity <= !drain_parity;
       end
       if (block_start) begin
         engine_reading <= 1'b1;
@@ -314,10 +345,13 @@ module cfr_set_control
     block_start |-> set_state[start_a] == SET_FULL);
 
   drain_takes_result: assert property (@(posedge clk) disable iff (!rst_n)
-    drain_start |-> set_state[result_set] == SET_RESULT);
+    drain_first |-> set_state[result_set] == SET_RESULT);
 
   one_set_draining: assert property (@(posedge clk) disable iff (!rst_n)
-    drain_busy ? $onehot(is_draining) : is_draining == '0);
+    drain_busy ? $onehot(is_draining) : $onehot0(is_draining));
+
+  drain_again_after_reset: assert property (@(posedge clk) disable iff (!rst_n)
+    drain_again && drain_allowed |-> $past(!drain_allowed) || $past(drain_again));
 
   last_pop_while_open: assert property (@(posedge clk) disable iff (!rst_n)
     last_pop |-> fill_mode == FILL_OPEN);

@@ -8,6 +8,7 @@ module cfr_settings_receiver
   input  settings_t delivery_data,
   output logic      delivery_acknowledge,
   output logic      needs_settings,
+  output logic      in_reset,
   output logic      settings_ready,
   output settings_t delivered
 );
@@ -24,14 +25,17 @@ module cfr_settings_receiver
 
   assign capture = request && !delivery_acknowledge;
 
-  // After a core reset the level below asks the register side for the committed copy
+  // After a core reset the level below asks the register side for the committed
+  // copy. in_reset tells the register side that no delivery can end for now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delivery_acknowledge <= 1'b0;
       needs_settings       <= 1'b1;
+      in_reset             <= 1'b1;
       settings_ready       <= 1'b0;
     end else begin
       delivery_acknowledge <= request;
+      in_reset             <= 1'b0;
       if (capture) begin
         needs_settings <= 1'b0;
         settings_ready <= 1'b1;

@@ -1,7 +1,10 @@
-// Sequencer link: two-entry skid buffer behind a registered seq_ready
+// Sequencer link: two-entry skid buffer behind a registered ready. The port is
+// that register gated by a reset synchroniser of its own, which falls at once
+// with rst_core_n, so that no sample set moves at any edge of a core reset.
 module cfr_west_link (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ready_rst_n,
   input  logic         test_enable,
   input  logic         open,
   input  logic [127:0] seq_data,
@@ -17,24 +20,26 @@ module cfr_west_link (
   logic [1:0]   entry_kept;
   logic         write_select;
   logic         read_select;
+  logic         ready;
   logic         push;
   logic         both_kept;
   logic         other_kept;
 
-  assign push       = seq_valid && seq_ready;
+  assign seq_ready  = ready && ready_rst_n;
+  assign push       = seq_valid && ready;
   assign head_valid = entry_valid[read_select];
   assign head_data  = entry_data[read_select];
 
-  // The entry at write_select is free whenever seq_ready is high, so seq_ready
-  // falls only if the other entry stays and a sample arrives. Written this way,
+  // The entry at write_select is free whenever ready is high, so ready falls
+  // only if the other entry stays and a sample arrives. Written this way,
   // seq_valid, which arrives late, passes a single gate.
   assign entry_kept[0] = entry_valid[0] && !(pop && !read_select);
   assign entry_kept[1] = entry_valid[1] && !(pop && read_select);
   assign both_kept     = entry_kept[0] && entry_kept[1];
-  assign other_kept    = seq_ready && entry_kept[!write_select];
+  assign other_kept    = ready && entry_kept[!write_select];
 
   // Entries
-  // The entry at write_select loads on every cycle with seq_ready high and
+  // The entry at write_select loads on every cycle with ready high and
   // keeps its word once seq_valid moves the pointer on. Its clock gate then
   // sees only registers, since seq_valid arrives too late for a gate whose
   // clock runs ahead of the mean latency that the port budget counts from.
@@ -44,7 +49,7 @@ module cfr_west_link (
 
     cfr_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (seq_ready && write_select == 1'(i)),
+      .enable      (ready && write_select == 1'(i)),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -62,13 +67,13 @@ module cfr_west_link (
       write_select <= 1'b0;
       read_select  <= 1'b0;
       entry_valid  <= '0;
-      seq_ready    <= 1'b0;
+      ready        <= 1'b0;
     end else begin
       write_select   <= write_select ^ push;
       read_select    <= read_select ^ pop;
       entry_valid[0] <= entry_kept[0] || (push && !write_select);
       entry_valid[1] <= entry_kept[1] || (push && write_select);
-      seq_ready      <= open && !both_kept && !(seq_valid && other_kept);
+      ready          <= open && !both_kept && !(seq_valid && other_kept);
     end
   end
 
@@ -76,7 +81,7 @@ module cfr_west_link (
     push |-> !entry_valid[write_select]);
 
   ready_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
-    seq_ready |-> !entry_valid[write_select]);
+    ready |-> !entry_valid[write_select]);
 
   skid_pops_only_data: assert property (@(posedge clk) disable iff (!rst_n)
     pop |-> head_valid);

@@ -55,13 +55,18 @@ reason = "FIFO words written on clk_core and read on clk_dac only behind the syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.delivery_request", "u_settings.delivery_acknowledge", "u_settings.needs_settings"]
-reason = "four-phase settings handshake and the core's request for the settings after its own reset, all levels"
+from = ["u_registers.delivery_request", "u_settings.delivery_acknowledge", "u_settings.needs_settings", "u_settings.in_reset"]
+reason = "four-phase settings handshake, the core's request for the settings after its own reset, and its level of being in reset, all levels"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.delivery_data"]
 reason = "settings held unchanged while the request is up and captured on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dac_link.sent_parity"]
+reason = "parity of the blocks whose word 0 has left the output FIFO, toggled once a block and cleared only by a core reset; a level, read on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
