@@ -555,7 +555,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 # flow, and the layout must keep at least the +4.8 ps of the release before.
 source [file join [file dirname [info script]] hold_buffers.tcl]
 source $::env(CFR_DERATES)
-unset_clock_uncertainty -setup -hold [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+unset_clock_uncertainty -setup -hold [memory_clock_pins]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The repairs may not touch the tree that the rounds above have trimmed

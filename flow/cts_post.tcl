@@ -8,9 +8,11 @@ read_sdc $::env(CFR_SDC)
 
 # Hold margin at the memories
 # Global routing leaves the memory inputs' long nets some 10 ps faster than
-# the repair saw them, so hold is repaired to 20 ps more at those pins. An
+# the repair saw them, so hold is repaired to 20 ps more at every memory clock
+# pin: clk of the buffer memories, rclk and wclk of the history memories. An
 # uncertainty on a pin replaces the clock's own, so both sides are given.
-set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+source [file join [file dirname [info script]] schedule_procs.tcl]
+set memory_clock_pins [memory_clock_pins]
 set_clock_uncertainty -setup 20 $memory_clock_pins
 set_clock_uncertainty -hold 28 $memory_clock_pins
 

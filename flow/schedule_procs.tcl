@@ -13,6 +13,20 @@ proc schedule_offset { group } {
   error "skew schedule: no group '$group'"
 }
 
+# Clock pins of every memory: clk of the buffer memories, rclk and wclk of
+# the history memories
+proc memory_clock_pins {} {
+  set memories {}
+  foreach cell [get_cells -hierarchical *] {
+    if { [[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+      lappend memories $cell
+    }
+  }
+  set pins [get_pins -of_objects $memories -filter "is_clock"]
+  utl::info FLW 35 "Memory clock pins: [llength $pins] of [llength $memories] memories."
+  return $pins
+}
+
 # Clock arrival at a pin at the slow corner, midway between early and late
 proc slow_latency { pin } {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
