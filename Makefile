@@ -78,51 +78,6 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN)/base
 
-# ECO 2 on the routed layout of release 1.3.1 (flow run 33)
-ECO2_DIR := $(BUILD)/eco2
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_NETLIST := $(ECO2_DIR)/syn/$(DESIGN).v
-ECO2_FLOW := $(ECO2_DIR)/flow
-ECO2_RESULTS := $(ECO2_FLOW)/results/asap7/$(DESIGN)/base
-ECO2_REPORTS := $(ECO2_FLOW)/reports/asap7/$(DESIGN)/base
-ECO2_LOGS := $(ECO2_FLOW)/logs/asap7/$(DESIGN)/base
-ECO2_DEF := $(ECO2_DIR)/final.def
-ECO2_GDS := $(ECO2_DIR)/final.gds
-
-# The layout that the sign-off and the own checks judge. Release 1.4 is ECO 2
-# on flow run 33's layout; LAYOUT=base judges the flow's own layout with
-# release 1.3.1's configuration.
-LAYOUT ?= eco2
-ifeq ($(LAYOUT),eco2)
-CHECK_RESULTS := $(ECO2_RESULTS)
-CHECK_REPORTS := $(ECO2_REPORTS)
-CHECK_GDS := $(ECO2_GDS)
-CHECK_STAGES := $(ECO2_DIR)/syn/stages
-CHECK_SYNTH := $(ECO2_NETLIST)
-CHECK_DESIGN := $(ECO2_SRC)/design.json
-CHECK_ROUTE_ARGS := --eco-logs $(ECO2_LOGS)
-CHECK_EQUIV_ENV := EQUIV_REGISTERS=$(ECO2_RESULTS)/eco2_registers.txt
-CHECK_EARLY_DEF := $(ECO2_DEF)
-CHECK_EXTRA := gds-compare
-CHECK_SPARE_ENV := CHECK_USED_GROUPS=157 CHECK_REVISION=0x03
-SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
-else ifeq ($(LAYOUT),base)
-CHECK_RESULTS := $(RESULTS)
-CHECK_REPORTS := $(REPORTS)
-CHECK_GDS := $(FLOW_DIR)/final.gds
-CHECK_STAGES := $(SYN_DIR)/stages
-CHECK_SYNTH := $(NETLIST)
-CHECK_DESIGN := design.json
-CHECK_ROUTE_ARGS :=
-CHECK_EQUIV_ENV :=
-CHECK_EARLY_DEF = $(CTS_DEF)
-CHECK_EXTRA :=
-CHECK_SPARE_ENV :=
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-else
-$(error LAYOUT is eco2 or base)
-endif
-CHECK_SRC = $(patsubst ./%,%,$(dir $(CHECK_DESIGN)))
 FLOORPLAN_HOOKS := flow/config.mk flow/dont_use.tcl flow/macro_place.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 
@@ -322,7 +277,7 @@ $(CLOCK_PICTURE): $(ROUTED_DEF) flow/picture.py
 SPARE_DIR := $(BUILD)/spare-check
 SPARE_CHECK = $(PNR) checks/spare_check.tcl
 
-.PHONY: floorplan-check floorplan-check-broken spare-check spare-check-broken
+.PHONY: floorplan-check floorplan-check-broken spare-check
 floorplan-check: $(CTS_DEF)
 	status=0; \
 	CHECK_DEF=$(CTS_DEF) CHECK_CONFIG=flow/config.mk \
@@ -340,35 +295,24 @@ floorplan-check-broken: $(CTS_DEF)
 	CHECK_ODB=$(SPARE_DIR)/broken.odb $(SPARE_CHECK) > $(SPARE_DIR)/broken.log 2>&1 || true
 	grep -E "^FAIL  ties: .*spare_2_3/A on " $(SPARE_DIR)/broken.log
 	grep -E "^FAIL  fixed and dont_touch: .*spare_1_3 PLACED not dont_touch" $(SPARE_DIR)/broken.log
-	grep -E '^FAIL  revision ties: .*reading 0x0a \(0x02\).*rev_bit\\\[3\\\]\.u_tie_high output not open' $(SPARE_DIR)/broken.log
+	grep -E '^FAIL  revision ties: .*reading 0x0c \(0x04\).*rev_bit\\\[3\\\]\.u_tie_high output not open' $(SPARE_DIR)/broken.log
 	grep -E "^spare check: [0-9]+ failed$$" $(SPARE_DIR)/broken.log
 
 # Spare groups and revision ties of the routed layout
-spare-check: $(CHECK_GDS)
-	CHECK_ODB=$(CHECK_RESULTS)/6_final.odb $(CHECK_SPARE_ENV) $(SPARE_CHECK)
-
-# The spare check on a copy of ECO 2's layout with one input of a used spare
-# cell put back on its group's tie net, which must fail
-spare-check-broken: $(ECO2_GDS)
-	@mkdir -p $(SPARE_DIR)
-	cp $(ECO2_RESULTS)/6_final.odb $(SPARE_DIR)/eco2_broken.odb
-	DAMAGE_ODB=$(SPARE_DIR)/eco2_broken.odb DAMAGE_USED_PIN=spare_157_3/B $(PNR) checks/spare_damage.tcl
-	CHECK_ODB=$(SPARE_DIR)/eco2_broken.odb CHECK_USED_GROUPS=157 CHECK_REVISION=0x03 $(SPARE_CHECK) \
-	  > $(SPARE_DIR)/eco2_broken.log 2>&1 || true
-	grep -E "^FAIL  used groups: .*spare_157_3/B still on spare_157_low" $(SPARE_DIR)/eco2_broken.log
-	grep -E "^spare check: 1 failed$$" $(SPARE_DIR)/eco2_broken.log
+spare-check: $(FINAL_GDS)
+	CHECK_ODB=$(RESULTS)/6_final.odb $(SPARE_CHECK)
 
 # Targets that sign-off does not measure, on the routed layout
 .PHONY: clock-targets area-targets
-clock-targets: $(CHECK_GDS) $(SKEW_SCHEDULE) checks/clock_targets.tcl
+clock-targets: $(FINAL_GDS) $(SKEW_SCHEDULE) checks/clock_targets.tcl
 	@mkdir -p $(BUILD)/targets
-	CHECK_DEF=$(CHECK_RESULTS)/6_final.def CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef \
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(RESULTS)/6_final.spef \
 	  CHECK_SCHEDULE_TABLE=$(BUILD)/targets/skew_schedule.rst \
 	  openroad -no_splash -exit -threads 4 checks/clock_targets.tcl 2>&1 | tee $(BUILD)/targets/clock_targets.log
 
-area-targets: $(CHECK_GDS) checks/area_targets.tcl
+area-targets: $(FINAL_GDS) checks/area_targets.tcl
 	@mkdir -p $(BUILD)/targets
-	CHECK_DEF=$(CHECK_RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  openroad -no_splash -exit -threads 4 checks/area_targets.tcl 2>&1 | tee $(BUILD)/targets/area_targets.log
 
 # Hold buffers by where their chains end, with cells, wire length and
@@ -395,7 +339,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib _func.sdc _shift.sdc .v .spef .gds .def .odb) \
   $(VIEWS_DIR)/skew_schedule.rst
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_SCRATCH) \
-  VIEWS_ODB=$(CHECK_RESULTS)/6_final.odb VIEWS_SPEF=$(CHECK_RESULTS)/6_final.spef
+  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef
 corner_libs = $$($(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 .PHONY: views views-check views-check-broken
@@ -405,7 +349,7 @@ views: $(VIEWS)
 # model. The skew schedule table is written whether or not the clock targets are
 # met, because a miss is for clock-targets to report. A run that stopped early
 # leaves no verdict line and fails here.
-$(VIEWS) &: $(CHECK_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC) $(SKEW_SCHEDULE) checks/clock_targets.tcl
+$(VIEWS) &: $(FINAL_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC) $(SKEW_SCHEDULE) checks/clock_targets.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_SCRATCH)
 	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=func VIEWS="liberty lef sdc" VIEWS_SDC=$(FUNC_SDC) \
 	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
@@ -413,13 +357,13 @@ $(VIEWS) &: $(CHECK_GDS) flow/write_views.tcl $(SDC_FILES) $(SHIFT_SDC) $(SKEW_S
 	  VIEWS_LIBS="$(call corner_libs,FAST)" $(PNR) flow/write_views.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS=sdc VIEWS_SDC=$(SHIFT_SDC) \
 	  VIEWS_LIBS="$(call corner_libs,SLOW)" $(PNR) flow/write_views.tcl
-	cp $(CHECK_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(CHECK_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(CHECK_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(CHECK_RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN).def
-	cp $(CHECK_RESULTS)/6_final.odb $(VIEWS_DIR)/$(DESIGN).odb
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN).def
+	cp $(RESULTS)/6_final.odb $(VIEWS_DIR)/$(DESIGN).odb
 	rm -f $(VIEWS_DIR)/skew_schedule.rst
-	status=0; CHECK_DEF=$(CHECK_RESULTS)/6_final.def CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef \
+	status=0; CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(RESULTS)/6_final.spef \
 	  CHECK_SCHEDULE_TABLE=$(VIEWS_DIR)/skew_schedule.rst \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) checks/clock_targets.tcl \
 	  > $(VIEWS_SCRATCH)/clock_targets.log 2>&1 || status=$$?; \
@@ -449,8 +393,8 @@ views-check-broken:
 
 # Router DRC, antennas, the flow's slack and design rules, against the pending list
 .PHONY: route-check
-route-check: $(CHECK_GDS)
-	$(PYTHON) checks/judge_route.py $(CHECK_ROUTE_ARGS)
+route-check: $(FINAL_GDS)
+	$(PYTHON) checks/judge_route.py
 
 # The windows that sign-off's drc covered in several draws (one run of
 # `signoff run ... --only drc --seed N --out build/signoff-drc-N` a draw),
@@ -464,22 +408,22 @@ drc-windows:
 # Equivalence of the routed netlist with the RTL, scan held off, and the same
 # on a copy with one gate changed, which must be found
 .PHONY: equiv equiv-broken
-equiv: $(CHECK_GDS) $(CHECK_SYNTH)
-	$(CHECK_EQUIV_ENV) EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES)
+equiv: $(FINAL_GDS) $(NETLIST)
+	tools/equiv.sh $(RESULTS)/6_final.v $(SYN_DIR)/stages
 
-equiv-broken: $(CHECK_GDS) $(CHECK_SYNTH)
-	status=0; $(CHECK_EQUIV_ENV) EQUIV_DESIGN=$(CHECK_DESIGN) tools/equiv.sh --swap-gate $(CHECK_RESULTS)/6_final.v $(CHECK_STAGES) || status=$$?; \
+equiv-broken: $(FINAL_GDS) $(NETLIST)
+	status=0; tools/equiv.sh --swap-gate $(RESULTS)/6_final.v $(SYN_DIR)/stages || status=$$?; \
 	  test $$status -eq 1
 
 # Scan shift through every chain of the routed netlist, and the same on a
 # copy with one element of chain 17 skipped, which must fail
 .PHONY: scan-flush scan-flush-broken
-scan-flush: $(CHECK_GDS)
-	$(PYTHON) checks/scan_flush.py $(CHECK_RESULTS)/6_final.v --report $(CHECK_REPORTS)/scan_chains.txt
+scan-flush: $(FINAL_GDS)
+	$(PYTHON) checks/scan_flush.py $(RESULTS)/6_final.v --report $(REPORTS)/scan_chains.txt
 
-scan-flush-broken: $(CHECK_GDS)
+scan-flush-broken: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/scan
-	$(PYTHON) checks/scan_flush.py $(CHECK_RESULTS)/6_final.v --report $(CHECK_REPORTS)/scan_chains.txt --break 17 \
+	$(PYTHON) checks/scan_flush.py $(RESULTS)/6_final.v --report $(REPORTS)/scan_chains.txt --break 17 \
 	  > $(BUILD)/scan/broken.log 2>&1 || true
 	grep -E "^chain +17 FAIL" $(BUILD)/scan/broken.log
 	grep "SCAN FLUSH FAIL: 49 of 50 chains pass" $(BUILD)/scan/broken.log
@@ -507,42 +451,60 @@ unit-engine:
 unit-top:
 	$(PYTHON) tests/unit/top/run.py sim
 
-$(SIM_FILES): $(CHECK_DESIGN) FORCE
+$(SIM_FILES): design.json FORCE
 	@mkdir -p $(@D)
-	@for f in $(SIM_MODELS) $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))'); \
+	@for f in $(SIM_MODELS) $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
 	  do echo "$(CURDIR)/$$f"; done > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # No control output is unknown once the resets are out, in four-state simulation
 xcheck: $(SIM_FILES)
-	@echo "$(CURDIR)/$(CHECK_SRC)tb/xcheck_tb.sv" | cat $(SIM_FILES) - > $(BUILD)/sim/xcheck.f
+	@echo "$(CURDIR)/tb/xcheck_tb.sv" | cat $(SIM_FILES) - > $(BUILD)/sim/xcheck.f
 	tools/simulate.sh $(BUILD)/sim/xcheck.f cerredo_cfr_xcheck_tb 1
 
 test: model-test cases-check unit-engine unit-top xcheck signoff-rtl
 
+# The release's testbench: the locked testbench with the release's patch, in
+# a copy. It is replaced only when its content changes.
+BENCH_DIR := $(BUILD)/bench
+BENCH_PATCH := tb/cerredo_cfr_tb.patch
+BENCH_TB := $(BENCH_DIR)/cerredo_cfr_tb.sv
+
+.PHONY: bench-src
+bench-src: $(BENCH_TB)
+
+$(BENCH_TB): tb/cerredo_cfr_tb.sv $(BENCH_PATCH) FORCE
+	@rm -rf $(BENCH_DIR)/new
+	@mkdir -p $(BENCH_DIR)/new/tb
+	@cp tb/cerredo_cfr_tb.sv $(BENCH_DIR)/new/tb/
+	patch -p1 -s -d $(BENCH_DIR)/new < $(BENCH_PATCH)
+	@if cmp -s $(BENCH_DIR)/new/tb/cerredo_cfr_tb.sv $@; then rm -rf $(BENCH_DIR)/new; \
+	  else mv $(BENCH_DIR)/new/tb/cerredo_cfr_tb.sv $@; rm -rf $(BENCH_DIR)/new; echo "$(@F): patched anew"; fi
+
 # ---------------------------------------------------------------------------
 # Sign-off
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # --record renews runs/signoff.csv from the whole run
 SIGNOFF_ARGS ?=
 
 # RTL checks: the lock, design.json and every bench run
 .PHONY: signoff-rtl signoff-early signoff
-signoff-rtl: $(CHECK_DESIGN)
+signoff-rtl: design.json $(BENCH_TB)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff-rtl
 
 # Constraints and taps: on the flow's clock tree stage, since the scan chains
-# are stitched there and shift mode needs them, or on the ECO's layout
-signoff-early: $(CHECK_EARLY_DEF) $(CHECK_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_EARLY_DEF) --out $(BUILD)/signoff-early
+# are stitched there and shift mode needs them
+signoff-early: $(CTS_DEF) design.json $(BENCH_TB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CTS_DEF) --out $(BUILD)/signoff-early
 
 # The whole sign-off of the routed layout, then the project's own checks: the
 # targets that it does not measure, router DRC and the flow's slack, the feed
 # points, scan shift, equivalence, the four-state run, the spare cells, and the
 # hand-off views with their check. Every part runs, and any failure fails.
-signoff: $(CHECK_GDS) $(CHECK_SYNTH) $(CHECK_DESIGN)
-	@echo "release 1.3.1's layout as rebuilt: $$(sha256sum $(FINAL_DEF))"
-	@echo "layout judged: $$(sha256sum $(CHECK_RESULTS)/6_final.def)"
+signoff: $(FINAL_GDS) $(NETLIST) $(BENCH_TB)
+	@echo "layout judged: $$(sha256sum $(FINAL_DEF))"
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) clock-targets || status=1; \
@@ -553,111 +515,10 @@ signoff: $(CHECK_GDS) $(CHECK_SYNTH) $(CHECK_DESIGN)
 	$(MAKE) equiv || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) spare-check || status=1; \
-	for target in $(CHECK_EXTRA); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-broken || status=1; \
 	exit $$status
-
-# ---------------------------------------------------------------------------
-# ECO 2 on release 1.3.1's layout: the patched copy of the RTL, model, bench
-# and vectors. Release 1.3.1's own files stay as they are.
-
-ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO2_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tb/bench.json \
-  $(wildcard tb/models/*) $(wildcard tb/scan/*) doc/coefficients.rst
-
-.PHONY: eco-src
-eco-src: $(ECO2_SRC)/design.json
-
-$(STAMP_DIR)/eco2_src.sha: $(ECO2_SOURCES) $(ECO2_PATCHES) eco/design_json.py FORCE
-	$(update_stamp)
-
-# The patched model writes the patched bench's vectors into the copy
-$(ECO2_SRC)/design.json: $(STAMP_DIR)/eco2_src.sha
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)/doc
-	cp -r rtl model tb tests $(ECO2_SRC)/
-	cp doc/coefficients.rst $(ECO2_SRC)/doc/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch; done
-	cd $(ECO2_SRC) && $(PYTHON) model/make_cases.py > make_cases.log
-	cd $(ECO2_SRC) && sha256sum rtl/*.sv > rtl.sha
-	$(PYTHON) eco/design_json.py $(ECO2_SRC) > $@.new
-	mv $@.new $@
-
-# The patched RTL's hashes, so that a change of the bench or model alone
-# does not synthesise it again
-$(ECO2_SRC)/rtl.sha: $(ECO2_SRC)/design.json
-
-# Synthesis of the patched RTL with the release's script and constraints, the
-# reference of the ECO's equivalence
-ECO2_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
-
-.PHONY: eco-synth
-eco-synth: $(ECO2_NETLIST)
-
-$(STAMP_DIR)/eco2_synth.sha: $(ECO2_SRC)/design.json $(ECO2_SRC)/rtl.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
-	$(update_stamp)
-
-$(ECO2_NETLIST): $(STAMP_DIR)/eco2_synth.sha
-	@mkdir -p $(@D)
-	$(SYNTH) $(@D) $(FUNC_SDC) $(ECO2_RTL_FILES) 2>&1 | tee $(@D)/synth.log
-
-# The ECO stage on a copy of release 1.3.1's final database, in a flow folder
-# of its own, then the flow's final report and GDS merge there. It starts only
-# from the layout that release 1.3.1 signed off.
-ECO2_BASE_DEF_SHA := eb5030d0454e6c045a37b72282b520dabdf25eb2b559fab43d7011c279f749f2
-ECO2_HOOKS := flow/config.mk flow/eco2.tcl flow/eco2_nets.py $(DERATES_SDC)
-ECO2_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO2_FLOW)
-
-.PHONY: eco
-eco: $(ECO2_DEF) $(ECO2_GDS)
-
-$(STAMP_DIR)/eco2.sha: $(FINAL_GDS) $(FINAL_DEF) $(ECO2_HOOKS) tools/flow.mk FORCE
-	$(update_stamp)
-
-$(ECO2_GDS): $(STAMP_DIR)/eco2.sha
-	@echo "$(ECO2_BASE_DEF_SHA)  $(FINAL_DEF)" | sha256sum -c --quiet || \
-	  { echo "ECO 2: $(FINAL_DEF) is not release 1.3.1's layout"; exit 1; }
-	rm -rf $(ECO2_FLOW)
-	mkdir -p $(ECO2_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO2_RESULTS)/eco2_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco2_0_start.sdc
-	cp $(RESULTS)/6_final.spef $(ECO2_RESULTS)/eco2_0_start.spef
-	$(PYTHON) flow/eco2_nets.py $(RESULTS)/6_final.v $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO2_FLOW)/eco2_nets.tcl
-	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 CFR_ECO_NETS=$(CURDIR)/$(ECO2_FLOW)/eco2_nets.tcl \
-	  CFR_SCAN_REPORT=$(CURDIR)/$(REPORTS)/scan_chains.txt
-	$(ECO2_ORFS) do-6_report do-gds
-	cp $(ECO2_RESULTS)/6_final.def $(ECO2_DEF)
-	cp $(ECO2_RESULTS)/6_final.gds $@
-
-$(ECO2_DEF): $(ECO2_GDS)
-
-# The GDS of ECO 2 against release 1.3.1's, layer by layer with the date
-# stamps set aside: only metal and via layers from M1 to M7 may differ. The
-# same on a copy with one shape of a base layer moved, which must fail.
-GDS_COMPARE_DIR := $(ECO2_DIR)/gds-compare
-
-.PHONY: gds-compare gds-compare-broken
-gds-compare: $(ECO2_GDS) $(FINAL_GDS)
-	@mkdir -p $(GDS_COMPARE_DIR)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --report $(GDS_COMPARE_DIR)/layers.txt
-
-gds-compare-broken: $(ECO2_GDS) $(FINAL_GDS)
-	@mkdir -p $(GDS_COMPARE_DIR)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/gds_layers.py $(FINAL_GDS) $(ECO2_GDS) --damage $(GDS_COMPARE_DIR)/broken.gds
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/gds_layers.py $(FINAL_GDS) $(GDS_COMPARE_DIR)/broken.gds \
-	  > $(GDS_COMPARE_DIR)/broken.log 2>&1 || test $$? -eq 1
-	grep -E "^gds layers: [0-9]+ differ, 1 not allowed: Gate 7/0$$" $(GDS_COMPARE_DIR)/broken.log
-
-# The region that ECO 2 changed: cells whose pins moved to other nets
-ECO2_PICTURE := $(ECO2_DIR)/$(DESIGN)_eco2.png
-
-.PHONY: picture-eco
-picture-eco: $(ECO2_PICTURE)
-
-$(ECO2_PICTURE): $(ECO2_DEF) $(FINAL_DEF) flow/picture.py
-	$(PYTHON) flow/picture.py $(ECO2_DEF) $@ --rewired-from $(FINAL_DEF) --width 900 --colors 32
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -74,7 +74,7 @@
   "bench": {
     "top": "cerredo_cfr_tb",
     "files": [
-      "tb/cerredo_cfr_tb.sv"
+      "build/bench/cerredo_cfr_tb.sv"
     ],
     "inc": [],
     "data": [

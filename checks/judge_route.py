@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Routed layout of the flow against router DRC, antennas, slack and design rules.
 
-A miss passes only where signoff/pending lists it: slack under the sign-off
+A miss passes only where the pending list (tb/pending) names it: slack under the sign-off
 command's slack keys, design rules under its electrical keys, router DRC
 and antennas under the keys router-drc and router-antenna.
 """
@@ -51,7 +51,7 @@ def listed(keys, prefix):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", type=Path, default=LOGS)
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     parser.add_argument("--eco-logs", type=Path, help="logs of an ECO stage on the routed layout")
     args = parser.parse_args()
     checks = CHECKS + (ECO_CHECKS if args.eco_logs else [])
@@ -75,7 +75,7 @@ def main():
         if ok:
             print(f"pass  {text}")
         elif excused:
-            print(f"pass  {text} (listed in signoff/pending)")
+            print(f"pass  {text} (listed in {args.pending})")
         else:
             print(f"FAIL  {text}")
             failures += 1

@@ -26,7 +26,7 @@ proc finish {} {
 }
 
 # Revision and groups that a metal change used
-set revision_value 0x02
+set revision_value 0x04
 if { [info exists ::env(CHECK_REVISION)] } {
   set revision_value [string trim $::env(CHECK_REVISION)]
 }

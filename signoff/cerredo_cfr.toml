@@ -12,7 +12,7 @@ gds = "build/flow/final.gds"
 # twelve have no room, the clip count runs among them.
 [[extra_bench]]
 top = "cerredo_cfr_tb"
-files = ["tb/cerredo_cfr_tb.sv", "tb/cerredo_cfr_checks.sv"]
+files = ["build/bench/cerredo_cfr_tb.sv", "tb/cerredo_cfr_checks.sv"]
 plusargs = [
   "+test=workload",
   "+test=stalls +seed=1",
@@ -35,4 +35,12 @@ plusargs = [
   "+test=clip_edges",
   "+test=clip_reset_core",
   "+test=clip_reset_reg",
+  "+test=write_ignored",
+  "+test=status_reg_reset",
+  "+test=ready_core_reset",
+  "+test=commit_core_reset",
+  "+test=commit_core_twice",
+  "+test=commit_core_held",
+  "+test=dac_reset_seam",
+  "+test=dac_reset_drain",
 ]

@@ -19,10 +19,6 @@ module cerredo_cfr_tb;
   localparam int BUSY_CYCLES = 3092;
   localparam real EDGE_CLEARANCE_NS = 0.1;
 
-  // Words of a block still to come when the next block's drain can begin: eight FIFO places and
-  // the output register
-  localparam int DAC_WORDS_IN_FLIGHT = 9;
-
   // Provisional upper bound until the fixed block latency is settled
   localparam real BLOCK_LATENCY_MAX_NS = 2200.0;
 
@@ -320,12 +316,11 @@ module cerredo_cfr_tb;
     logic [256:0] expected;
     last_progress_ns = $realtime;
 
-    // After a DAC reset the next word must open the next block not yet begun, or the one after it if
-    // the interrupted block had so few words left that the next one's drain may have begun
+    // After a DAC reset the next word must open the next block none of whose words was sent
     if (resync_pending) begin
       resync_pending = 1'b0;
       first = (expected_next + BLOCK_WORDS - 1) / BLOCK_WORDS;
-      last = (expected_next + DAC_WORDS_IN_FLIGHT) / BLOCK_WORDS + 1;
+      last = first;
       if (resync_block >= 0) begin
         first = resync_block;
         last = resync_block;
@@ -438,9 +433,10 @@ module cerredo_cfr_tb;
 
   always @(posedge clk_reg) reg_edge_ns = $realtime;
 
-  // Outputs leave registers, so the first edge of a reset may still show the old value.
+  // No sample set may move while the core is in reset, at the reset's first edge included. dac_valid
+  // and reg_ack may still show the old value of their register at the first edge of a reset.
   always @(posedge clk_core) begin
-    if (!rst_core_n && !core_reset_seen && seq_ready !== 1'b0) fail("seq_ready is not low during the core reset");
+    if (!rst_core_n && seq_ready !== 1'b0) fail("seq_ready is not low during the core reset");
     if (seq_wait_seen && rst_core_n && core_reset_seen && (seq_valid !== 1'b1 || seq_data !== seq_data_seen))
       fail("sequencer dropped or changed a sample set before it was accepted");
     core_reset_seen <= rst_core_n;
@@ -1684,8 +1680,8 @@ module cerredo_cfr_tb;
     start_stream(0);
     wait_drained(6000.0);
 
-    // A COMMIT while the core is in reset waits for the delivery that the core asks for, then
-    // delivers its own copy, which the first block after the reset uses.
+    // A COMMIT while the core is in reset is acknowledged while the core is still held in reset, and
+    // the first block after the reset uses its copy.
     @(negedge clk_core);
     rst_core_n = 1'b0;
     seq_enable = 1'b0;
@@ -1700,8 +1696,8 @@ module cerredo_cfr_tb;
     fork
       reg_put(ADDR_COMMIT, $urandom);
       begin
-        repeat (3) @(posedge clk_reg);
-        if (!host_busy) fail("COMMIT during the core reset was acknowledged before the core left reset");
+        repeat (16) @(posedge clk_reg);
+        if (host_busy) fail("COMMIT during the core reset not acknowledged within 16 clk_reg cycles");
         @(negedge clk_core);
         open_stream(0);
         rst_core_n = 1'b1;
@@ -1723,6 +1719,7 @@ module cerredo_cfr_tb;
 
     // Results pile up behind withheld credits. Credits then come back once every four clk_dac
     // cycles, so the FIFO stays full and block 1's drain begins while block 0's last words wait.
+    // The reset loses the rest of block 0 only, and block 1 follows from its word 0.
     credit_hold = 1'b1;
     start_stream(0);
     wait_blocks_started(3);
@@ -1736,7 +1733,7 @@ module cerredo_cfr_tb;
     rst_dac_n = 1'b0;
     credit_flood = 1'b1;
     resync_pending = 1'b1;
-    resync_block = 2;
+    resync_block = 1;
     repeat (RESET_CYCLES - 1) @(posedge clk_dac);
     @(negedge clk_dac);
     credit_flood = 1'b0;
