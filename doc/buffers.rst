@@ -89,6 +89,7 @@ cycle.
    * - draining to empty
      - drain done
      - the request of the last drain read, or a reset of the FIFO's write side
+       once the block's word 0 has left the FIFO (see Resets)
 
 Full sets and results are kept in block order by two small queues
 (``u_full_order`` and ``u_result_order``), so blocks start and drain in the
@@ -507,9 +508,15 @@ Fill
 ----
 
 The west link ends in a two-entry skid buffer (``cfr_west_link``), so that
-``seq_ready`` leaves a register and ``seq_valid`` passes a single gate before
-it. ``seq_ready`` is high when the settings have arrived and the buffer will
-have a free entry in the next cycle.
+``seq_ready`` comes from a register (``ready``) and ``seq_valid`` passes a
+single gate before it. The register is high when the settings have arrived
+and the buffer will have a free entry in the next cycle. ``seq_ready`` is
+that register ANDed with the output of a reset synchroniser of its own
+(``u_ready_reset``), which falls asynchronously with ``rst_core_n`` and
+reaches only that gate, so the port falls with the reset without waiting for
+a clock edge. The synchroniser is a separate one so that the path from
+``rst_core_n`` to the port stays short and does not pass through the large
+tree of the core's reset.
 
 The fill (``cfr_fill``) takes one sample set per cycle from the skid buffer
 while it holds a set, and counts the positions of the block. Bands 0 and 1
@@ -652,8 +659,9 @@ STATUS read taken from the seventh ``clk_reg`` edge after the edge that takes
 the COMMIT returns COMMIT_BUSY 0 (on silicon, or one edge later), when the
 core is out of reset, the delivery that follows its reset has ended and no
 other COMMIT waits. A COMMIT that arrives while a delivery is under way is
-acknowledged only when that delivery has ended, and a delivery starts only
-while the synchronised acknowledge is low.
+acknowledged only when that delivery has ended, unless the register side sees
+the core in reset (below), and a delivery starts only while the synchronised
+acknowledge is low.
 
 The core uses the delivered copy from the next block start on, for all three
 passes of that block. Each pass takes its threshold and the block's gain into
@@ -667,6 +675,18 @@ and delivers the committed copy, never the pending one. ``seq_ready`` stays
 low until that copy has arrived, so no block can start without it. Note that a
 STATUS read in the first three ``clk_reg`` cycles after the core reset is
 asserted may still show COMMIT_BUSY low.
+
+A core in reset never answers a delivery, so a COMMIT must not wait for one
+then. The core therefore also holds the level ``in_reset``, 1 from the first
+``clk_core`` edge of the reset to the first edge after its release, which
+the register side synchronises (``u_registers.u_core_reset_sync``). While
+that shows the core in reset, a COMMIT is taken at once even if a delivery
+is under way. It updates the committed copy as usual, and if a delivery is
+under way it sets ``copy_owed``, which starts a second delivery, of the
+committed copy, as soon as that one has ended. COMMIT_BUSY is the OR of a
+delivery under way, the synchronised ``needs_settings`` and ``copy_owed``.
+The outcome at the ports is given under "Resets" in the interface
+specification.
 
 Status
 ------
@@ -691,8 +711,13 @@ registers (samples, macro data, FIFO storage, the held copy) have no reset.
 Both sides of the output FIFO take the AND of ``rst_core_n`` and
 ``rst_dac_n`` into their synchronisers (``u_fifo_write_reset`` on
 ``clk_core``, ``u_fifo_read_reset`` on ``clk_dac``), so that a reset of either
-clock clears both pointers. Outputs leave registers, so each output falls at
-the first edge of its clock after the reset is asserted.
+clock clears both pointers. Two more synchronisers take ``rst_core_n``
+alone: ``u_ready_reset`` on ``clk_core``, whose output only gates
+``seq_ready`` (see Fill), and ``u_dac_core_reset`` on ``clk_dac``, which
+clears the DAC link's parity of blocks begun (see ``rst_dac_n`` alone).
+``seq_ready`` therefore falls as soon as ``rst_core_n`` falls. The other
+outputs leave registers, so each falls at the first edge of its clock after
+the reset is asserted.
 
 ``rst_core_n`` alone
    Every set becomes empty, the fill, the engine and the drain stop, the frame
@@ -704,18 +729,24 @@ the first edge of its clock after the reset is asserted.
    during the reset. The settings are delivered again as described above.
 
 ``rst_dac_n`` alone
-   The credit count restarts at 16 and the FIFO is cleared on both sides. On
-   ``clk_core`` the drain sees the FIFO's write side in reset one cycle after
-   the FIFO does, releases the set it is draining and starts no other drain
-   until the reset has ended, so the rest of the block being drained is
-   lost. The output FIFO and the output register hold up to nine words, and
-   when the drained block has no more than that left, the next block has
-   already started into the FIFO and is lost with it, so the first word after
-   the reset opens the block after that one (see "Requests that meet" in the
-   interface specification). A drain that starts in the very first
-   ``clk_core`` cycle of the reset counts as the block being drained. The engine, the fill and
-   the settings go on, and a block that finishes meanwhile waits as a result.
-   The first word after the reset is word 0 of that next result. A credit is
+   The credit count restarts at 16 and the FIFO is cleared on both sides, so
+   the words in it are lost. On ``clk_core`` the drain sees the FIFO's write
+   side in reset one cycle after the FIFO does (``drain_allowed``) and stops.
+   A drain that starts in the very first ``clk_core`` cycle of the reset
+   counts as begun. Whether the set being drained is lost depends on whether
+   its word 0 has left the FIFO. The DAC link keeps a parity of the blocks
+   whose word 0 has left the FIFO (``u_dac_link.sent_parity``), which a DAC
+   reset keeps and only a core reset clears, through ``u_dac_core_reset``.
+   The set control synchronises it (``u_set_control.u_sent_sync``) and
+   compares it with its own parity of drains begun. While the drain is held
+   off, the draining set is released, and its block lost, only once the two
+   agree, which means that its word 0 has left the FIFO. Otherwise the set
+   stays draining and, as soon as the drain is allowed again, drains again
+   from word 0, with the block marker on word 0, before any later result.
+   Words of the block before it that wait in the FIFO are lost with the FIFO.
+   So exactly the block whose words were being sent is lost (see "Resets" in
+   the interface specification). The engine, the fill and the settings go
+   on, and a block that finishes meanwhile waits as a result. A credit is
    counted when the edge that samples it also sees ``rst_dac_n`` high, so a
    credit in the first cycle after the release counts.
 
@@ -737,15 +768,17 @@ shows why that is enough.
      - what it must reach
      - margin
    * - ``rst_core_n``
-     - every ``clk_core`` flop (one edge), and the FIFO's read side on
-       ``clk_dac`` (one edge)
+     - every ``clk_core`` flop (one edge), and the FIFO's read side and
+       ``u_dac_link.sent_parity`` on ``clk_dac`` (one edge)
      - 8 cycles are 5.3 ns, which hold at least five ``clk_dac`` edges. The
        settings need no minimum, because ``needs_settings`` stays high until
        a new delivery is captured.
    * - ``rst_dac_n``
-     - every ``clk_dac`` flop, and the FIFO's write side and the drain on
-       ``clk_core`` (one edge)
-     - 8 ns hold twelve ``clk_core`` edges.
+     - every ``clk_dac`` flop but ``u_dac_link.sent_parity``, and the FIFO's
+       write side and the drain on ``clk_core`` (one edge)
+     - 8 ns hold twelve ``clk_core`` edges. The parity stops with the FIFO's
+       read side and has crossed within three of them, long before the drain
+       is allowed again.
    * - ``rst_reg_n``
      - every ``clk_reg`` flop, and the core's acknowledge, which must fall
        before the register side leaves reset
@@ -783,6 +816,10 @@ Clock crossings
      - ``u_settings.needs_settings`` (clk_core)
      - synchroniser
      - ``u_registers.u_needs_settings_sync``
+   * - core in reset
+     - ``u_settings.in_reset`` (clk_core)
+     - synchroniser
+     - ``u_registers.u_core_reset_sync``
    * - ENGINE_BUSY
      - ``u_set_control.engine_busy`` (clk_core)
      - synchroniser
@@ -805,11 +842,15 @@ Clock crossings
      - read into ``u_dac_link.dac_data`` and ``dac_block`` through the mux on
        the read pointer, when ``u_output_fifo.write_pointer_sync`` shows the
        word
+   * - parity of blocks begun on the link
+     - ``u_dac_link.sent_parity`` (clk_dac)
+     - synchroniser
+     - ``u_set_control.u_sent_sync``
    * - ``rst_core_n``
      - port
      - reset
-     - ``u_core_reset``, ``u_fifo_write_reset`` (clk_core),
-       ``u_fifo_read_reset`` (clk_dac)
+     - ``u_core_reset``, ``u_ready_reset``, ``u_fifo_write_reset``
+       (clk_core), ``u_dac_core_reset``, ``u_fifo_read_reset`` (clk_dac)
    * - ``rst_dac_n``
      - port
      - reset

@@ -61,7 +61,7 @@ on each history macro.
      - as in "Integration notes for cerredo-cfr"
    * - scan shift
      - all three at 10 ns (100 MHz)
-     - 1
+     - free, timed as a port
      - 5 ns at every port
 
 Both modes take 20 ps of setup and 8 ps of hold uncertainty, and 5% derates on
@@ -128,10 +128,15 @@ latency, and hold is not checked between unrelated clocks.
      - qualified
      - held while the request is up, captured when the synchronised request
        shows it
-   * - delivery acknowledge, needs settings
+   * - delivery acknowledge, needs settings, core in reset
      - ``clk_core``, ``clk_reg``
      - synchroniser
-     - ``u_registers.u_acknowledge_sync``, ``u_needs_settings_sync``
+     - ``u_registers.u_acknowledge_sync``, ``u_needs_settings_sync``,
+       ``u_core_reset_sync``
+   * - parity of the blocks begun on the DAC link
+     - ``clk_dac``, ``clk_core``
+     - synchroniser
+     - ``u_set_control.u_sent_sync``
    * - ENGINE_BUSY, BLOCKS (16-bit Gray)
      - ``clk_core``, ``clk_reg``
      - synchroniser
@@ -146,8 +151,8 @@ Reset synchronisers
 -------------------
 
 Each reset asserts asynchronously and is released two edges after the port
-rises, through a ``cfr_reset_sync`` of two flops. These ten flops are the only
-ones with an asynchronous reset. The rest of the logic resets synchronously,
+rises, through a ``cfr_reset_sync`` of two flops. These fourteen flops are the
+only ones with an asynchronous reset. The rest of the logic resets synchronously,
 and the datapath registers have no reset. Both sides of the output FIFO take
 the AND of ``rst_core_n`` and ``rst_dac_n``, so that a reset of either clock
 clears both pointers.
@@ -162,12 +167,18 @@ clears both pointers.
    * - ``u_core_reset``
      - ``clk_core``
      - ``rst_core_n``
+   * - ``u_ready_reset``
+     - ``clk_core``
+     - ``rst_core_n``, for the gate of ``seq_ready`` alone
    * - ``u_fifo_write_reset``
      - ``clk_core``
      - ``rst_core_n`` and ``rst_dac_n``
    * - ``u_dac_reset``
      - ``clk_dac``
      - ``rst_dac_n``
+   * - ``u_dac_core_reset``
+     - ``clk_dac``
+     - ``rst_core_n``, for the DAC link's parity of blocks begun alone
    * - ``u_fifo_read_reset``
      - ``clk_dac``
      - ``rst_core_n`` and ``rst_dac_n``
@@ -221,14 +232,15 @@ of their own, so each gate drives registers of its own region only.
      - 1
      - a word sent, or the link in reset
 
-Note that in shift mode ``scan_en`` is held at 1 by case analysis, and the
-flow's timer then passes no clock edge through a gate whose test enable is
-held high, so the gated registers would go untimed there. The layout flow
-therefore times one set of constraints, the functional ones with ``scan_en``
-left free (``constraints/cerredo_cfr_flow.sdc``). The scan multiplexers' data
-inputs and the chains' first elements are then timed for hold and repaired
-with the rest, and setup from ``scan_en`` is left to shift mode. Sign-off
-times both modes on their own constraints.
+The layout flow times one set of constraints, the functional ones with
+``scan_en`` left free (``constraints/cerredo_cfr_flow.sdc``). The scan
+multiplexers' data inputs and the chains' first elements are then timed for
+hold and repaired with the rest, and setup from ``scan_en`` is left to shift
+mode. Shift mode leaves ``scan_en`` free as well, so sign-off times its 5 ns
+budget there, for setup and hold, to every scan enable and to every gate's
+test enable, together with the shift and capture paths that it selects. A
+gate whose test enable were held at 1 would pass no clock edge in the timer
+and leave its registers untimed. The functional mode holds ``scan_en`` at 0.
 
 The skid entries of the sequencer link have a gate whose enable comes from
 registers alone (``seq_ready`` and the write pointer). The gate's clock runs
@@ -394,9 +406,10 @@ The margins follow from it:
 - After the tree and at global routing, 5 ps (``HOLD_SLACK_MARGIN``). It
   covers 99% of the register ends against both later views. The few ends
   that lose more are repaired by the next stage, which sees their wires.
-- The memory clock pins keep their 20 ps of extra hold uncertainty at both
-  stages, since the memory inputs move by up to 21 ps between the estimates
-  and the routes.
+- All 48 memory clock pins, ``clk`` of the buffer memories and ``rclk`` and
+  ``wclk`` of the history memories, keep their 20 ps of extra hold
+  uncertainty at both stages, since the memory inputs move by up to 21 ps
+  between the estimates and the routes.
 - In the clock ECO, 5 ps. Sign-off extracts the same layout with the same
   rules, and on the release layout it read the worst hold end 0.24 ps lower
   than the flow (+9.7 against +9.94 ps). The repair's own buffers are timed

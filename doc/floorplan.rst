@@ -511,9 +511,9 @@ Scan chains
 
 After the floorplan every plain flop (``DFFHQNx1`` to ``x3``) is swapped for
 the scan flop of the same drive (``SDFHx1`` to ``x3``), which adds only SE and
-SI. The ten flops of the five reset synchronisers have an asynchronous reset
-and no scan twin, so each gets an AO22 in front of D that selects SI while
-``scan_en`` is high.
+SI. The fourteen flops of the seven reset synchronisers have an asynchronous
+reset and no scan twin, so each gets an AO22 in front of D that selects SI
+while ``scan_en`` is high.
 
 The chains are stitched once the clock tree is built, in the tree stage's
 hook and before its setup and hold repair. Each flop's clock is found by

@@ -316,7 +316,13 @@ drive each input from a ``BUFx4_ASAP7_75t_L`` and load each output with
      - 5 ns
      -
      - 5 ns
-   * - ``scan_en``, ``scan_in`` and ``scan_out`` of the ``clk_core`` chains
+   * - ``scan_en``
+     - ``clk_core``; in shift also ``clk_dac`` and ``clk_reg``, each to its
+       own registers
+     - 5 ns
+     -
+     - 5 ns
+   * - ``scan_in`` and ``scan_out`` of the ``clk_core`` chains
      - ``clk_core``
      - 5 ns
      -
@@ -335,7 +341,8 @@ drive each input from a ``BUFx4_ASAP7_75t_L`` and load each output with
 The inside figure is the period less the outside budget and the 20 ps of setup
 uncertainty. The sequencer link's far flops sit across the die beside the
 waveform memory, which is why it gets 65% of the period outside. Every output
-leaves a register, and ``seq_valid`` passes a single gate inside the block.
+leaves a register, ``seq_ready`` then passes the gate that holds it low during
+a core reset, and ``seq_valid`` passes a single gate inside the block.
 The sequencer inputs reach their flops through chains of hold buffers, because
 at the fast corner the derates put the capturing flops' late arrival well
 after the reference register's early one. The chains give each entry flop its
@@ -345,7 +352,9 @@ again on flow run 33. Sign-off runs 10 and 11 time the sequencer inputs at +10.0
 of setup at the slow corner (``seq_valid``, and +31.4 ps on ``seq_data[127]``)
 and at +4.7 ps of hold at the fast corner (``seq_data[6]``).
 ``dac_credit`` passes a single hold buffer. In functional mode ``scan_en`` is
-held at 0, and the scan ports are checked for hold only.
+held at 0, and the scan ports are checked for hold only. In shift mode
+``scan_en`` is free, and its 5 ns budget is timed for setup and hold to every
+scan enable and clock gate.
 
 Timing models
 -------------
@@ -515,14 +524,17 @@ them. The clocks must run during reset.
      - everything on ``clk_core``: the buffer sets, the engine, the filter
        history and the stream position count. Blocks in flight are lost. The
        output FIFO is cleared on both sides. The DAC credit count and both
-       settings copies are kept, and ``seq_ready`` stays low after the
-       release until the register side has delivered the committed settings
-       again.
+       settings copies are kept. ``seq_ready`` falls with ``rst_core_n``,
+       without waiting for a clock edge, and stays low after the release
+       until the register side has delivered the committed settings again.
+       The register port goes on serving requests, a COMMIT included.
    * - ``rst_dac_n``
      - 8 ``clk_dac`` cycles (8 ns)
      - the DAC link and the output FIFO on both sides. The credit count
-       restarts at 16, and the rest of the block being drained is dropped.
-       The engine, the fill and the settings are not affected.
+       restarts at 16. The block whose words were being sent is lost, and
+       the first word after the release is word 0 of the first block none of
+       whose words had been sent. The engine, the fill and the settings are
+       not affected.
    * - ``rst_reg_n``
      - 8 ``clk_reg`` cycles (80 ns)
      - the register block. The pending and committed settings return to

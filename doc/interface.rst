@@ -14,8 +14,9 @@ implements exactly that definition.
 Ports
 -----
 
-Every output leaves a register. All ports are active high unless the name
-ends in ``_n``.
+Every output leaves a register, and ``seq_ready`` then passes one gate that
+holds it low during a core reset (see Resets). All ports are active high
+unless the name ends in ``_n``.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +157,10 @@ The stream of accepted sample sets is cut into blocks of 1024. Block *n*
 holds stream positions 1024n to 1024n+1023, counted from the first transfer
 after ``rst_core_n`` is released. There is no marker on this link.
 
-``seq_ready`` is low while the ``clk_core`` domain is in reset, and stays low
-after the release until the settings have been loaded again from the register
-side (see Resets). It also falls once the two skid entries are full while the
-fill holds no set, which is the only back-pressure. That happens while no
+``seq_ready`` is low while ``rst_core_n`` is low, and stays low after the
+release until the settings have been loaded again from the register side (see
+Resets). It also falls once the two skid entries are full while the fill
+holds no set, which is the only back-pressure. That happens while no
 buffer set is free to fill and at every block seam (see Requests that meet).
 At the sustained rate the block accepts one block every 3072 cycles. It can
 take up to one sample set per cycle until its fill buffer is full.
@@ -218,8 +219,10 @@ writes). A read of an unused address returns 0.
 A request is normally taken at the first edge at which the block sees it, so
 it completes at the second rising edge of ``clk_reg`` after it was raised.
 Outside a register reset, the only exception is a COMMIT that meets a
-delivery still in progress. It is taken only when that delivery has ended, so
-commits are delivered in order and none is lost.
+delivery still in progress while the register side sees the core out of
+reset. It is taken only when that delivery has ended, so commits are
+delivered in order and none is lost. While the register side sees the core
+in reset, a COMMIT is taken at once (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +236,7 @@ commits are delivered in order and none is lost.
    * - 0x00
      - ID
      - RO
-     - 0x4346_0308
+     - 0x4346_0408
      - bits 31..16 0x4346, bits 15..8 the revision (see Revisions), bits
        7..0 the lane count (8)
    * - 0x01
@@ -266,7 +269,8 @@ commits are delivered in order and none is lost.
      - STATUS
      - RO, a read clears bit 2
      - 0x0000_0000 once the delivery that follows the resets has ended
-     - bit 0 COMMIT_BUSY: a delivery to the core is in progress or waiting;
+     - bit 0 COMMIT_BUSY: a delivery to the core is in progress, or a copy
+       waits to be delivered;
        bit 1 ENGINE_BUSY: a block is in the engine;
        bit 2 WRITE_IGNORED: a write was acknowledged at an address that holds
        no writable register since the last STATUS read, from release 1.4 on
@@ -330,13 +334,17 @@ layers alone can set any revision.
    * - 1.4
      - 0x03
      - 0x4346_0308
+   * - 1.5
+     - 0x04
+     - 0x4346_0408
 
 Release 1.3.1 is release 1.3's layout, signed off with a testbench that
 expects revision 0x02, so the two read the same ID. A later release that
 changes the logic, by new RTL or by a change of the metal layers, takes the
 next revision. Release 1.4 is such a change of the metal layers on release
 1.3.1's layout, and bit 8 of its ID comes from the other tie cell of the
-pair.
+pair. Release 1.5 is a new layout whose RTL holds release 1.4's change and
+the reset rules as given under Resets.
 
 Settings
 --------
@@ -351,15 +359,15 @@ that block and of every later block until another copy is delivered. A block
 therefore always runs with one complete committed set, and samples of the
 previous block still in the pipeline keep the previous block's settings.
 
-COMMIT_BUSY is high from the edge that takes the COMMIT until the delivery has
-reached the core and the handshake has ended. A STATUS read taken from the
-seventh ``clk_reg`` edge after the edge that takes the COMMIT returns
+COMMIT_BUSY is high from the edge that takes the COMMIT until the delivery of
+its copy has reached the core and the handshake has ended. A STATUS read taken
+from the seventh ``clk_reg`` edge after the edge that takes the COMMIT returns
 COMMIT_BUSY 0, when the core is out of reset, the delivery that follows its
 reset has ended and no other COMMIT waits. On silicon the 0 may show one edge
-later (see Status timing). A block uses the copy that the core has received
-by its start edge. Every block that starts after COMMIT_BUSY has been read
-low uses the new settings, and a block that starts while COMMIT_BUSY is still
-high may use either copy. When ENGINE_BUSY reads 0 in a STATUS read after
+later (see Status timing). A block uses the copy that the core has received by
+its start edge. Every block that starts after COMMIT_BUSY has been read low
+uses the new settings, and a block that starts while COMMIT_BUSY is still high
+may use either copy. When ENGINE_BUSY reads 0 in a STATUS read after
 COMMIT_BUSY has been read low, the next block to start has index BLOCKS and
 uses the new settings. Software that needs a given block to take the settings
 either commits while the engine is idle and before that block's last sample
@@ -526,8 +534,9 @@ edges at which the ports change.
    * - output FIFO and drain
      - cleared on both sides; unsent words of the block being drained are
        lost
-     - cleared on both sides; the words in the FIFO and the rest of the
-       block whose drain has begun are lost
+     - cleared on both sides; the words in the FIFO are lost, and the block
+       being drained is lost only if its word 0 has left the FIFO (see
+       below)
      - not affected
    * - DAC link
      - ``dac_valid`` low; credit count kept, credits returned during the
@@ -548,8 +557,8 @@ edges at which the ports change.
      - kept
      - kept; a delivery in progress completes or is abandoned
    * - STATUS
-     - BLOCKS and ENGINE_BUSY read 0, COMMIT_BUSY 1 until the delivery after
-       the release has ended; WRITE_IGNORED kept
+     - BLOCKS and ENGINE_BUSY read 0, COMMIT_BUSY 1 until the delivery of
+       the last copy taken has ended after the release; WRITE_IGNORED kept
      - not affected
      - WRITE_IGNORED cleared; see below for the first reads after the
        release
@@ -563,26 +572,31 @@ edges at which the ports change.
      - kept: the counts are held on both sides through the reset, and the
        first request taken after the release returns the last block's counts
 
-A word is never sent twice or in part. The first word sent after a DAC reset
-is word 0 of the next result to drain, with ``dac_block`` high. That is the
-block after the interrupted one, or the one after that if its drain had
-already begun. This can only happen when the interrupted block had at most
-nine words left to send (eight in the output FIFO and one in the output
-register), and both blocks are then lost. No other block is lost. The
-receiver cannot tell the two cases apart, because blocks carry no number on
-the link.
+A word is never sent twice or in part. A DAC reset loses the words in the
+output FIFO, and with them the rest of the block whose words were being sent.
+The block being drained (read from its buffer set into the FIFO) is lost only
+if its word 0 has already left the FIFO for the link, that is, if word 0 has
+been sent or is the output register's word that moves at the first
+``clk_dac`` edge of the reset. If none of its words has left the FIFO, the
+block is drained again whole from word 0 after the reset, with ``dac_block``
+high on word 0, before any later block. Only the block whose words were being
+sent is therefore lost, and the first word sent after a DAC reset is word 0
+of the first block none of whose words had been sent.
 
-Every output leaves a register, so each output falls at the first rising edge
-of its clock after the assertion and may still show its old value at that
-edge. A sample set that moves at that first ``clk_core`` edge belongs to the
-stream that the core reset ends, and is dropped with it. A word that moves at
-the first ``clk_dac`` edge of a DAC or core reset is a whole word from the
-output register. An acknowledge at the first ``clk_reg`` edge of a register
-reset completes a request taken before it. From the second edge on,
-``seq_ready`` is low while ``rst_core_n`` is low, ``dac_valid`` is low while
-``rst_dac_n`` or ``rst_core_n`` is low, and ``reg_ack`` is low while
-``rst_reg_n`` is low, so no port accepts a transfer while the logic behind it
-is in reset.
+``seq_ready`` falls as soon as ``rst_core_n`` falls, without waiting for a
+clock edge. It is low at every rising edge of ``clk_core`` at which
+``rst_core_n`` is low, the first edge of the reset included, so no sample set
+moves during a core reset. On silicon the path from the ``rst_core_n`` pin to
+the ``seq_ready`` pin is held at sign-off to 231 ps at most, the resets'
+666 ps inside the block less the 435 ps output budget of ``seq_ready``. The
+other outputs leave registers, so each falls at the first rising edge of its
+clock after the assertion and may still show its old value at that edge. A
+word that moves at the first ``clk_dac`` edge of a DAC or core reset is a
+whole word from the output register. An acknowledge at the first ``clk_reg``
+edge of a register reset completes a request taken before it. From the second
+edge on, ``dac_valid`` is low while ``rst_dac_n`` or ``rst_core_n`` is low,
+and ``reg_ack`` is low while ``rst_reg_n`` is low, so no port accepts a
+transfer while the logic behind it is in reset.
 
 After a release the ports come back in this order. Register requests are
 taken from the third rising edge of ``clk_reg`` at which ``rst_reg_n`` is
@@ -604,8 +618,29 @@ register request waits for its acknowledge.
 
 After a core reset the register side sees the core's request for settings
 within three ``clk_reg`` cycles, so a STATUS read in that time may still show
-COMMIT_BUSY low. The first block after a core reset uses the committed copy,
-never a partly written pending one.
+COMMIT_BUSY low. The register side also sees the core in reset. The core
+holds a level that is 1 from the first ``clk_core`` edge of the reset to the
+first edge after its release, and the register side takes it through two
+``clk_reg`` synchroniser stages, so it sees each change within three
+``clk_reg`` edges. A level that spans no rising edge of ``clk_reg``, as can
+happen after a core reset shorter than a ``clk_reg`` cycle, may not be seen
+at all, and a COMMIT then meets a delivery to a core out of reset.
+
+While the register side sees the core in reset, a COMMIT is taken at once like
+any other request, even while the delivery that the core asked for waits for
+the core. The committed registers show its copy from the edge that takes it.
+If that delivery had not started, it carries the COMMIT's copy. If it had
+started, it delivers the older copy once the core is released, and the
+COMMIT's copy follows in a second delivery right after it. COMMIT_BUSY stays 1
+until the delivery of the last copy taken has ended. Several COMMITs during
+one core reset are each taken at once, and the last one's copy is the last to
+be delivered. A COMMIT taken in the up to three ``clk_reg`` cycles after the
+release in which the register side still sees the core in reset has its copy
+follow in a second delivery, the same outcome as waiting for the first to end.
+The copy of a COMMIT taken during a core reset reaches the core before the
+first block after the release starts, because a block of 1024 sample sets
+takes far longer to fill than the two deliveries. That block never uses an
+older copy or a partly written pending one.
 
 Requests that meet
 ------------------
@@ -627,18 +662,18 @@ bench runs that check each are listed in the testbench's notes.
      - returns the written value, masked to its field
    * - a read of STATUS or of the committed registers right after a COMMIT
      - COMMIT_BUSY reads 1 and the committed registers show the new copy
-   * - a COMMIT while a delivery is under way, including two COMMITs back to
-       back
+   * - a COMMIT while a delivery is under way and the register side sees
+       the core out of reset, including two COMMITs back to back
      - taken when that delivery has ended; each COMMIT copies the pending
        copy at the edge that takes it, and the copies reach the core in order
    * - a COMMIT while the core is in reset or has asked for the settings
        after its reset
-     - if the register side has not yet started the delivery that the core
-       asked for, the COMMIT is taken at once and its copy is the one
-       delivered. Otherwise it is taken once the core has left reset and
-       received that delivery, and its own copy follows in a second one.
-       The first block after the reset uses the copy that has arrived by its
-       start, which for a block of 1024 sample sets is the second.
+     - taken at once while the register side sees the core in reset, and
+       otherwise like any other COMMIT. Its copy is carried by the delivery
+       that the core asked for if that had not started, and otherwise by a
+       second delivery right after it (see Resets). The first block after
+       the reset uses the copy that has arrived by its start, which for a
+       block of 1024 sample sets is the COMMIT's.
    * - a delivery and a block start
      - the block uses the copy received by its start edge; one that starts
        while COMMIT_BUSY is high may have either copy, always a whole one
@@ -680,8 +715,9 @@ bench runs that check each are listed in the testbench's notes.
    * - a core or DAC reset while WRITE_IGNORED is set
      - kept until a STATUS read or a register reset
    * - ``seq_valid`` during a core reset
-     - not accepted; a set still offered after the release is taken as
-       position 0 once ``seq_ready`` rises
+     - not accepted at any edge of the reset, the first included; a set
+       still offered after the release is taken as position 0 once
+       ``seq_ready`` rises
    * - ``dac_credit`` during a DAC reset
      - ignored; the count restarts at 16
    * - ``dac_credit`` during a core reset
@@ -690,7 +726,8 @@ bench runs that check each are listed in the testbench's notes.
      - both counted
    * - a DAC reset while the output FIFO holds the end of one block and the
        start of the next
-     - both are dropped, and the next word is word 0 of the block after them
+     - the rest of the first block is lost, and the second is sent whole
+       from word 0 after the reset, followed by the blocks after it
    * - a sample set at the block seam while the last fill word is written
      - ``seq_ready`` is low for up to nine ``clk_core`` cycles and the set
        waits
