@@ -19,17 +19,17 @@ set south_budget 5000
 source [file join [file dirname [info script]] cerredo_cfr_common.sdc]
 
 # scan_en reaches the chains of all three clocks, so its budget stands against
-# clk_dac and clk_reg as well, each timed to its own clock's registers.
+# clk_dac and clk_reg as well, and hold is checked to each clock's registers.
 set_input_delay {*}$dac_reference -max $south_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$dac_reference -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_reference -max $south_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_reference -min 0 -add_delay [get_ports scan_en]
 
-# A budget against one clock does not reach the other clocks' registers within
-# the crossings' 666 ps, so those paths are held to one shift period instead.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_dac clk_reg}]
-set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_dac clk_reg}]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dac] -through [get_ports scan_en] -to [get_clocks {clk_core clk_reg}]
-set_false_path -hold -from [get_clocks clk_dac] -through [get_ports scan_en] -to [get_clocks {clk_core clk_reg}]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks {clk_core clk_dac}]
-set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks {clk_core clk_dac}]
+# The 666 ps bounds between the clocks are for the functional crossings, which
+# scan_en does not take, so its setup to every register is held to one shift
+# period from its budget instead. Its budget against one clock reaching
+# another clock's registers is such a crossing, and hold has no meaning there,
+# as between clk_dac and clk_reg, which share no functional path.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_clocks clk_dac] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_dac]
