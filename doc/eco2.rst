@@ -14,6 +14,10 @@ cerredo-cfr gives them from release 1.4 on:
   returns it (section "Ignored writes");
 * the ID reads revision 0x03 (section "Revisions").
 
+The make targets, scripts and configuration named below run at the commit of
+release 1.4, b2ae6b0. Release 1.5 is a new base layout whose RTL holds these
+changes, so the ECO is no longer part of the build.
+
 No cell is added, removed, moved or resized. The spare cells and revision tie
 pairs that release 1.3 laid out for such a change (floorplan document,
 section "Spare cells") and the synchronisers' own gates are rewired, and the
