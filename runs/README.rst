@@ -261,6 +261,26 @@ figures of later stages and are empty until those stages run.
      - 0
      - 43,183 (63.5%), unchanged
      - eco-2.rst
+   * - flow run 34, the layout of release 1.5
+     - a9d4689 with the flow of 3673b15
+     - routed, clock ECO, flow's report with derates
+     - +5.6
+     - 0
+     - +6.0
+     - 15 tracks on 15 gcell edges
+     - 0
+     - 43,442 (63.7%)
+     - release-1.5.rst
+   * - flow run 35, scan_en's budgets in the flow's constraints too
+     - a9d4689 and 3673b15 with a draft of the constraints, not committed
+     - routed, clock ECO, flow's report with derates
+     - +12.9
+     - 0
+     - +5.2
+     - not measured
+     - 0
+     - not measured
+     - release-1.5.rst
 
 Cell counts of each synthesis are in synthesis.rst. Cell area includes the
 macros, and the percentage is the utilisation of the core. The flow's final
@@ -275,4 +295,5 @@ revision for coverage and mutants, and the release run of flow run 33) and
 release-1.3.1.rst (sign-off run 11 and the release run of the same layout
 with the testbench of revision 0x02, and the trace of release 1.3's
 ``clk_dac`` tree and hold buffers against flow run 28). ECO 2's record,
-eco-2.rst, holds its sign-off runs as well.
+eco-2.rst, holds its sign-off runs as well, and release-1.5.rst holds
+sign-off run 14 and the release run of flow run 34.

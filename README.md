@@ -8,93 +8,96 @@ back onto each band, and hands the corrected bands to the DAC side. It is one
 flat block in ASAP7 at 1.5 GHz, with 32 single-port and 8 two-port SRAM
 macros, three clocks and two modes (functional and scan shift).
 
-![routed layout of releases 1.3 to 1.4 (the metal change of 1.4 does not show at this scale): cells, routing and the 40 memories](runs/release-1.3/layout.png)
+![routed layout of release 1.5, flow run 34: cells, routing and the 40 memories](runs/release-1.5/layout.png)
 
 ## Status
 
+**Release 1.5** is a new base layout, flow run 34, whose RTL holds release
+1.4's change and three repairs of the port rules at the resets: `seq_ready`
+is low at every `clk_core` edge of a core reset, the first included; a COMMIT
+made while the core is in reset is acknowledged at once; and a DAC reset
+loses only the block whose words were being sent ("Interface of cerredo-cfr",
+section "Resets"). The flow gives all 48 memory clock pins, the history
+memories' among them, the 20 ps hold guard band through the tree stage and
+global routing, and shift mode times `scan_en` against its budget. The ID
+reads revision 0x04. `make` builds the layout and `signoff/cerredo_cfr.toml`
+judges it, with the locked testbench turned into the release's bench by the
+patch `tb/cerredo_cfr_tb.patch` in a copy (`make bench-src`).
+
+At 768df94, from a clean clone in the project's home with an empty build
+folder, `make signoff SIGNOFF_ARGS=--record` (sign-off run 14) built flow run
+34 (DEF sha256 219cc8c8ccb5...) and ended **SIGNOFF PASS** (28 passed), with
+every own script passing but the feed-point check: the committed feed points
+were still release 1.3's die's, which commit 4426f1e replaced. At 4426f1e,
+from a clean clone with an empty build folder, `make signoff` (sign-off run
+15) built the same DEF, ended **SIGNOFF PASS** (29 passed, the record
+compared, 17 of 17) and every own script passed,
+exit status 0. `signoff run signoff/cerredo_cfr.toml --release` at 4426f1e
+on sign-off run 14's build ended **SIGNOFF PASS**, 29 passed with the record
+compared (17 of 17), and `.ci/run` in a fresh clone of 4426f1e passed 17 of
+17 steps with an empty HOME in 16 minutes (run record "Release 1.5").
+
+ECO 2's patches (`eco/`), stage (`flow/eco2.tcl`, `flow/eco2_nets.py`), GDS
+comparison (`checks/gds_layers.py`) and configuration
+(`signoff/cerredo_cfr_eco2.toml`) stay in the tree outside the build and CI;
+they run at the commit of release 1.4, b2ae6b0 (tag `v1.4`).
+
 **Release 1.4, signed off**, is an engineering change made in the metal layers alone on
-release 1.3.1's routed layout (ECO 2, "ECO 2 of cerredo-cfr"). STATUS shows
+release 1.3.1's routed layout (ECO 2, "ECO 2 of cerredo-cfr"): STATUS shows
 ENGINE_BUSY and BLOCKS in every read after a register reset, STATUS bit 2
 (WRITE_IGNORED) flags writes to addresses that hold no writable register,
-and the ID reads revision 0x03 ("Interface of cerredo-cfr", sections
-"Ignored writes", "Status timing" and "Revisions"). Seven cells of one spare
-group, the synchronisers' own gates and revision bit 0's tie pair are
-rewired, and 61 nets are routed again; no cell is added, removed, moved or
-resized, and only M1 to M7 and V1 to V6 change. `make` rebuilds release
-1.3.1's layout (flow run 33, DEF sha256 eb5030d0454e...) and runs the ECO
-stage on it, with the RTL and testbench changes applied as patches from
-`eco/` to a copy, and `signoff/cerredo_cfr_eco2.toml` judges the result.
-
-At the release commit b2ae6b0 (tag `v1.4`), from a clean clone in the
-project's home with an empty build folder, `make signoff
-SIGNOFF_ARGS=--record` (sign-off run 13) rebuilt flow run 33 (DEF sha256
-eb5030d0454e...) and ECO 2's layout (DEF sha256 c7a389798734...), ended
-**SIGNOFF PASS** (29 passed, nothing open, the record unchanged), and every
-own script passed. `signoff run signoff/cerredo_cfr_eco2.toml --release` on
-that build ended **SIGNOFF PASS**: 30 passed with the record compared (17
-of 17). `.ci/run` in a fresh clone of 06beb05, whose flow inputs are the
-release commit's, passed 19 of 19 steps with an empty HOME in 24 minutes
-(run record "ECO 2").
+and the ID reads revision 0x03. At b2ae6b0, from a clean clone with an empty
+build folder, `make signoff SIGNOFF_ARGS=--record` (sign-off run 13) ended
+**SIGNOFF PASS** with every own script passing, and the release run ended
+**SIGNOFF PASS**, 30 passed (run record "ECO 2").
 
 **Release 1.3.1, signed off**, is release 1.3's layout, flow run 33, signed
-off with a testbench that expects the ID revision 0x02 that the interface
-gives for it. Release 1.3 is a new base layout: its RTL takes in release
-1.2's change (the read-only register CLIP_COUNT, 0x07), the ID reads
-revision 0x02 from tie cells that a metal change can set to any value, and
-the layout carries 166 spare groups so that later fixes can be made in the
-metal layers alone ("Floorplan of cerredo-cfr", section "Spare cells").
-Release 1.3 itself stays **not signed off**: the testbench it was judged
-with, release 1.2's, compared the ID with revision 0x01 in three runs, and
-the sign-off ended SIGNOFF OPEN on that compare alone.
+off with a testbench that expects the ID revision 0x02. Release 1.3 itself
+stays **not signed off**: the testbench it was judged with expected revision
+0x01. Releases 1.2, 1.1 and 1.0 stay signed off at their own commits.
 
-`make signoff SIGNOFF_ARGS=--record LAYOUT=base` judges release 1.3.1's
-layout with its own configuration (`signoff/cerredo_cfr.toml`) on this
-commit as well; release 1.3.1's runs are under [Releases](#releases).
-
-What stays open is listed under [Open](#open). Releases 1.2, 1.1 and 1.0
-stay signed off at their own commits.
+What stays open is listed under [Open](#open).
 
 **RTL freeze**: the RTL is frozen at commit b2399e9. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit message. Release 1.3 made one, commit 0a0bf68: release 1.2's change,
-which had been a patch on a copy, taken into the RTL of the new base layout,
-and the revision 0x02 from tie cells. Release 1.3.1 changes no RTL, and
-release 1.4's change is a patch in `eco/` that make applies to a copy.
+commit message. Release 1.3 made one, commit 0a0bf68 (release 1.2's change
+taken in, revision from tie cells), and release 1.5 one, commit a9d4689: the
+three reset repairs, each shown by a failing run of the locked testbench and
+of the release's own, with release 1.4's change taken in from its patch.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Release 1.4's
-layout is ECO 2 on flow run 33, built at the release commit b2ae6b0 by
-sign-off run 13 from a clean clone (ECO DEF sha256 c7a389798734..., on flow
-run 33's eb5030d0454e...). Figures marked "estimate" rest on the memories'
-typical-only timing and power views. Every figure that the change could move
-is set beside release 1.3.1's (sign-off run 11) in the run record "ECO 2",
-section "Release 1.4 against release 1.3.1"; most are unchanged.
+Each figure names the commit and the run that produced it. Release 1.5's
+layout is flow run 34 (DEF sha256 219cc8c8ccb5...), built at 768df94 by
+sign-off run 14 from a clean clone and again at 4426f1e by sign-off run 15;
+the commits between change no input of the flow. Figures marked "estimate"
+rest on the memories' typical-only timing and power views. Release 1.4's
+figures are set beside these in the run record "Release 1.5", section
+"Release 1.5 against release 1.4".
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | b2ae6b0, sign-off run 13, bench `workload` |
-| pass latency, read to write-back | at most 28 cycles | 23 cycles | b2ae6b0, sign-off run 13, RTL assertion in every bench run |
-| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | b2ae6b0, sign-off run 13, bench `gap` |
-| setup and hold at SS and FF, both modes | met | setup +10.0 ps (func, SS, `seq_valid` into `seq_ready`'s register), hold +2.3 ps (FF, both modes, band 3's `stage_pass[0]` into a history memory; estimate) | b2ae6b0, sign-off run 13 `slack` |
-| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | b2ae6b0, sign-off run 13 |
-| insertion delay, clk_core and clk_dac | at most 380 ps | 289.5–320.4 ps (clk_core), 282.2–295.6 ps (clk_dac), SS, routed, with the clock pin's driver | b2ae6b0, `make clock-targets` in sign-off run 13 |
-| skew outside the schedule | at most 60 ps | 30.9 ps (clk_core), 13.4 ps (clk_dac), 2.1 ps (clk_reg) | b2ae6b0, `make clock-targets` in sign-off run 13 |
-| skew schedule | within 120 ps of mean, met within 15 ps | memory clock pins −25 ps intended, −34.0 to −19.9 ps achieved, worst 9.0 ps off; carried-peak loop 0 ps intended, worst 5.7 ps off | b2ae6b0, `make clock-targets` in sign-off run 13; table `skew_schedule.rst` in the views |
-| clock pin slew | at most 60 ps at TT | memory clock pins at most 57.2 ps at TT; sign-off `clocks` passes | b2ae6b0, `make clock-targets`, sign-off run 13 |
-| hold buffers | under 7% of cell area (release 1.3: under 3%) | 1.74% (3,946 cells, 328 um2) | b2ae6b0, `make area-targets` in sign-off run 13 |
-| SLVT share | at most 35% of cells | 8.73% (9,374 of 107,372) | b2ae6b0, `make area-targets` in sign-off run 13 |
-| outline | rectangle, 1.6:1, 62% starting utilisation with the spares; die at most 70,900 um2 (locked) | die 334.353 x 210.591 um = 70,412 um2 (1.59:1), 62.3% with scan and spares | b2ae6b0, sign-off run 13 `placement`, `make area-targets` |
-| spare cells | 1% to 2% of the cell area, every logic cell within 20 um of a group | on the base layout 166 groups, 3,044 cells, 337 um2 = 1.82%, farthest logic cell 18.4 um from a group; ECO 2 used 7 cells of group 157, and every logic cell is still within 18.4 um of one of the 165 complete groups; 8 revision tie pairs, reading 0x03 | b2ae6b0, `make spare-check` in sign-off run 13 |
-| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | b2ae6b0, sign-off run 13 |
-| static IR drop | at most 3% per rail | 2.07% VDD, 1.90% VSS at the workload's 440 mW (estimate) | b2ae6b0, sign-off run 13 `ir` |
-| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO, the sequencer hold step and the ECO stage; sign-off `drc` passes | b2ae6b0, `make route-check` and sign-off run 13 |
-| size | about 80,000 placed cells, 40 macros | 91,091 synthesised (the patched RTL); 107,372 placed (without fill and taps), of them 3,946 hold buffers and 3,044 spare cells; 40 macros | b2ae6b0, sign-off run 13 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, by the design's own bench alone; mutants 93.3% caught by both benches (28 of 30), 90.0% by the design's own (27 of 30), control logic 90.0% (18 of 20); survivors 7, 26, 92, 93, each with its reason in the bench's notes | b2ae6b0, sign-off run 13 `coverage`, `mutants` |
-| scan | full scan, chains of about 500 | 48 clk_core chains of 527–528, clk_dac 285, clk_reg 304 with the spare flop of WRITE_IGNORED, ordered on the clock tree; the other spare flops on none; all 50 shift in the routed netlist | b2ae6b0, `make scan-flush` in sign-off run 13 |
-| equivalence | routed netlist equal to the RTL | the ECO's netlist proved equal to the patched RTL, scan held off, the spare flop compared as the register it holds | b2ae6b0, `make equiv` in sign-off run 13, sign-off `equiv` |
-| power | none; reported | 440.5 mW at the workload, TT, of it 353.1 mW in the memories (estimate) | b2ae6b0, sign-off run 13 `power` |
-| metal-only change | no cell added, removed, moved or resized; base layers, M8, M9 and their vias unchanged | 0, 0, 0, 0; sign-off `frozen` 0 changes but the one listed clock sink; 59 nets rerouted (goal at most 122); GDS layers that differ: M1 to M7 and V1 to V6 only | b2ae6b0, sign-off run 13 `frozen`, `goals`, `make gds-compare` |
+| sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | 768df94, sign-off run 14, bench `workload` |
+| pass latency, read to write-back | at most 28 cycles | 23 cycles | 768df94, sign-off run 14, RTL assertion in every bench run |
+| fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | 768df94, sign-off run 14, bench `gap` |
+| setup and hold at SS and FF, both modes | met | setup +9.8 ps (func, SS, `seq_data[121]` into its skid entry), hold +4.3 ps (FF, both modes, `seq_data[35]` into its skid entry); `scan_en` timed in shift mode, +3.49 ns of setup at SS | 768df94, sign-off run 14 `slack` |
+| uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | 768df94, sign-off run 14 |
+| insertion delay, clk_core and clk_dac | at most 380 ps | 292.1–325.7 ps (clk_core), 279.1–288.9 ps (clk_dac), SS, routed, with the clock pin's driver | 768df94, `make clock-targets` in sign-off run 14 |
+| skew outside the schedule | at most 60 ps | 33.6 ps (clk_core), 9.8 ps (clk_dac), 2.0 ps (clk_reg) | 768df94, `make clock-targets` in sign-off run 14 |
+| skew schedule | within 120 ps of mean, met within 15 ps | 48 memory clock pins −25 ps intended, −30.6 to −20.7 ps achieved, worst 5.6 ps off; carried-peak loop 0 ps intended, worst 2.7 ps off | 768df94, `make clock-targets` in sign-off run 14; table `skew_schedule.rst` in the views |
+| clock pin slew | at most 60 ps at TT | memory clock pins at most 56.9 ps at TT; sign-off `clocks` passes | 768df94, `make clock-targets`, sign-off run 14 |
+| hold buffers | under 7% of cell area (release 1.3: under 3%) | 2.15% (4,945 cells, 411 um2), with the 20 ps guard band on all 48 memory clock pins | 768df94, `make area-targets` in sign-off run 14 |
+| SLVT share | at most 35% of cells | 7.71% (8,434 of 109,430) | 768df94, `make area-targets` in sign-off run 14 |
+| outline | rectangle, 1.6:1, 62% starting utilisation with the spares; die at most 70,900 um2 (locked) | die 334.695 x 210.804 um = 70,555 um2 (1.59:1), 62.2% with scan and spares | 768df94, sign-off run 14 `placement`, `make area-targets` |
+| spare cells | 1% to 2% of the cell area, every logic cell within 20 um of a group | 157 groups, 2,879 cells, 319 um2 = 1.70%, farthest logic cell 19.4 um from a group; 8 revision tie pairs reading 0x04 | 768df94, `make spare-check` in sign-off run 14 |
+| layers | signals M1 to M7, power M8 and M9 | held by sign-off `routing` | 768df94, sign-off run 14 |
+| static IR drop | at most 3% per rail | 1.86% VDD, 1.91% VSS at the workload's 442 mW (estimate) | 4426f1e, release run `ir` |
+| router DRC | none | 0 violations and 0 antenna nets in routing, the clock ECO and the sequencer hold step; sign-off `drc` passes | 768df94, `make route-check` and sign-off run 14 |
+| size | about 80,000 placed cells, 40 macros | 92,435 synthesised; 109,430 placed (without fill and taps), of them 4,945 hold buffers and 2,879 spare cells; 40 macros | 768df94, sign-off run 14 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches by the design's own bench alone (99.8% and 99.7% with the second bench); mutants 93.3% caught by both benches (28 of 30), 90.0% by the design's own (27 of 30), control logic 90.0% by both (18 of 20) and 80.0% by the design's own (16 of 20); survivors 8, 26, 92, 93, each with its reason in the bench's notes | 768df94, sign-off run 14 `coverage`, `mutants` |
+| scan | full scan, chains of about 500 | 48 clk_core chains, one clk_dac and one clk_reg chain, ordered on the clock tree; all 50 shift in the routed netlist | 768df94, `make scan-flush` in sign-off run 14 |
+| equivalence | routed netlist equal to the RTL | proved, scan held off | 768df94, `make equiv` in sign-off run 14, sign-off `equiv` |
+| power | none; reported | 442.4 mW at the workload, TT, of it 353.1 mW in the memories (estimate) | 768df94, sign-off run 14 `power` |
 
 ## Building
 
@@ -111,13 +114,9 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make final` | detailed routing and fill, the clock ECO stage, the sequencer inputs' hold step, final database, DEF and GDS |
 | `make views` | hand-off views in `build/views/`: LEF, Liberty at the slow and fast corners (one session each), SDC of both modes, netlist, SPEF, GDS, DEF, database, skew schedule table |
 | `make views-check views-check-broken` | the views against the pin plan and the routed block's own timing at both corners, and a damaged copy that must fail |
-| `make signoff` | the whole sign-off of ECO 2's layout with `signoff/cerredo_cfr_eco2.toml`, then every own check below; any failure fails. With `LAYOUT=base` every check judges release 1.3.1's layout with `signoff/cerredo_cfr.toml` |
-| `make eco-src eco-synth` | the patched copy of the RTL, model, bench and vectors in `build/eco2/src/` (patches in `eco/`), and its synthesis |
-| `make eco` | ECO 2 on release 1.3.1's final database: its DEF hash is checked first, then `flow/eco2.tcl` rewires the spare group and routes the changed nets; report `eco2_edits.rpt` |
-| `make gds-compare gds-compare-broken` | ECO 2's GDS against release 1.3.1's, layer by layer with the date stamps set aside, and a copy with one base-layer shape moved that must fail |
-| `make spare-check-broken` | the spare check on a copy of ECO 2's layout with one used cell's input put back on its tie, which must fail |
-| `make picture-eco` | the cells that ECO 2 rewired over its layout |
-| `make route-check` | router DRC, antennas and the flow's slack against signoff/pending |
+| `make signoff` | the whole sign-off of the layout with `signoff/cerredo_cfr.toml`, then every own check below; any failure fails |
+| `make bench-src` | the release's testbench in `build/bench/`: the locked `tb/cerredo_cfr_tb.sv` with `tb/cerredo_cfr_tb.patch` |
+| `make route-check` | router DRC, antennas and the flow's slack against the pending list `tb/pending` |
 | `make spare-check` | the spare groups and the revision tie cells of the routed layout: mix, area share, 20 um reach, ties, open outputs, fixed and dont_touch, chains |
 | `make floorplan-check floorplan-check-broken` | the placed design against the floorplan, scan and spare targets after the clock tree, and a damaged copy whose spare check must fail |
 | `make picture-spares` | the spare groups and revision tie cells over the routed layout |
@@ -133,14 +132,12 @@ listed in `tools/README.rst`. Results go to `build/`.
 | `make ci` | the checks of continuous integration (the test command) |
 
 Each own check was seen to fail once on a bad input: `make scan-flush-broken`,
-`make equiv-broken`, `make views-check-broken`, `make gds-compare-broken`,
-`make spare-check-broken` and `make floorplan-check-broken` pass only when
-their check fails, and the first two run in every CI run.
+`make equiv-broken`, `make views-check-broken` and `make floorplan-check-broken`
+pass only when their check fails, and the first two run in every CI run.
 
 Required tools beyond the RTL-to-GDS flow: the sign-off command `signoff`,
-which is the project's sign-off, configured in `signoff/cerredo_cfr_eco2.toml`
-(release 1.4) and `signoff/cerredo_cfr.toml` (release 1.3.1's layout) with
-the locked limits in `signoff/cerredo_cfr.limits.toml`. Only its
+which is the project's sign-off, configured in `signoff/cerredo_cfr.toml`
+with the locked limits in `signoff/cerredo_cfr.limits.toml`. Only its
 SIGNOFF PASS counts as signed off.
 
 ## Documents
@@ -156,6 +153,7 @@ the sign-off reports and the layout pictures.
 
 | release | commit of the sign-off runs | release commit (tag) | layout | record |
 |---|---|---|---|---|
+| 1.5 | 768df94, 4426f1e | 4426f1e (`v1.5`) | flow run 34 (sha256 219cc8c8...) | run record "Release 1.5" |
 | 1.4 | b2ae6b0 | b2ae6b0 (`v1.4`) | ECO 2 on flow run 33 (sha256 c7a38979...) | run record "ECO 2" |
 | 1.3.1 | 52d827c, 9e4111a | 9e4111a (`v1.3.1`) | flow run 33 (sha256 eb5030d0...) | run record "Release 1.3.1" |
 | 1.3 (not signed off) | 7c4cdb4, 3202d38 | fc17de3 (`v1.3`) | flow run 33 (sha256 eb5030d0...) | run records "Release 1.3" and "Spare cells: flow runs 29 to 33" |
@@ -165,6 +163,32 @@ the sign-off reports and the layout pictures.
 
 Tags do not reach every copy of the repository, so each release is named by
 its commit hash as well.
+
+Release 1.5:
+- `make signoff SIGNOFF_ARGS=--record` in a clean clone of 768df94 in the
+  project's home, with an empty build folder (sign-off run 14): flow run 34
+  built (DEF sha256 219cc8c8ccb5...), **SIGNOFF PASS** on
+  `signoff/cerredo_cfr.toml` (28 passed; frozen, antenna, rebuilt, levels,
+  faults and record not applicable). The 15 figures it wrote are the record,
+  commit c343a61. Every own script passed but the feed-point check, which
+  found release 1.3's feed points committed; commit 4426f1e writes this
+  die's, and the runs below judge them.
+- `make signoff` in a clean clone of 4426f1e in the project's home, with an
+  empty build folder (sign-off run 15): the same DEF (sha256
+  219cc8c8ccb5...), **SIGNOFF PASS** (29 passed, the record compared), every
+  own script passing, the feed points among them, exit status 0. 79
+  minutes.
+- `signoff run signoff/cerredo_cfr.toml --release` in a clean clone of
+  4426f1e on sign-off run 14's build: **SIGNOFF PASS**, 29 passed, nothing
+  open, lock and record compared (17 of 17); IR drop 1.86% VDD and 1.91% VSS
+  with this die's feed points; mutants by the design's own bench alone
+  90.0% (27 of 30, survivors 8, 10 and 26) and 80.0% in control logic (16 of
+  20, survivors 92, 93, 111 and 112). 53 minutes.
+- CI: `.ci/run` in a fresh clone of 4426f1e with an empty HOME passed 17 of
+  17 steps in 16 minutes.
+- To rebuild release 1.5: `git clone` this repository, `git checkout
+  4426f1e` (tag `v1.5`), link `build/` to an empty folder, and run `make
+  signoff`; the target prints the DEF's sha256, 219cc8c8ccb5....
 
 Release 1.4:
 - `make signoff SIGNOFF_ARGS=--record` in a clean clone of the release
@@ -293,8 +317,9 @@ Release 1.0:
 
 ## Open
 
-- The sequencer inputs keep +10.0 ps of setup at SS at sign-off (+11.4 ps in
-  release 1.2; `seq_valid`), short of the 20 ps aimed at. Three attempts are
+- The sequencer inputs keep +9.8 ps of setup at SS at sign-off, on
+  `seq_data[121]` (+10.0 ps on `seq_valid` in release 1.4), short of the
+  20 ps aimed at. Three attempts are
   recorded for release 1.1: a clock branch of the skid entries' own, hold
   repairs only where a derived margin is missed, and a step that gives each
   entry flop its own tap on its hold chain. The limit is the window of the
@@ -303,30 +328,45 @@ Release 1.0:
   SS, and each delay cell that covers hold at FF costs about twice its delay
   at SS ("Clocking of cerredo-cfr", sections "Port registers across corners"
   and "Hold chains of the sequencer inputs"; run record "Release 1.1").
-- Hold at FF is +2.3 ps at sign-off (+3.1 ps in release 1.2), on a path into
-  a history memory whose view is typical only (estimate); the flow's report
-  gives +5.1 ps, and sign-off's extraction of the routed layout takes the
-  rest.
-- For the next base layout: the spare groups, fixed in the rows before the
-  clock tree, change how the tree builder forms its leaves. The clk_dac tree
+- Hold at FF is +4.3 ps at sign-off, on `seq_data[35]` into its skid entry
+  (+2.3 ps into a history memory in release 1.4); the flow's report gives
+  +6.0 ps, and sign-off's extraction of the routed layout takes the rest.
+  With the guard band on all 48 memory clock pins the memory inputs keep
+  +15.4 ps and more (estimate).
+- Release 1.5 is a new base layout but keeps the spare groups as release 1.3
+  placed them, since its change is the reset repair alone. The spare groups,
+  fixed in the rows before the clock tree, change how the tree builder forms
+  its leaves. The clk_dac tree
   came out 29 ps later than release 1.2's (295.6 ps against the 380 ps
   target), and the same tree built on flow run 33's placement without the
   spares comes out 38 ps earlier by the builder's estimate; the hold buffers
   grew by 214 over flow run 28 (1.74% of the cell area against the 3% aim),
   at the memories' write data, following the memories' new clock arrivals.
-  Both are within their targets and need a flow input to change, so release
-  1.3.1 keeps them; the next base layout should place the spares after the
-  tree, or bound the builder's leaves, and compare again. How much of the
+  Both are within their targets and need a flow input to change; a later
+  base layout should place the spares after the tree, or bound the
+  builder's leaves, and compare again. How much of the
   hold growth the spares cause was not measured (run record "Release 1.3.1",
   section "Release 1.3's two moves, traced").
-- ECO 2 made the first metal-only change on this layout. Open after it: no
-  mutant of sign-off's draw falls in the new logic, so the flag rests on the
-  bench's own model of it and on the faults planted by hand (testbench
-  notes); a STATUS read whose edge R−2 meets a core reset's clear of BLOCKS
-  can show any count (design review row G5, not simulated); the STATUS reads
-  after a register reset see BLOCKS steady, never on a change (testbench
-  notes); the design's own bench holds the twelve runs that sign-off allows,
-  so the two new runs are in the second bench only.
+- The hold buffers grew from 1.74% to 2.15% of the cell area with the
+  guard band at the history memories and the new synthesis together; the
+  two were not measured apart (run record "Release 1.5").
+- A STATUS read whose edge R−2 meets a core reset's clear of BLOCKS can show
+  any count (design review row G5, not simulated), and the STATUS reads after
+  a register reset see BLOCKS steady, never on a change (testbench notes).
+- The design's own bench holds the twelve runs that sign-off allows, so the
+  eight runs of release 1.4's and 1.5's changes are in the second bench only,
+  which a release run does not count for coverage and mutants.
+- A core reset shorter than one `clk_reg` period may end before the register
+  side sees it; a COMMIT in that time waits for the delivery to the released
+  core, as outside a reset ("Interface of cerredo-cfr", section "Resets").
+  No run checks that case.
+- The `seq_ready` gate makes the rule hold in the RTL at every edge. On
+  silicon the sign-off bounds the path from the `rst_core_n` pin to the
+  `seq_ready` pin to 231 ps, which with the 435 ps output budget is one
+  `clk_core` period, so the sequencer is sure to see `seq_ready` low only at
+  edges that come a period or more after `rst_core_n` falls; a reset
+  asserted closer to an edge than that acts, for the sequencer, from the
+  next edge, as any asynchronous assertion does.
 - The clip count's crossing (design review row E1) was not simulated with
   delays; the bench keeps its clocks clear of the synchronisers' setup
   windows.
@@ -344,15 +384,18 @@ Release 1.0:
   drop"). The 440 mW and the 2.07% / 1.90% drop are therefore overstated;
   both stay as sign-off reads them, and the locked limits are kept as they
   are.
-- Two interface rules were written to what the design does, not chosen for
-  the chip: a DAC reset while the output FIFO holds the end of one block and
-  the start of the next drops both, and a STATUS read at the third or fourth
-  edge after a register reset's release returns 0 in all fields ("Interface
-  of cerredo-cfr", section "Requests that meet").
-- Mutants 7, 26, 92 and 93 survive on release 1.3's RTL, as in release
-  1.2, none of them visible at the ports, each with its reason in the
-  bench's notes ("Testbench", section "Mutants"). Mutant 9 is caught only by
-  the second bench's `status_edges` run.
+- One interface rule was written to what the design does, not chosen for
+  the chip: a STATUS read at the third or fourth edge after a register
+  reset's release returns 0 in COMMIT_BUSY, whatever the core is doing
+  ("Interface of cerredo-cfr", section "Requests that meet").
+- Mutants 8, 26, 92 and 93 of release 1.5's draw survive, none of them
+  visible at the ports, each with its reason in the bench's notes
+  ("Testbench", section "Mutants"); they are the places that survived in
+  releases 1.2 to 1.4 under other numbers. Mutant 10 is caught only by the
+  second bench's `status_edges` run, and mutants 111 and 112, in the drain's
+  restart and the west link, only by its `dac_reset_edges` and
+  `reset_order` runs, so the design's own bench catches 16 of the 20 control
+  mutants (80%, against the bar of 70%).
 - Only `LANES` = 8 is built; four lanes cannot reach 4 GS/s or the 28-cycle
   pass (run record "Synthesis: cell counts"). The design is 14% over the
   planned cell count and 41% over the planned cell area.
