@@ -12,12 +12,33 @@ block must provide.
 The figures below are those of releases 1.3 and 1.3.1, the routed layout of
 flow run 33, built from a clean clone of commit 52d827c and measured by
 sign-off run 11, which gave the same layout and figures as sign-off run 10
-for release 1.3. A figure that was not measured again on that layout names
-the earlier run it comes from. ``make views`` writes the views of a release
+for release 1.3, unless they name release 1.5. A figure that was not
+measured again on that layout names the earlier run it comes from. ``make views`` writes the views of a release
 from its routed layout into ``build/views/``, and ``make views-check`` prints
 the timing and latency tables of this note again at its end, so each
 release's figures can be taken from that run (sign-off run 9 for release
-1.2, sign-off runs 10 and 11 for releases 1.3 and 1.3.1).
+1.2, sign-off runs 10 and 11 for releases 1.3 and 1.3.1, sign-off run 15
+for release 1.5).
+
+What changed in release 1.5
+---------------------------
+
+Release 1.5 is a new layout, flow run 34, of RTL that holds release 1.4's
+change and the repaired reset rules. For the chip:
+
+* Every view is new and replaces release 1.4's. The die is 334.695 x
+  210.804 um, 0.34 um wider and 0.21 um taller than before, since the
+  floorplan sizes it from the synthesised cells.
+* ``seq_ready`` falls with ``rst_core_n`` without a clock edge, through one
+  gate after its register, so the block has a path from ``rst_core_n`` to
+  ``seq_ready``, held to 231 ps inside the block (see "Resets" below and
+  "Interface of cerredo-cfr", section "Resets"). A COMMIT during a core
+  reset is acknowledged at once, and a DAC reset loses only the block whose
+  words were being sent.
+* The ID reads 0x4346_0408 (revision 0x04).
+* The shift-mode constraints leave ``scan_en`` free. Its 5 ns budget stands
+  against each of the three clocks, hold is checked against each, and its
+  setup to every register is held to one 10 ns shift period.
 
 What changed in release 1.4
 ---------------------------
@@ -348,9 +369,10 @@ at the fast corner the derates put the capturing flops' late arrival well
 after the reference register's early one. The chains give each entry flop its
 own tap. On flow run 28 hold would have missed by 44.9 ps there without them,
 and they held 501 hold cells on the 129 inputs. Neither figure was measured
-again on flow run 33. Sign-off runs 10 and 11 time the sequencer inputs at +10.0 ps
-of setup at the slow corner (``seq_valid``, and +31.4 ps on ``seq_data[127]``)
-and at +4.7 ps of hold at the fast corner (``seq_data[6]``).
+again on later flow runs. On release 1.5's layout (flow run 34) sign-off run
+14 times the sequencer inputs at +9.8 ps of setup at the slow corner
+(``seq_data[121]``) and at +4.3 ps of hold at the fast corner
+(``seq_data[35]``).
 ``dac_credit`` passes a single hold buffer. In functional mode ``scan_en`` is
 held at 0, and the scan ports are checked for hold only. In shift mode
 ``scan_en`` is free, and its 5 ns budget is timed for setup and hold to every

@@ -80,7 +80,7 @@ figures are set beside these in the run record "Release 1.5", section
 | sustained rate | 4000 MS/s or more | 4004 MS/s (3072 cycles a block) | 768df94, sign-off run 14, bench `workload` |
 | pass latency, read to write-back | at most 28 cycles | 23 cycles | 768df94, sign-off run 14, RTL assertion in every bench run |
 | fixed block latency | fixed | 2075.6 ns, within one clk_dac cycle | 768df94, sign-off run 14, bench `gap` |
-| setup and hold at SS and FF, both modes | met | setup +9.8 ps (func, SS, `seq_data[121]` into its skid entry), hold +4.3 ps (FF, both modes, `seq_data[35]` into its skid entry); `scan_en` timed in shift mode, +3.49 ns of setup at SS | 768df94, sign-off run 14 `slack` |
+| setup and hold at SS and FF, both modes | met | setup +9.8 ps (func, SS, `seq_data[121]` into its skid entry), hold +4.3 ps (FF, both modes, `seq_data[35]` into its skid entry); `scan_en` timed in shift mode on 51,974 ends, setup +3.22 ns at SS, hold +36.4 ps at FF | 768df94, sign-off run 14 `slack` |
 | uncertainty | 20 ps setup, 8 ps hold | in both modes' constraints; sign-off `sdc` passes | 768df94, sign-off run 14 |
 | insertion delay, clk_core and clk_dac | at most 380 ps | 292.1–325.7 ps (clk_core), 279.1–288.9 ps (clk_dac), SS, routed, with the clock pin's driver | 768df94, `make clock-targets` in sign-off run 14 |
 | skew outside the schedule | at most 60 ps | 33.6 ps (clk_core), 9.8 ps (clk_dac), 2.0 ps (clk_reg) | 768df94, `make clock-targets` in sign-off run 14 |
